@@ -1,0 +1,557 @@
+Bowfell-IQM interface
+=====================
+
+Bowfell-IQM is the ingress queue manager of one x16 station of a PCIe Gen5
+switch. It takes TLPs from the data link layer as 64-byte cells, stores them
+in a 1024-cell shared buffer, advertises flow-control credits for them,
+requests each stored TLP from the central arbiter, and sends a granted TLP to
+the crossbar as back-to-back cells. This document gives what is seen at the
+ports and registers, fully enough to build a testbench from it. Every port
+is sampled or driven on the rising edge of its clock.
+
+Parameters and numbering
+------------------------
+
+``NUM_VC`` is the number of virtual channels per port (1 to 3). The block
+keeps ``4 * NUM_VC * 3`` queues. A queue number is
+
+    q = (port * NUM_VC + vc) * 3 + class
+
+with class 0 posted, 1 non-posted and 2 completion. Queue numbers are 6 bits
+wide at every ``NUM_VC``. A cell pointer is 10 bits: bank in bits 9:8 and
+index in bits 7:0.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous at the pin
+   * - ``in_valid``
+     - in
+     - 1
+     - core
+     - a cell is on ``in_data``
+   * - ``in_sop``, ``in_eop``
+     - in
+     - 1 each
+     - core
+     - first and last cell of a TLP
+   * - ``in_port``
+     - in
+     - 2
+     - core
+     - ingress port of the cell
+   * - ``in_dest``
+     - in
+     - 6
+     - core
+     - destination from the routing lookup, valid with ``in_sop``
+   * - ``in_data``
+     - in
+     - 512
+     - core
+     - cell, byte 0 of the cell in bits 7:0
+   * - ``fc_valid``
+     - out
+     - 1
+     - core
+     - an UpdateFC is on the other ``fc_`` outputs
+   * - ``fc_port``, ``fc_vc``, ``fc_type``
+     - out
+     - 2 each
+     - core
+     - queue of the update, type 0 posted, 1 non-posted, 2 completion
+   * - ``fc_hdr``, ``fc_data``
+     - out
+     - 8, 12
+     - core
+     - cumulative header and data credits allocated, modulo 256 and 4096
+   * - ``xb_valid``
+     - out
+     - 1
+     - core
+     - a cell is on ``xb_data``
+   * - ``xb_sop``, ``xb_eop``
+     - out
+     - 1 each
+     - core
+     - first and last cell of a TLP
+   * - ``xb_dest``
+     - out
+     - 6
+     - core
+     - destination of the TLP, on every cell
+   * - ``xb_err``
+     - out
+     - 1
+     - core
+     - the cell had an uncorrectable buffer error
+   * - ``xb_nullify``
+     - out
+     - 1
+     - core
+     - on the last cell: the TLP must be nullified
+   * - ``xb_data``
+     - out
+     - 512
+     - core
+     - cell, as received
+   * - ``arb_req_valid``
+     - out
+     - 1
+     - core
+     - a request is on the other ``arb_req_`` outputs
+   * - ``arb_req_queue``, ``arb_req_dest``
+     - out
+     - 6 each
+     - core
+     - queue and destination of the requested TLP
+   * - ``arb_req_cells``
+     - out
+     - 7
+     - core
+     - cells of the requested TLP, 1 to 65
+   * - ``arb_req_credit``
+     - in
+     - 3
+     - core
+     - bit c returns one request credit of class c
+   * - ``arb_gnt_valid``, ``arb_gnt_queue``
+     - in
+     - 1, 6
+     - core
+     - grant of the oldest ungranted request of that queue
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     -
+     - register port reset, active low, asynchronous at the pin
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1 each
+     - reg
+     - request and write enable of a four-phase handshake
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 12, 32
+     - reg
+     - word address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - reg
+     - acknowledge and read data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     -
+     - scan shift enable and the 16 chains, held at 0 in functional mode
+
+Outputs hold their last value while their valid is low, except ``xb_sop``,
+``xb_eop``, ``xb_err`` and ``xb_nullify``, which are low. After a core reset
+``fc_valid``, ``xb_valid``, ``xb_sop``, ``xb_eop``, ``xb_err``,
+``xb_nullify`` and ``arb_req_valid`` are low, and the other core outputs are
+undefined until their first valid cycle. ``reg_ack`` is low after a register
+port reset, and ``reg_rdata`` is undefined until the first read.
+
+Ingress
+-------
+
+The data link layer sends one cell per cycle at most, with no flow control
+other than credits. Cells of up to four ports are interleaved, but the cells
+of one port arrive in order and one port's TLPs never interleave. The first
+cell of a TLP has ``in_sop`` and its last ``in_eop``. A one-cell TLP has
+both.
+
+Header decode
+~~~~~~~~~~~~~
+
+The header is taken from the first cell. Up to four TLP prefixes (DWs whose
+Fmt field is 100b) may lead it, and the header starts at the first DW that is
+not a prefix. A TLP with five or more leading prefixes is malformed. From the
+header DW0 (byte 0 Fmt and Type, byte 1 TC and Attr[2], byte 2 TD, Attr[1:0]
+and Length[9:8], byte 3 Length[7:0]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Rule
+   * - class
+     - completion for Type 01010b and 01011b; posted for Type 00000b with
+       Fmt bit 1 set (memory write) and for Type 10xxxb (messages);
+       non-posted for every other TLP
+   * - header size
+     - 16 bytes if Fmt bit 0 is set, else 12
+   * - payload
+     - 4 x Length bytes if Fmt bit 1 is set (Length 0 means 1024 DW), else 0
+   * - digest
+     - 4 bytes if TD is set
+   * - cells
+     - ceil((4 x prefixes + header size + payload + digest) / 64), 1 to 65
+   * - header credits
+     - 1
+   * - data credits
+     - ceil(Length / 4) if Fmt bit 1 is set (Length 0 counts as 1024), else 0
+   * - VC
+     - TC mapped by the port's ``TC_MAP`` register
+   * - RO, IDO
+     - Attr[1] (byte 2 bit 5) and Attr[2] (byte 1 bit 2)
+   * - ID
+     - bytes 4 and 5 of the header (requester ID of a request, completer ID
+       of a completion), byte 4 as bits 15:8
+
+A TLP is dropped whole, and counted in ``DROP_COUNT``, when its port is
+disabled, when its VC is ``NUM_VC`` or more, or when it has five or more
+prefixes. It is dropped whole, and counted in ``FC_ERROR_COUNT``, when its
+header or data credits exceed what its queue has advertised and not yet seen
+used. A cell that arrives without ``in_sop`` on a port with no open TLP is
+dropped and counted in ``DROP_COUNT``. The credits of a dropped TLP are never
+returned.
+
+Malformed length
+~~~~~~~~~~~~~~~~
+
+The block counts each port's cells against the cells of the header.
+
+* A TLP whose ``in_eop`` comes early is stored with the cells it has.
+* A TLP that goes on past its header's cell count has the extra cells
+  discarded, and ends at its ``in_eop``.
+* A cell with ``in_sop`` on a port whose TLP is still open ends the open TLP
+  with the cells it has, and is itself dropped with the rest of its TLP until
+  the next ``in_eop`` of that port (counted once in ``DROP_COUNT``).
+
+Each of these TLPs is marked malformed, counted once in ``MALFORMED_COUNT``,
+and leaves with ``xb_nullify`` on its last cell. It holds the credits that
+its header took, and returns them when it leaves. It cannot hold more cells
+than its header, so it cannot hold more than its credits cover.
+
+Eligibility
+~~~~~~~~~~~
+
+A TLP becomes eligible for a request once all its cells are written and its
+link entries are stored. From ``in_eop`` to eligibility takes at most 8
+cycles without contention.
+
+Flow control credits
+--------------------
+
+Each queue has reserved header and data credits (``RES`` registers), and the
+station has one shared pool (``POOL_HDR``, ``POOL_DATA``). One data credit is
+16 bytes. At a port's enable, each of its queues advertises its reservation.
+
+When a TLP of h header and d data credits is accepted, its queue borrows h
+and d from the pool and advertises them again at once, if all of these hold
+after the borrow:
+
+* the pool's borrowed header and data credits are within ``POOL_HDR`` and
+  ``POOL_DATA``,
+* the queue's reservation plus borrowed credits are at most 127 header and
+  2047 data credits,
+* the station's committed space is within 3040 quarter cells (see below).
+
+Otherwise nothing is advertised, and the queue's advertised credits shrink by
+the TLP's. A borrow is all or nothing for the TLP.
+
+When a TLP leaves (its last cell has been sent and freed), a queue that has
+borrowed repays the pool first, up to what it borrowed of each type, and
+advertises the rest of the TLP's credits again.
+
+The committed space is the sum over the queues of enabled ports of
+7 x (reserved + borrowed header credits) + (reserved + borrowed data
+credits), in quarter cells. A TLP takes at most 1.75 cells per header credit
+plus one per four data credits, so the committed space bounds the stored
+cells to 760. The free-cell reserve of 264 cells that this leaves keeps a
+free bank for every write (the specification derives it). The 127 header
+credits of a queue also keep the ordering stamps exact.
+
+UpdateFC
+~~~~~~~~
+
+``fc_hdr`` and ``fc_data`` carry the queue's cumulative allocated credits
+(PCIe CREDITS_ALLOCATED) modulo 256 and 4096. They start from zero at reset,
+and the reservation is added at enable, so the first update of a queue
+carries its reservation. A queue whose counters changed is marked, and the
+marked queues are sent round robin, one per cycle. Every change is sent
+within 32 cycles, and several changes may be merged into one update. A
+disabled port sends none.
+
+Ordering
+--------
+
+Posted TLPs never wait for non-posted requests or completions, since each
+class has its own queue and its own request credits. Within one queue TLPs
+leave in arrival order.
+
+For each port and VC the block counts posted arrivals (at each posted TLP's
+``in_eop``) and posted grants, both modulo 256. A non-posted or completion TLP
+takes a stamp at its own ``in_eop``:
+
+* the posted grant count, if it may pass (a completion with RO set, or a TLP
+  with IDO set whose ID differs from the requester ID of every posted TLP of
+  its port and VC that is stored and not yet granted),
+* the posted arrival count otherwise.
+
+It is not requested while (stamp - posted grant count) modulo 256 lies in
+1 to the number of posted TLPs of its port and VC stored and not yet
+granted. It therefore leaves after every posted TLP that arrived before it,
+unless RO or IDO lets it pass. The IDO test is conservative: the block keeps
+one ID per port and VC while all such posted TLPs share it, and holds every
+IDO TLP once they do not. A TLP may be held that PCIe would let pass, but
+never the reverse. Once a held TLP is released it stays released until it is
+requested.
+
+Arbiter link
+------------
+
+Requests
+~~~~~~~~
+
+The block holds 8 request credits per class at reset. Each request names one
+eligible, unheld TLP, and takes a credit of its class. One request is issued
+per cycle at most, round robin over the queues that can request. Several TLPs
+of one queue can be requested before the first is granted.
+``arb_req_credit[c]`` returns one credit of class c in each cycle that it is
+high. A credit returned beyond 8 is ignored.
+
+Grants
+~~~~~~
+
+A grant names a queue, and takes that queue's oldest requested and ungranted
+TLP. Grants of one queue must come in request order, which this rule gives.
+A grant for a queue with no requested and ungranted TLP is ignored and counted
+in ``STALE_GRANT_COUNT``. The arbiter must grant every request in bounded
+time, also toward a destination whose link is down (the crossbar discards
+that TLP). The block cannot withdraw a request. Request credits are returned
+by the arbiter independently of grants.
+
+Crossbar
+--------
+
+A granted TLP is sent as back-to-back cells, one per cycle, with ``xb_sop`` on
+the first and ``xb_eop`` on the last. Granted TLPs follow each other with no
+idle cycle. The first cell of a TLP is on ``xb_data`` 5 cycles after the cycle
+in which its grant was on ``arb_gnt_valid``, when no earlier grant is still
+being sent, and never more than 6.
+
+Each 64-bit word of a cell carries a (72,64) SEC-DED code in the buffer.
+
+* A single-bit error is corrected and counted in ``CORRECTED_COUNT``.
+* An uncorrectable error sets ``xb_err`` on that cell and is counted in
+  ``UNCORRECTABLE_COUNT``. The cell's data is sent as read.
+* ``xb_nullify`` is set on the last cell of a malformed TLP, and on the last
+  cell of a TLP whose last cell had an uncorrectable error. An uncorrectable
+  error on an earlier cell does not set it.
+
+The link macros carry no check bits, so a flipped bit in a stored link entry
+is not detected.
+
+Throughput
+~~~~~~~~~~
+
+With credits available, the ingress accepts one cell in every cycle, and the
+egress sends one cell in every cycle while grants are waiting, both at once,
+whatever the TLP sizes and the number of busy queues. That is 512 Gb/s each
+way at 1.0 GHz.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``clk_reg``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
+them until ``reg_ack`` rises. The block performs the access in the core
+domain, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The
+master then lowers ``reg_req``, and the block lowers ``reg_ack`` once the core
+domain has seen the request end. A new request may start once ``reg_ack`` is
+low. ``reg_ack`` rises within 12 ``clk_reg`` cycles of ``reg_req`` when
+neither reset is asserted. ``reg_rdata`` holds its value until the next read
+completes.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits, at word addresses. Addresses not listed read as zero
+and ignore writes. Counters are 16 bits, saturate at 65535, and are cleared
+by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x49514D00 + ``NUM_VC``
+     - bits 1:0 ``NUM_VC``
+   * - 0x001
+     - ``PORT_ENABLE``
+     - RW
+     - 0xF
+     - bit p enables port p
+   * - 0x002
+     - ``PORT_STATUS``
+     - RO
+     - 0x00F
+     - bits 3:0 port enabled, bits 11:8 port idle, bit 16 an enable waits for space
+   * - 0x003
+     - ``POOL_HDR``
+     - RW
+     - 64
+     - bits 9:0 shared pool header credits
+   * - 0x004
+     - ``POOL_DATA``
+     - RW
+     - 512
+     - bits 11:0 shared pool data credits
+   * - 0x005
+     - ``INJECT``
+     - RW
+     - 0
+     - bit 0 arm, bit 1 double, bits 4:2 word, bits 10:5 bit
+   * - 0x006
+     - ``FREE_CELLS``
+     - RO
+     - 1024
+     - bits 10:0 cells free in the buffer
+   * - 0x010 + p
+     - ``TC_MAP`` of port p
+     - RW
+     - 0
+     - bits 2t+1:2t VC of TC t
+   * - 0x040 + q
+     - ``RES`` of queue q
+     - RW
+     - 0x00200004
+     - bits 6:0 reserved header credits, bits 27:16 reserved data credits
+   * - 0x080
+     - ``CORRECTED_COUNT``
+     - RC
+     - 0
+     - cells with one or more corrected words
+   * - 0x081
+     - ``UNCORRECTABLE_COUNT``
+     - RC
+     - 0
+     - cells with an uncorrectable error
+   * - 0x082
+     - ``FC_ERROR_COUNT``
+     - RC
+     - 0
+     - TLPs dropped for lack of credits
+   * - 0x083
+     - ``MALFORMED_COUNT``
+     - RC
+     - 0
+     - malformed TLPs stored
+   * - 0x084
+     - ``DROP_COUNT``
+     - RC
+     - 0
+     - TLPs and cells dropped for other reasons
+   * - 0x085
+     - ``STALE_GRANT_COUNT``
+     - RC
+     - 0
+     - grants ignored
+
+RC means read, and cleared by a write. The default ``RES`` is 4 header and
+32 data credits per queue. ``RES`` registers of queues that ``NUM_VC`` does
+not have read as zero.
+
+Port enable and pool settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port is enabled by setting its ``PORT_ENABLE`` bit. The enable takes effect
+once the port is idle (disabled, no TLP open and all its queues empty) and
+the committed space, with the port's reservations added, stays within 3040
+quarter cells. While a set bit waits for space, bit 16 of ``PORT_STATUS`` is
+set. Clearing the bit disables the port at once. Its stored TLPs still leave, its borrowed
+credits are repaid as they do, and the rest are released once its queues are
+empty.
+
+The ``RES`` registers of a port are read only when the port is enabled, so
+a write to them takes effect at the port's next enable. A ``POOL_HDR`` or
+``POOL_DATA`` write takes effect at once. A smaller pool than what is
+borrowed stops borrowing until enough is repaid.
+
+The port's enable and ``RES`` registers are therefore written while the port
+is idle (bits 11:8 of ``PORT_STATUS``). This keeps the credits of stored TLPs
+consistent with the reservations.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Writing ``INJECT`` with bit 0 set arms it. The next cell written into the
+buffer after the write has completed gets bit ``bit`` of 64-bit word ``word``
+inverted, and also bit ``bit + 1`` (modulo 64) if ``double`` is set. The
+check bits are computed before the inversion, so a single flip is corrected
+and a double flip is uncorrectable when the cell is read. Bit 0 clears when
+the injection has been applied.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and synchronized in its own domain by
+two flip-flops, and every register is reset synchronously from that. A reset
+pin must be held low for at least 4 cycles of its own clock, with that clock
+running. It ends at the second rising edge of its clock at which the pin is
+sampled high. A transfer in the cycle after that edge is accepted. Transfers
+in earlier cycles, while the logic behind the port is in reset, are ignored.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_core_n`` empties every queue, frees every cell, returns the request
+credits to 8 per class, clears the counters and returns every core register
+to its reset value, including ``PORT_ENABLE``. A TLP that was being sent is
+cut off without ``xb_eop``. It is therefore legal only together with the
+station's data link down (flow control is initialized again from the
+reservations) and with the reset of this station's state in the arbiter and
+the crossbar. The block ignores and counts a grant that arrives after the
+reset for a request made before it.
+
+A register access in progress is held until the core reset ends. It is then
+performed once after the reset, and may also have been performed before it.
+
+Register port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_reg_n`` returns the handshake to idle and lowers ``reg_ack``. It does
+not touch the core domain. A write in flight when the reset is asserted may
+or may not take effect. After the reset, the block takes a new request only
+once the core domain has seen the old one end, so ``reg_ack`` may rise later
+than usual for the first access.
+
+Scan
+----
+
+``scan_en`` high shifts the 16 chains from ``scan_in`` to ``scan_out`` at
+up to 100 MHz on both clocks. One chain holds the ``clk_reg`` flip-flops
+alone. Chains are stitched after placement, so their order is a property of
+the layout. In functional mode ``scan_en`` and ``scan_in`` are held at 0 and
+``scan_out`` is not used.
