@@ -226,7 +226,7 @@ A TLP is dropped whole, and counted in ``DROP_COUNT``, when its port is
 disabled, when its VC is ``NUM_VC`` or more, or when it has five or more
 prefixes. It is dropped whole, and counted in ``FC_ERROR_COUNT``, when its
 header or data credits exceed what its queue has advertised and not yet seen
-used. A cell that arrives without ``in_sop`` on a port with no open TLP is
+used. A dropped TLP takes no credits. A cell that arrives without ``in_sop`` on a port with no open TLP is
 dropped and counted in ``DROP_COUNT``. The credits of a dropped TLP are never
 returned.
 
@@ -240,7 +240,9 @@ The block counts each port's cells against the cells of the header.
   discarded, and ends at its ``in_eop``.
 * A cell with ``in_sop`` on a port whose TLP is still open ends the open TLP
   with the cells it has, and is itself dropped with the rest of its TLP until
-  the next ``in_eop`` of that port (counted once in ``DROP_COUNT``).
+  the next ``in_eop`` of that port (counted once in ``DROP_COUNT``). A
+  cell with ``in_sop`` while the port's TLP is being dropped is dropped with
+  it and counted once more.
 
 Each of these TLPs is marked malformed, counted once in ``MALFORMED_COUNT``,
 and leaves with ``xb_nullify`` on its last cell. It holds the credits that
@@ -278,7 +280,8 @@ When a TLP leaves (its last cell has been sent and freed), a queue that has
 borrowed repays the pool first, up to what it borrowed of each type, and
 advertises the rest of the TLP's credits again.
 
-The committed space is the sum over the queues of enabled ports of
+The committed space is the sum over the queues of the ports that are enabled
+or still hold TLPs of
 7 x (reserved + borrowed header credits) + (reserved + borrowed data
 credits), in quarter cells. A TLP takes at most 1.75 cells per header credit
 plus one per four data credits, so the committed space bounds the stored
@@ -291,10 +294,13 @@ UpdateFC
 
 ``fc_hdr`` and ``fc_data`` carry the queue's cumulative allocated credits
 (PCIe CREDITS_ALLOCATED) modulo 256 and 4096. They start from zero at reset,
-and the reservation is added at enable, so the first update of a queue
-carries its reservation. A queue whose counters changed is marked, and the
+and the reservation is added at the port's enable, so the first update of a
+queue carries its reservation. When a disabled port is enabled again, each
+counter continues from the credits its TLPs consumed, and the new
+reservation is added, so a link partner that keeps its own counters finds
+exactly the reservation available. A queue whose counters changed is marked, and the
 marked queues are sent round robin, one per cycle. Every change is sent
-within 32 cycles, and several changes may be merged into one update. A
+within 12 x ``NUM_VC`` + 8 cycles, and several changes may be merged into one update. A
 disabled port sends none.
 
 Ordering
@@ -304,9 +310,11 @@ Posted TLPs never wait for non-posted requests or completions, since each
 class has its own queue and its own request credits. Within one queue TLPs
 leave in arrival order.
 
-For each port and VC the block counts posted arrivals (at each posted TLP's
-``in_eop``) and posted grants, both modulo 256. A non-posted or completion TLP
-takes a stamp at its own ``in_eop``:
+For each port and VC the block counts posted arrivals and posted grants,
+both modulo 256. A posted TLP arrives when it is stored and ends, at its
+``in_eop`` or when a new ``in_sop`` cuts it short, and a dropped TLP never
+arrives. A non-posted or completion TLP takes a stamp when it ends in the
+same way:
 
 * the posted grant count, if it may pass (a completion with RO set, or a TLP
   with IDO set whose ID differs from the requester ID of every posted TLP of
@@ -318,9 +326,9 @@ It is not requested while (stamp - posted grant count) modulo 256 lies in
 granted. It therefore leaves after every posted TLP that arrived before it,
 unless RO or IDO lets it pass. The IDO test is conservative: the block keeps
 one ID per port and VC while all such posted TLPs share it, and holds every
-IDO TLP once they do not. A TLP may be held that PCIe would let pass, but
-never the reverse. Once a held TLP is released it stays released until it is
-requested.
+IDO TLP once they do not, until none is left waiting. A TLP may be held that
+PCIe would let pass, but never the reverse. Once the next TLP to request of a
+queue is released, it stays released until it is requested.
 
 Arbiter link
 ------------
@@ -363,6 +371,11 @@ Each 64-bit word of a cell carries a (72,64) SEC-DED code in the buffer.
 * ``xb_nullify`` is set on the last cell of a malformed TLP, and on the last
   cell of a TLP whose last cell had an uncorrectable error. An uncorrectable
   error on an earlier cell does not set it.
+
+This is revision A. Revision B, an ECO on the routed revision A, makes the
+flag sticky: from the first cell with an uncorrectable error to the TLP's
+last cell, every cell has ``xb_err`` set, and the last cell has
+``xb_nullify`` set. Nothing else changes.
 
 The link macros carry no check bits, so a flipped bit in a stored link entry
 is not detected.
@@ -447,7 +460,7 @@ by a write of any value.
      - ``RES`` of queue q
      - RW
      - 0x00200004
-     - bits 6:0 reserved header credits, bits 27:16 reserved data credits
+     - bits 6:0 reserved header credits, bits 26:16 reserved data credits
    * - 0x080
      - ``CORRECTED_COUNT``
      - RC

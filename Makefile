@@ -1,0 +1,38 @@
+# Bowfell-IQM build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME ?= $(CURDIR)/build/iqm
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+ORFS_FOLDERS = $(foreach folder,logs objects reports results,$(WORK_HOME)/$(folder)/asap7/iqm)
+
+.PHONY: all synth floorplan place cts route final clean_flow
+all: final
+
+# Physical flow
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Through global placement, which is as far as CI goes.
+place:
+	$(ORFS) 3_3_place_gp
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+clean_flow:
+	rm -rf $(ORFS_FOLDERS)
+
+# Verification and sign-off

@@ -1,0 +1,151 @@
+Bowfell-IQM design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. R13 was found later,
+while the specification was written, and is treated the same way. Every
+finding was fixed in the plan or the specification. Tests are runs of the
+testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
+``model/pipeline.m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A cell is picked in the cycle before edge E+1 but written at E+2,
+       while the registered read bank is that of E+1. A TLP whose
+       consecutive cells lie in banks 0 and 1 gets a write into bank 1 on
+       the edge that reads bank 1, and one access is lost.
+     - serious
+     - The allocator offers two registered cells from two different banks,
+       and the last stage picks the one outside the registered read bank of
+       the write edge itself.
+     - ``workload``, ``mixed``, ``model/pipeline.m``
+   * - R2
+     - A posted write with a 4-DW header, ECRC and 48 bytes of payload takes
+       2 cells but was charged 1.75 by one cell per header credit plus one
+       per four data credits. 438 of them fit the old 767-cell budget and
+       take 876 cells, leaving 148 free, which can all lie in the bank being
+       read.
+     - serious
+     - Charge 1.75 cells per header credit plus one per four data credits,
+       safe for up to 36 bytes of header, prefixes and digest, and keep the
+       committed space within 3040 quarter cells (760 cells), which leaves a
+       reserve of 264 free cells, derived in the specification.
+     - ``credits``, ``model/messages.m``
+   * - R3
+     - 200 one-cell posted writes are stored on one port and VC by
+       borrowing, then a read arrives. The 8-bit stamp distance reads as
+       reached, and the read passes 200 older writes. In another case the
+       distance exceeds 127 with nothing stored and the read hangs.
+     - serious
+     - Hold while (stamp - posted grant count) mod 256 lies in 1 to the
+       number of posted TLPs stored and not granted, and stop advertising
+       posted header credits on a port and VC at 127 stored or advertised.
+     - ``ordering``, ``model/messages.m``
+   * - R4
+     - Eight reads to a destination without non-posted credits take all 8
+       shared request credits, a posted write to an idle destination can no
+       longer be requested, and the switch can deadlock.
+     - serious
+     - 8 request credits per class, returned on ``arb_req_credit[2:0]``,
+       and the arbiter grants every request in bounded time.
+     - ``request_credits``, ``model/messages.m``
+   * - R5
+     - One busy queue of one-cell or two-cell TLPs needs a walker read every
+       cycle while the chase also reads every cycle. About one cycle in four
+       collides (about 384 Gb/s), and after a backlog in one bank every
+       cycle does.
+     - serious
+     - The requester hands the egress a descriptor of each requested TLP
+       (first, second and last cell, count, destination), so the chase reads
+       only middle entries and leaves at least three cycles of every TLP to
+       the walker.
+     - ``single_queue`` (one-cell, two-cell and five-cell TLPs, each
+       measuring throughput), ``workload``
+   * - R6
+     - A header that says 5 cells with ``in_eop`` on the second makes the
+       chase read a stale entry, send and free cells of other queues, and
+       leak data between ports. A TLP longer than its header leaks cells and
+       can fill the buffer.
+     - serious
+     - The ingress counts cells against the header, writes none beyond it,
+       and stores a TLP that ends early or late with the cells it has,
+       marked, so it leaves nullified and is counted.
+     - ``malformed`` (short, long and unterminated TLPs on one port while
+       the others carry traffic, checking their data and ``FREE_CELLS``)
+   * - R7
+     - A core reset in mid-traffic restores 8 request credits while the
+       arbiter still holds 8 requests. Stale grants then stream cells already
+       reallocated, the crossbar never sees the end of a cut TLP, and the
+       link partner can overrun the ingress.
+     - serious
+     - A core reset is legal only with the station's data link down and the
+       reset of this station's state in the arbiter and crossbar, and a
+       grant with nothing requested is ignored and counted.
+     - ``reset_core``, ``reset_both``
+   * - R8
+     - An end of TLP puts two entries for one bank into the link write
+       queue, the linking entry lands an edge later, and a read in between
+       sees the stale entry, so the next TLP is streamed from wrong cells.
+     - serious
+     - A TLP becomes eligible only once its entries and its linking entry
+       have left the write queue, so no reader needs a bypass.
+     - ``model/pipeline.m``, ``single_queue`` (back-to-back TLPs of one
+       queue)
+   * - R9
+     - The 3,080 macro inputs need 50 ps of hold plus 8 ps of uncertainty
+       at the fast corner against about 34 ps from a launching flop, so
+       about two buffers each (about 6,200 cells), before the shift-mode
+       hold buffers (about 3,000).
+     - serious
+     - Clock the macros 25 to 35 ps ahead of the registers that launch into
+       them, keep register skew within about 45 ps, and budget 3,000
+       shift-mode hold buffers.
+     - first clock tree run (macro and register arrivals, hold buffer count)
+   * - R10
+     - A port is disabled with 60 cells stored in one queue and its
+       reservation moved to another queue, which advertises it at once and
+       overcommits the buffer.
+     - minor
+     - New reservations take effect only at a port's enable, which waits
+       until the port is idle, shown in ``PORT_STATUS``.
+     - ``registers``
+   * - R11
+     - In a two-cell TLP the first cell is also the second-to-last, whose
+       entry the plan said is never written.
+     - minor
+     - The rule applies from three cells, and a two-cell TLP writes its
+       first-cell entry.
+     - ``model/pipeline.m``, ``single_queue``
+   * - R12
+     - Three 128-bit input ranks, the check bits, the read capture and the
+       output register make about 690 flops a slice, not 550.
+     - minor
+     - Budget table corrected to 2,750 flops for the four slices.
+     - no test, the first synthesis reports the flop count
+   * - R13
+     - A read waits, released, behind other reads of its queue while more
+       than 128 posted TLPs of its port and VC are granted. With 200 younger
+       writes granted and 100 still stored, the stamp distance is 56, which
+       lies in 1 to 100, and the read is held again.
+     - minor
+     - It is never released early, because the older posted TLPs not yet
+       granted number at most N <= 127, so (stamp - grant count) mod 256
+       lies in 1 to N while any remain. The release is made sticky at the
+       requester cursor, and the longer hold of a TLP behind the cursor is
+       accepted as conservative. It ends within 256 posted grants or when
+       nothing posted is stored.
+     - ``ordering``
+
+One reviewer's report was cut off after its sixth finding, in the middle of
+a seventh on link entries. That finding is not recorded, because its case
+could not be read. The link macros have no check bits, so a flipped pointer
+bit is not detected, and the specification says so.

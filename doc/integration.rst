@@ -1,0 +1,196 @@
+Bowfell-IQM integration notes
+=============================
+
+Bowfell-IQM is a hard block, placed nine times in the switch, once per x16
+station. It connects to the station's data link layer on the south edge, to
+the crossbar and the central arbiter on the north edge, and to the register
+master on the west edge. The ports and registers are specified in the
+Bowfell-IQM interface document. These notes give what the chip has to provide
+around the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Requirement
+   * - ``clk_core``
+     - south centre
+     - 1.0 GHz, the clock of the link layer and crossbar ports, from the same
+       tree level as their registers
+   * - ``clk_reg``
+     - west
+     - 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - south centre
+     - active low, asynchronous at the pin, at least 4 ``clk_core`` cycles
+       with the clock running
+   * - ``rst_reg_n``
+     - west
+     - active low, asynchronous at the pin, at least 4 ``clk_reg`` cycles
+       with the clock running
+
+The block's insertion delay is at most 350 ps and its skew at most 80 ps. The
+link layer and the crossbar are built to the same figures, so the 512-bit
+crossings keep the port budgets below.
+
+A core reset alone empties the buffer, returns the request credits to 8 per
+class, and clears every core register, including ``PORT_ENABLE``. The chip
+must therefore assert ``rst_core_n`` only together with:
+
+* the station's data link down, so that flow control is initialized again
+  from the reservations once the block's ports are enabled,
+* the reset of this station's state in the arbiter (its requests, grants and
+  request credits),
+* the reset of this station's state in the crossbar, which may see a TLP
+  cut off without ``xb_eop``.
+
+The register port reset alone is always legal. It does not touch the core
+domain. Both resets may be asserted together.
+
+Port budgets
+------------
+
+The budgets are the part of the clock period taken outside the block,
+counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+     - External delay
+   * - ingress
+     - south
+     - ``in_*``
+     - 400 ps input
+   * - UpdateFC
+     - south
+     - ``fc_*``
+     - 400 ps output
+   * - crossbar
+     - north
+     - ``xb_*``
+     - 450 ps output
+   * - arbiter link
+     - north
+     - ``arb_*``
+     - 550 ps input and output
+   * - register port
+     - west
+     - ``reg_*``
+     - 4 ns input and output, in ``clk_reg``
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with a 5 fF load. Scan ports take 40% of their clock's period.
+
+Arbiter
+-------
+
+The arbiter must:
+
+* grant every request in bounded time, also toward a destination whose link
+  is down (the crossbar then discards the TLP), since the block cannot
+  withdraw a request,
+* grant the requests of one queue in request order (a grant names only the
+  queue),
+* return each request credit on ``arb_req_credit[c]`` once it no longer holds
+  the request, and never more than 8 per class in flight,
+* keep the classes apart, so that a blocked non-posted request never delays
+  the grant of a posted TLP or completion.
+
+A grant for a queue with nothing requested is ignored and counted in
+``STALE_GRANT_COUNT``. A granted TLP appears on ``xb_data`` 5 cycles after the
+grant when the egress is idle, and the crossbar must take one cell per cycle
+with no back-pressure.
+
+Buffer errors
+-------------
+
+The data and check macros carry a (72,64) SEC-DED code. ``xb_err`` marks a
+cell with an uncorrectable error, and the crossbar must treat it as an
+uncorrectable buffer error of the station. The link macros carry no check
+bits, so a flipped bit in a stored link entry is not detected and can send
+the cells of another TLP. Revision B also sets ``xb_err`` on every later cell
+of the TLP and nullifies it.
+
+Register port
+-------------
+
+The register master drives a four-phase handshake in ``clk_reg``. It raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, holds them
+until ``reg_ack`` rises, then lowers ``reg_req``, and starts the next access
+only once ``reg_ack`` is low. ``reg_ack`` rises within 12 ``clk_reg`` cycles
+when neither reset is asserted. Reservations are written while the port is
+idle (``PORT_STATUS`` bits 11:8), followed by the port's enable.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0, with ``scan_in`` at 0
+     - ``clk_core`` 1.0 GHz, ``clk_reg`` 100 MHz
+     - normal operation, ``scan_out`` unused
+   * - ``shift``
+     - 1
+     - both at 100 MHz
+     - shift 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``
+
+Chain 15 holds the ``clk_reg`` flops alone and is timed against ``clk_reg``.
+The other 15 chains hold the ``clk_core`` flops. Chains are stitched by
+location after placement, so the chain order is given with the netlist and
+changes with every layout. ``scan_en`` also opens every clock gate of the
+block.
+
+Hand-off views
+--------------
+
+The Makefile builds the views of each revision (``iqm`` and ``iqm_eco``) from
+its routed database with ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the layout, with the SRAM macros as abstract cells to be merged from
+       the PDK
+   * - LEF
+     - the block abstract, pins on M4 and M5 at the edges, supply pins on M9,
+       routing obstruction on M1 to M7
+   * - Liberty
+     - timing model at the slow and fast corners, extracted from the routed
+       database
+   * - netlist
+     - the routed Verilog netlist, with scan chains
+   * - SPEF
+     - parasitics extracted from the routed database
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes
+
+The macros have typical-only timing views, so every macro figure in the
+Liberty view is an estimate.
+
+IR drop
+-------
+
+The block is signed off at 3% static drop per rail, measured from its own
+supply pins on M9 with the macro powers of 6, 3.5 and 3 mW per
+``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64``. The chip
+grid feeding those pins adds its own drop to the block's. The block's grid is
+planned for about half of the 3% (about 9 mV at 0.63 V), so if the chip
+holds 3% from its bumps to every cell, the chip grid has the other half up to
+the block's pins. The block draws about 352 mA per rail at the slow corner,
+spread over its whole area.

@@ -1,0 +1,963 @@
+Bowfell-IQM specification
+=========================
+
+Bowfell-IQM is the ingress queue manager of one x16 station of a PCIe Gen5
+switch, and the switch holds nine of them. TLPs arrive from the data link
+layer as 64-byte cells on a 512-bit stream, are stored in a 64 KB shared
+buffer, and wait in linked lists, one list per queue, until the central
+arbiter grants them. A granted TLP leaves for the crossbar as back-to-back
+cells. The block advertises its buffer space to the link partner as
+flow-control credits and keeps PCIe ordering between the posted, non-posted
+and completion queues of each port and VC. It is built on ASAP7 at 1.0 GHz.
+
+What is seen at the ports and registers is given in the Bowfell-IQM
+interface document, and this document does not repeat it. Here we explain how
+the block produces that behaviour, and derive the sizes, margins and budgets
+that the implementation has to meet. Where a figure will only be known from a
+later run (the placed cell count, the final outline), we give the planned
+estimate and say so. Figures that rest on the typical-only Liberty views of
+the SRAM macros are marked as estimates.
+
+Overview and data flow
+----------------------
+
+One cell enters and one cell leaves in every cycle, so the block moves
+512 Gb/s each way at 1.0 GHz. Sixteen lanes at 32 GT/s carry 504 Gb/s after
+128b/130b coding, and that sets the clock.
+
+A cell is captured at the south edge, split into four 128-bit slices, and each
+slice runs straight up its own channel. The header bits of the first cell go
+sideways to the control column in the middle, where the header is decoded,
+the credit check is made, and a free cell is picked. The cell is written into
+one of four banks three edges after capture. When the last cell of a TLP is
+written, the TLP is linked into its queue. Once its link entries are stored,
+the requester offers it to the arbiter. A grant starts the egress pipeline,
+which follows the cells of the TLP through the link entries, reads each cell
+from its bank, corrects it, and sends it from the north edge to the
+crossbar. The cell is then freed, and when the last cell is freed the TLP's
+credits are returned.
+
+Names and numbering
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Name or rule
+   * - Top module
+     - ``iqm`` for revision A, and ``iqm_eco`` for revision B, which is the
+       ECO on the routed ``iqm`` database
+   * - Sizing parameter
+     - ``NUM_VC``, VCs per port, 2 as planned and 1 to 3 accepted
+   * - Port and VC pair
+     - pv = port x ``NUM_VC`` + vc, 8 pairs at ``NUM_VC`` = 2
+   * - Queue
+     - q = pv x 3 + class, class 0 posted, 1 non-posted, 2 completion,
+       6 bits at every ``NUM_VC``
+   * - Cell pointer
+     - 10 bits, bank in bits 9:8 and index in bits 7:0
+   * - Clocks
+     - ``clk_core`` at 1.0 GHz, ``clk_reg`` at 100 MHz and asynchronous to it
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 100 MHz
+   * - Macro instances
+     - ``u_slice<k>.u_bank<b>.u_ram`` (data), ``u_check.u_bank<b>.u_ram``
+       (check bits), ``u_link.u_bank<b>.u_ram`` (link entries)
+
+Storage
+-------
+
+Cells and banks
+~~~~~~~~~~~~~~~
+
+A cell holds 512 data bits and 64 check bits, one (72,64) SEC-DED code word
+per 64-bit word. There are four banks of 256 cells. Bank b takes one data
+macro in each slice (slice k holds bits 128k to 128k+127 of every cell), one
+check macro, and one link macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Holds
+     - Ports
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - 128 data bits of 256 cells
+     - one read or write port
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 64 check bits of 256 cells
+     - one read or write port
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - link entries of 256 cells, two to a word
+     - one read and one masked write port
+
+The data and check macros of a bank share one address, chip enable and write
+enable, so a bank is read or written in a cycle, never both. The bank is the
+unit that the allocator and the egress must keep apart.
+
+Link entries
+~~~~~~~~~~~~
+
+Every cell has a 32-bit link entry in the link macro of its own bank. The
+entry of cell index i sits in word i[7:1], in bits 31:0 when i[0] is 0 and in
+bits 63:32 when it is 1, and the write mask covers only that half. There are
+three formats, and the reader always knows which one it reads from the cell
+count of the TLP.
+
+.. list-table:: Entry of a TLP's last cell, written when the next TLP of the same queue has been fully written
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - first cell of the next TLP of the queue
+   * - 16:10
+     - cells of the next TLP minus one
+   * - 22:17
+     - destination of the next TLP
+   * - 30:23
+     - ordering stamp of the next TLP
+   * - 31
+     - nullify flag of the next TLP (malformed)
+
+.. list-table:: Entry of a TLP's first cell, for TLPs of two or more cells, written when the TLP has been fully written
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - second cell
+   * - 19:10
+     - last cell
+   * - 31:20
+     - zero
+
+.. list-table:: Entry of a middle cell, from the second to the third-to-last, written when the cell after next arrives
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - next cell
+   * - 31:10
+     - zero
+
+In a TLP of three or more cells the entry of the second-to-last cell is never
+written, because the first-cell entry already names the last cell. A middle
+entry waits for the cell after next, because only then is the cell known not
+to be the second-to-last. In a two-cell TLP the first cell is also the
+second-to-last, and its first-cell entry is written. For example, a five-cell
+TLP in cells 0x012, 0x1A0, 0x2F3, 0x305 and 0x014 writes the first-cell entry
+of 0x012 (second 0x1A0, last 0x014) and the middle entries of 0x1A0 (next
+0x2F3) and 0x2F3 (next 0x305). Cell 0x305 gets no entry. Cell 0x014 gets its
+last-cell entry when the next TLP of the queue has been written. The egress
+takes 0x012, 0x1A0 and 0x014 from the descriptor and reads two middle entries.
+
+The link macros carry no check bits, so a flipped bit in a stored entry is
+not detected. It can send the cells of another TLP or free a cell twice. The
+entries fill the 64-bit words, so check bits would need a second macro in
+every bank, and we accept the risk and state it in the integration notes.
+
+Free cells, queue table and eligibility
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Free cells are a 1024-bit bitmap in flops, one bit per cell. The queue table
+holds for every queue the head TLP's first cell and descriptor, the tail
+TLP's last cell, and the counts of stored, eligible and requested TLPs. A
+descriptor is the first, second and last cell, the cell count, the
+destination, the stamp and the nullify flag of a TLP.
+
+Link entries go through a small write queue in front of the four write ports,
+because an end of TLP writes up to two entries that can fall in one bank. A
+TLP becomes eligible only once its own entries and the entry that links it
+into its queue have left the write queue. A reader therefore never needs a
+bypass from the write queue. Without contention a TLP is eligible at most
+8 cycles after its ``in_eop``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``iqm_ingress``
+     - input sideband, header decode, one TLP context per port, cell count
+       check, credit check, error injection timing
+   * - ``iqm_header_decode``
+     - class, cell count, credits, TC, RO, IDO and ID from the first 32
+       bytes of a cell
+   * - ``iqm_slice`` (4)
+     - one 128-bit slice: input ranks, ECC encode, write data, four data
+       macros, bank read mux, read capture, decode and correction, crossbar
+       output register
+   * - ``iqm_check``
+     - the four check macros, their read mux, the check-bit buses to and from
+       the slices
+   * - ``iqm_alloc``
+     - free bitmap, per-bank prefetch, the write bank pick
+   * - ``iqm_link``
+     - the four link macros, their write queue, the choice between chase and
+       walker on each read port
+   * - ``iqm_queue``
+     - queue table, enqueue at the end of a TLP, dequeue on grant
+   * - ``iqm_order``
+     - posted arrival and grant counters per pv, stamps, the RO and IDO pass
+       decision
+   * - ``iqm_credit``
+     - reservations, shared pool, borrowing and repayment, committed space,
+       UpdateFC scheduling
+   * - ``iqm_request``
+     - the walker, request issue against the request credits of each class,
+       the table of requested descriptors
+   * - ``iqm_egress``
+     - grant register and FIFO, pointer chase, bank read pointer, crossbar
+       sideband, freeing read cells, credit release
+   * - ``iqm_regport``, ``iqm_csr``
+     - the ``clk_reg`` handshake, and the registers in ``clk_core``
+   * - wrappers
+     - one per macro type, the clock gate, the two-flop synchronizer, the
+       reset synchronizer
+
+Ingress pipeline
+----------------
+
+We count edges from the capture of a cell. The input register is split by
+slice, so each 128-bit slice of ``in_data`` is registered at the south end of
+its own channel and never runs sideways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Slices
+     - Control column
+   * - E1
+     - capture ``in_data`` (rank 1)
+     - capture the sideband
+   * - E2
+     - rank 2 holds the data and the 16 check bits of the two words
+     - register the decoded header, the credit and drop decision
+   * - E3
+     - rank 3 holds rank 2 with the error injection applied
+     - register the write command of the cell and any end of TLP
+   * - E4
+     - the cell is written into the picked bank
+     - the link write queue takes the entries of the cell
+
+The header decode needs about 100 bits from the first 32 bytes, which lie in
+slices 0 and 1. It runs in the control column from the rank 1 registers. The
+allocator offers two prefetched cells from two different banks, both
+registered. In the cycle before E4 it picks the one whose bank is not the
+bank being read at E4. The read bank of E4 is held in the egress's registered
+read pointer a full cycle ahead, so the pick is always made against the right
+edge.
+
+The ingress counts each port's cells against the cell count of the header.
+Cells beyond it are not written. A TLP that ends early or late is stored
+with the cells it has, is marked malformed in its descriptor, and leaves with
+``xb_nullify`` on its last cell. A malformed TLP therefore never holds more
+cells than its credits cover, and no list is corrupted. A dropped TLP writes
+no cell.
+
+Error injection flips the armed bits in the rank 2 to rank 3 transfer of the
+first cell that will be written after the ``INJECT`` write completes. The
+check bits are computed at E2 from the unmodified data, so a single flip is
+corrected on the read and a double flip is uncorrectable.
+
+Egress pipeline
+---------------
+
+We count edges from the edge G0 that samples the grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - G0
+     - the grant is registered
+   * - G1
+     - the descriptor is taken from the requester's table, the cell pointer is
+       registered, and where a middle entry is needed the pointer addresses
+       the link macros
+   * - G2
+     - the data and check macros of the pointer's bank read the cell
+   * - G3
+     - each slice captures its bank mux output, and the check column's mux
+       output
+   * - G4
+     - decode and correction load the crossbar output register, and the
+       sideband register is loaded with it
+
+The grant is on ``arb_gnt_valid`` in cycle 0 and is sampled at the end of
+it (G0). Edges G1 to G4 end cycles 1 to 4, so the first cell is on
+``xb_data`` in cycle 5. That is one cycle under the 6 that the block may
+take. The data read trails the link read of the same cell by one cycle, so
+the bank read at any edge is known from a register a full cycle ahead.
+
+A TLP of n cells streams cells in consecutive cycles. Its first, second and
+last cells come from the descriptor, and only the middle cells from the
+second to the third-to-last need a chase read, so a TLP of up to three cells
+needs none. Successive granted TLPs follow each other with no idle cycle,
+because the next descriptor is taken in the cycle that the last cell's
+pointer is registered.
+
+A cell is returned to the bitmap after its read. The TLP's credits are
+returned after its last cell has been sent and freed, which the cell budget
+below needs. The release takes one header credit and the data credits decoded
+from the corrected header of the departing first cell, because the link
+entries have no room for the data credit count. An uncorrectable error in the
+header words of a first cell can therefore return a wrong data credit count
+to its queue. We accept this together with the rest of the containment of
+uncorrectable errors, which awaits the customer's approval.
+
+The two one-cycle loops
+-----------------------
+
+Two loops must close in one cycle at the slow corner (SS, 0.63 V, 100 C).
+Everything else is pipelined. We plan the paths with the figures below, all of
+them estimates until the first placed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planning figure
+   * - macro clock to output, typical view
+     - 218 ps, taken as 240 ps with the 10% derate of a typical-only view
+       (estimate)
+   * - macro setup
+     - 50 ps (estimate)
+   * - flop clock to output, setup (scan flop, LVT, SS)
+     - 65 ps, 25 ps
+   * - one gate level with its load
+     - 25 ps
+   * - buffered wire on M4 to M7
+     - 0.4 ps per um
+   * - setup uncertainty
+     - 30 ps
+
+Pointer chase
+~~~~~~~~~~~~~
+
+The chase runs from a link macro's read data through the entry format select
+to the next read address of the link macros. All four link macros sit in the
+control column, at most about 60 um apart, and share one clock branch, so the
+loop sees no skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - link macro clock to output (estimate)
+     - 240
+   * - wire to the select logic, 40 um
+     - 16
+   * - entry half and bank select (registered address bit 0 and bank)
+     - 75
+   * - chase or descriptor pointer, end-of-TLP select (the count compare is registered)
+     - 50
+   * - chase or walker choice per read port, read enable decode
+     - 50
+   * - buffering to four macros and wire, 60 um
+     - 49
+   * - macro setup (estimate)
+     - 50
+   * - setup uncertainty
+     - 30
+   * - total, against 1,000
+     - 560
+
+The walker uses the same read ports and the same structure. Its step from a
+last-cell entry to the first cell of the next TLP is the same kind of loop,
+and it must also close in one cycle, because a queue of one-cell TLPs needs
+one walker read per cycle.
+
+Write allocation
+~~~~~~~~~~~~~~~~
+
+Every cycle the allocator picks between its two offered cells the one outside
+the registered read bank, and the picked bank's prefetch moves up into the
+offer. Each bank refills its prefetch from its 256 bitmap bits by a
+find-first that clears the bit it takes. At times all writes go to one bank,
+so every bank's refill sustains one cell per cycle. The loop holds only
+flops and sits in the control channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - flop clock to output (bitmap, offers, read bank)
+     - 65
+   * - find-first over 256 bits (in parallel with the pick, 100 ps)
+     - 250
+   * - clear of the taken bit, merge with the freed cell
+     - 75
+   * - fanout of the take signal to 256 flops
+     - 50
+   * - wire over the bitmap, about 40 x 40 um
+     - 30
+   * - setup and uncertainty
+     - 55
+   * - total, against 1,000
+     - 525
+
+Other paths at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The remaining long paths are pipelined, but they carry wires across the
+block. The macros are clocked 30 ps ahead of the registers (see Clocking),
+which costs 30 ps on paths into a macro and gives 30 ps back on paths out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate (ps)
+     - Made of
+   * - pick to the bank pins of the farthest data macro
+     - 418
+     - 65 flop, 100 pick and bank mux, 75 buffering to 20 macros, 68 wire
+       over 170 um, 50 macro setup, 30 early macro clock, 30 uncertainty
+   * - data macro read to slice capture
+     - 351
+     - 210 macro output less the early clock, 50 bank mux, 36 wire over
+       90 um, 55 setup and uncertainty
+   * - check macro read to slice capture
+     - 408
+     - 210 macro output, 50 mux, 25 buffer, 68 wire over 170 um, 55 setup
+       and uncertainty
+   * - rank 3 check bits to the check macros
+     - 268
+     - 65 flop, 68 wire, 25 buffer, 50 macro setup, 30 early clock,
+       30 uncertainty
+   * - decode, uncorrectable flag to the sideband register
+     - 557
+     - 65 flop, 210 syndrome, 75 detect, 52 wire over 131 um, 25 OR of four
+       slices, 50 revision B flag, 25 nullify, 55 setup and uncertainty
+   * - header decode, rank 1 to the control column
+     - 472
+     - 65 flop, 52 wire, 25 buffer, 75 prefix skip, 200 cell count, 55 setup
+       and uncertainty
+
+The revision B path has 443 ps of slack in this estimate, so its two added
+gate levels fit without a new stage.
+
+Credits
+-------
+
+Borrowing and repayment
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queue has reserved header and data credits (``RES``), and the station
+has one shared pool. A queue advertises its reservation when its port is
+enabled. When a TLP is accepted, the queue borrows the TLP's credits from the
+pool and advertises them again at once, if the pool, the queue's 127 and
+2047 credit limits and the committed space all allow it. Otherwise its
+advertised credits shrink by the TLP's. When a TLP leaves, the queue repays
+what it borrowed first and advertises the rest again. So a queue always
+offers at least its reservation while it is idle, and a busy queue keeps
+streaming at full rate as long as the pool has room.
+
+For example, take a queue with 4 header and 32 data credits reserved and a
+pool of one header credit. TLP A (1, 2) is accepted and borrowed, so the
+cumulative counters go from (4, 32) to (5, 34). TLP B (1, 2) finds the pool's
+header credit in use and is not advertised again. A leaves and repays, and
+the counters stay (5, 34). B leaves with nothing borrowed, and the counters
+become (6, 36). The partner has seen 2 TLPs of (1, 2), so it again holds
+exactly the reservation.
+
+UpdateFC sends the cumulative allocated counters of one marked queue per
+cycle, round robin, so a lost or merged update does no harm.
+
+Cell budget
+~~~~~~~~~~~
+
+Header and payload share cells. One data credit is 16 bytes, a quarter cell.
+A header credit covers the header, up to four prefixes and the digest, at
+most 16 + 16 + 4 = 36 bytes. We charge a TLP 7 quarter cells (1.75 cells)
+per header credit plus one quarter cell per data credit.
+
+This charge is safe. A TLP of d data credits and o bytes of header, prefixes
+and digest takes ceil((o + 16d) / 64) cells. With d = 4m + r and r from 0 to
+3, that is m + ceil((o + 16r) / 64), and the charge is m + 1.75 + r/4. For
+o = 36 the four cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - cells taken beyond m
+     - charged beyond m
+   * - 0
+     - 1
+     - 1.75
+   * - 1
+     - 1
+     - 2.00
+   * - 2
+     - 2
+     - 2.25
+   * - 3
+     - 2
+     - 2.50
+
+The charge covers up to 64 bytes of overhead. One cell per header credit does
+not. A posted write with a 4-DW header, ECRC and 48 bytes of payload (r = 3)
+takes 2 cells and would be charged 1.75. At the largest pool 438 such TLPs
+would occupy 876 cells against a budget of 767.
+
+The committed space is 7 x (reserved + borrowed header credits) + (reserved
++ borrowed data credits), summed over the queues of every port that is
+enabled or still holds TLPs. The credit logic keeps it within 3040 quarter
+cells, whatever the registers say, by waiting at an enable and by refusing
+a borrow. So accepted TLPs never hold more than 760 cells, and at least 264
+cells stay free. At the default settings (4 and 32 credits reserved in each
+of 24 queues, a pool of 64 and 512) the committed space is at most
+1440 + 448 + 512 = 2400 quarter cells.
+
+Free-cell reserve
+~~~~~~~~~~~~~~~~~
+
+The reserve must guarantee that every write finds a free cell outside the
+bank being read, with no stall, since the ingress has no flow control.
+
+Consider the pick for a write. Each cell is in one of three places: written at
+an earlier edge and not yet freed (W cells), in the allocator's prefetch
+pipeline (P cells, at most two per bank, 8 in all, counting the two offers),
+or free in the bitmap (B cells). The cell being picked belongs to an accepted
+TLP, so W + 1 <= 760, and then B = 1024 - W - P >= 1024 - 759 - 8 = 257.
+One bank holds at most 256 cells, so the bitmap has free cells in at least
+two banks, and it had at every earlier cycle too. A bank whose bitmap had a
+free cell at the last refill has a full prefetch, since the refill keeps up
+with one cell per cycle. So two different banks always offer a cell, and the
+read bank excludes at most one of them.
+
+The reserve is therefore 256 + 8 = 264 cells, and 263 would not do. With
+W = 760 the bitmap could hold exactly 256 cells, all in the bank being read.
+The allocator must never hold more than 8 cells that are taken from the
+bitmap and not yet written. A cell being read stays counted in W until it is
+freed, and the TLP's credits are released only after its last cell is freed.
+
+Ordering
+--------
+
+Posted TLPs never wait for non-posted requests or completions, since each
+class has its own queue and its own request credits. Within a queue TLPs are
+requested and granted in arrival order.
+
+Stamps
+~~~~~~
+
+For each pv, ``iqm_order`` counts posted arrivals A (when a posted TLP is
+stored, at its end) and posted grants G, both modulo 256. A dropped posted
+TLP is not counted, because it will never be granted. N is the number of
+posted TLPs of the pv that are stored and not granted.
+
+A non-posted or completion TLP takes a stamp s at its own end. It takes G if
+it may pass (a completion with RO set, or IDO set and its ID different from
+the requester ID of every posted TLP stored and not granted), and A
+otherwise. At the requester cursor it is held while (s - G) mod 256 lies in
+1 to N.
+
+The stamp is exact because the credit logic stops advertising posted header
+credits once 127 posted TLPs of the pv are stored or advertised, so N <= 127.
+Grants of one queue are served in arrival order, so the posted TLPs older
+than a waiting TLP and not yet granted are the oldest k of the N, and
+(s - G) mod 256 = k with 1 <= k <= N <= 127. A held TLP is therefore never
+released early. A test of the grant count against the stamp alone would fail.
+With 200 one-cell posted writes stored on one pv by borrowing, a read that
+follows them is 200 grants away, which an 8-bit distance reads as -56, so the
+read would pass all 200 writes.
+
+The bound also makes the longer hold described below rare. With N allowed up
+to 255, a single younger posted grant could hold a released read again.
+
+Take a worked case. A = G = 250, then ten posted writes arrive (A = 4), then
+a read takes s = 4. With G = 250 we get (4 - 250) mod 256 = 10 and N = 10,
+so the read is held. After nine grants G = 3, (4 - 3) = 1 and N = 1, so it is
+still held. After the tenth G = 4, the distance is 0, and the read is
+released.
+
+Held longer than needed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The distance wraps when a TLP waits while more than 128 younger posted TLPs
+of its pv are granted. Once all older posted TLPs are granted, the distance
+is 256 - j after j younger grants, and it lies in 1 to N again once
+j >= 256 - N. Say a read is released but waits behind other reads of its
+queue, 200 younger writes are granted meanwhile, and 100 are still stored.
+Then (s - G) mod 256 = 56, which lies in 1 to 100, and the read is held again.
+
+We make the release sticky at the requester cursor. The cursor TLP, once
+found released, stays released until it is requested. A TLP behind the
+cursor can still be found held when it reaches the cursor. That is
+conservative, never early, and it cannot last, because the posted queue is
+granted in bounded time. Either N falls to 0, or G moves on, and within
+at most 256 posted grants the distance leaves 1 to N.
+
+ID-based ordering
+~~~~~~~~~~~~~~~~~
+
+For IDO, ``iqm_order`` keeps one requester ID per pv while every posted TLP
+stored and not granted has that ID. Once a posted TLP with a different ID is
+stored, it marks the pv as mixed, and the mark stays until N falls to 0.
+While the pv is mixed, no IDO TLP passes. For example, with posted writes
+from requesters 0x0100 and 0x0200 stored, a read with IDO from 0x0300 is held,
+though PCIe would let it pass. The block never lets a TLP pass that PCIe
+would hold.
+
+Requests and request credits
+----------------------------
+
+The requester keeps, for each queue, a cursor on the next TLP to request. It
+issues at most one request per cycle, round robin over the queues whose
+cursor TLP is eligible and not held and whose class still has a request
+credit. There are 8 request credits per class, and ``arb_req_credit[c]``
+returns one of class c. Classes are kept apart because a shared pool of
+credits lets reads toward a destination without non-posted credits take all
+of them, so posted writes and completions could no longer be requested and
+the switch could deadlock.
+
+Several TLPs of one queue can be requested before the first is granted. The
+walker steps from one TLP to the next with at most two link reads: the
+first-cell entry for the second and last cells, and the last-cell entry for
+the next TLP. It hands every requested TLP's descriptor to the table of
+requested descriptors (8 per class), from which a grant takes the queue's
+oldest entry. A grant for a queue with no entry is ignored and counted.
+
+The chase has priority on each link read port, and the walker retries a read
+that lost. The chase reads no entry in at least three cycles of every TLP it
+streams, because the descriptor gives the first, second and last cells. The
+walker needs at most two reads per TLP, so a single busy queue stays at line
+rate. A queue of one-cell TLPs needs one walker read per cycle, and the chase
+then reads nothing.
+
+Errors
+------
+
+A single-bit error in a word is corrected, and a cell with one or more
+corrected words is counted once. An uncorrectable error in any word of a cell
+sets ``xb_err`` on that cell, and the cell is sent as read. In revision A it
+also sets ``xb_nullify`` when the failing cell is the TLP's last. Revision B
+is described at the end of this document.
+
+A TLP that fails the credit check is dropped whole and counted, and so is a
+TLP of a disabled port, of a VC at or above ``NUM_VC``, or with five or more
+prefixes. A malformed TLP is stored, counted, and nullified as described
+under the ingress pipeline. A grant with nothing to take is ignored and
+counted.
+
+Resets
+------
+
+Each domain has its own reset pin, active low and asynchronous at the pin.
+A two-flop reset synchronizer in the domain samples the pin, and every
+control register is reset synchronously from its output. ASAP7's scan flops
+have no reset pin, which is why no register is reset asynchronously.
+Datapath registers have no reset, since their valid bits are reset.
+
+A reset pin must be held low for at least 4 cycles of its own clock, with the
+clock running. The first synchronizer stage then samples it low at 3 edges or
+more, since the first edge can resolve either way, and the synchronizer output
+is asserted for at least 3 edges. Every register needs one of them. The others
+allow one register stage in the distribution of the reset to some 10,000
+flops, and leave one edge of margin. The reset ends at the second rising edge
+at which the pin is sampled high, and the first transfer is accepted in the
+cycle after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect on the other domain
+   * - ``rst_core_n``
+     - every queue and cell, the request credits (back to 8 per class), the
+       counters and every core register, including ``PORT_ENABLE``, and a
+       TLP being sent is cut off without ``xb_eop``
+     - an access in progress waits until the reset ends, is then performed
+       once, and may also have been performed before it
+   * - ``rst_reg_n``
+     - the handshake, ``reg_ack`` low
+     - none, but a new request is taken only once the core domain has seen
+       the old one end
+
+A core reset alone restores the request credits while the arbiter may still
+hold requests, and empties queues that the link partner and the crossbar
+still count on. It is therefore legal only together with the station's data
+link down, so that flow control is initialized again, and with the reset of
+this station's state in the arbiter and the crossbar. A grant that arrives
+after the reset for a request made before it finds nothing requested, so it
+is ignored and counted. The register port reset alone is harmless to the
+core domain.
+
+Register port
+-------------
+
+The handshake is four-phase in ``clk_reg``. The request is synchronized into
+``clk_core`` by two flops. Address, write data and write enable are held
+stable by the master while it is high, so the core domain samples them
+directly once the synchronized request rises, and the read data is held until
+the acknowledge, also synchronized, has risen in ``clk_reg``. The registers
+themselves live in ``clk_core``. New ``RES`` settings take effect only at a
+port's enable, which waits until the port is idle, so the credits of stored
+TLPs always match the reservations they were taken against.
+
+Clocking
+--------
+
+The ``clk_core`` pin is at the south centre. The tree runs up the control
+channel, and two horizontal spines, one at the height of each macro tier,
+branch into the five channels. The longest route from the pin to a sink is
+about 360 um, and we take 0.4 ps per um of buffered clock wire, about 145 ps,
+plus about five buffer levels and the clock gate, for an insertion delay of
+about 320 ps. The limit is 350 ps, and the flow uses LVT clock buffers to
+keep within it. Skew must stay within 80 ps over every register and macro
+clock pin, so that the 512-bit crossings to the link layer and the crossbar
+keep their budgets.
+
+The tree reaches 28 macro clock pins: 16 data macros, 4 check macros, and 4
+link macros with separate read and write clocks. The macros need 50 ps of hold
+on each of their 3,080 inputs (estimate, typical view), plus 8 ps of hold
+uncertainty. A launching flop gives only about 34 ps at the fast corner, so
+every input would need about two delay buffers, some 6,200 cells. Instead we
+clock the macros 25 to 35 ps ahead of the registers that launch into them,
+by tapping them one buffer level earlier. At 30 ps ahead the data changes
+30 + 34 = 64 ps after the macro clock, which meets the 58 ps needed. This
+leaves about 45 ps of skew among the registers, costs setup only on paths
+into the macros, which start at registers, and gives the same amount back on
+the macro read paths.
+
+Large registers (the 512-bit pipeline ranks, queue table rows, configuration)
+sit behind clock gate wrappers. The test enable of every clock gate is
+``scan_en``. ``clk_reg`` has its own small tree on the west side.
+
+Floorplan
+---------
+
+The data flows from south to north, and the floorplan follows it slice by
+slice. There are five macro columns. Each holds two stacks of macros facing a
+vertical channel, and neighbouring stacks stand back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - West stack, pins east
+     - Channel
+     - East stack, pins west
+     - Width (um)
+   * - slice 0, slice 1
+     - banks 0 (south) and 1 (north)
+     - slice logic, 26 um
+     - banks 2 and 3
+     - 59.44
+   * - control
+     - check and link macros of banks 0 and 1
+     - control logic, 50 um
+     - check and link macros of banks 2 and 3
+     - 83.44
+   * - slice 2, slice 3
+     - banks 0 and 1
+     - slice logic, 26 um
+     - banks 2 and 3
+     - 59.44
+
+The register port logic takes a strip on the west side at least 14 um wide,
+because shorter rows beside a macro get no tap cells. We plan 16.2 um. The
+columns and the strip take 16.2 + 4 x 59.44 + 83.44 = 337.4 um, which leaves
+about 8 um for the gaps between stacks and the margins. A control stack is
+2 x 42 + 2 x 33.6 = 151.2 um tall.
+
+Two data macros stacked fill 168 um. The input ranks sit in a band below the
+macros and the output registers in a band above, which together take about
+24 um, so the core is about 192 um tall. At 1.8:1 the core is 345.6 x
+192.24 um, or 66,438 um2, on the placement grid. Only the check bits (16 per
+slice each way), the bank addresses and selects, and the header bits cross
+the macro walls, and they do so on M5 and above, where the macros have no
+obstruction.
+
+.. list-table:: Standard-cell area at 52% utilization
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - core, 345.6 x 192.24
+     - 66,438
+   * - 52% of the core
+     - 34,548
+   * - 16 data macros
+     - 22,472
+   * - 4 check macros
+     - 2,809
+   * - 4 link macros
+     - 1,124
+   * - left for standard cells
+     - 8,144
+
+The cell budget below comes to about 8,200 um2 (10,650 scan flops at
+0.365 um2 and about 43,000 other cells at about 0.1 um2), so the plan is
+tight. The final outline is set at RTL freeze from the measured cell area,
+keeping 52% and 1.8:1.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - south, below slice k's channel
+     - ``in_data[128k+127:128k]``
+   * - south, centre
+     - ``in_valid``, ``in_sop``, ``in_eop``, ``in_port``, ``in_dest``, the
+       ``fc_`` outputs, ``clk_core``, ``rst_core_n``
+   * - north, above slice k's channel
+     - ``xb_data[128k+127:128k]``
+   * - north, centre
+     - ``xb_valid``, ``xb_sop``, ``xb_eop``, ``xb_dest``, ``xb_err``,
+       ``xb_nullify``, the ``arb_`` ports
+   * - west
+     - ``reg_`` ports, ``clk_reg``, ``rst_reg_n``
+   * - east
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Power grid
+----------
+
+The grid runs M1 and M2 rails along the rows, M5 straps over the macros to
+reach their M4 supply pins, and M6 to M9 above it, with the block's supply
+pins on M9. Signals stay on M1 to M7.
+
+.. list-table:: Power at the slow corner
+   :header-rows: 1
+
+   * - Load
+     - mW
+   * - 16 data macros at 6 (estimate)
+     - 96
+   * - 4 check macros at 3.5 (estimate)
+     - 14
+   * - 4 link macros at 3 (estimate)
+     - 12
+   * - logic, about
+     - 100
+   * - total
+     - 222
+
+At 0.63 V that is 352 mA per rail over 0.066 mm2, about 3.3 W/mm2, far above
+what the stock grid was sized for. The limit is 3% per rail, 18.9 mV. We plan
+the straps for about half of it, so that the chip grid above the block can
+take the other half (see the integration notes).
+
+A strap fed at both ends every P um, carrying a current i per um of its
+length, drops i r P^2 / 8, where r is its resistance per um. The M1 and M2
+rails of a row together have about 28 ohm per um. In a busy channel, at
+about 10 uA per um2 of logic, a rail carries 5.4 uA per um, and with M5
+straps every 5.4 um it drops about 0.6 mV. A data macro draws 9.5 mA over
+1,404 um2, 6.8 uA per um2, and three M5 straps 0.12 um wide across it, fed by
+M6 every 5.4 um, drop about 0.5 mV. The rest of the budget goes to the M6 to
+M9 straps and the vias, whose pitch and width the power grid script sets. The
+figures are estimates, and the static IR drop analysis at sign-off gives the
+measured drop.
+
+Cell and flop budget
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit group
+     - Flops
+     - Cells
+   * - four slices
+     - 2,750
+     - 12,800
+   * - allocator and bitmap
+     - 1,100
+     - 7,000
+   * - queue table, credits, ordering, requester and descriptor table
+     - 5,100
+     - 17,000
+   * - ingress, egress, link, check column
+     - 850
+     - 5,000
+   * - register port and registers
+     - 850
+     - 3,000
+   * - clock tree, repair buffers, hold buffers of shift mode
+     -
+     - 9,000
+   * - total at ``NUM_VC`` = 2
+     - about 10,650
+     - about 54,000
+
+A slice holds three 128-bit input ranks, the 16 check bits of ranks 2 and 3
+and of the read capture, the 128-bit capture and the 128-bit output
+register: 128 + 144 + 144 + 144 + 128 = 688 flops. The queue-sized units
+scale with ``NUM_VC``, by about 5,000 cells a VC, so the first synthesis
+count decides the parameter. The shift-mode hold buffers are budgeted at
+about 3,000 of the 9,000. The SLVT share must stay at or below 32% of cells.
+The placed cell count will come from the first placement run.
+
+Scan
+----
+
+Every flop is a scan flop. The 16 chains are stitched by location after
+placement. Chain 15 holds the ``clk_reg`` flops alone, about 100 of them, and
+the other 15 share the ``clk_core`` flops, about 700 each. Shift runs at
+100 MHz on both clocks with ``scan_en`` high, which also opens every clock
+gate. In functional mode ``scan_en`` and ``scan_in`` are held at 0.
+
+Revision B
+----------
+
+The first revision flags an uncorrectable buffer error only on the failing
+cell, and nullifies the TLP only when that cell is its last. Revision B makes
+the flag sticky from the failing cell to the TLP's last cell, so ``xb_err``
+is set on the failing cell and on every later cell of the TLP, and
+``xb_nullify`` is set on the last cell. A malformed TLP is still nullified as
+before.
+
+The change is one flop and a few gates in the egress sideband, beside the
+OR of the four slices' uncorrectable flags, in the stage that loads the
+crossbar output register. The flop is set by an uncorrectable cell that is
+not the last of its TLP, and cleared by the last cell and by the core reset.
+No cycle is added, and the path keeps more than 400 ps of slack in the
+estimate above. It is done as an ECO on the routed database of revision A.
+Macros, grid and clock tree stay as they are, at most 300 instances are
+added, moved or resized, and the new flop goes on an existing clock leaf and
+an existing scan chain.
+
+Verification
+------------
+
+A Python reference model (``model/iqm_ref.py``) gives the expected crossbar
+stream, UpdateFC counters and the ordering allowed for a traffic description.
+It is written from the interface document and this one, and it times only
+what they fix. It takes the longest eligibility delay (8 cycles) and a release
+one cycle after the last cell, so a borrow decision that races a release can
+differ from the RTL, while the counters at quiescence cannot. It restarts a
+queue's counters at every enable of its port, counts no dropped TLP as used
+credit, and keeps the IDO mixed mark until nothing posted is waiting.
+``python3 model/iqm_ref.py --self-test`` runs its hand-worked cases.
+
+Two Murphi models check the messages between link partner, block and
+arbiter, and the storage pipeline cycle by cycle. The self-checking testbench
+is written from the interface document. Its runs and the review finding that
+each covers are listed in the design review table.

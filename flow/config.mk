@@ -1,0 +1,81 @@
+# ORFS design configuration of iqm
+
+IQM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+IQM_FLOW := $(IQM_ROOT)/flow
+
+export DESIGN_NAME = iqm
+export DESIGN_NICKNAME = iqm
+export PLATFORM = asap7
+
+# Sources
+# STUB replaces the RTL with a single file, for flow trials.
+STUB ?=
+export VERILOG_FILES = $(if $(STUB),$(STUB),$(sort $(wildcard $(IQM_ROOT)/rtl/*.v)))
+
+# SDC_FILE is dropped from the environment after synthesis, so later hooks
+# read the same file through IQM_SDC_FILE.
+FLOW_SDC ?= $(IQM_ROOT)/constraints/flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+export IQM_SDC_FILE = $(FLOW_SDC)
+export IQM_FLOW_DIR = $(IQM_FLOW)
+
+# Macros
+IQM_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(IQM_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(IQM_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+# LVT comes first because the first Vt named gives the flops, the tie cells
+# and the clock buffers, and the tree needs LVT buffers to stay within 350 ps.
+# The macros have a typical view only, so both corners read the same one.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS outright, so only an override keeps
+# DFFHQx4 out. It has no scan twin, and without it Yosys maps to DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# Floorplan
+# Core of 1.8:1, a whole number of sites wide and rows high. It is sized for
+# 52% utilization and is reset from the measured cell area.
+export IQM_CORE_WIDTH ?= 345.6
+export IQM_CORE_HEIGHT ?= 192.24
+export IQM_CORE_MARGIN ?= 2.16
+export DIE_AREA = 0 0 $(shell echo "$(IQM_CORE_WIDTH) $(IQM_CORE_HEIGHT) $(IQM_CORE_MARGIN)" | awk '{ print $$1 + 2 * $$3, $$2 + 2 * $$3 }')
+export CORE_AREA = $(IQM_CORE_MARGIN) $(IQM_CORE_MARGIN) $(shell echo "$(IQM_CORE_WIDTH) $(IQM_CORE_HEIGHT) $(IQM_CORE_MARGIN)" | awk '{ print $$1 + $$3, $$2 + $$3 }')
+
+# The register-port strip leaves rows of 14 um beside the 2 um macro halo.
+export IQM_REGPORT_STRIP ?= 16.2
+export IQM_SLICE_CHANNEL ?= 26
+export IQM_CONTROL_CHANNEL ?= 50
+export IQM_PIN_BAND ?= 4
+
+export FOOTPRINT_TCL = $(IQM_FLOW)/hooks/footprint.tcl
+export POST_FLOORPLAN_TCL = $(IQM_FLOW)/hooks/post_floorplan.tcl
+export PDN_TCL = $(IQM_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The cells fill about a fifth of the free rows, and a target density of 0.45
+# keeps each unit close to its macros and pins instead of spreading it out.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(IQM_FLOW)/hooks/post_global_place.tcl
+
+# Timing repair (ps)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(IQM_FLOW)/hooks/pre_final_report.tcl

@@ -1,0 +1,265 @@
+// Egress: grants, pointer chase, bank reads and the crossbar sideband
+//
+// A registered grant is looked up in the requester's slot table and started at
+// once or queued. The read pointer steps through the TLP one cell per cycle,
+// taking the first, second and last cells from the descriptor and every other
+// cell from the middle entry read at the previous edge, and the sideband
+// follows each cell through the slices' capture and output stages.
+module iqm_egress (
+    input         clk,
+    input         core_reset,
+
+    // arbiter grant pins
+    input         arb_gnt_valid,
+    input   [5:0] arb_gnt_queue,
+
+    // grant lookup in the requester
+    output reg       grant_valid,
+    output reg [5:0] grant_queue,
+    input         grant_stale,
+    input   [4:0] grant_slot,
+
+    // slot table
+    output        take_valid,
+    output  [4:0] take_slot,
+    input   [9:0] slot_first,
+    input   [9:0] slot_second,
+    input   [9:0] slot_last,
+    input   [6:0] slot_cells,
+    input   [5:0] slot_dest,
+    input   [5:0] slot_queue,
+    input         slot_malformed,
+
+    // chase read port of the link macros
+    output        chase_read,
+    output  [9:0] chase_cell,
+    input   [9:0] chase_next,
+
+    // bank read and free
+    output reg       read_valid,
+    output reg [9:0] read_pointer,
+    output        free_valid,
+    output  [9:0] free_cell,
+
+    // slice control
+    output reg       capture_enable,
+    output reg [1:0] capture_bank,
+    output reg       output_enable,
+    input   [3:0] single_error,
+    input   [3:0] double_error,
+    input [255:0] xb_header,
+
+    // crossbar sideband
+    output reg       xb_valid,
+    output reg       xb_sop,
+    output reg       xb_eop,
+    output reg [5:0] xb_dest,
+    output reg       xb_err,
+    output reg       xb_nullify,
+
+    // departed TLP
+    output reg       release_valid,
+    output reg [5:0] release_queue,
+    output reg [8:0] release_data,
+
+    output reg       count_corrected,
+    output reg       count_uncorrectable
+);
+
+    // grant input register
+    always @(posedge clk) begin
+        if (core_reset) begin
+            grant_valid <= 1'b0;
+        end else begin
+            grant_valid <= arb_gnt_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        grant_queue <= arb_gnt_queue;
+    end
+
+    // grant FIFO of slots
+    // It never holds more than the 24 slots of the requester.
+    reg   [4:0] fifo_slot [0:31];
+    reg   [5:0] fifo_write;
+    reg   [5:0] fifo_read;
+    wire        fifo_any;
+    wire        grant_new;
+
+    assign fifo_any = fifo_write != fifo_read;
+    assign grant_new = grant_valid & ~grant_stale;
+
+    // current TLP
+    reg   [6:0] remaining;
+    reg         at_first;
+    reg   [9:0] current_second;
+    reg   [9:0] current_last;
+    reg   [5:0] current_dest;
+    reg   [5:0] current_queue;
+    reg         current_malformed;
+    reg         read_sop;
+    reg         read_eop;
+
+    wire        continuing;
+    wire        start;
+    wire        push;
+    wire  [9:0] next_pointer;
+
+    assign continuing = read_valid & (remaining != 7'd0);
+    assign start = ~continuing & (fifo_any | grant_new);
+    assign take_valid = start;
+    assign take_slot = fifo_any ? fifo_slot[fifo_read[4:0]] : grant_slot;
+    assign push = grant_new & ~(~continuing & ~fifo_any);
+
+    // pointer chase
+    assign next_pointer = ~continuing ? slot_first : at_first ? current_second : (remaining == 7'd1) ? current_last : chase_next;
+    assign chase_read = continuing & (remaining >= 7'd3);
+    assign chase_cell = next_pointer;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            fifo_write <= 6'd0;
+            fifo_read <= 6'd0;
+            read_valid <= 1'b0;
+            remaining <= 7'd0;
+        end else begin
+            if (push) begin
+                fifo_write <= fifo_write + 6'd1;
+            end
+            if (start & fifo_any) begin
+                fifo_read <= fifo_read + 6'd1;
+            end
+            read_valid <= continuing | start;
+            if (start) begin
+                remaining <= slot_cells;
+            end else if (continuing) begin
+                remaining <= remaining - 7'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            fifo_slot[fifo_write[4:0]] <= grant_slot;
+        end
+        read_pointer <= next_pointer;
+        at_first <= start;
+        read_sop <= start;
+        read_eop <= start ? (slot_cells == 7'd0) : (remaining == 7'd1);
+        if (start) begin
+            current_second <= slot_second;
+            current_last <= slot_last;
+            current_dest <= slot_dest;
+            current_queue <= slot_queue;
+            current_malformed <= slot_malformed;
+        end
+    end
+
+    assign free_valid = read_valid;
+    assign free_cell = read_pointer;
+
+    // capture stage
+    reg         capture_sop;
+    reg         capture_eop;
+    reg   [5:0] capture_dest;
+    reg   [5:0] capture_queue;
+    reg         capture_malformed;
+
+    // output stage
+    reg         output_sop;
+    reg         output_eop;
+    reg   [5:0] output_dest;
+    reg   [5:0] output_queue;
+    reg         output_malformed;
+
+    wire        cell_double;
+
+    assign cell_double = |double_error;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            capture_enable <= 1'b0;
+            output_enable <= 1'b0;
+            xb_valid <= 1'b0;
+            xb_sop <= 1'b0;
+            xb_eop <= 1'b0;
+            xb_err <= 1'b0;
+            xb_nullify <= 1'b0;
+            count_corrected <= 1'b0;
+            count_uncorrectable <= 1'b0;
+        end else begin
+            capture_enable <= read_valid;
+            output_enable <= capture_enable;
+            xb_valid <= output_enable;
+            xb_sop <= output_enable & output_sop;
+            xb_eop <= output_enable & output_eop;
+            xb_err <= output_enable & cell_double;
+            xb_nullify <= output_enable & output_eop & (output_malformed | cell_double);
+            count_corrected <= output_enable & (|single_error);
+            count_uncorrectable <= output_enable & cell_double;
+        end
+    end
+
+    reg   [5:0] xb_queue;
+
+    always @(posedge clk) begin
+        capture_bank <= read_pointer[9:8];
+        capture_sop <= read_sop;
+        capture_eop <= read_eop;
+        capture_dest <= current_dest;
+        capture_queue <= current_queue;
+        capture_malformed <= current_malformed;
+        output_sop <= capture_sop;
+        output_eop <= capture_eop;
+        output_dest <= capture_dest;
+        output_queue <= capture_queue;
+        output_malformed <= capture_malformed;
+        if (output_enable) begin
+            xb_dest <= output_dest;
+            xb_queue <= output_queue;
+        end
+    end
+
+    // data credits of the departing TLP from its first cell
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire  [1:0] header_class;
+    wire  [6:0] header_cells;
+    wire  [8:0] header_credits;
+    wire        header_prefix_error;
+    wire  [2:0] header_tc;
+    wire        header_relaxed;
+    wire        header_id_based;
+    wire [15:0] header_id;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg   [8:0] tlp_credits;
+
+    iqm_header_decode u_header_decode (
+        .header       (xb_header),
+        .tlp_class    (header_class),
+        .cells        (header_cells),
+        .data_credits (header_credits),
+        .prefix_error (header_prefix_error),
+        .tc           (header_tc),
+        .relaxed      (header_relaxed),
+        .id_based     (header_id_based),
+        .tlp_id       (header_id)
+    );
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            release_valid <= 1'b0;
+        end else begin
+            release_valid <= xb_valid & xb_eop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (xb_valid & xb_sop) begin
+            tlp_credits <= header_credits;
+        end
+        release_queue <= xb_queue;
+        release_data <= xb_sop ? header_credits : tlp_credits;
+    end
+
+endmodule

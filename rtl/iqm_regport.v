@@ -1,0 +1,105 @@
+// Register port: four-phase handshake in clk_reg, access in clk_core
+//
+// The reg side takes a request only when it is idle and the synchronized core
+// acknowledge is low, and then holds address, data and direction in registers
+// with no reset, so neither reset can change them while the core samples them.
+// The core side performs the access once for each high level of the
+// synchronized request and acknowledges until the request falls. After a core
+// reset a request that is still high is performed again.
+module iqm_regport (
+    input             clk_reg,
+    input             reg_reset,
+    input             reg_req,
+    input             reg_we,
+    input      [11:0] reg_addr,
+    input      [31:0] reg_wdata,
+    output reg        reg_ack,
+    output reg [31:0] reg_rdata,
+    input             clk_core,
+    input             core_reset,
+    output reg        access_valid,
+    output reg        access_write,
+    output reg [11:0] access_addr,
+    output reg [31:0] access_wdata,
+    input      [31:0] access_rdata
+);
+
+    // Synchronizers
+    reg  request;
+    reg  core_acknowledge;
+    wire request_synced;
+    wire acknowledge_synced;
+
+    iqm_sync2 u_request_sync (
+        .clk      (clk_core),
+        .data_in  (request),
+        .data_out (request_synced)
+    );
+
+    iqm_sync2 u_acknowledge_sync (
+        .clk      (clk_reg),
+        .data_in  (core_acknowledge),
+        .data_out (acknowledge_synced)
+    );
+
+    // Reg side handshake
+    wire accept;
+    wire complete;
+
+    assign accept = ~reg_reset & reg_req & ~request & ~reg_ack & ~acknowledge_synced;
+    assign complete = ~reg_reset & request & acknowledge_synced & ~reg_ack;
+
+    always @(posedge clk_reg) begin
+        if (reg_reset) begin
+            request <= 1'b0;
+            reg_ack <= 1'b0;
+        end else begin
+            if (accept) begin
+                request <= 1'b1;
+            end else if (reg_ack & ~reg_req) begin
+                request <= 1'b0;
+            end
+            if (complete) begin
+                reg_ack <= 1'b1;
+            end else if (~request & ~acknowledge_synced) begin
+                reg_ack <= 1'b0;
+            end
+        end
+    end
+
+    // Held request, no reset
+    always @(posedge clk_reg) begin
+        if (accept) begin
+            access_write <= reg_we;
+            access_addr <= reg_addr;
+            access_wdata <= reg_wdata;
+        end
+    end
+
+    // Read data, stable in clk_core from the access until the next request
+    reg [31:0] read_data;
+
+    always @(posedge clk_reg) begin
+        if (complete & ~access_write) begin
+            reg_rdata <= read_data;
+        end
+    end
+
+    // Core side
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            access_valid <= 1'b0;
+            core_acknowledge <= 1'b0;
+        end else begin
+            access_valid <= request_synced & ~core_acknowledge & ~access_valid;
+            core_acknowledge <= request_synced & (core_acknowledge | access_valid);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (access_valid) begin
+            read_data <= access_rdata;
+        end
+    end
+
+endmodule

@@ -1,0 +1,2478 @@
+// Self-checking top-level testbench of iqm
+`timescale 1ns/1ps
+
+module iqm_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_PORT_ENABLE = 12'h001;
+  localparam logic [11:0] ADDR_PORT_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_POOL_HDR = 12'h003;
+  localparam logic [11:0] ADDR_POOL_DATA = 12'h004;
+  localparam logic [11:0] ADDR_INJECT = 12'h005;
+  localparam logic [11:0] ADDR_FREE_CELLS = 12'h006;
+  localparam logic [11:0] ADDR_TC_MAP = 12'h010;
+  localparam logic [11:0] ADDR_RES = 12'h040;
+  localparam logic [11:0] ADDR_COUNTERS = 12'h080;
+
+  localparam int CNT_CORRECTED = 0;
+  localparam int CNT_UNCORRECTABLE = 1;
+  localparam int CNT_FC_ERROR = 2;
+  localparam int CNT_MALFORMED = 3;
+  localparam int CNT_DROP = 4;
+  localparam int CNT_STALE = 5;
+
+  // Drives from the test sequence land this long after a clock edge
+  localparam real SKEW_NS = 0.1;
+
+  localparam int COMMIT_LIMIT = 3040;
+  localparam int DEFAULT_RES_HDR = 4;
+  localparam int DEFAULT_RES_DATA = 32;
+
+  localparam int FATE_STORE = 0;
+  localparam int FATE_DROP = 1;
+  localparam int FATE_FC_ERROR = 2;
+
+  // TLP kinds
+  localparam int KIND_MWR = 0;
+  localparam int KIND_MRD = 1;
+  localparam int KIND_MRDLK = 2;
+  localparam int KIND_MSG = 3;
+  localparam int KIND_MSGD = 4;
+  localparam int KIND_CPL = 5;
+  localparam int KIND_CPLD = 6;
+  localparam int KIND_CFGRD = 7;
+  localparam int KIND_CFGWR = 8;
+  localparam int KIND_IORD = 9;
+  localparam int KIND_IOWR = 10;
+  localparam int KIND_ATOMIC = 11;
+  localparam int KIND_DMWR = 12;
+
+  // One TLP as the link partner sends it and as the crossbar must see it
+  class Tlp;
+    int serial;
+    int port;
+    int tc;
+    int vc;
+    int cls;
+    int queue;
+    int kind;
+    bit ro;
+    bit ido;
+    logic [15:0] rid;
+    logic [5:0] dest;
+    int hdr_credits;
+    int data_credits;
+    int cells;
+    int prefixes;
+    logic [511:0] data[$];
+    int send_cells;
+    bit send_eop;
+    bit stray;
+    bit check_credits;
+    int pause_after;
+    int fate;
+    bit malformed;
+    int out_cells;
+    logic [511:0] flip[$];
+    bit err[$];
+    bit nullify;
+    int epoch;
+    longint sop_cycle;
+    longint eop_cycle;
+    longint req_cycle;
+    longint gnt_cycle;
+    longint out_cycle;
+    longint arb_ready;
+    bit idle_at_grant;
+  endclass
+
+  // Run settings
+  string test_name = "mixed";
+  int seed = 1;
+  real period_ns = 1.0;
+  real reg_period_ns = 10.013;
+  real watchdog_ns = 2000000.0;
+  int max_errors = 1;
+  bit verbose = 0;
+
+  longint unsigned rng_state;
+  longint cycle = 0;
+  int errors = 0;
+  int serial_count = 0;
+
+  // Clocks, resets and the design's ports
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  logic in_valid = 1'b0;
+  logic in_sop = 1'b0;
+  logic in_eop = 1'b0;
+  logic [1:0] in_port = 2'd0;
+  logic [5:0] in_dest = 6'd0;
+  logic [511:0] in_data = '0;
+
+  wire fc_valid;
+  wire [1:0] fc_port;
+  wire [1:0] fc_vc;
+  wire [1:0] fc_type;
+  wire [7:0] fc_hdr;
+  wire [11:0] fc_data;
+
+  wire xb_valid;
+  wire xb_sop;
+  wire xb_eop;
+  wire [5:0] xb_dest;
+  wire xb_err;
+  wire xb_nullify;
+  wire [511:0] xb_data;
+
+  wire arb_req_valid;
+  wire [5:0] arb_req_queue;
+  wire [5:0] arb_req_dest;
+  wire [6:0] arb_req_cells;
+  logic [2:0] arb_req_credit = 3'd0;
+  logic arb_gnt_valid = 1'b0;
+  logic [5:0] arb_gnt_queue = 6'd0;
+
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = 12'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  wire [15:0] scan_out;
+
+  iqm dut (.*);
+
+  // Bench state
+  int num_vc = 0;
+  int num_queues = 0;
+  bit bench_started = 0;
+  bit core_in_reset = 1;
+  bit reg_in_reset = 1;
+  longint core_reset_count = 0;
+  longint reset_check_cycle = -1;
+
+  // Mirror of the core registers
+  int res_hdr_reg[64];
+  int res_data_reg[64];
+  int res_hdr[64];
+  int res_data[64];
+  logic [3:0] port_enable_reg = 4'hF;
+  bit fc_allowed[4];
+  logic [15:0] tc_map[4];
+  int pool_hdr = 64;
+  int pool_data = 512;
+  longint exp_count[6];
+
+  // Link partner, per queue
+  bit fc_seen[64];
+  longint fc_limit_h[64];
+  longint fc_limit_d[64];
+  longint consumed_h[64];
+  longint consumed_d[64];
+  longint base_h[64];
+  longint base_d[64];
+  longint sent_h[64];
+  longint sent_d[64];
+  longint left_h[64];
+  longint left_d[64];
+  int epoch[64];
+  int queue_weight[64];
+  logic [41:0] raw_updates[$];
+
+  // Link partner, per port
+  Tlp pend[64][$];
+  Tlp direct[4][$];
+  Tlp cur[4];
+  int cur_index[4];
+  Tlp open_cut[4];
+  bit port_paused[4];
+  bit ingress_on = 0;
+  int edge_plan = 0;
+  int ingress_idle_pct = 0;
+  int port_idle_pct[4];
+
+  // Injection expected on the next stored cell
+  int inject_mode = 0;
+  int inject_word = 0;
+  int inject_bit = 0;
+
+  // Scoreboard
+  Tlp stored_q[64][$];
+  Tlp requested_q[64][$];
+  Tlp granted_fifo[$];
+  // Arrays of queues are sized to powers of two: Verilator 5.046 loses a
+  // push_back into an element of an array of queues of any other size.
+  Tlp posted_list[16][$];
+  Tlp xb_cur;
+  int xb_index = 0;
+  longint xb_last_end = -100;
+  longint tlps_out = 0;
+  longint cells_out = 0;
+  longint cells_in = 0;
+  int posted_stored[16];
+  int max_posted_waiting = 0;
+  int ro_passes = 0;
+  int ido_passes = 0;
+  int worst_latency = 0;
+  int latency_samples = 0;
+  int max_tlp_cells = 0;
+  int seen_single[4];
+  int seen_multi[4];
+  int max_outstanding[3];
+  Tlp stale_candidate[$];
+
+  // Arbiter model
+  int outstanding[3];
+  bit withhold[3];
+  bit withhold_port[4];
+  bit withhold_queue[64];
+  bit arb_on = 1;
+  int grant_pct = 100;
+  int grant_delay_max = 0;
+  int credit_mode = 0;
+  int credit_delay_max = 0;
+  int backlog_limit = 8;
+  longint credit_due[4][$];
+  int stale_grants[$];
+  int extra_credit_cycles = 0;
+  int stale_every_cycle = 0;
+
+  // Output hold checks
+  bit fc_hold_armed = 0;
+  logic [19:0] fc_last;
+  logic [5:0] fc_last_id;
+  bit xb_hold_armed = 0;
+  logic [5:0] xb_last_dest;
+  logic [511:0] xb_last_data;
+  bit req_hold_armed = 0;
+  logic [18:0] req_last;
+
+  // Throughput window
+  bit window_on = 0;
+  longint window_in = 0;
+  longint window_out = 0;
+  longint window_cycles = 0;
+  longint window_start_ns = 0;
+  longint window_end_ns = 0;
+
+  // Traffic generator
+  bit gen_on = 0;
+  int gen_budget = 0;
+  bit gen_queue[64];
+  int gen_depth = 2;
+  int prof_max_dc = 256;
+  int prof_small_pct = 50;
+  int prof_medium_pct = 30;
+  int prof_4dw_pct = 40;
+  int prof_td_pct = 20;
+  int prof_prefix_pct = 10;
+  int prof_ro_pct = 20;
+  int prof_ido_pct = 20;
+  int prof_rid_count = 4;
+  int prof_posted_rid_count = 4;
+  int prof_rid_base = 0;
+  int prof_cells = 0;
+  int prof_ecrc2 = 0;
+
+  // Register port
+  bit reg_busy = 0;
+  bit reg_abort = 0;
+  bit reg_late_ok = 0;
+  bit reg_read_window = 0;
+  bit rdata_valid = 0;
+  logic [31:0] rdata_last;
+  bit reg_ack_seen = 0;
+
+  // Random numbers
+  function automatic int unsigned rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(rand32() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [511:0] rand_cell();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++) value[32*i +: 32] = rand32();
+    return value;
+  endfunction
+
+  // Failure report
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL %s", message);
+      $fatal(1, "bench failed");
+    end
+  endfunction
+
+  function automatic string describe(Tlp t);
+    return $sformatf("TLP %0d (port %0d VC %0d class %0d queue %0d kind %0d, %0d cells)",
+                     t.serial, t.port, t.vc, t.cls, t.queue, t.kind, t.out_cells);
+  endfunction
+
+  function automatic int qnum(int port, int vc, int cls);
+    return (port * num_vc + vc) * 3 + cls;
+  endfunction
+
+  function automatic int queue_port(int q);
+    return q / (3 * num_vc);
+  endfunction
+
+  function automatic int queue_vc(int q);
+    return (q / 3) % num_vc;
+  endfunction
+
+  // TLP construction
+  function automatic void set_byte(Tlp t, int index, logic [7:0] value);
+    logic [511:0] cell_value;
+    cell_value = t.data[index / 64];
+    cell_value[8 * (index % 64) +: 8] = value;
+    t.data[index / 64] = cell_value;
+  endfunction
+
+  function automatic Tlp build_tlp(int port, int tc, int kind, int len_dw, bit four_dw, bit td,
+                                   int prefixes, bit ro, bit ido, logic [15:0] rid, logic [5:0] dest);
+    Tlp t = new();
+    logic [2:0] fmt;
+    logic [4:0] kind_type;
+    logic [9:0] length_field;
+    int total;
+    int at;
+    case (kind)
+      KIND_MWR: begin fmt = four_dw ? 3'b011 : 3'b010; kind_type = 5'b00000; end
+      KIND_MRD: begin fmt = four_dw ? 3'b001 : 3'b000; kind_type = 5'b00000; end
+      KIND_MRDLK: begin fmt = four_dw ? 3'b001 : 3'b000; kind_type = 5'b00001; end
+      KIND_MSG: begin fmt = 3'b001; kind_type = {2'b10, 3'(urange(0, 5))}; end
+      KIND_MSGD: begin fmt = 3'b011; kind_type = {2'b10, 3'(urange(0, 5))}; end
+      KIND_CPL: begin fmt = 3'b000; kind_type = chance(20) ? 5'b01011 : 5'b01010; end
+      KIND_CPLD: begin fmt = 3'b010; kind_type = chance(20) ? 5'b01011 : 5'b01010; end
+      KIND_CFGRD: begin fmt = 3'b000; kind_type = {4'b0010, 1'(rand32())}; end
+      KIND_CFGWR: begin fmt = 3'b010; kind_type = {4'b0010, 1'(rand32())}; end
+      KIND_IORD: begin fmt = 3'b000; kind_type = 5'b00010; end
+      KIND_IOWR: begin fmt = 3'b010; kind_type = 5'b00010; end
+      KIND_DMWR: begin fmt = four_dw ? 3'b011 : 3'b010; kind_type = 5'b11011; end
+      default: begin fmt = four_dw ? 3'b011 : 3'b010; kind_type = {3'b011, 2'(urange(0, 2))}; end
+    endcase
+    serial_count++;
+    t.serial = serial_count;
+    t.port = port;
+    t.tc = tc;
+    t.vc = tc_map[port][2 * tc +: 2];
+    t.kind = kind;
+    if (kind_type == 5'b01010 || kind_type == 5'b01011) t.cls = 2;
+    else if ((kind_type == 5'b00000 && fmt[1]) || kind_type[4:3] == 2'b10) t.cls = 0;
+    else t.cls = 1;
+    t.queue = (t.vc < num_vc) ? qnum(port, t.vc, t.cls) : -1;
+    t.ro = ro;
+    t.ido = ido;
+    t.rid = rid;
+    t.dest = dest;
+    t.prefixes = prefixes;
+    t.hdr_credits = 1;
+    t.data_credits = fmt[1] ? (len_dw + 3) / 4 : 0;
+    length_field = 10'(len_dw);
+    total = 4 * prefixes + (fmt[0] ? 16 : 12) + (fmt[1] ? 4 * len_dw : 0) + (td ? 4 : 0);
+    t.cells = (total + 63) / 64;
+    for (int c = 0; c < t.cells; c++) t.data.push_back(rand_cell());
+    for (int i = 0; i < prefixes; i++) set_byte(t, 4 * i, 8'h80 | 8'(rand32() & 32'h1F));
+    at = 4 * prefixes;
+    set_byte(t, at, {fmt, kind_type});
+    set_byte(t, at + 1, {1'b0, 3'(tc), 1'b0, ido, 2'b00});
+    set_byte(t, at + 2, {td, 1'b0, ro, 1'(rand32()), 2'b00, length_field[9:8]});
+    set_byte(t, at + 3, length_field[7:0]);
+    set_byte(t, at + 4, rid[15:8]);
+    set_byte(t, at + 5, rid[7:0]);
+    t.send_cells = t.cells;
+    t.send_eop = 1;
+    t.stray = 0;
+    t.check_credits = 1;
+    t.pause_after = -1;
+    t.fate = FATE_STORE;
+    t.malformed = 0;
+    set_out_cells(t, t.cells);
+    t.nullify = 0;
+    t.epoch = 0;
+    t.sop_cycle = 0;
+    t.eop_cycle = 0;
+    t.req_cycle = 0;
+    t.gnt_cycle = 0;
+    t.out_cycle = 0;
+    t.arb_ready = 0;
+    t.idle_at_grant = 0;
+    return t;
+  endfunction
+
+  function automatic void set_out_cells(Tlp t, int cells);
+    t.out_cells = cells;
+    t.flip.delete();
+    t.err.delete();
+    for (int c = 0; c < cells; c++) begin
+      t.flip.push_back('0);
+      t.err.push_back(1'b0);
+    end
+  endfunction
+
+  // Malformed variants of a TLP
+  function automatic void make_short(Tlp t, int cells);
+    t.send_cells = cells;
+    t.malformed = 1;
+    t.nullify = 1;
+    set_out_cells(t, cells);
+  endfunction
+
+  function automatic void make_long(Tlp t, int extra);
+    for (int c = 0; c < extra; c++) t.data.push_back(rand_cell());
+    t.send_cells = t.cells + extra;
+    t.malformed = 1;
+    t.nullify = 1;
+  endfunction
+
+  function automatic void make_cut(Tlp t, int cells);
+    t.send_cells = cells;
+    t.send_eop = 0;
+    t.malformed = 1;
+    t.nullify = 1;
+    set_out_cells(t, cells);
+  endfunction
+
+  function automatic Tlp make_stray(int port);
+    Tlp t = build_tlp(port, 0, KIND_MRD, 1, 0, 0, 0, 0, 0, 16'h0, 6'd0);
+    t.stray = 1;
+    t.check_credits = 0;
+    t.fate = FATE_DROP;
+    return t;
+  endfunction
+
+  // Random traffic
+  function automatic int pick_tc(int port, int vc);
+    int found[$];
+    for (int t = 0; t < 8; t++) if (int'(tc_map[port][2 * t +: 2]) == vc) found.push_back(t);
+    if (found.size() == 0) return -1;
+    return found[urange(0, found.size() - 1)];
+  endfunction
+
+  function automatic int pick_kind(int cls, int max_dc);
+    int r = urange(0, 99);
+    if (cls == 0) begin
+      if (max_dc == 0) return KIND_MSG;
+      return (r < 80) ? KIND_MWR : (r < 90) ? KIND_MSG : KIND_MSGD;
+    end
+    if (cls == 2) begin
+      if (max_dc == 0) return KIND_CPL;
+      return (r < 75) ? KIND_CPLD : KIND_CPL;
+    end
+    if (max_dc == 0 || r < 45) return KIND_MRD;
+    if (r < 50) return KIND_MRDLK;
+    if (r < 60) return KIND_CFGRD;
+    if (r < 70) return KIND_CFGWR;
+    if (r < 75) return KIND_IORD;
+    if (r < 80) return KIND_IOWR;
+    if (r < 90) return KIND_DMWR;
+    return KIND_ATOMIC;
+  endfunction
+
+  function automatic int pick_len(int kind, int max_dc);
+    int len;
+    int r = urange(0, 99);
+    int cap = 4 * max_dc;
+    if (cap > 1024) cap = 1024;
+    case (kind)
+      KIND_CFGWR, KIND_IOWR, KIND_CFGRD, KIND_IORD: return 1;
+      KIND_ATOMIC: begin
+        len = 1 << urange(0, 3);
+        while (len > cap) len = len / 2;
+        return len;
+      end
+      KIND_MSG: return urange(0, 3);
+      KIND_MSGD: return urange(1, (cap < 32) ? cap : 32);
+      KIND_MRD, KIND_MRDLK: return urange(1, 1024);
+      KIND_CPL: return urange(0, 1023);
+      default: begin
+        if (r < prof_small_pct) len = urange(1, 16);
+        else if (r < prof_small_pct + prof_medium_pct) len = urange(17, 128);
+        else len = chance(10) ? 1024 : urange(129, 1024);
+        if (len > cap) len = chance(10) ? cap : urange(1, cap);
+        return len;
+      end
+    endcase
+  endfunction
+
+  function automatic Tlp random_tlp(int q);
+    int port = queue_port(q);
+    int vc = queue_vc(q);
+    int cls = q % 3;
+    int tc = pick_tc(port, vc);
+    int max_dc = (res_data[q] < prof_max_dc) ? res_data[q] : prof_max_dc;
+    int kind;
+    int len;
+    int prefixes;
+    bit four_dw;
+    bit td;
+    logic [15:0] rid;
+    if (tc < 0) return null;
+    rid = (cls == 0) ? 16'h0100 + 16'(urange(0, prof_posted_rid_count - 1))
+                     : 16'h0100 + 16'(prof_rid_base) + 16'(urange(0, prof_rid_count - 1));
+    if (prof_cells > 0) begin
+      len = urange((64 * (prof_cells - 1) - 12) / 4 + 1, (64 * prof_cells - 12) / 4);
+      if (len < 1) len = 1;
+      return build_tlp(port, tc, KIND_MWR, len, 0, 0, 0, chance(prof_ro_pct), chance(prof_ido_pct), rid, 6'(rand32()));
+    end
+    if (prof_ecrc2 > 0) begin
+      // two-cell TLPs with ECRC, the worst cells for their credits
+      case (cls)
+        0: return chance(50) ? build_tlp(port, tc, KIND_MWR, 12, 1, 1, 0, 0, 0, rid, 6'(rand32()))
+                             : build_tlp(port, tc, KIND_MWR, 8, 1, 1, 4, 0, 0, rid, 6'(rand32()));
+        1: return chance(50) ? build_tlp(port, tc, KIND_ATOMIC, 8, 1, 1, 4, 0, 0, rid, 6'(rand32()))
+                             : build_tlp(port, tc, KIND_MRD, urange(1, 1024), 1, 1, 4, 0, 0, rid, 6'(rand32()));
+        default: return chance(50) ? build_tlp(port, tc, KIND_CPLD, 13, 0, 1, 0, 0, 0, rid, 6'(rand32()))
+                                   : build_tlp(port, tc, KIND_CPLD, 9, 0, 1, 4, 0, 0, rid, 6'(rand32()));
+      endcase
+    end
+    kind = pick_kind(cls, max_dc);
+    len = pick_len(kind, max_dc);
+    four_dw = chance(prof_4dw_pct);
+    td = chance(prof_td_pct);
+    prefixes = chance(prof_prefix_pct) ? urange(1, 4) : 0;
+    return build_tlp(port, tc, kind, len, four_dw, td, prefixes, chance(prof_ro_pct), chance(prof_ido_pct), rid, 6'(rand32()));
+  endfunction
+
+  task automatic generator();
+    Tlp t;
+    if (!gen_on || core_in_reset) return;
+    for (int q = 0; q < num_queues; q++) begin
+      if (!gen_queue[q] || !fc_seen[q]) continue;
+      while (pend[q].size() < gen_depth && gen_budget > 0) begin
+        t = random_tlp(q);
+        if (t == null) break;
+        pend[q].push_back(t);
+        gen_budget--;
+      end
+    end
+  endtask
+
+  // Link partner
+  function automatic bit credit_ok(Tlp t);
+    int q = t.queue;
+    if (!t.check_credits) return 1;
+    if (q < 0) return 0;
+    if (!fc_seen[q]) return 0;
+    return (fc_limit_h[q] - consumed_h[q] >= t.hdr_credits) && (fc_limit_d[q] - consumed_d[q] >= t.data_credits);
+  endfunction
+
+  function automatic int pick_queue(int p);
+    int total = 0;
+    int found[$];
+    int r;
+    int q;
+    for (int vc = 0; vc < num_vc; vc++) begin
+      for (int cls = 0; cls < 3; cls++) begin
+        q = qnum(p, vc, cls);
+        if (pend[q].size() > 0 && credit_ok(pend[q][0])) begin
+          found.push_back(q);
+          total += queue_weight[q];
+        end
+      end
+    end
+    if (found.size() == 0) return -1;
+    r = urange(0, total - 1);
+    foreach (found[i]) begin
+      if (r < queue_weight[found[i]]) return found[i];
+      r -= queue_weight[found[i]];
+    end
+    return found[0];
+  endfunction
+
+  function automatic bit port_ready(int p);
+    if (port_paused[p]) return 0;
+    if (cur[p] != null) return 1;
+    if (direct[p].size() > 0) return credit_ok(direct[p][0]);
+    return pick_queue(p) >= 0;
+  endfunction
+
+  // Posted TLPs granted long ago can no longer hold anything
+  function automatic void prune_posted(int pv);
+    while (posted_list[pv].size() > 0 && posted_list[pv][0].gnt_cycle != 0 && posted_list[pv][0].gnt_cycle + 64 < cycle)
+      void'(posted_list[pv].pop_front());
+  endfunction
+
+  function automatic void finalize(Tlp t, longint when);
+    int pv;
+    int waiting;
+    t.eop_cycle = when;
+    case (t.fate)
+      FATE_STORE: begin
+        if (t.malformed) exp_count[CNT_MALFORMED]++;
+        stored_q[t.queue].push_back(t);
+        if (t.cls != 0) begin
+          pv = t.port * num_vc + t.vc;
+          prune_posted(pv);
+          waiting = 0;
+          foreach (posted_list[pv][i]) if (posted_list[pv][i].gnt_cycle == 0) waiting++;
+          if (waiting > max_posted_waiting) max_posted_waiting = waiting;
+          if (verbose) $display("TRACE %0d arrival of %s behind %0d waiting posted of %0d listed", cycle, describe(t), waiting, posted_list[pv].size());
+        end
+        if (t.cls == 0) begin
+          pv = t.port * num_vc + t.vc;
+          prune_posted(pv);
+          posted_list[pv].push_back(t);
+          posted_stored[pv]++;
+        end
+      end
+      FATE_DROP: exp_count[CNT_DROP]++;
+      default: exp_count[CNT_FC_ERROR]++;
+    endcase
+  endfunction
+
+  task automatic drive_idle();
+    logic [31:0] junk = rand32();
+    in_valid <= 1'b0;
+    in_sop <= junk[0];
+    in_eop <= junk[1];
+    in_port <= junk[3:2];
+    in_dest <= junk[9:4];
+    in_data <= {16{rand32()}};
+  endtask
+
+  task automatic start_tlp(int p);
+    Tlp t;
+    int q;
+    if (direct[p].size() > 0) begin
+      t = direct[p].pop_front();
+    end else begin
+      q = pick_queue(p);
+      t = pend[q].pop_front();
+    end
+    q = t.queue;
+    if (t.fate == FATE_STORE) begin
+      consumed_h[q] += t.hdr_credits;
+      consumed_d[q] += t.data_credits;
+      sent_h[q] += t.hdr_credits;
+      sent_d[q] += t.data_credits;
+      t.epoch = epoch[q];
+    end
+    cur[p] = t;
+    cur_index[p] = 0;
+    if (verbose) $display("TRACE %0d send %s fate %0d dest %0d", cycle, describe(t), t.fate, t.dest);
+  endtask
+
+  task automatic apply_injection(Tlp t, int index);
+    logic [511:0] mask = '0;
+    mask[64 * inject_word + inject_bit] = 1'b1;
+    if (inject_mode == 2) begin
+      mask[64 * inject_word + (inject_bit + 1) % 64] = 1'b1;
+      t.flip[index] = mask;
+      t.err[index] = 1'b1;
+      if (index == t.out_cells - 1) t.nullify = 1'b1;
+`ifdef IQM_STICKY_ERROR
+      // revision B: the flag stays on to the last cell, which is nullified
+      for (int c = index; c < t.out_cells; c++) t.err[c] = 1'b1;
+      t.nullify = 1'b1;
+`endif
+      exp_count[CNT_UNCORRECTABLE]++;
+    end else begin
+      exp_count[CNT_CORRECTED]++;
+    end
+    inject_mode = 0;
+  endtask
+
+  task automatic send_cell(int p);
+    Tlp t;
+    int index;
+    bit sop;
+    bit eop;
+    if (cur[p] == null) start_tlp(p);
+    t = cur[p];
+    index = cur_index[p];
+    sop = (index == 0) && !t.stray;
+    eop = (index == t.send_cells - 1) && t.send_eop;
+    in_valid <= 1'b1;
+    in_sop <= sop;
+    in_eop <= eop;
+    in_port <= 2'(p);
+    in_dest <= sop ? t.dest : 6'(rand32());
+    in_data <= t.data[index];
+    if (inject_mode != 0 && t.fate == FATE_STORE && index < t.out_cells) apply_injection(t, index);
+    if (sop) begin
+      if (open_cut[p] != null) begin
+        finalize(open_cut[p], cycle + 1);
+        open_cut[p] = null;
+      end
+      t.sop_cycle = cycle + 1;
+    end
+    cells_in++;
+    if (window_on) window_in++;
+    cur_index[p] = index + 1;
+    if (cur_index[p] == t.send_cells) begin
+      cur[p] = null;
+      if (t.send_eop || t.stray) finalize(t, cycle + 1);
+      else open_cut[p] = t;
+    end else if (t.pause_after == cur_index[p]) begin
+      port_paused[p] = 1;
+    end
+  endtask
+
+  task automatic drive_ingress();
+    int ready[$];
+    int p;
+    if (edge_plan != 0) begin
+      // stray cell in the last reset cycle (ignored) and in the first cycle after it (counted)
+      in_valid <= 1'b1;
+      in_sop <= 1'b0;
+      in_eop <= 1'b1;
+      in_port <= 2'(edge_plan);
+      in_data <= rand_cell();
+      if (edge_plan == 2) exp_count[CNT_DROP]++;
+      return;
+    end
+    if (core_in_reset || !ingress_on || num_vc == 0 || chance(ingress_idle_pct)) begin
+      drive_idle();
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (cur[i] == null && chance(port_idle_pct[i])) continue;
+      if (port_ready(i)) ready.push_back(i);
+    end
+    if (ready.size() == 0) begin
+      drive_idle();
+      return;
+    end
+    p = ready[urange(0, ready.size() - 1)];
+    send_cell(p);
+  endtask
+
+  // UpdateFC monitor
+  task automatic process_update(int p, int vc, int ty, int h, int d);
+    int q;
+    int dh;
+    int dd;
+    bit ok_h;
+    bit ok_d;
+    if (vc >= num_vc || ty > 2) begin
+      fail($sformatf("UpdateFC names port %0d VC %0d type %0d, which the block does not have", p, vc, ty));
+      return;
+    end
+    if (!fc_allowed[p]) fail($sformatf("UpdateFC from port %0d, which is disabled", p));
+    q = qnum(p, vc, ty);
+    if (!fc_seen[q]) begin
+      // counters restart from zero at every enable, so the first update is the reservation
+      if (h != (res_hdr[q] & 8'hFF) || d != (res_data[q] & 12'hFFF))
+        fail($sformatf("first UpdateFC of queue %0d after its port's enable carries %0d/%0d credits, expected its reservation %0d/%0d",
+                       q, h, d, res_hdr[q], res_data[q]));
+      fc_limit_h[q] = h;
+      fc_limit_d[q] = d;
+      base_h[q] = 0;
+      base_d[q] = 0;
+      consumed_h[q] = 0;
+      consumed_d[q] = 0;
+      sent_h[q] = 0;
+      sent_d[q] = 0;
+      left_h[q] = 0;
+      left_d[q] = 0;
+      epoch[q]++;
+      fc_seen[q] = 1;
+    end else begin
+      dh = (h - int'(fc_limit_h[q])) & 8'hFF;
+      dd = (d - int'(fc_limit_d[q])) & 12'hFFF;
+      if (dh >= 128 || dd >= 2048)
+        fail($sformatf("UpdateFC of queue %0d moved from %0d/%0d to %0d/%0d, which is backwards",
+                       q, fc_limit_h[q] & 8'hFF, fc_limit_d[q] & 12'hFFF, h, d));
+      fc_limit_h[q] += dh;
+      fc_limit_d[q] += dd;
+    end
+    if (fc_limit_h[q] > base_h[q] + res_hdr[q] + sent_h[q] || fc_limit_d[q] > base_d[q] + res_data[q] + sent_d[q])
+      fail($sformatf("queue %0d advertises %0d/%0d credits, more than its reservation %0d/%0d and its %0d/%0d credits received",
+                     q, fc_limit_h[q] - base_h[q], fc_limit_d[q] - base_d[q], res_hdr[q], res_data[q], sent_h[q], sent_d[q]));
+    if (fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q] > 127)
+      fail($sformatf("queue %0d holds and advertises more than 127 header credits (%0d)",
+                     q, fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q]));
+    if (fc_limit_d[q] - consumed_d[q] + sent_d[q] - left_d[q] > 2047)
+      fail($sformatf("queue %0d holds and advertises more than 2047 data credits (%0d)",
+                     q, fc_limit_d[q] - consumed_d[q] + sent_d[q] - left_d[q]));
+  endtask
+
+  task automatic monitor_updates();
+    if ($isunknown(fc_valid)) begin
+      fail("fc_valid is unknown");
+      return;
+    end
+    if (fc_valid) begin
+      if (verbose) $display("TRACE %0d fc port %0d vc %0d type %0d hdr %0d data %0d", cycle, fc_port, fc_vc, fc_type, fc_hdr, fc_data);
+      if (num_vc == 0) raw_updates.push_back({fc_port, fc_vc, fc_type, fc_hdr, fc_data, 16'd0});
+      else process_update(fc_port, fc_vc, fc_type, fc_hdr, fc_data);
+      fc_last = {fc_hdr, fc_data};
+      fc_last_id = {fc_port, fc_vc, fc_type};
+      fc_hold_armed = 1;
+    end else if (fc_hold_armed) begin
+      if ({fc_hdr, fc_data} !== fc_last || {fc_port, fc_vc, fc_type} !== fc_last_id)
+        fail("UpdateFC outputs changed while fc_valid was low");
+    end
+  endtask
+
+  // Ordering rule, checked at each non-posted or completion request
+  task automatic check_order(Tlp t);
+    int pv = t.port * num_vc + t.vc;
+    bit blocked = 0;
+    bit same_id = 0;
+    Tlp older;
+    Tlp first_block;
+    prune_posted(pv);
+    foreach (posted_list[pv][i]) begin
+      older = posted_list[pv][i];
+      if (older.eop_cycle >= t.eop_cycle) break;
+      if (older.gnt_cycle == 0 || older.gnt_cycle >= cycle) begin
+        if (!blocked) first_block = older;
+        blocked = 1;
+      end
+      if ((older.gnt_cycle == 0 || older.gnt_cycle > t.eop_cycle + 16) && older.rid == t.rid) same_id = 1;
+    end
+    if (!blocked) return;
+    if (t.cls == 2 && t.ro) begin
+      ro_passes++;
+      return;
+    end
+    if (t.ido && !same_id) begin
+      ido_passes++;
+      return;
+    end
+    fail($sformatf("ordering: %s was requested before the older posted %s, which was %s",
+                   describe(t), describe(first_block),
+                   (first_block.gnt_cycle == 0) ? "not granted" : $sformatf("granted at cycle %0d", first_block.gnt_cycle)));
+  endtask
+
+  // Request monitor
+  task automatic monitor_requests();
+    Tlp t;
+    int q;
+    int cls;
+    if ($isunknown(arb_req_valid)) begin
+      fail("arb_req_valid is unknown");
+      return;
+    end
+    if (arb_req_valid) begin
+      if (verbose) $display("TRACE %0d request queue %0d dest %0d cells %0d", cycle, arb_req_queue, arb_req_dest, arb_req_cells);
+      q = arb_req_queue;
+      cls = q % 3;
+      if (q >= num_queues) begin
+        fail($sformatf("request for queue %0d, which does not exist", q));
+        return;
+      end
+      if (outstanding[cls] >= 8) fail($sformatf("request of class %0d with 8 requests of that class outstanding", cls));
+      outstanding[cls]++;
+      if (outstanding[cls] > max_outstanding[cls]) max_outstanding[cls] = outstanding[cls];
+      if (stored_q[q].size() == 0) begin
+        fail($sformatf("request for queue %0d, which holds no unrequested TLP", q));
+        return;
+      end
+      t = stored_q[q].pop_front();
+      if (t.eop_cycle >= cycle) fail($sformatf("%s was requested before its last cell arrived", describe(t)));
+      if (arb_req_dest !== t.dest || arb_req_cells !== 7'(t.out_cells))
+        fail($sformatf("request of %s names destination %0d and %0d cells, expected %0d and %0d",
+                       describe(t), arb_req_dest, arb_req_cells, t.dest, t.out_cells));
+      if (cls != 0) check_order(t);
+      t.req_cycle = cycle;
+      t.arb_ready = cycle + urange(0, grant_delay_max);
+      requested_q[q].push_back(t);
+      if (credit_mode == 1) credit_due[cls].push_back(cycle + urange(0, credit_delay_max));
+      req_last = {arb_req_queue, arb_req_dest, arb_req_cells};
+      req_hold_armed = 1;
+    end else if (req_hold_armed) begin
+      if ({arb_req_queue, arb_req_dest, arb_req_cells} !== req_last) fail("request outputs changed while arb_req_valid was low");
+    end
+    for (int c = 0; c < 3; c++) if (arb_req_credit[c] && outstanding[c] > 0) outstanding[c]--;
+  endtask
+
+  // Crossbar monitor
+  function automatic int backlog();
+    int cells = 0;
+    foreach (granted_fifo[i]) cells += granted_fifo[i].out_cells;
+    if (xb_cur != null) cells += xb_cur.out_cells - xb_index;
+    return cells;
+  endfunction
+
+  task automatic monitor_crossbar();
+    logic [511:0] expected;
+    bit last;
+    int latency;
+    int q;
+    longint bound;
+    if ($isunknown(xb_valid)) begin
+      fail("xb_valid is unknown");
+      return;
+    end
+    if (!xb_valid) begin
+      if (xb_cur != null) fail($sformatf("idle cycle inside %s after %0d cells", describe(xb_cur), xb_index));
+      if (xb_sop !== 1'b0 || xb_eop !== 1'b0 || xb_err !== 1'b0 || xb_nullify !== 1'b0)
+        fail("xb_sop, xb_eop, xb_err or xb_nullify is not low while xb_valid is low");
+      if (xb_hold_armed && (xb_dest !== xb_last_dest || xb_data !== xb_last_data))
+        fail("xb_dest or xb_data changed while xb_valid was low");
+      return;
+    end
+    cells_out++;
+    if (window_on) window_out++;
+    if (xb_cur == null) begin
+      if (xb_sop !== 1'b1) begin
+        fail("crossbar cell without xb_sop and no TLP in progress");
+        return;
+      end
+      if (granted_fifo.size() == 0) begin
+        fail("TLP on the crossbar without a grant");
+        return;
+      end
+      xb_cur = granted_fifo.pop_front();
+      xb_index = 0;
+      xb_cur.out_cycle = cycle;
+      latency = int'(cycle - xb_cur.gnt_cycle);
+      if (latency < 1) fail($sformatf("%s left before its grant", describe(xb_cur)));
+      if (xb_cur.idle_at_grant) begin
+        latency_samples++;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > 6) fail($sformatf("%s left %0d cycles after its grant with the egress idle", describe(xb_cur), latency));
+      end else begin
+        bound = xb_cur.gnt_cycle + 6;
+        if (xb_last_end + 1 > bound) bound = xb_last_end + 1;
+        if (cycle > bound)
+          fail($sformatf("%s started at cycle %0d, granted at %0d, previous TLP ended at %0d: the egress idled while a grant waited",
+                         describe(xb_cur), cycle, xb_cur.gnt_cycle, xb_last_end));
+      end
+    end else if (xb_sop !== 1'b0) begin
+      fail($sformatf("xb_sop inside %s at cell %0d", describe(xb_cur), xb_index));
+    end
+    expected = xb_cur.data[xb_index] ^ xb_cur.flip[xb_index];
+    if (xb_data !== expected) begin
+      for (int w = 0; w < 8; w++) begin
+        if (xb_data[64 * w +: 64] !== expected[64 * w +: 64]) begin
+          fail($sformatf("%s cell %0d word %0d is %016h, expected %016h", describe(xb_cur), xb_index, w,
+                         xb_data[64 * w +: 64], expected[64 * w +: 64]));
+          break;
+        end
+      end
+    end
+    if (xb_dest !== xb_cur.dest) fail($sformatf("%s cell %0d has xb_dest %0d, expected %0d", describe(xb_cur), xb_index, xb_dest, xb_cur.dest));
+    last = (xb_index == xb_cur.out_cells - 1);
+    if (xb_eop !== last) fail($sformatf("%s cell %0d has xb_eop %0b, expected %0b", describe(xb_cur), xb_index, xb_eop, last));
+    if (xb_err !== xb_cur.err[xb_index]) fail($sformatf("%s cell %0d has xb_err %0b, expected %0b", describe(xb_cur), xb_index, xb_err, xb_cur.err[xb_index]));
+    if (xb_nullify !== (last && xb_cur.nullify))
+      fail($sformatf("%s cell %0d has xb_nullify %0b, expected %0b", describe(xb_cur), xb_index, xb_nullify, last && xb_cur.nullify));
+    xb_last_dest = xb_dest;
+    xb_last_data = xb_data;
+    xb_hold_armed = 1;
+    xb_index++;
+    if (last) begin
+      q = xb_cur.queue;
+      if (xb_cur.epoch == epoch[q]) begin
+        left_h[q] += xb_cur.hdr_credits;
+        left_d[q] += xb_cur.data_credits;
+      end
+      xb_last_end = cycle;
+      tlps_out++;
+      if (xb_cur.out_cells > max_tlp_cells) max_tlp_cells = xb_cur.out_cells;
+      if (xb_cur.out_cells == 1) seen_single[xb_cur.cls]++;
+      else seen_multi[xb_cur.cls]++;
+      xb_cur = null;
+    end
+  endtask
+
+  // Arbiter model
+  task automatic drive_arbiter();
+    logic [2:0] credit = 3'd0;
+    int found[$];
+    int q;
+    Tlp t;
+    Tlp head;
+    if (edge_plan != 0) begin
+      arb_gnt_valid <= 1'b1;
+      arb_gnt_queue <= 6'(num_queues - 1);
+      arb_req_credit <= 3'd0;
+      if (edge_plan == 2) exp_count[CNT_STALE]++;
+      return;
+    end
+    arb_gnt_valid <= 1'b0;
+    arb_gnt_queue <= 6'(rand32());
+    if (core_in_reset || num_vc == 0) begin
+      arb_req_credit <= 3'd0;
+      return;
+    end
+    if (stale_every_cycle > 0) begin
+      arb_gnt_valid <= 1'b1;
+      arb_gnt_queue <= 6'(num_queues - 1);
+      exp_count[CNT_STALE]++;
+      stale_every_cycle--;
+    end else if (stale_grants.size() > 0) begin
+      arb_gnt_valid <= 1'b1;
+      arb_gnt_queue <= 6'(stale_grants.pop_front());
+      exp_count[CNT_STALE]++;
+    end else if (arb_on && chance(grant_pct) && backlog() <= backlog_limit) begin
+      for (int i = 0; i < num_queues; i++) begin
+        if (requested_q[i].size() == 0) continue;
+        head = requested_q[i][0];
+        if (!withhold[i % 3] && !withhold_port[head.port] && !withhold_queue[i] && head.arb_ready <= cycle) found.push_back(i);
+      end
+      if (found.size() > 0) begin
+        q = found[urange(0, found.size() - 1)];
+        t = requested_q[q].pop_front();
+        t.gnt_cycle = cycle + 1;
+        t.idle_at_grant = (granted_fifo.size() == 0) && (xb_cur == null);
+        granted_fifo.push_back(t);
+        if (credit_mode == 0) credit_due[t.cls].push_back(cycle + urange(0, credit_delay_max));
+        arb_gnt_valid <= 1'b1;
+        arb_gnt_queue <= 6'(q);
+        if (verbose) $display("TRACE %0d grant queue %0d, %s", cycle, q, describe(t));
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (credit_due[c].size() > 0 && credit_due[c][0] <= cycle) begin
+        credit[c] = 1'b1;
+        void'(credit_due[c].pop_front());
+      end
+    end
+    if (extra_credit_cycles > 0) begin
+      credit = 3'b111;
+      extra_credit_cycles--;
+    end
+    arb_req_credit <= credit;
+  endtask
+
+  // Outputs in the first cycle after a core reset
+  task automatic check_after_reset();
+    if (cycle != reset_check_cycle) return;
+    if (fc_valid !== 1'b0 || xb_valid !== 1'b0 || xb_sop !== 1'b0 || xb_eop !== 1'b0 || xb_err !== 1'b0 ||
+        xb_nullify !== 1'b0 || arb_req_valid !== 1'b0)
+      fail("a valid or crossbar sideband output is not low in the first cycle after the core reset");
+  endtask
+
+  always @(posedge clk_core) begin
+    if (bench_started && !core_in_reset) begin
+      check_after_reset();
+      monitor_requests();
+      monitor_crossbar();
+      monitor_updates();
+    end
+    if (bench_started) begin
+      drive_arbiter();
+      drive_ingress();
+      generator();
+      if (edge_plan != 0) edge_plan = (edge_plan == 2) ? 0 : 2;
+    end
+    if (window_on) window_cycles++;
+    cycle <= cycle + 1;
+  end
+
+  // Register port read-data hold check
+  always @(posedge clk_reg) begin
+    if (!reg_in_reset && rdata_valid) begin
+      if (reg_read_window) rdata_last = reg_rdata;
+      else if (reg_rdata !== rdata_last) fail("reg_rdata changed with no read completing");
+    end
+    if (!reg_in_reset && bench_started && $isunknown(reg_ack)) fail("reg_ack is unknown");
+  end
+
+  // Every piece of bench state starts cleared, also when a simulator fills
+  // uninitialised variables at random
+  function automatic void clear_state();
+    for (int q = 0; q < 64; q++) begin
+      fc_seen[q] = 0;
+      fc_limit_h[q] = 0;
+      fc_limit_d[q] = 0;
+      consumed_h[q] = 0;
+      consumed_d[q] = 0;
+      base_h[q] = 0;
+      base_d[q] = 0;
+      sent_h[q] = 0;
+      sent_d[q] = 0;
+      left_h[q] = 0;
+      left_d[q] = 0;
+      epoch[q] = 0;
+      queue_weight[q] = 10;
+      gen_queue[q] = 0;
+      withhold_queue[q] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      cur[p] = null;
+      cur_index[p] = 0;
+      open_cut[p] = null;
+      port_paused[p] = 0;
+      port_idle_pct[p] = 0;
+      withhold_port[p] = 0;
+      seen_single[p] = 0;
+      seen_multi[p] = 0;
+    end
+    for (int c = 0; c < 3; c++) begin
+      outstanding[c] = 0;
+      max_outstanding[c] = 0;
+      withhold[c] = 0;
+    end
+    for (int i = 0; i < 6; i++) exp_count[i] = 0;
+    for (int i = 0; i < 16; i++) posted_stored[i] = 0;
+  endfunction
+
+  // The test sequence is a class so that its tasks are compiled once rather
+  // than expanded at every call.
+  class TestSequence;
+
+    // Register port master
+    task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit completed, input bit at_edge = 0);
+      int waited = 0;
+      longint resets_at_start;
+      bit late_ok;
+      bit waited_busy = 0;
+      completed = 0;
+      rdata = 'x;
+      while (reg_busy || reg_in_reset) begin
+        @(posedge clk_reg);
+        waited_busy = 1;
+      end
+      reg_busy = 1;
+      if (!at_edge && !waited_busy) @(posedge clk_reg);
+      #(SKEW_NS);
+      late_ok = reg_late_ok;
+      reg_late_ok = 0;
+      resets_at_start = core_reset_count;
+      if (!write) reg_read_window = 1;
+      reg_req = 1'b1;
+      reg_we = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      forever begin
+        @(posedge clk_reg);
+        #(SKEW_NS);
+        if (reg_abort) begin
+          reg_read_window = 0;
+          reg_busy = 0;
+          return;
+        end
+        if (reg_ack === 1'b1) break;
+        waited++;
+        if (waited == 12 && !late_ok && !core_in_reset && core_reset_count == resets_at_start)
+          fail($sformatf("reg_ack did not rise within 12 clk_reg cycles of reg_req (address 0x%03h)", addr));
+        if (waited > 1000) begin
+          fail($sformatf("reg_ack never rose (address 0x%03h)", addr));
+          reg_busy = 0;
+          return;
+        end
+      end
+      rdata = reg_rdata;
+      if (!write) begin
+        rdata_last = reg_rdata;
+        rdata_valid = 1;
+        reg_read_window = 0;
+      end
+      reg_ack_seen = 1;
+      reg_req = 1'b0;
+      reg_we = 1'(rand32());
+      reg_addr = 12'(rand32());
+      reg_wdata = rand32();
+      waited = 0;
+      forever begin
+        @(posedge clk_reg);
+        #(SKEW_NS);
+        if (reg_abort) break;
+        if (reg_ack === 1'b0) break;
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("reg_ack never fell (address 0x%03h)", addr));
+          break;
+        end
+      end
+      completed = 1;
+      reg_busy = 0;
+    endtask
+
+    task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
+      logic [31:0] unused;
+      bit completed;
+      reg_access(1, addr, value, unused, completed);
+      if (addr == ADDR_POOL_HDR) pool_hdr = value[9:0];
+      if (addr == ADDR_POOL_DATA) pool_data = value[11:0];
+      if (addr >= ADDR_TC_MAP && addr < ADDR_TC_MAP + 4) tc_map[addr - ADDR_TC_MAP] = value[15:0];
+      if (addr >= ADDR_RES && addr < ADDR_RES + 64) begin
+        res_hdr_reg[addr - ADDR_RES] = value[6:0];
+        res_data_reg[addr - ADDR_RES] = value[26:16];
+      end
+    endtask
+
+    task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
+      bit completed;
+      reg_access(0, addr, 32'h0, value, completed);
+    endtask
+
+    task automatic expect_reg(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value, input string what);
+      logic [31:0] seen;
+      reg_read(addr, seen);
+      if ((seen & mask) !== (value & mask))
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, seen, value, mask));
+    endtask
+
+    // Counters against the bench's expectation, then cleared
+    task automatic check_counters(input string where);
+      longint expected;
+      for (int i = 0; i < 6; i++) begin
+        expected = (exp_count[i] > 65535) ? 65535 : exp_count[i];
+        expect_reg(ADDR_COUNTERS + 12'(i), 32'hFFFFFFFF, 32'(expected), $sformatf("%s, counter %0d", where, i));
+        if (exp_count[i] != 0) begin
+          reg_write(ADDR_COUNTERS + 12'(i), rand32());
+          exp_count[i] = 0;
+        end
+      end
+    endtask
+
+    // Waiting
+    task automatic wait_cycles(input int count);
+      repeat (count) @(posedge clk_core);
+    endtask
+
+    function automatic bit all_quiet();
+      for (int p = 0; p < 4; p++) if (cur[p] != null || direct[p].size() > 0 || open_cut[p] != null) return 0;
+      for (int q = 0; q < num_queues; q++) begin
+        if (pend[q].size() > 0 || stored_q[q].size() > 0 || requested_q[q].size() > 0) return 0;
+      end
+      return granted_fifo.size() == 0 && xb_cur == null;
+    endfunction
+
+    function automatic string state_summary();
+      string text = "";
+      for (int q = 0; q < num_queues; q++) begin
+        if (pend[q].size() > 0 || stored_q[q].size() > 0 || requested_q[q].size() > 0)
+          text = {text, $sformatf(" q%0d:pend %0d stored %0d requested %0d credits %0d/%0d;", q, pend[q].size(),
+                                  stored_q[q].size(), requested_q[q].size(), fc_limit_h[q] - consumed_h[q], fc_limit_d[q] - consumed_d[q])};
+      end
+      for (int p = 0; p < 4; p++) if (cur[p] != null || direct[p].size() > 0) text = {text, $sformatf(" port %0d busy;", p)};
+      return {text, $sformatf(" granted %0d, outstanding %0d/%0d/%0d", granted_fifo.size(), outstanding[0], outstanding[1], outstanding[2])};
+    endfunction
+
+    task automatic wait_quiet(input string where, input int timeout = 300000);
+      longint start = cycle;
+      while (!all_quiet()) begin
+        @(posedge clk_core);
+        if (cycle - start > timeout) begin
+          fail($sformatf("%s: traffic did not drain:%s", where, state_summary()));
+          return;
+        end
+      end
+    endtask
+
+    // Credits after quiescence: every accepted TLP's credits are allocated again
+    task automatic check_credit_balance(input string where);
+      for (int q = 0; q < num_queues; q++) begin
+        if (!fc_seen[q] || !fc_allowed[queue_port(q)]) continue;
+        if (fc_limit_h[q] != base_h[q] + res_hdr[q] + sent_h[q] || fc_limit_d[q] != base_d[q] + res_data[q] + sent_d[q])
+          fail($sformatf("%s: queue %0d has allocated %0d/%0d credits, expected its reservation %0d/%0d plus %0d/%0d received",
+                         where, q, fc_limit_h[q] - base_h[q], fc_limit_d[q] - base_d[q], res_hdr[q], res_data[q], sent_h[q], sent_d[q]));
+      end
+    endtask
+
+    task automatic drain(input string where);
+      gen_budget = 0;
+      wait_quiet(where);
+      wait_cycles(48);
+      check_credit_balance(where);
+      expect_reg(ADDR_FREE_CELLS, 32'h7FF, 32'd1024, {where, ", free cells when idle"});
+    endtask
+
+    task automatic wait_ports_ready(input logic [3:0] ports, input string where);
+      longint start = cycle;
+      bit ready = 0;
+      while (!ready) begin
+        ready = 1;
+        for (int q = 0; q < num_queues; q++) if (ports[queue_port(q)] && !fc_seen[q]) ready = 0;
+        if (!ready) @(posedge clk_core);
+        if (cycle - start > 2000) begin
+          fail($sformatf("%s: not every queue of ports 0x%0h sent its first UpdateFC", where, ports));
+          return;
+        end
+      end
+    endtask
+
+    // Port enables, as the partner sees them
+    task automatic set_port_enable(input logic [3:0] value);
+      for (int p = 0; p < 4; p++) begin
+        if (value[p] && !port_enable_reg[p]) begin
+          for (int q = 0; q < num_queues; q++) begin
+            if (queue_port(q) != p) continue;
+            fc_seen[q] = 0;
+            res_hdr[q] = res_hdr_reg[q];
+            res_data[q] = res_data_reg[q];
+          end
+          fc_allowed[p] = 1;
+        end
+      end
+      reg_write(ADDR_PORT_ENABLE, {28'h0, value});
+      for (int p = 0; p < 4; p++) if (!value[p]) fc_allowed[p] = 0;
+      port_enable_reg = value;
+    endtask
+
+    task automatic wait_idle_status(input logic [3:0] ports, input string where);
+      logic [31:0] status;
+      for (int i = 0; i < 50; i++) begin
+        reg_read(ADDR_PORT_STATUS, status);
+        if ((status[11:8] & ports) == ports) return;
+      end
+      fail($sformatf("%s: ports 0x%0h never became idle (PORT_STATUS 0x%08h)", where, ports, status));
+    endtask
+
+    // Reservations are read at a port's enable, so every port is cycled
+    task automatic reconfigure(input int hdr[64], input int data[64], input int new_pool_hdr, input int new_pool_data);
+      int committed = 0;
+      for (int q = 0; q < num_queues; q++) committed += 7 * hdr[q] + data[q];
+      if (committed > COMMIT_LIMIT) fail($sformatf("bench error: reservations commit %0d quarter cells", committed));
+      drain("before reconfiguration");
+      set_port_enable(4'h0);
+      wait_idle_status(4'hF, "reconfiguration");
+      for (int q = 0; q < num_queues; q++) reg_write(ADDR_RES + 12'(q), {5'h0, 11'(data[q]), 9'h0, 7'(hdr[q])});
+      reg_write(ADDR_POOL_HDR, new_pool_hdr);
+      reg_write(ADDR_POOL_DATA, new_pool_data);
+      set_port_enable(4'hF);
+      wait_ports_ready(4'hF, "reconfiguration");
+    endtask
+
+    // Reservation plans
+    task automatic plan_generous(output int hdr[64], output int data[64]);
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 2;
+        data[q] = 8;
+      end
+      for (int p = 0; p < 4; p++) begin
+        hdr[qnum(p, 0, 0)] = 8;
+        data[qnum(p, 0, 0)] = 260;
+        hdr[qnum(p, 0, 1)] = 6;
+        data[qnum(p, 0, 1)] = 8;
+        hdr[qnum(p, 0, 2)] = 6;
+        data[qnum(p, 0, 2)] = 128;
+      end
+    endtask
+
+    task automatic plan_single(input int target, input int target_hdr, input int target_data, output int hdr[64], output int data[64]);
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 1;
+        data[q] = 4;
+      end
+      hdr[target] = target_hdr;
+      data[target] = target_data;
+    endtask
+
+    task automatic set_tc_maps_spread();
+      logic [15:0] value;
+      for (int p = 0; p < 4; p++) begin
+        value = 0;
+        for (int t = 0; t < 8; t++) value[2 * t +: 2] = 2'(t % num_vc);
+        reg_write(ADDR_TC_MAP + 12'(p), value);
+      end
+    endtask
+
+    task automatic set_tc_maps_random();
+      logic [15:0] value;
+      for (int p = 0; p < 4; p++) begin
+        value = 0;
+        for (int t = 0; t < 8; t++) value[2 * t +: 2] = (t < num_vc) ? 2'(t) : 2'(urange(0, num_vc - 1));
+        reg_write(ADDR_TC_MAP + 12'(p), value);
+      end
+    endtask
+
+    task automatic gen_all(input bit on);
+      for (int q = 0; q < 64; q++) gen_queue[q] = on && (q < num_queues);
+    endtask
+
+    task automatic profile_default();
+      prof_max_dc = 256;
+      prof_small_pct = 50;
+      prof_medium_pct = 30;
+      prof_4dw_pct = 40;
+      prof_td_pct = 20;
+      prof_prefix_pct = 10;
+      prof_ro_pct = 20;
+      prof_ido_pct = 20;
+      prof_rid_count = 4;
+      prof_posted_rid_count = 4;
+      prof_rid_base = 0;
+      prof_cells = 0;
+      prof_ecrc2 = 0;
+      gen_depth = 2;
+      for (int q = 0; q < 64; q++) queue_weight[q] = 10;
+      for (int p = 0; p < 4; p++) port_idle_pct[p] = 0;
+    endtask
+
+    task automatic arbiter_default();
+      arb_on = 1;
+      grant_pct = 100;
+      grant_delay_max = 0;
+      credit_mode = 0;
+      credit_delay_max = 0;
+      backlog_limit = 8;
+      for (int c = 0; c < 3; c++) withhold[c] = 0;
+      for (int p = 0; p < 4; p++) withhold_port[p] = 0;
+      for (int q = 0; q < 64; q++) withhold_queue[q] = 0;
+    endtask
+
+    // Random traffic for a number of TLPs
+    task automatic run_traffic(input int tlps, input string where);
+      longint start = cycle;
+      gen_budget = tlps;
+      gen_on = 1;
+      while (gen_budget > 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 50 * tlps + 20000) begin
+          fail($sformatf("%s: the generator stalled:%s", where, state_summary()));
+          return;
+        end
+      end
+    endtask
+
+    // Queue one directed TLP on its port
+    task automatic send_direct(input Tlp t);
+      direct[t.port].push_back(t);
+    endtask
+
+    // Resets
+    task automatic models_core_reset();
+      for (int q = 0; q < 64; q++) begin
+        if (requested_q[q].size() > 0) stale_candidate.push_back(requested_q[q][0]);
+        fc_seen[q] = 0;
+        fc_limit_h[q] = 0;
+        fc_limit_d[q] = 0;
+        consumed_h[q] = 0;
+        consumed_d[q] = 0;
+        base_h[q] = 0;
+        base_d[q] = 0;
+        sent_h[q] = 0;
+        sent_d[q] = 0;
+        left_h[q] = 0;
+        left_d[q] = 0;
+        epoch[q]++;
+        pend[q].delete();
+        stored_q[q].delete();
+        requested_q[q].delete();
+        res_hdr_reg[q] = (q < num_queues) ? DEFAULT_RES_HDR : 0;
+        res_data_reg[q] = (q < num_queues) ? DEFAULT_RES_DATA : 0;
+        res_hdr[q] = res_hdr_reg[q];
+        res_data[q] = res_data_reg[q];
+      end
+      for (int p = 0; p < 4; p++) begin
+        direct[p].delete();
+        cur[p] = null;
+        open_cut[p] = null;
+        port_paused[p] = 0;
+        fc_allowed[p] = 1;
+        tc_map[p] = 16'h0;
+      end
+      for (int i = 0; i < 16; i++) posted_list[i].delete();
+      granted_fifo.delete();
+      xb_cur = null;
+      xb_hold_armed = 0;
+      fc_hold_armed = 0;
+      req_hold_armed = 0;
+      for (int c = 0; c < 3; c++) begin
+        outstanding[c] = 0;
+        credit_due[c].delete();
+      end
+      stale_grants.delete();
+      port_enable_reg = 4'hF;
+      pool_hdr = 64;
+      pool_data = 512;
+      inject_mode = 0;
+      for (int i = 0; i < 6; i++) exp_count[i] = 0;
+    endtask
+
+    // A core reset of the given length, asserted now. With edges set, the last
+    // cycle in reset and the first cycle after it carry a stray cell and a
+    // grant for an idle queue: the first pair must be ignored, the second counted.
+    task automatic pulse_core_reset(input int cycles, input bit edges);
+      rst_core_n = 1'b0;
+      core_in_reset = 1;
+      core_reset_count++;
+      models_core_reset();
+      #(cycles * period_ns);
+      rst_core_n = 1'b1;
+      if (edges) edge_plan = 1;
+      @(posedge clk_core);
+      @(posedge clk_core);
+      #(SKEW_NS);
+      reset_check_cycle = cycle;
+      core_in_reset = 0;
+      if (edges) wait_cycles(2);
+    endtask
+
+    task automatic pulse_reg_reset(input int cycles);
+      rst_reg_n = 1'b0;
+      reg_in_reset = 1;
+      reg_abort = 1;
+      reg_req = 1'b0;
+      rdata_valid = 0;
+      reg_read_window = 0;
+      #(cycles * reg_period_ns);
+      rst_reg_n = 1'b1;
+      @(posedge clk_reg);
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b0) fail("reg_ack is not low at the end of the register port reset");
+      reg_in_reset = 0;
+      reg_abort = 0;
+      reg_late_ok = 1;
+    endtask
+
+    // Place an asynchronous event away from either clock edge
+    task automatic mid_core_cycle();
+      @(posedge clk_core);
+      #(period_ns * (0.2 + 0.6 * real'(urange(0, 99)) / 100.0));
+    endtask
+
+    // Start of every run
+    task automatic power_on();
+      logic [31:0] id;
+      logic [41:0] raw;
+      clear_state();
+      for (int q = 0; q < 64; q++) begin
+        res_hdr_reg[q] = DEFAULT_RES_HDR;
+        res_data_reg[q] = DEFAULT_RES_DATA;
+        res_hdr[q] = DEFAULT_RES_HDR;
+        res_data[q] = DEFAULT_RES_DATA;
+        queue_weight[q] = 10;
+      end
+      for (int p = 0; p < 4; p++) begin
+        fc_allowed[p] = 1;
+        tc_map[p] = 16'h0;
+      end
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      repeat (6) @(posedge clk_reg);
+      #(0.37 * period_ns);
+      rst_core_n = 1'b1;
+      rst_reg_n = 1'b1;
+      fork
+        begin
+          @(posedge clk_core);
+          @(posedge clk_core);
+          #(SKEW_NS);
+          core_in_reset = 0;
+          bench_started = 1;
+        end
+        begin
+          @(posedge clk_reg);
+          @(posedge clk_reg);
+          reg_in_reset = 0;
+        end
+      join
+      reg_read(ADDR_ID, id);
+      if (id[31:2] !== 30'h12545340 || id[1:0] == 2'd0)
+        fail($sformatf("ID reads 0x%08h, expected 0x49514D00 plus NUM_VC of 1 to 3", id));
+      num_vc = (id[1:0] == 2'd0 || $isunknown(id[1:0])) ? 2 : int'(id[1:0]);
+      num_queues = 12 * num_vc;
+      for (int q = num_queues; q < 64; q++) begin
+        res_hdr_reg[q] = 0;
+        res_data_reg[q] = 0;
+        res_hdr[q] = 0;
+        res_data[q] = 0;
+      end
+      $display("INFO NUM_VC %0d, %0d queues", num_vc, num_queues);
+      while (raw_updates.size() > 0) begin
+        raw = raw_updates.pop_front();
+        process_update(raw[41:40], raw[39:38], raw[37:36], raw[35:28], raw[27:16]);
+      end
+      wait_ports_ready(4'hF, "start");
+      profile_default();
+      arbiter_default();
+      ingress_on = 1;
+    endtask
+
+    // Throughput over a window
+    task automatic measure(input int warmup, input int length, output real gbps, output real in_rate, output real out_rate);
+      wait_cycles(warmup);
+      window_in = 0;
+      window_out = 0;
+      window_cycles = 0;
+      window_start_ns = longint'($realtime);
+      window_on = 1;
+      wait_cycles(length);
+      window_on = 0;
+      window_end_ns = longint'($realtime);
+      in_rate = real'(window_in) / real'(window_cycles);
+      out_rate = real'(window_out) / real'(window_cycles);
+      gbps = 512.0 * ((in_rate < out_rate) ? in_rate : out_rate);
+    endtask
+
+    // Grant latency with the egress idle
+    task automatic latency_probes(input int count, input int q, input int max_len);
+      Tlp t;
+      for (int i = 0; i < count; i++) begin
+        t = build_tlp(queue_port(q), pick_tc(queue_port(q), queue_vc(q)), KIND_MWR, urange(1, max_len), chance(50), 0, 0, 0, 0,
+                      16'h0100, 6'(rand32()));
+        if (t.queue != q) fail("bench error: probe queue");
+        send_direct(t);
+        wait_quiet("latency probe", 5000);
+        wait_cycles(urange(2, 12));
+      end
+    endtask
+
+    // Tests
+
+    task automatic test_workload();
+      int hdr[64];
+      int data[64];
+      real gbps;
+      real in_rate;
+      real out_rate;
+      set_tc_maps_spread();
+      plan_generous(hdr, data);
+      reconfigure(hdr, data, 1023, 4095);
+      arbiter_default();
+      profile_default();
+      prof_small_pct = 40;
+      prof_medium_pct = 40;
+      gen_all(1);
+      gen_depth = 3;
+      ingress_idle_pct = 0;
+      gen_budget = 1000000;
+      gen_on = 1;
+      measure(2000, 12000, gbps, in_rate, out_rate);
+      gen_on = 0;
+      $display("INFO workload: %0.4f cells in and %0.4f cells out per cycle", in_rate, out_rate);
+      drain("workload");
+      latency_probes(12, qnum(0, 0, 0), 64);
+      latency_probes(4, qnum(3, 0, 0), 1024);
+      check_counters("workload");
+      $display("FIGURE throughput_gbps %0.1f", gbps);
+      $display("FIGURE window_start_ns %0d", window_start_ns);
+      $display("FIGURE window_end_ns %0d", window_end_ns);
+    endtask
+
+    task automatic test_mixed();
+      int hdr[64];
+      int data[64];
+      set_tc_maps_random();
+      plan_generous(hdr, data);
+      reconfigure(hdr, data, urange(16, 1023), urange(128, 4095));
+      arbiter_default();
+      grant_pct = urange(40, 100);
+      grant_delay_max = urange(0, 24);
+      credit_mode = (seed % 2 == 0) ? 1 : 0;
+      credit_delay_max = urange(0, 12);
+      backlog_limit = urange(4, 16);
+      ingress_idle_pct = urange(0, 30);
+      profile_default();
+      gen_all(1);
+      fork
+        run_traffic(4000, "mixed");
+        begin
+          logic [31:0] free;
+          while (gen_budget > 0) begin
+            reg_read(ADDR_FREE_CELLS, free);
+            if (free < 264 || free > 1024) fail($sformatf("FREE_CELLS reads %0d during traffic, outside 264 to 1024", free));
+            wait_cycles(urange(200, 1500));
+            if (chance(50)) begin
+              withhold[urange(0, 2)] = 1;
+              wait_cycles(urange(100, 600));
+              for (int c = 0; c < 3; c++) withhold[c] = 0;
+            end
+          end
+        end
+      join
+      drain("mixed");
+      check_counters("mixed");
+      $display("INFO mixed: TLPs of 1 cell by class %0d/%0d/%0d, of more cells %0d/%0d/%0d, largest %0d cells",
+               seen_single[0], seen_single[1], seen_single[2], seen_multi[0], seen_multi[1], seen_multi[2], max_tlp_cells);
+      for (int c = 0; c < 3; c++)
+        if (seen_single[c] == 0 || seen_multi[c] == 0) fail($sformatf("mixed: class %0d lacked single-cell or multi-cell TLPs", c));
+      if (max_tlp_cells != 65) fail("mixed: no 65-cell TLP was sent");
+    endtask
+
+    task automatic test_order();
+      int pv0;
+      longint start;
+      int hdr[64];
+      int data[64];
+      set_tc_maps_random();
+      reg_write(ADDR_TC_MAP, 16'h0);
+
+      // small reservations elsewhere leave the committed space to port 0 VC 0
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = (q < 3) ? DEFAULT_RES_HDR : 2;
+        data[q] = (q < 3) ? DEFAULT_RES_DATA : 8;
+      end
+      reconfigure(hdr, data, 1023, 4095);
+      profile_default();
+      prof_max_dc = 2;
+      prof_small_pct = 100;
+      prof_prefix_pct = 5;
+      // first every read and completion may pass, with IDs apart from the posted one
+      prof_ro_pct = 100;
+      prof_ido_pct = 100;
+      prof_posted_rid_count = 1;
+      prof_rid_base = 1;
+      prof_rid_count = 2;
+      // posted traffic on port 0 alone, so that its withheld requests starve no other queue
+      gen_all(0);
+      for (int q = 0; q < num_queues; q++) gen_queue[q] = (queue_port(q) == 0) || (q % 3 != 0);
+      queue_weight[qnum(0, 0, 0)] = 60;
+      queue_weight[qnum(0, 0, 1)] = 20;
+      queue_weight[qnum(0, 0, 2)] = 20;
+      for (int p = 1; p < 4; p++) port_idle_pct[p] = 70;
+      gen_depth = 3;
+      ingress_idle_pct = 0;
+      arbiter_default();
+      grant_delay_max = 4;
+      gen_budget = 1000000;
+      gen_on = 1;
+      for (int round = 0; round < 6; round++) begin
+        if (round == 3) begin
+          prof_ro_pct = 50;
+          prof_ido_pct = 50;
+          prof_posted_rid_count = 2;
+          prof_rid_base = 0;
+          prof_rid_count = 3;
+        end
+        withhold_queue[qnum(0, 0, 0)] = 1;
+        wait_cycles(1500);
+        withhold_queue[qnum(0, 0, 0)] = 0;
+        start = cycle;
+        while (stored_q[qnum(0, 0, 0)].size() + requested_q[qnum(0, 0, 0)].size() > 0 && cycle - start < 1500) @(posedge clk_core);
+      end
+      gen_on = 0;
+      drain("order");
+      check_counters("order");
+      pv0 = 0;
+      $display("INFO order: %0d posted TLPs stored on port 0 VC 0, up to %0d posted TLPs waiting at the arrival of a read or completion, %0d RO and %0d IDO passes",
+               posted_stored[pv0], max_posted_waiting, ro_passes, ido_passes);
+      if (posted_stored[pv0] <= 256) fail("order: fewer than 257 posted TLPs stored on port 0 VC 0");
+      if (max_posted_waiting < 100) fail("order: no read or completion arrived behind 100 waiting posted TLPs");
+      if (ro_passes == 0) fail("order: no completion with RO passed a waiting posted TLP");
+      if (ido_passes == 0) fail("order: no IDO TLP passed a waiting posted TLP of another requester");
+    endtask
+
+    task automatic test_credits();
+      logic [31:0] free;
+      longint stored_cells;
+      longint committed;
+      longint before_h[64];
+      longint before_d[64];
+      longint last_in;
+      Tlp t;
+      int qa;
+      int qb;
+      set_tc_maps_spread();
+
+      // largest pool, grants held, two-cell TLPs with ECRC until the credits run out
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      profile_default();
+      prof_ecrc2 = 1;
+      gen_all(1);
+      for (int c = 0; c < 3; c++) withhold[c] = 1;
+      gen_budget = 1000000;
+      gen_on = 1;
+      last_in = -1;
+      while (cells_in != last_in) begin
+        last_in = cells_in;
+        wait_cycles(400);
+      end
+      reg_read(ADDR_FREE_CELLS, free);
+      stored_cells = 0;
+      for (int q = 0; q < num_queues; q++) begin
+        foreach (stored_q[q][i]) stored_cells += stored_q[q][i].out_cells;
+        foreach (requested_q[q][i]) stored_cells += requested_q[q][i].out_cells;
+      end
+      $display("INFO credits: %0d cells stored with the pool at its largest, FREE_CELLS %0d", stored_cells, free);
+      if (stored_cells > 760) fail($sformatf("credits: %0d cells stored, more than the 760 that the committed space allows", stored_cells));
+      if (stored_cells < 400) fail($sformatf("credits: only %0d cells stored with the largest pool", stored_cells));
+      if (free != 1024 - stored_cells) fail($sformatf("credits: FREE_CELLS reads %0d with %0d cells stored", free, stored_cells));
+
+      // reserved plus borrowed credits, which the allocated counters give while nothing leaves
+      committed = 0;
+      for (int q = 0; q < num_queues; q++)
+        committed += 7 * (fc_limit_h[q] - base_h[q] - left_h[q]) + (fc_limit_d[q] - base_d[q] - left_d[q]);
+      $display("INFO credits: committed space %0d quarter cells", committed);
+      if (committed > COMMIT_LIMIT || committed < COMMIT_LIMIT - 11)
+        fail($sformatf("credits: committed space is %0d quarter cells when borrowing stops, expected 3029 to 3040", committed));
+
+      // a pool smaller than what is borrowed
+      reg_write(ADDR_POOL_HDR, 0);
+      reg_write(ADDR_POOL_DATA, 0);
+      gen_on = 0;
+      for (int c = 0; c < 3; c++) withhold[c] = 0;
+      for (int q = 0; q < num_queues; q++) pend[q].delete();
+      drain("credits, pool below borrowed");
+      check_counters("credits, fill");
+
+      // no borrowing with an empty pool
+      for (int c = 0; c < 3; c++) withhold[c] = 1;
+      wait_cycles(48);
+      for (int q = 0; q < num_queues; q++) begin
+        before_h[q] = fc_limit_h[q];
+        before_d[q] = fc_limit_d[q];
+      end
+      profile_default();
+      prof_max_dc = 32;
+      gen_budget = 1000000;
+      gen_on = 1;
+      wait_cycles(1500);
+      gen_on = 0;
+      for (int q = 0; q < num_queues; q++) begin
+        if (fc_limit_h[q] != before_h[q] || fc_limit_d[q] != before_d[q])
+          fail($sformatf("credits: queue %0d advertised credits with an empty pool and nothing leaving", q));
+        pend[q].delete();
+      end
+      for (int c = 0; c < 3; c++) withhold[c] = 0;
+      drain("credits, empty pool");
+
+      // flow-control errors: one over the header credits, one over the data credits
+      qa = qnum(1, 0, 0);
+      qb = qnum(2, 0, 2);
+      withhold[0] = 1;
+      for (int i = 0; i < res_hdr[qa]; i++) send_direct(build_tlp(1, pick_tc(1, 0), KIND_MWR, 4, 0, 0, 0, 0, 0, 16'h0100, 6'd3));
+      wait_cycles(200);
+      if (fc_limit_h[qa] != consumed_h[qa]) fail("credits: header credits of the test queue not used up");
+      t = build_tlp(1, pick_tc(1, 0), KIND_MWR, 4, 0, 0, 0, 0, 0, 16'h0100, 6'd3);
+      t.check_credits = 0;
+      t.fate = FATE_FC_ERROR;
+      send_direct(t);
+      t = build_tlp(2, pick_tc(2, 0), KIND_CPLD, 4 * res_data[qb] + 4, 0, 0, 0, 0, 0, 16'h0100, 6'd4);
+      t.check_credits = 0;
+      t.fate = FATE_FC_ERROR;
+      send_direct(t);
+      wait_cycles(200);
+      withhold[0] = 0;
+      drain("credits, flow-control errors");
+      check_counters("credits, flow-control errors");
+
+      // ordinary traffic again with the pool restored
+      reg_write(ADDR_POOL_HDR, 200);
+      reg_write(ADDR_POOL_DATA, 1600);
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      run_traffic(600, "credits, restored");
+      drain("credits, restored");
+      check_counters("credits, restored");
+    endtask
+
+    task automatic test_reqcredit();
+      longint start;
+      bit flowing;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      profile_default();
+      prof_max_dc = 16;
+      gen_all(1);
+
+      // credits returned beyond 8 are ignored; each class on its own port so no ordering holds it
+      extra_credit_cycles = 20;
+      wait_cycles(40);
+      gen_all(0);
+      for (int q = 0; q < num_queues; q++) gen_queue[q] = queue_port(q) == q % 3;
+      for (int c = 0; c < 3; c++) withhold[c] = 1;
+      gen_budget = 40 * num_queues;
+      gen_on = 1;
+      start = cycle;
+      while (!(outstanding[0] == 8 && outstanding[1] == 8 && outstanding[2] == 8) && cycle - start < 20000) @(posedge clk_core);
+      wait_cycles(300);
+      for (int c = 0; c < 3; c++)
+        if (outstanding[c] != 8) fail($sformatf("reqcredit: %0d requests of class %0d outstanding with grants held, expected 8", outstanding[c], c));
+      for (int c = 0; c < 3; c++) withhold[c] = 0;
+      drain("reqcredit, held grants");
+      gen_all(1);
+
+      // non-posted grants held, posted and completions must flow
+      withhold[1] = 1;
+      gen_budget = 1000000;
+      gen_on = 1;
+      wait_cycles(6000);
+      gen_on = 0;
+      for (int q = 0; q < num_queues; q++) if (q % 3 != 1) pend[q].delete();
+      start = cycle;
+      while (cycle - start < 20000) begin
+        flowing = 0;
+        for (int q = 0; q < num_queues; q++) begin
+          if (q % 3 == 1) continue;
+          if (pend[q].size() > 0 || stored_q[q].size() > 0 || requested_q[q].size() > 0) flowing = 1;
+        end
+        for (int p = 0; p < 4; p++) if (cur[p] != null && cur[p].cls != 1) flowing = 1;
+        if (!flowing) break;
+        @(posedge clk_core);
+      end
+      if (cycle - start >= 20000) fail($sformatf("reqcredit: posted or completion TLPs stuck while non-posted grants are held:%s", state_summary()));
+      if (outstanding[1] != 8) fail($sformatf("reqcredit: %0d non-posted requests outstanding while held, expected 8", outstanding[1]));
+      withhold[1] = 0;
+      drain("reqcredit, held non-posted grants");
+      check_counters("reqcredit");
+    endtask
+
+    task automatic inject_case(input int port, input int cells, input int at_cell, input bit double, input int word, input int bit_index);
+      Tlp t;
+      logic [31:0] value;
+      int len = (cells == 1) ? 4 : 16 * cells - 4;
+      t = build_tlp(port, pick_tc(port, 0), KIND_MWR, len, 1, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+      if (t.cells != cells) fail("bench error: injection TLP size");
+      if (at_cell > 0) t.pause_after = at_cell;
+      for (int p = 0; p < 4; p++) if (p != port) port_paused[p] = 1;
+      while (cur[0] != null || cur[1] != null || cur[2] != null || cur[3] != null) @(posedge clk_core);
+      if (at_cell > 0) begin
+        send_direct(t);
+        while (!port_paused[port]) @(posedge clk_core);
+      end
+      wait_cycles(20);
+      reg_write(ADDR_INJECT, {21'h0, 6'(bit_index), 3'(word), double, 1'b1});
+      expect_reg(ADDR_INJECT, 32'h1, 32'h1, "INJECT armed");
+      inject_mode = double ? 2 : 1;
+      inject_word = word;
+      inject_bit = bit_index;
+      if (at_cell > 0) port_paused[port] = 0;
+      else send_direct(t);
+      wait_quiet("injection", 5000);
+      expect_reg(ADDR_INJECT, 32'h1, 32'h0, "INJECT after the injection");
+      for (int p = 0; p < 4; p++) port_paused[p] = 0;
+    endtask
+
+    task automatic test_errors();
+      Tlp t;
+      Tlp b;
+      int kind;
+      int choice;
+      logic [15:0] map;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      arbiter_default();
+      profile_default();
+      prof_max_dc = 32;
+
+      // buffer errors
+      inject_case(0, 1, 0, 0, urange(0, 7), urange(0, 63));
+      inject_case(0, 1, 0, 1, urange(0, 7), urange(0, 62));
+      inject_case(1, 5, 0, 1, urange(0, 7), urange(0, 62));
+      inject_case(2, 5, 2, 1, urange(0, 7), urange(0, 62));
+      inject_case(3, 5, 4, 1, urange(0, 7), urange(0, 62));
+      inject_case(0, 3, 2, 0, urange(0, 7), urange(0, 63));
+      inject_case(1, 2, 1, 1, 7, 63);
+      inject_case(2, 4, 0, 0, 0, 0);
+      drain("errors, injection");
+      check_counters("errors, injection");
+
+      // malformed TLPs on port 0 while the other ports carry traffic
+      map = tc_map[0];
+      map[15:14] = 2'd3;
+      reg_write(ADDR_TC_MAP, map);
+      gen_all(0);
+      for (int q = 0; q < num_queues; q++) gen_queue[q] = queue_port(q) != 0;
+      gen_budget = 1000000;
+      gen_on = 1;
+      for (int i = 0; i < 40; i++) begin
+        choice = urange(0, 8);
+        kind = (urange(0, 2) == 0) ? KIND_ATOMIC : (chance(50) ? KIND_MWR : KIND_CPLD);
+        t = build_tlp(0, urange(0, 6) % num_vc, kind, 4 * urange(8, 31), chance(50), chance(30), urange(0, 2), 0, 0,
+                      16'h0100, 6'(rand32()));
+        case (choice)
+          0: make_short(t, urange(1, t.cells - 1));
+          1: make_long(t, urange(1, 3));
+          2: begin
+            make_cut(t, urange(1, t.cells - 1));
+            send_direct(t);
+            t = build_tlp(0, 0, KIND_MRD, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+            t.fate = FATE_DROP;
+          end
+          3: t = make_stray(0);
+          4: begin
+            t = build_tlp(0, 0, KIND_CPL, 4, 0, 0, 5, 0, 0, 16'h0100, 6'(rand32()));
+            t.fate = FATE_DROP;
+          end
+          5: begin
+            t = build_tlp(0, 7, KIND_MWR, urange(1, 32), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+            t.check_credits = 0;
+            t.fate = FATE_DROP;
+          end
+          6: begin
+            t = build_tlp(0, 0, KIND_MWR, urange(1, 12), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+            make_long(t, urange(1, 3));
+          end
+          7: begin
+            // a second in_sop while the cut-off TLP's successor is being dropped
+            make_cut(t, urange(1, t.cells - 1));
+            send_direct(t);
+            b = build_tlp(0, 0, KIND_MWR, 4 * urange(8, 31), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+            make_cut(b, urange(1, b.cells - 1));
+            b.fate = FATE_DROP;
+            send_direct(b);
+            t = build_tlp(0, 0, KIND_MRD, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+            t.fate = FATE_DROP;
+          end
+          default: ;
+        endcase
+        send_direct(t);
+        wait_cycles(urange(0, 40));
+      end
+      send_direct(build_tlp(0, 0, KIND_MRD, 1, 0, 0, 0, 0, 0, 16'h0100, 6'd1));
+      gen_on = 0;
+      drain("errors, malformed");
+      check_counters("errors, malformed");
+
+      // a disabled port drops what it receives
+      reg_write(ADDR_TC_MAP, tc_map[0] & 16'h3FFF);
+      set_port_enable(4'h7);
+      wait_idle_status(4'h8, "errors, disabled port");
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h00807, "errors, port 3 disabled and idle");
+      for (int i = 0; i < 3; i++) begin
+        t = build_tlp(3, 0, KIND_MWR, urange(1, 16), 0, 0, 0, 0, 0, 16'h0100, 6'd5);
+        t.check_credits = 0;
+        t.fate = FATE_DROP;
+        send_direct(t);
+      end
+      wait_quiet("errors, disabled port", 2000);
+      wait_cycles(20);
+      set_port_enable(4'hF);
+      wait_ports_ready(4'h8, "errors, port 3 enabled again");
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      run_traffic(300, "errors, after enable");
+      drain("errors, after enable");
+      check_counters("errors, disabled port");
+    endtask
+
+    task automatic test_stream();
+      int hdr[64];
+      int data[64];
+      int q0;
+      int sizes[3] = '{1, 2, 5};
+      real gbps;
+      real in_rate;
+      real out_rate;
+      q0 = qnum(0, 0, 0);
+      plan_single(q0, (num_vc == 3) ? 56 : 64, 512, hdr, data);
+      reconfigure(hdr, data, 1023, 4095);
+      arbiter_default();
+      ingress_idle_pct = 0;
+      foreach (sizes[i]) begin
+        profile_default();
+        prof_cells = sizes[i];
+        gen_all(0);
+        gen_queue[q0] = 1;
+        gen_depth = 4;
+        gen_budget = 1000000;
+        gen_on = 1;
+        measure(600, 4000, gbps, in_rate, out_rate);
+        gen_on = 0;
+        $display("INFO stream of %0d-cell TLPs: %0.4f cells in and %0.4f cells out per cycle", sizes[i], in_rate, out_rate);
+        $display("FIGURE stream_%0dcell_gbps %0.1f", sizes[i], gbps);
+        if (gbps < 504.0) fail($sformatf("stream of %0d-cell TLPs on one queue reached %0.1f Gb/s", sizes[i], gbps));
+        drain("stream");
+      end
+      latency_probes(10, q0, 16);
+      latency_probes(6, q0, 1024);
+      check_counters("stream");
+    endtask
+
+    task automatic core_reset_mid_traffic(input int round);
+      logic [31:0] value;
+      Tlp old;
+      longint start;
+      set_tc_maps_random();
+      reg_write(ADDR_POOL_HDR, 300);
+      reg_write(ADDR_RES + 1, 32'h00100008);
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      arbiter_default();
+      grant_delay_max = urange(0, 30);
+      gen_budget = 1000000;
+      gen_on = 1;
+      wait_cycles(urange(500, 2500));
+      start = cycle;
+      while (round == 0 && xb_cur == null && cycle - start < 5000) @(posedge clk_core);
+      stale_candidate.delete();
+      #(period_ns * (0.2 + 0.6 * real'(urange(0, 99)) / 100.0));
+      gen_on = 0;
+      pulse_core_reset(4, 1);
+      wait_ports_ready(4'hF, "core reset");
+      if (stale_candidate.size() > 0) begin
+        old = stale_candidate[0];
+        stale_grants.push_back(old.queue);
+        wait_cycles(4);
+      end
+      expect_reg(ADDR_PORT_ENABLE, 32'hF, 32'hF, "PORT_ENABLE after the core reset");
+      expect_reg(ADDR_POOL_HDR, 32'h3FF, 32'd64, "POOL_HDR after the core reset");
+      expect_reg(ADDR_TC_MAP, 32'hFFFF, 32'h0, "TC_MAP after the core reset");
+      expect_reg(ADDR_RES + 1, 32'h07FF007F, 32'h00200004, "RES after the core reset");
+      expect_reg(ADDR_FREE_CELLS, 32'h7FF, 32'd1024, "FREE_CELLS after the core reset");
+      check_counters("core reset");
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      arbiter_default();
+      run_traffic(300, "after core reset");
+      drain("after core reset");
+    endtask
+
+    // Sweep a reset over every clk_reg cycle of one write handshake
+    task automatic reset_sweep(input bit core, input bit register, input int points);
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] prior;
+      logic [31:0] rdata;
+      logic [31:0] mask;
+      logic [11:0] addr;
+      bit completed;
+      bit acked;
+      bit done_before;
+      bit inject;
+      inject = register && !core;
+      addr = inject ? ADDR_INJECT : ADDR_POOL_HDR;
+      mask = inject ? 32'h7FE : 32'h3FF;
+      reg_read(addr, prior);
+      for (int k = 0; k < points; k++) begin
+        expected = inject ? {21'h0, 10'(rand32()), 1'b0} : 32'(urange(100, 1000));
+        if (chance(50) && !inject) begin
+          gen_all(1);
+          profile_default();
+          prof_max_dc = 16;
+          gen_budget = urange(5, 40);
+          gen_on = 1;
+        end
+        reg_ack_seen = 0;
+        acked = 0;
+        done_before = 0;
+        fork
+          reg_access(1, addr, expected, rdata, completed);
+          begin
+            @(posedge clk_reg);
+            repeat (k) @(posedge clk_reg);
+            #(reg_period_ns * (0.1 + 0.8 * real'(urange(0, 99)) / 100.0));
+            acked = reg_ack_seen || reg_ack === 1'b1;
+            done_before = !reg_busy;
+            if (core) gen_on = 0;
+            fork
+              if (core) pulse_core_reset(4, 0);
+              if (register) pulse_reg_reset(4);
+            join
+          end
+        join
+        if (register) begin
+          // first access in the cycle after the register port reset ends
+          reg_access(0, addr, 32'h0, value, completed, 1);
+          if (!completed) fail($sformatf("reset sweep point %0d: the first access after the register port reset did not complete", k));
+        end else begin
+          if (!completed) fail($sformatf("reset sweep point %0d: the write held over the core reset did not complete", k));
+          reg_read(addr, value);
+        end
+        if (!core) begin
+          if (done_before ? ((value & mask) !== (expected & mask))
+                          : ((value & mask) !== (expected & mask) && (value & mask) !== (prior & mask)))
+            fail($sformatf("register port reset at cycle %0d of a write handshake: INJECT reads 0x%03h, expected 0x%03h%s",
+                           k, value & mask, expected & mask, done_before ? "" : $sformatf(" or 0x%03h", prior & mask)));
+        end else if (done_before) begin
+          if ((value & mask) !== 32'd64)
+            fail($sformatf("reset after a completed write (point %0d): POOL_HDR reads %0d, expected its reset value 64", k, value & mask));
+        end else if (!register && !acked) begin
+          if ((value & mask) !== (expected & mask))
+            fail($sformatf("core reset at cycle %0d of a write handshake: POOL_HDR reads %0d, expected the held write %0d", k, value & mask, expected));
+        end else begin
+          if ((value & mask) !== (expected & mask) && (value & mask) !== 32'd64)
+            fail($sformatf("reset at cycle %0d of a write handshake: POOL_HDR reads %0d, expected %0d or 64", k, value & mask, expected));
+        end
+        prior = inject ? {21'h0, 10'(k + 1), 1'b0} : 32'(200 + k);
+        reg_write(addr, prior);
+        expect_reg(addr, mask, prior, "after a reset sweep point");
+        if (core) wait_ports_ready(4'hF, "reset sweep");
+      end
+    endtask
+
+    task automatic test_core_reset();
+      for (int round = 0; round < 3; round++) core_reset_mid_traffic(round);
+      reset_sweep(1, 0, 24);
+      reg_write(ADDR_POOL_HDR, 64);
+      profile_default();
+      gen_all(1);
+      arbiter_default();
+      run_traffic(200, "core reset, end");
+      drain("core reset, end");
+      check_counters("core reset, end");
+    endtask
+
+    task automatic test_reg_reset();
+      logic [31:0] value;
+      bit completed;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 555);
+      for (int i = 0; i < 3; i++) send_direct(make_stray(3));
+      wait_quiet("register reset, strays", 1000);
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      arbiter_default();
+      grant_delay_max = 8;
+      fork
+        begin
+          gen_budget = 1000000;
+          gen_on = 1;
+          wait_cycles(20000);
+        end
+        begin
+          reset_sweep(0, 1, 24);
+          // register port reset with no access in flight, then an access at once
+          for (int i = 0; i < 4; i++) begin
+            @(posedge clk_reg);
+            #(reg_period_ns * 0.3);
+            pulse_reg_reset(4);
+            reg_access(0, ADDR_POOL_HDR, 0, value, completed, 1);
+            if (value[9:0] !== 10'd555) fail($sformatf("POOL_HDR reads %0d after a register port reset, expected 555", value[9:0]));
+          end
+        end
+      join
+      gen_on = 0;
+      drain("register reset");
+      check_counters("register reset");
+    endtask
+
+    task automatic test_both_reset();
+      for (int round = 0; round < 2; round++) begin
+        set_tc_maps_random();
+        profile_default();
+        prof_max_dc = 32;
+        gen_all(1);
+        arbiter_default();
+        gen_budget = 1000000;
+        gen_on = 1;
+        wait_cycles(urange(800, 2000));
+        mid_core_cycle();
+        gen_on = 0;
+        fork
+          pulse_core_reset(4, 1);
+          pulse_reg_reset(4);
+        join
+        expect_reg(ADDR_ID, 32'hFFFFFFFC, 32'h49514D00, "ID after both resets");
+        wait_ports_ready(4'hF, "both resets");
+        check_counters("both resets");
+        run_traffic(200, "after both resets");
+        drain("after both resets");
+      end
+      reset_sweep(1, 1, 24);
+      profile_default();
+      gen_all(1);
+      run_traffic(200, "both resets, end");
+      drain("both resets, end");
+      check_counters("both resets, end");
+    endtask
+
+    task automatic test_registers();
+      logic [31:0] value;
+      logic [11:0] unlisted[12] = '{12'h007, 12'h00F, 12'h014, 12'h020, 12'h03F, 12'h07F, 12'h086, 12'h0FF, 12'h100, 12'h400, 12'h800, 12'hFFF};
+      int q1;
+      int big;
+      int others3;
+      int others2;
+      int base1;
+      int low;
+      int high;
+      Tlp t;
+
+      // reset values
+      expect_reg(ADDR_ID, 32'hFFFFFFFF, 32'h49514D00 + num_vc, "ID");
+      expect_reg(ADDR_PORT_ENABLE, 32'hF, 32'hF, "PORT_ENABLE reset value");
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000F, "PORT_STATUS reset value");
+      expect_reg(ADDR_POOL_HDR, 32'h3FF, 32'd64, "POOL_HDR reset value");
+      expect_reg(ADDR_POOL_DATA, 32'hFFF, 32'd512, "POOL_DATA reset value");
+      expect_reg(ADDR_INJECT, 32'h7FF, 32'h0, "INJECT reset value");
+      expect_reg(ADDR_FREE_CELLS, 32'h7FF, 32'd1024, "FREE_CELLS reset value");
+      for (int p = 0; p < 4; p++) expect_reg(ADDR_TC_MAP + 12'(p), 32'hFFFF, 32'h0, "TC_MAP reset value");
+      for (int q = 0; q < 64; q++)
+        expect_reg(ADDR_RES + 12'(q), 32'h07FF007F, (q < num_queues) ? 32'h00200004 : 32'h0, "RES reset value");
+      for (int i = 0; i < 6; i++) expect_reg(ADDR_COUNTERS + 12'(i), 32'hFFFFFFFF, 32'h0, "counter reset value");
+      foreach (unlisted[i]) expect_reg(unlisted[i], 32'hFFFFFFFF, 32'h0, "unlisted address");
+
+      // read and write
+      foreach (unlisted[i]) reg_write(unlisted[i], 32'hFFFFFFFF);
+      foreach (unlisted[i]) expect_reg(unlisted[i], 32'hFFFFFFFF, 32'h0, "unlisted address after a write");
+      reg_write(ADDR_ID, 32'h0);
+      expect_reg(ADDR_ID, 32'hFFFFFFFF, 32'h49514D00 + num_vc, "ID after a write");
+      reg_write(ADDR_FREE_CELLS, 32'h0);
+      expect_reg(ADDR_FREE_CELLS, 32'h7FF, 32'd1024, "FREE_CELLS after a write");
+      reg_write(ADDR_PORT_STATUS, 32'h0);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000F, "PORT_STATUS after a write");
+      foreach (unlisted[i]) begin
+        value = rand32();
+        case (i % 4)
+          0: begin reg_write(ADDR_POOL_HDR, value); expect_reg(ADDR_POOL_HDR, 32'h3FF, value, "POOL_HDR"); end
+          1: begin reg_write(ADDR_POOL_DATA, value); expect_reg(ADDR_POOL_DATA, 32'hFFF, value, "POOL_DATA"); end
+          2: begin
+            value[0] = 1'b0;
+            reg_write(ADDR_INJECT, value);
+            expect_reg(ADDR_INJECT, 32'h7FF, value, "INJECT");
+          end
+          default: begin
+            reg_write(ADDR_TC_MAP + 12'(i % 4), value);
+            expect_reg(ADDR_TC_MAP + 12'(i % 4), 32'hFFFF, value, "TC_MAP");
+          end
+        endcase
+      end
+      for (int i = 0; i < 8; i++) begin
+        q1 = urange(0, 63);
+        value = rand32();
+        reg_write(ADDR_RES + 12'(q1), value);
+        expect_reg(ADDR_RES + 12'(q1), 32'h07FF007F, (q1 < num_queues) ? value : 32'h0, "RES");
+      end
+      for (int q = 0; q < 64; q++) reg_write(ADDR_RES + 12'(q), (q < num_queues) ? 32'h00200004 : 32'h0);
+      for (int p = 0; p < 4; p++) reg_write(ADDR_TC_MAP + 12'(p), 32'h0);
+      reg_write(ADDR_INJECT, 32'h0);
+      reg_write(ADDR_POOL_HDR, 64);
+      reg_write(ADDR_POOL_DATA, 512);
+
+      // counters count, clear on their own write, and saturate
+      for (int i = 0; i < 5; i++) stale_grants.push_back(i * 3);
+      for (int i = 0; i < 3; i++) send_direct(make_stray(i));
+      t = build_tlp(1, 0, KIND_MWR, 64, 0, 0, 0, 0, 0, 16'h0100, 6'd9);
+      make_short(t, 2);
+      send_direct(t);
+      wait_quiet("registers, counters", 3000);
+      inject_case(2, 1, 0, 0, 3, 17);
+      inject_case(2, 1, 0, 1, 5, 40);
+      wait_cycles(40);
+      for (int i = 0; i < 6; i++) begin
+        for (int j = 0; j < 6; j++) expect_reg(ADDR_COUNTERS + 12'(j), 32'hFFFFFFFF, 32'(exp_count[j]), "counter before a clear");
+        reg_write(ADDR_COUNTERS + 12'(i), rand32());
+        exp_count[i] = 0;
+      end
+      for (int j = 0; j < 6; j++) expect_reg(ADDR_COUNTERS + 12'(j), 32'hFFFFFFFF, 32'h0, "counter after its clear");
+      stale_every_cycle = 65600;
+      while (stale_every_cycle > 0) @(posedge clk_core);
+      wait_cycles(20);
+      check_counters("registers, saturation");
+
+      // a port disabled while it holds TLPs
+      withhold_port[1] = 1;
+      for (int i = 0; i < 3; i++) send_direct(build_tlp(1, 0, KIND_MWR, 8, 0, 0, 0, 0, 0, 16'h0100, 6'd7));
+      wait_cycles(200);
+      set_port_enable(4'hD);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000D, "PORT_STATUS of a disabled port that holds TLPs");
+      t = build_tlp(1, 0, KIND_MWR, 8, 0, 0, 0, 0, 0, 16'h0100, 6'd7);
+      t.check_credits = 0;
+      t.fate = FATE_DROP;
+      send_direct(t);
+      wait_cycles(100);
+      withhold_port[1] = 0;
+      wait_quiet("registers, disabled port", 3000);
+      wait_cycles(40);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0020D, "PORT_STATUS of a disabled port after its TLPs left");
+
+      // a reservation written while disabled takes effect at the enable
+      q1 = qnum(1, 0, 0);
+      reg_write(ADDR_RES + 12'(q1), {5'h0, 11'd100, 9'h0, 7'd10});
+      reg_write(ADDR_POOL_HDR, 0);
+      reg_write(ADDR_POOL_DATA, 0);
+      set_port_enable(4'hF);
+      wait_ports_ready(4'h2, "registers, enable with a new reservation");
+      withhold_port[1] = 1;
+      for (int i = 0; i < 10; i++) send_direct(build_tlp(1, 0, KIND_MWR, 40, 0, 0, 0, 0, 0, 16'h0100, 6'd8));
+      wait_cycles(400);
+      if (direct[1].size() != 0) fail("registers: the new reservation of 10 header credits was not advertised");
+      withhold_port[1] = 0;
+      drain("registers, new reservation");
+      check_counters("registers, new reservation");
+
+      // an enable waits for committed space
+      others3 = 3 * 3 * num_vc * 60;
+      others2 = 2 * 3 * num_vc * 60;
+      base1 = 7 * 127 + (3 * num_vc - 1) * 60;
+      low = COMMIT_LIMIT - others3 - base1 + 1;
+      high = COMMIT_LIMIT - others2 - base1;
+      if (low < 0) low = 0;
+      if (high > 2047) high = 2047;
+      big = (low + high) / 2;
+      set_port_enable(4'hD);
+      wait_idle_status(4'h2, "registers, space");
+      reg_write(ADDR_RES + 12'(q1), {5'h0, 11'(big), 9'h0, 7'd127});
+      set_port_enable(4'hF);
+      wait_cycles(200);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h1020D, "PORT_STATUS while an enable waits for space");
+      for (int q = 0; q < num_queues; q++) if (queue_port(q) == 1 && fc_seen[q]) fail("registers: a waiting port sent UpdateFC");
+      set_port_enable(4'h7);
+      wait_ports_ready(4'h2, "registers, enable after space was released");
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h00807, "PORT_STATUS after the waiting enable");
+      set_port_enable(4'hF);
+      wait_cycles(200);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h10807, "PORT_STATUS while port 3 waits for space");
+      set_port_enable(4'hD);
+      wait_ports_ready(4'h8, "registers, port 3 enable");
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0020D, "PORT_STATUS after port 3 enabled");
+      reg_write(ADDR_RES + 12'(q1), 32'h00200004);
+      set_port_enable(4'hF);
+      wait_ports_ready(4'h2, "registers, restore");
+      reg_write(ADDR_POOL_HDR, 64);
+      reg_write(ADDR_POOL_DATA, 512);
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      run_traffic(300, "registers, end");
+      drain("registers, end");
+      check_counters("registers, end");
+    endtask
+
+  endclass
+
+  TestSequence tests;
+
+  // Main sequence
+  initial begin
+    real reg_phase;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    for (int i = 0; i < test_name.len(); i++) rng_state = (rng_state ^ 64'(test_name[i])) * 64'h100000001B3;
+    if (rng_state == 0) rng_state = 1;
+    reg_phase = 1.0 + 7.0 * real'(urange(0, 99)) / 100.0;
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(reg_phase);
+        forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running at %0t", test_name, $time));
+      end
+    join_none
+    tests = new();
+    tests.power_on();
+    case (test_name)
+      "workload": tests.test_workload();
+      "mixed": tests.test_mixed();
+      "order": tests.test_order();
+      "credits": tests.test_credits();
+      "reqcredit": tests.test_reqcredit();
+      "errors": tests.test_errors();
+      "stream": tests.test_stream();
+      "core_reset": tests.test_core_reset();
+      "reg_reset": tests.test_reg_reset();
+      "both_reset": tests.test_both_reset();
+      "registers": tests.test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("INFO %0d TLPs and %0d cells out, %0d cells in, %0d cycles, requests outstanding at most %0d/%0d/%0d",
+             tlps_out, cells_out, cells_in, cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);
+    if (latency_samples > 0) $display("FIGURE grant_latency_cycles %0d", worst_latency);
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
