@@ -19,9 +19,9 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
-# Through global placement, which is as far as CI goes.
+# Through detailed placement, which is as far as CI goes.
 place:
-	$(ORFS) 3_3_place_gp
+	$(ORFS) place
 
 cts:
 	$(ORFS) cts
@@ -36,3 +36,23 @@ clean_flow:
 	rm -rf $(ORFS_FOLDERS)
 
 # Verification and sign-off
+
+.PHONY: model bench function early signoff ci
+
+model:
+	model/run_models.sh
+
+bench:
+	signoff run signoff/iqm.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+function:
+	signoff run signoff/iqm.toml --only function -j $(NUM_CORES) --out build/signoff/function
+
+early: place
+	signoff run signoff/iqm.toml --early $(WORK_HOME)/results/asap7/iqm/base/3_place.odb -j $(NUM_CORES) --out build/signoff/early
+
+signoff: final
+	signoff run signoff/iqm.toml -j $(NUM_CORES)
+
+ci:
+	bash .ci/run

@@ -1,25 +1,75 @@
 {
   "top": "iqm",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "iqm_tb",
-    "files": ["tb/iqm_tb.sv"],
+    "files": [
+      "tb/iqm_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=order",
+      "+test=credits",
+      "+test=reqcredit",
+      "+test=errors",
+      "+test=stream",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_reset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/iqm_ref.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

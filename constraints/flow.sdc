@@ -15,7 +15,7 @@ source [file join $constraints clocks.tcl]
 source [file join $constraints ports.tcl]
 
 # scan enable
-# The scan enable is static in both sign-off modes, so here its tree only has to settle within a core
-# cycle. Its path to the clk_reg registers keeps both clock latencies, where the crossing bound would
-# count only the latency of the reference pin.
-set_max_delay 1000 -from [get_ports scan_en] -to [get_clocks clk_reg]
+# The scan enable is held by case analysis in both sign-off modes and only changes between shift and
+# capture cycles at the 100 MHz shift clock. Timed against the 1 ns core clock it would send repair after a
+# 10,000-pin net that never switches in functional mode, so the flow gives it half a shift period.
+set_max_delay 5000 -from [get_ports scan_en]

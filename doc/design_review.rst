@@ -49,7 +49,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - Hold while (stamp - posted grant count) mod 256 lies in 1 to the
        number of posted TLPs stored and not granted, and stop advertising
        posted header credits on a port and VC at 127 stored or advertised.
-     - ``ordering``, ``model/messages.m``
+     - ``order``, ``model/messages.m``
    * - R4
      - Eight reads to a destination without non-posted credits take all 8
        shared request credits, a posted write to an idle destination can no
@@ -57,7 +57,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - serious
      - 8 request credits per class, returned on ``arb_req_credit[2:0]``,
        and the arbiter grants every request in bounded time.
-     - ``request_credits``, ``model/messages.m``
+     - ``reqcredit``, ``model/messages.m``
    * - R5
      - One busy queue of one-cell or two-cell TLPs needs a walker read every
        cycle while the chase also reads every cycle. About one cycle in four
@@ -68,7 +68,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
        (first, second and last cell, count, destination), so the chase reads
        only middle entries and leaves at least three cycles of every TLP to
        the walker.
-     - ``single_queue`` (one-cell, two-cell and five-cell TLPs, each
+     - ``stream`` (one-cell, two-cell and five-cell TLPs, each
        measuring throughput), ``workload``
    * - R6
      - A header that says 5 cells with ``in_eop`` on the second makes the
@@ -79,7 +79,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - The ingress counts cells against the header, writes none beyond it,
        and stores a TLP that ends early or late with the cells it has,
        marked, so it leaves nullified and is counted.
-     - ``malformed`` (short, long and unterminated TLPs on one port while
+     - ``errors`` (short, long and unterminated TLPs on one port while
        the others carry traffic, checking their data and ``FREE_CELLS``)
    * - R7
      - A core reset in mid-traffic restores 8 request credits while the
@@ -90,7 +90,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - A core reset is legal only with the station's data link down and the
        reset of this station's state in the arbiter and crossbar, and a
        grant with nothing requested is ignored and counted.
-     - ``reset_core``, ``reset_both``
+     - ``core_reset``, ``both_reset``
    * - R8
      - An end of TLP puts two entries for one bank into the link write
        queue, the linking entry lands an edge later, and a read in between
@@ -98,7 +98,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - serious
      - A TLP becomes eligible only once its entries and its linking entry
        have left the write queue, so no reader needs a bypass.
-     - ``model/pipeline.m``, ``single_queue`` (back-to-back TLPs of one
+     - ``model/pipeline.m``, ``stream`` (back-to-back TLPs of one
        queue)
    * - R9
      - The 3,080 macro inputs need 50 ps of hold plus 8 ps of uncertainty
@@ -124,7 +124,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - minor
      - The rule applies from three cells, and a two-cell TLP writes its
        first-cell entry.
-     - ``model/pipeline.m``, ``single_queue``
+     - ``model/pipeline.m``, ``stream``
    * - R12
      - Three 128-bit input ranks, the check bits, the read capture and the
        output register make about 690 flops a slice, not 550.
@@ -143,7 +143,7 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
        requester cursor, and the longer hold of a TLP behind the cursor is
        accepted as conservative. It ends within 256 posted grants or when
        nothing posted is stored.
-     - ``ordering``
+     - ``order``
 
 One reviewer's report was cut off after its sixth finding, in the middle of
 a seventh on link entries. That finding is not recorded, because its case

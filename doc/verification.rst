@@ -11,7 +11,8 @@ queues from it.
 The bench surrounds the block with models of its neighbours:
 
 * a link partner that sends TLPs only within the credits it has seen on
-  UpdateFC, taking the first update of each queue as its initial credit,
+  UpdateFC, and keeps its consumed credits of each queue from the core reset
+  on, also across a port's disable and enable,
 * an arbiter that grants requests immediately, after a random delay, or not at
   all for a chosen class or port, and returns request credits at the grant or
   independently of it,
@@ -49,10 +50,19 @@ For each queue the bench keeps the cumulative credits it has seen on UpdateFC.
 An update must never move backwards, never exceed the reservation plus the
 credits of the TLPs stored, and never leave a queue holding and advertising
 more than 127 header or 2047 data credits. The first update after every
-enable of a port must carry exactly the reservation, since the counters
-restart from zero. A dropped TLP takes no credits from the partner. After every drain, 48 cycles after the last cell, each
-queue must have allocated exactly its reservation plus the credits of every
-TLP it stored, and ``FREE_CELLS`` must read 1024.
+enable of a port must carry the credits that the queue's TLPs have consumed
+since the core reset plus the new reservation, modulo 256 and 4096, so the
+partner's own counters find exactly the reservation available. After a core
+reset the consumed credits start again from zero. A dropped TLP takes no
+credits from the partner.
+
+The bench allows 16 cycles from the last cell of a TLP on the crossbar to its
+cells being freed, so every queue has 12 x ``NUM_VC`` + 24 cycles from that
+cell to advertise at least its reservation plus the credits of every TLP that
+has left since the enable (36, 48 and 60 cycles at ``NUM_VC`` 1, 2 and 3).
+Borrowed credits only add to that. After every drain, the same time after
+the last cell, each queue must have allocated exactly its reservation plus
+the credits of every TLP it stored, and ``FREE_CELLS`` must read 1024.
 
 The request monitor counts requests against the credits the arbiter returned,
 and fails a request of a class that already has 8 outstanding. The crossbar
@@ -101,7 +111,10 @@ of Verilator time on the RTL.
        (committed space 3029 to 3040 quarter cells, stored cells at most 760,
        ``FREE_CELLS`` exact), the pool set below what is borrowed, no
        advertisement with an empty pool, and flow-control errors on header
-       and on data credits.
+       and on data credits. Then the densest fill, with reservations of 1
+       header and 2 data credits (250 data credits on two posted queues) and
+       posted TLPs whose prefixes, header and ECRC fill every cell, which
+       must store at least 600 cells.
      - R2, R10
    * - ``+test=reqcredit``
      - Credits returned beyond 8 are ignored, exactly 8 requests per class
@@ -113,7 +126,9 @@ of Verilator time on the RTL.
        cells, malformed TLPs (short, long, cut by the next ``in_sop``, and a
        second ``in_sop`` while the rest is dropped), stray cells, five
        prefixes and an unmapped VC on port 0 while the other ports carry
-       traffic, and a disabled port enabled again.
+       traffic, and a disabled port enabled again. Port 0 is then enabled
+       after the last update came from the highest queue, and its queues'
+       first updates must follow in ascending order (round robin).
      - R6
    * - ``+test=stream``
      - One queue of back-to-back 1-cell, 2-cell and 5-cell TLPs, each
@@ -148,8 +163,10 @@ Decisions the specification leaves open
 The bench takes these positions, and each one is the safe side for the
 block.
 
-* The arbiter model keeps at most 8 granted cells waiting for the crossbar
-  before it grants again, as a switch arbiter does. Request credits go back
+* The arbiter model grants only while at most 8 granted cells are unsent
+  (in the ``mixed`` runs, a limit drawn from 4 to 16 cells), as a switch
+  arbiter does. This is an assumption of the model, and the interface
+  specification sets no such limit on the arbiter. Request credits go back
   at the grant, or in the ``mixed +seed=2`` run at a random time after the
   request.
 * ``arb_req_cells`` of a malformed TLP is the number of cells it stores.
@@ -159,6 +176,11 @@ block.
   new value is accepted, unless the handshake had finished.
 * ``FREE_CELLS`` counts every cell that holds no stored TLP, so it reads
   exactly 1024 less the stored cells while nothing moves.
+
+One position is not on the safe side. The specification gives no time from a
+TLP's last cell to its cells being freed, and the bench allows 16 cycles for
+it in the UpdateFC bound. A block that frees later than that fails the bench
+although the specification allows it.
 
 Revision B
 ----------

@@ -1,6 +1,6 @@
 // Bowfell-IQM, shared-buffer ingress queue manager of one x16 station
 module iqm #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     // core clock and reset
     input          clk_core,

@@ -5,7 +5,7 @@
 // space allow, borrowed and advertised again, while a release repays the pool
 // first. Port enable and drain run one queue per cycle in a small sequencer.
 module iqm_credit #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     input                       clk,
     input                       core_reset,

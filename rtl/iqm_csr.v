@@ -4,7 +4,7 @@
 // and data held stable. Reads are combinational from the selected register.
 // The reservation and TC map registers are clock gated per register.
 module iqm_csr #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     input                       clk,
     input                       scan_en,

@@ -5,34 +5,36 @@ module iqm_find_first (
     output   [7:0] index
 );
 
-    reg  [255:0] level_any;
-    reg  [255:0] next_any;
-    reg [2047:0] level_index;
-    reg [2047:0] next_index;
-    integer      level;
-    integer      node;
+    // Level l has 128 >> l nodes, each with its found bit and an index of l + 1 bits.
+    genvar level;
+    genvar node;
+    generate
+        for (level = 0; level < 8; level = level + 1) begin : g_level
+            wire [(128 >> level)-1:0] any;
+            wire [(128 >> level)*(level+1)-1:0] position;
 
-    // each level pairs two nodes, the lower one wins
-    always @* begin
-        level_any = bits;
-        level_index = {2048{1'b0}};
-        for (level = 0; level < 8; level = level + 1) begin
-            next_any = {256{1'b0}};
-            next_index = {2048{1'b0}};
-            for (node = 0; node < (128 >> level); node = node + 1) begin
-                next_any[node] = level_any[2 * node] | level_any[2 * node + 1];
-                if (level_any[2 * node]) begin
-                    next_index[8 * node +: 8] = level_index[16 * node +: 8];
-                end else begin
-                    next_index[8 * node +: 8] = level_index[16 * node + 8 +: 8] | (8'd1 << level);
+            for (node = 0; node < (128 >> level); node = node + 1) begin : g_node
+                if (level == 0) begin : g_leaf
+                    assign any[node] = bits[2 * node] | bits[2 * node + 1];
+                    assign position[node] = ~bits[2 * node];
+                end else begin : g_pair
+                    wire low_any;
+                    wire high_any;
+                    wire [level-1:0] low_position;
+                    wire [level-1:0] high_position;
+
+                    assign low_any = g_level[level-1].any[2 * node];
+                    assign high_any = g_level[level-1].any[2 * node + 1];
+                    assign low_position = g_level[level-1].position[2 * node * level +: level];
+                    assign high_position = g_level[level-1].position[(2 * node + 1) * level +: level];
+                    assign any[node] = low_any | high_any;
+                    assign position[node * (level + 1) +: level + 1] = low_any ? {1'b0, low_position} : {1'b1, high_position};
                 end
             end
-            level_any = next_any;
-            level_index = next_index;
         end
-    end
+    endgenerate
 
-    assign found = level_any[0];
-    assign index = level_index[7:0];
+    assign found = g_level[7].any[0];
+    assign index = g_level[7].position;
 
 endmodule

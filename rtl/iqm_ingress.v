@@ -5,7 +5,7 @@
 // accepted or dropped whole at its first cell, and its later cells are counted
 // against the header so that a malformed TLP never holds more cells than its credits.
 module iqm_ingress #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     input             clk,
     input             core_reset,

@@ -184,7 +184,10 @@ module iqm_link (
     reg         walker_half;
 
     assign chase_hit = {4{chase_read}} & (4'b0001 << chase_cell[9:8]);
-    assign walker_hit = {4{walker_read}} & (4'b0001 << walker_cell[9:8]) & ~chase_hit;
+    // The walker reads every bank that the chase leaves free, so its enables
+    // wait for neither its address nor its bank. Each read result is used only
+    // in the cycle after the read, so the extra reads disturb nothing.
+    assign walker_hit = {4{walker_read}} & ~chase_hit;
     assign walker_lost = walker_read & chase_read & (walker_cell[9:8] == chase_cell[9:8]);
 
     wire  [3:0] read_enable;

@@ -5,7 +5,7 @@
 // The IDO tracker keeps one requester ID per port and VC while every waiting
 // posted TLP carries it, and blocks IDO passing once two IDs are mixed.
 module iqm_order #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     input                       clk,
     input                       core_reset,

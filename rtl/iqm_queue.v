@@ -7,7 +7,7 @@
 // entry that links it behind that tail; otherwise it goes straight to the
 // requester's cursor. The table counts unrequested and eligible TLPs per queue.
 module iqm_queue #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     input         clk,
     input         core_reset,

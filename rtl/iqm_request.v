@@ -7,7 +7,7 @@
 // once the entry behind it has been read, or while it is the last of its
 // queue, so no entry is read after its cell could have been freed.
 module iqm_request #(
-    parameter NUM_VC = 2
+    parameter NUM_VC = 1
 ) (
     input         clk,
     input         core_reset,
@@ -159,7 +159,7 @@ module iqm_request #(
         end
     end
 
-    // request stage
+    // request issue
     wire        gate_ok;
     wire        fire;
 
@@ -314,10 +314,7 @@ module iqm_request #(
             below_all = below_all | (below_all << step);
         end
         pick = (|candidate_high) ? (candidate_high & ~below_high) : (candidate & ~below_all);
-        above_pick = pick << 1;
-        for (step = 1; step < NUM_QUEUES; step = step * 2) begin
-            above_pick = above_pick | (above_pick << step);
-        end
+        above_pick = (|candidate_high) ? below_high : below_all;
         pick_queue = 6'd0;
         for (item = 0; item < NUM_QUEUES; item = item + 1) begin
             pick_queue = pick_queue | ({6{pick[item]}} & item[5:0]);
@@ -413,8 +410,14 @@ module iqm_request #(
     assign chain_valid = chain_ready & ((served_kind != KIND_NEXT) | fire);
     assign use_chain = ~pick_any & chain_ready;
 
-    assign walker_read = use_chain ? (chain_kind != KIND_CHECK) : (pick_any & (pick_kind != KIND_CHECK));
-    assign walker_cell = use_chain ? chain_cell : pick_cell;
+    // Read enables come from registered state alone, so the pick and the entry
+    // just read only reach the address pins. A read that turns out not to be
+    // needed, such as for a queue served only to be requested, is ignored.
+    wire        chain_read;
+
+    assign chain_read = served_valid & served_ok & (((served_kind == KIND_FIRST) & served_eligible2) | (served_kind == KIND_NEXT));
+    assign walker_read = pick_any | chain_read;
+    assign walker_cell = pick_any ? pick_cell : chain_cell;
 
     always @(posedge clk) begin
         if (core_reset) begin

@@ -26,6 +26,9 @@ module iqm_tb;
   localparam real SKEW_NS = 0.1;
 
   localparam int COMMIT_LIMIT = 3040;
+  // Cycles the bench allows from a TLP's last cell on the crossbar to its
+  // cells being freed, on top of the UpdateFC bound of 12 x NUM_VC + 8
+  localparam int FREE_CYCLES = 16;
   localparam int DEFAULT_RES_HDR = 4;
   localparam int DEFAULT_RES_DATA = 32;
 
@@ -186,6 +189,15 @@ module iqm_tb;
   int epoch[64];
   int queue_weight[64];
   logic [41:0] raw_updates[$];
+  int fc_delay_limit = 48;
+  int first_update_order[$];
+
+  // Allocated credits that a queue must have advertised by a given cycle
+  longint due_cycle[$];
+  int due_queue[$];
+  int due_epoch[$];
+  longint due_h[$];
+  longint due_d[$];
 
   // Link partner, per port
   Tlp pend[64][$];
@@ -281,6 +293,7 @@ module iqm_tb;
   int prof_rid_base = 0;
   int prof_cells = 0;
   int prof_ecrc2 = 0;
+  int prof_dense = 0;
 
   // Register port
   bit reg_busy = 0;
@@ -536,6 +549,12 @@ module iqm_tb;
       if (len < 1) len = 1;
       return build_tlp(port, tc, KIND_MWR, len, 0, 0, 0, chance(prof_ro_pct), chance(prof_ido_pct), rid, 6'(rand32()));
     end
+    if (prof_dense > 0) begin
+      // four prefixes, a 4-DW header and ECRC around the payload fill every
+      // cell: 64 cells for 250 data credits, or 2 cells for 2
+      if (res_data[q] >= 250) return build_tlp(port, tc, KIND_MWR, 1000, 1, 1, 4, 0, 0, rid, 6'(rand32()));
+      return build_tlp(port, tc, KIND_MWR, 8, 1, 1, 4, 0, 0, rid, 6'(rand32()));
+    end
     if (prof_ecrc2 > 0) begin
       // two-cell TLPs with ECRC, the worst cells for their credits
       case (cls)
@@ -773,16 +792,16 @@ module iqm_tb;
     if (!fc_allowed[p]) fail($sformatf("UpdateFC from port %0d, which is disabled", p));
     q = qnum(p, vc, ty);
     if (!fc_seen[q]) begin
-      // counters restart from zero at every enable, so the first update is the reservation
-      if (h != (res_hdr[q] & 8'hFF) || d != (res_data[q] & 12'hFFF))
-        fail($sformatf("first UpdateFC of queue %0d after its port's enable carries %0d/%0d credits, expected its reservation %0d/%0d",
-                       q, h, d, res_hdr[q], res_data[q]));
-      fc_limit_h[q] = h;
-      fc_limit_d[q] = d;
-      base_h[q] = 0;
-      base_d[q] = 0;
-      consumed_h[q] = 0;
-      consumed_d[q] = 0;
+      // the counters go on from the credits consumed, so the partner's own
+      // counters see exactly the new reservation
+      if (h != ((consumed_h[q] + res_hdr[q]) & 8'hFF) || d != ((consumed_d[q] + res_data[q]) & 12'hFFF))
+        fail($sformatf("first UpdateFC of queue %0d after its port's enable carries %0d/%0d credits, expected %0d/%0d consumed plus its reservation %0d/%0d",
+                       q, h, d, consumed_h[q] & 8'hFF, consumed_d[q] & 12'hFFF, res_hdr[q], res_data[q]));
+      first_update_order.push_back(q);
+      fc_limit_h[q] = consumed_h[q] + res_hdr[q];
+      fc_limit_d[q] = consumed_d[q] + res_data[q];
+      base_h[q] = consumed_h[q];
+      base_d[q] = consumed_d[q];
       sent_h[q] = 0;
       sent_d[q] = 0;
       left_h[q] = 0;
@@ -824,6 +843,24 @@ module iqm_tb;
     end else if (fc_hold_armed) begin
       if ({fc_hdr, fc_data} !== fc_last || {fc_port, fc_vc, fc_type} !== fc_last_id)
         fail("UpdateFC outputs changed while fc_valid was low");
+    end
+    check_updates_due();
+  endtask
+
+  task automatic check_updates_due();
+    int q;
+    while (due_cycle.size() > 0 && due_cycle[0] <= cycle) begin
+      q = due_queue[0];
+      if (due_epoch[0] == epoch[q] && fc_seen[q] && fc_allowed[queue_port(q)] &&
+          (fc_limit_h[q] < due_h[0] || fc_limit_d[q] < due_d[0]))
+        fail($sformatf("queue %0d has advertised %0d/%0d credits %0d cycles after a TLP left, expected at least %0d/%0d",
+                       q, fc_limit_h[q] - base_h[q], fc_limit_d[q] - base_d[q], fc_delay_limit,
+                       due_h[0] - base_h[q], due_d[0] - base_d[q]));
+      void'(due_cycle.pop_front());
+      void'(due_queue.pop_front());
+      void'(due_epoch.pop_front());
+      void'(due_h.pop_front());
+      void'(due_d.pop_front());
     end
   endtask
 
@@ -981,6 +1018,13 @@ module iqm_tb;
       if (xb_cur.epoch == epoch[q]) begin
         left_h[q] += xb_cur.hdr_credits;
         left_d[q] += xb_cur.data_credits;
+        // whatever was not borrowed is advertised again, so the counters
+        // reach at least the reservation plus every credit that left
+        due_cycle.push_back(cycle + fc_delay_limit);
+        due_queue.push_back(q);
+        due_epoch.push_back(epoch[q]);
+        due_h.push_back(base_h[q] + res_hdr[q] + left_h[q]);
+        due_d.push_back(base_d[q] + res_data[q] + left_d[q]);
       end
       xb_last_end = cycle;
       tlps_out++;
@@ -1085,9 +1129,18 @@ module iqm_tb;
     if (!reg_in_reset && bench_started && $isunknown(reg_ack)) fail("reg_ack is unknown");
   end
 
+  function automatic void clear_due();
+    due_cycle.delete();
+    due_queue.delete();
+    due_epoch.delete();
+    due_h.delete();
+    due_d.delete();
+  endfunction
+
   // Every piece of bench state starts cleared, also when a simulator fills
   // uninitialised variables at random
   function automatic void clear_state();
+    clear_due();
     for (int q = 0; q < 64; q++) begin
       fc_seen[q] = 0;
       fc_limit_h[q] = 0;
@@ -1283,7 +1336,7 @@ module iqm_tb;
     task automatic drain(input string where);
       gen_budget = 0;
       wait_quiet(where);
-      wait_cycles(48);
+      wait_cycles(fc_delay_limit);
       check_credit_balance(where);
       expect_reg(ADDR_FREE_CELLS, 32'h7FF, 32'd1024, {where, ", free cells when idle"});
     endtask
@@ -1405,6 +1458,7 @@ module iqm_tb;
       prof_rid_base = 0;
       prof_cells = 0;
       prof_ecrc2 = 0;
+      prof_dense = 0;
       gen_depth = 2;
       for (int q = 0; q < 64; q++) queue_weight[q] = 10;
       for (int p = 0; p < 4; p++) port_idle_pct[p] = 0;
@@ -1484,6 +1538,7 @@ module iqm_tb;
         credit_due[c].delete();
       end
       stale_grants.delete();
+      clear_due();
       port_enable_reg = 4'hF;
       pool_hdr = 64;
       pool_data = 512;
@@ -1574,6 +1629,7 @@ module iqm_tb;
         fail($sformatf("ID reads 0x%08h, expected 0x49514D00 plus NUM_VC of 1 to 3", id));
       num_vc = (id[1:0] == 2'd0 || $isunknown(id[1:0])) ? 2 : int'(id[1:0]);
       num_queues = 12 * num_vc;
+      fc_delay_limit = 12 * num_vc + 8 + FREE_CYCLES;
       for (int q = num_queues; q < 64; q++) begin
         res_hdr_reg[q] = 0;
         res_data_reg[q] = 0;
@@ -1756,6 +1812,8 @@ module iqm_tb;
     endtask
 
     task automatic test_credits();
+      int hdr[64];
+      int data[64];
       logic [31:0] free;
       longint stored_cells;
       longint committed;
@@ -1811,7 +1869,7 @@ module iqm_tb;
 
       // no borrowing with an empty pool
       for (int c = 0; c < 3; c++) withhold[c] = 1;
-      wait_cycles(48);
+      wait_cycles(fc_delay_limit);
       for (int q = 0; q < num_queues; q++) begin
         before_h[q] = fc_limit_h[q];
         before_d[q] = fc_limit_d[q];
@@ -1859,6 +1917,49 @@ module iqm_tb;
       run_traffic(600, "credits, restored");
       drain("credits, restored");
       check_counters("credits, restored");
+
+      // densest fill: small reservations leave the committed space to borrowing,
+      // and two queues take 64-cell TLPs, so the buffer holds far more cells
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 1;
+        data[q] = 2;
+      end
+      for (int p = 0; p < 2; p++) begin
+        hdr[qnum(p, 0, 0)] = 8;
+        data[qnum(p, 0, 0)] = 250;
+      end
+      reconfigure(hdr, data, 1023, 4095);
+      profile_default();
+      prof_dense = 1;
+      gen_all(0);
+      for (int q = 0; q < num_queues; q++) gen_queue[q] = (q % 3 == 0);
+      for (int c = 0; c < 3; c++) withhold[c] = 1;
+      gen_budget = 1000000;
+      gen_on = 1;
+      last_in = -1;
+      while (cells_in != last_in) begin
+        last_in = cells_in;
+        wait_cycles(400);
+      end
+      reg_read(ADDR_FREE_CELLS, free);
+      stored_cells = 0;
+      committed = 0;
+      for (int q = 0; q < num_queues; q++) begin
+        foreach (stored_q[q][i]) stored_cells += stored_q[q][i].out_cells;
+        foreach (requested_q[q][i]) stored_cells += requested_q[q][i].out_cells;
+        committed += 7 * (fc_limit_h[q] - base_h[q] - left_h[q]) + (fc_limit_d[q] - base_d[q] - left_d[q]);
+      end
+      $display("INFO credits: densest fill stores %0d cells, committed space %0d quarter cells, FREE_CELLS %0d", stored_cells, committed, free);
+      if (stored_cells > 760) fail($sformatf("credits: %0d cells stored, more than the 760 that the committed space allows", stored_cells));
+      if (stored_cells < 600) fail($sformatf("credits: only %0d cells stored in the densest fill", stored_cells));
+      if (free != 1024 - stored_cells) fail($sformatf("credits: FREE_CELLS reads %0d with %0d cells stored", free, stored_cells));
+      if (committed > COMMIT_LIMIT || committed < COMMIT_LIMIT - 11)
+        fail($sformatf("credits: committed space is %0d quarter cells when the densest fill stops, expected 3029 to 3040", committed));
+      gen_on = 0;
+      for (int q = 0; q < num_queues; q++) pend[q].delete();
+      for (int c = 0; c < 3; c++) withhold[c] = 0;
+      drain("credits, densest fill");
+      check_counters("credits, densest fill");
     endtask
 
     task automatic test_reqcredit();
@@ -2042,6 +2143,25 @@ module iqm_tb;
       run_traffic(300, "errors, after enable");
       drain("errors, after enable");
       check_counters("errors, disabled port");
+
+      // Round robin goes on from the last queue sent, also across idle cycles.
+      // The last update comes from the highest queue, so the queues of port 0,
+      // all marked at its enable, must follow in ascending order.
+      set_port_enable(4'hE);
+      wait_idle_status(4'h1, "errors, round robin");
+      send_direct(build_tlp(3, pick_tc(3, num_vc - 1), KIND_CPLD, 4, 0, 0, 0, 0, 0, 16'h0100, 6'd6));
+      drain("errors, round robin");
+      wait_cycles(40);
+      first_update_order.delete();
+      set_port_enable(4'hF);
+      wait_ports_ready(4'h1, "errors, round robin");
+      foreach (first_update_order[i])
+        if (first_update_order[i] != i) begin
+          fail($sformatf("errors: after the last update of queue %0d, port 0's queues were first sent in the order %p, not ascending",
+                         num_queues - 1, first_update_order));
+          break;
+        end
+      check_counters("errors, round robin");
     endtask
 
     task automatic test_stream();
