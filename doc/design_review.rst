@@ -144,6 +144,28 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
        accepted as conservative. It ends within 256 posted grants or when
        nothing posted is stored.
      - ``order``
+   * - R14
+     - Found by the pipeline model. A 3-cell TLP A is requested, and a 1-cell
+       TLP B of the same queue ends while A is stored, so B's linking entry
+       goes into A's last cell. A is granted at once and its last cell is
+       freed five cycles later, before B is eligible, so the walker reads
+       the entry of a freed cell and, once it is reallocated, follows
+       another TLP's pointer.
+     - serious
+     - A TLP is requested only once the linking entry behind it has been
+       read, or while it is the last TLP of its queue, and a last TLP is not
+       requested in a cycle in which another TLP of its queue ends.
+     - ``model/pipeline.m``, ``stream``, ``mixed``
+   * - R15
+     - Found while writing the RTL. The egress returns a TLP's data credits
+       from the header of its first cell as sent. An uncorrectable error in
+       the header words can return the wrong count.
+     - minor
+     - None in revision A. The cell leaves with ``xb_err`` set and is
+       counted. The station then needs the data link's recovery, which
+       re-initializes flow control, as the containment of uncorrectable
+       errors awaits the customer's approval.
+     - ``errors`` (injection on first cells)
 
 One reviewer's report was cut off after its sixth finding, in the middle of
 a seventh on link entries. That finding is not recorded, because its case

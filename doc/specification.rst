@@ -49,7 +49,7 @@ Names and numbering
      - ``iqm`` for revision A, and ``iqm_eco`` for revision B, which is the
        ECO on the routed ``iqm`` database
    * - Sizing parameter
-     - ``NUM_VC``, VCs per port, 2 as planned and 1 to 3 accepted
+     - ``NUM_VC``, VCs per port, 1 to 3 accepted, 1 as built (see the cell budget)
    * - Port and VC pair
      - pv = port x ``NUM_VC`` + vc, 8 pairs at ``NUM_VC`` = 2
    * - Queue
@@ -640,7 +640,15 @@ requested descriptors (8 per class), from which a grant takes the queue's
 oldest entry. A grant for a queue with no entry is ignored and counted.
 
 The chase has priority on each link read port, and the walker retries a read
-that lost. The chase reads no entry in at least three cycles of every TLP it
+that lost. A TLP is requested only once the linking entry behind it has been
+read, or while it is the last TLP of its queue, and a last TLP is not
+requested in a cycle in which another TLP of its queue ends. Otherwise a TLP
+can be granted and its last cell freed before the walker reads that cell's
+entry to find the next TLP, and once the cell is reallocated the walker
+follows another TLP's pointer (the pipeline model's counterexample). Each
+class has 8 slots in the table of requested descriptors, and a class issues
+no request while its slots hold requested TLPs or granted TLPs that have not
+started, whatever credits the arbiter has returned. The chase reads no entry in at least three cycles of every TLP it
 streams, because the descriptor gives the first, second and last cells. The
 walker needs at most two reads per TLP, so a single busy queue stays at line
 rate. A queue of one-cell TLPs needs one walker read per cycle, and the chase
@@ -710,8 +718,9 @@ Register port
 
 The handshake is four-phase in ``clk_reg``. The request is synchronized into
 ``clk_core`` by two flops. Address, write data and write enable are held
-stable by the master while it is high, so the core domain samples them
-directly once the synchronized request rises, and the read data is held until
+captured at the request into ``clk_reg`` registers that have no reset, so
+they stay stable while the core domain samples them once the synchronized
+request rises, even across a register port reset, and the read data is held until
 the acknowledge, also synchronized, has risen in ``clk_reg``. The registers
 themselves live in ``clk_core``. New ``RES`` settings take effect only at a
 port's enable, which waits until the port is idle, so the credits of stored
@@ -913,7 +922,32 @@ register: 128 + 144 + 144 + 144 + 128 = 688 flops. The queue-sized units
 scale with ``NUM_VC``, by about 5,000 cells a VC, so the first synthesis
 count decides the parameter. The shift-mode hold buffers are budgeted at
 about 3,000 of the 9,000. The SLVT share must stay at or below 32% of cells.
-The placed cell count will come from the first placement run.
+The plan's figures above were estimates. The first synthesis of the full RTL
+(Yosys, flat, ``-noabc``, ASAP7 LVT, RVT and SLVT, runs t1 and t2 in
+``runs/``) gave these counts, buffers and ties included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - Cells
+     - Flops
+     - Cell area
+   * - 2
+     - 76,638
+     - 12,634
+     - about 9,600 um2
+   * - 1
+     - 59,647
+     - 10,215
+     - about 7,360 um2
+
+The credit unit alone (per-queue counters, borrow state and the copies that
+keep its arrival update within a cycle) and the requester's descriptor
+table take most of the difference from the plan. ``NUM_VC`` is therefore 1,
+which comes nearest the 50,000 placed cells, and the throughput does not
+depend on it. The placed count of run t4 at ``NUM_VC`` = 1 is 61,454 cells
+with 10,306 flops, 8,940 um2 of cell area and 16.8% SLVT.
 
 Scan
 ----

@@ -77,8 +77,8 @@ Runs
 ----
 
 Each run is named by its plusargs, and ends with ``BENCH PASS`` or with
-``BENCH FAIL`` and the first error. All twelve runs together take about 11 s
-of Verilator time on the RTL.
+``BENCH FAIL`` and the first error. All twelve runs together take about 7 s
+of Verilator time on the RTL at ``NUM_VC`` 1, and about 9 s at 3.
 
 .. list-table::
    :header-rows: 1

@@ -245,15 +245,20 @@ module iqm_ingress #(
 
     // Loaded on every first cell, accepted or not, to keep the credit answer off
     // these enables. The fields are only read while the TLP is open.
+    integer slot;
     always @(posedge clk) begin
-        if (start_new) begin
-            context_remaining[7*port2 +: 7] <= cells2 - 7'd1;
-            context_queue[6*port2 +: 6] <= queue2;
-            context_dest[6*port2 +: 6] <= dest2;
-            context_stamp[8*port2 +: 8] <= stamp;
-            context_id[16*port2 +: 16] <= id2;
-        end else if (more_write) begin
-            context_remaining[7*port2 +: 7] <= remaining_now - 7'd1;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if (port2 == slot) begin
+                if (start_new) begin
+                    context_remaining[7*slot +: 7] <= cells2 - 7'd1;
+                    context_queue[6*slot +: 6] <= queue2;
+                    context_dest[6*slot +: 6] <= dest2;
+                    context_stamp[8*slot +: 8] <= stamp;
+                    context_id[16*slot +: 16] <= id2;
+                end else if (more_write) begin
+                    context_remaining[7*slot +: 7] <= remaining_now - 7'd1;
+                end
+            end
         end
     end
 
