@@ -210,3 +210,26 @@ size.
 ``+verbose`` prints every update, request and grant, and ``+max_errors=N``
 lets a run go on past its first error. Known misses are listed in
 ``tb/pending``.
+
+Mutants
+-------
+
+The sign-off mutant draw (seed 0) on commit 1dfd562 caught 28 of 30 over all
+modules and 18 of 20 in control logic, both above the bars. Three mutants
+survive, and no test from the specification reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test sees it
+   * - ``u_link.u_bank1.read_enable`` stuck at 1
+     - It adds link reads whose data no output uses.
+   * - ``u_request.served_stored_pair`` stuck at 1
+     - It adds a check read while no other queue is picked, and no
+       difference showed at the ports in any run.
+   * - ``u_alloc`` find-first of bank 0, cells 208 to 223
+     - It needs about 209 cells stored in bank 0. The allocator spreads
+       writes over the banks and at most 760 cells are stored, so a bank
+       holds about 190 in the bench's traffic. A test that reads from three
+       banks only while writing would reach it, and is not written yet.

@@ -54,3 +54,13 @@ Runs
      - not run
      - 8,940 um2
      - t3_t4_placement.rst
+   * - t5
+     - 1dfd562
+     - detailed placement (``.ci/run``)
+     - +4.9 ps (``func``, SS)
+     - 0 ps
+     - +12.3 ps (SS only)
+     - not routed
+     - not run
+     - 8,950 um2
+     - t5_ci.rst

@@ -51,3 +51,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the 16 chains are stitched after placement"
+
+# Port budgets in the modes the specification leaves open. Scan ports are
+# timed in both modes at 40% of their clock's core period, and the functional
+# ports keep their functional budgets in shift mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "fc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "xb_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "arb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
