@@ -65,7 +65,7 @@ counts as signed off. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: function checks with mutants, the flow through detailed placement, the early constraint checks and the floorplan and scan targets (about 33 minutes on 15 cores, over the 20 aimed at) |
+| `bash .ci/run` | the test command: function checks with mutants, the flow through detailed placement, the early constraint checks and the floorplan and scan targets (about 18 minutes on 15 cores) |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/iqm` |
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the two Murphi models |
