@@ -270,7 +270,7 @@ after the borrow:
 * the pool's borrowed header and data credits are within ``POOL_HDR`` and
   ``POOL_DATA``,
 * the queue's reservation plus borrowed credits are at most 127 header and
-  2047 data credits,
+  2047 data credits, and at most 96 header credits for a posted queue,
 * the station's committed space is within 3040 quarter cells (see below).
 
 Otherwise nothing is advertised, and the queue's advertised credits shrink by
@@ -286,19 +286,20 @@ or still hold TLPs of
 credits), in quarter cells. A TLP takes at most 1.75 cells per header credit
 plus one per four data credits, so the committed space bounds the stored
 cells to 760. The free-cell reserve of 264 cells that this leaves keeps a
-free bank for every write (the specification derives it). The 127 header
-credits of a queue also keep the ordering stamps exact.
+free bank for every write (the specification derives it). The 96 header
+credits of a posted queue also keep the ordering stamps exact. A posted
+queue's reservation above 96 header credits counts as 96.
 
 UpdateFC
 ~~~~~~~~
 
 ``fc_hdr`` and ``fc_data`` carry the queue's cumulative allocated credits
-(PCIe CREDITS_ALLOCATED) modulo 256 and 4096. They start from zero at reset,
-and the reservation is added at the port's enable, so the first update of a
-queue carries its reservation. When a disabled port is enabled again, each
-counter continues from the credits its TLPs consumed, and the new
-reservation is added, so a link partner that keeps its own counters finds
-exactly the reservation available. A queue whose counters changed is marked, and the
+(PCIe CREDITS_ALLOCATED) modulo 256 and 4096. Flow control of a port starts
+again at every enable, as PCIe does after the link has been down. The
+counters and the credits seen used are set to zero while the port is
+disabled, and the reservation is added at the enable, so the first update of
+each queue carries exactly its reservation. The link layer keeps a port in
+flow-control initialization while it is disabled. A queue whose counters changed is marked, and the
 marked queues are sent round robin, one per cycle. Every change is sent
 within 12 x ``NUM_VC`` + 8 cycles, and several changes may be merged into one update. A
 disabled port sends none.
@@ -324,7 +325,16 @@ same way:
 It is not requested while (stamp - posted grant count) modulo 256 lies in
 1 to the number of posted TLPs of its port and VC stored and not yet
 granted. It therefore leaves after every posted TLP that arrived before it,
-unless RO or IDO lets it pass. The IDO test is conservative: the block keeps
+unless RO or IDO lets it pass.
+
+The stamp test alone would go wrong once 160 or more posted grants have
+passed a waiting TLP, because the distance wraps. Every 32 posted grants of
+a port and VC, the block marks the TLPs then stored in each non-posted and
+completion queue of that port and VC, and a marked TLP skips the stamp test
+once 96 more posted grants have been made. Since at most 96 posted TLPs are
+stored or advertised on a port and VC, every posted TLP that arrived before
+it has then been granted. A TLP is therefore never held once 128 posted TLPs
+of its port and VC have been granted after its arrival. The IDO test is conservative: the block keeps
 one ID per port and VC while all such posted TLPs share it, and holds every
 IDO TLP once they do not, until none is left waiting. A TLP may be held that
 PCIe would let pass, but never the reverse. Once the next TLP to request of a
@@ -336,12 +346,27 @@ Arbiter link
 Requests
 ~~~~~~~~
 
-The block holds 8 request credits per class at reset. Each request names one
-eligible, unheld TLP, and takes a credit of its class. One request is issued
-per cycle at most, round robin over the queues that can request. Several TLPs
-of one queue can be requested before the first is granted.
-``arb_req_credit[c]`` returns one credit of class c in each cycle that it is
-high. A credit returned beyond 8 is ignored.
+Each queue has one request slot of its own in the arbiter, and each class
+has 8 shared request credits, which the block holds at reset. Each request
+names one eligible, unheld TLP. A queue with no requested and ungranted TLP
+requests in its own slot and takes no credit. A further request of the queue
+takes a credit of its class. One request is issued per cycle at most, round
+robin over the queues that can request. Several TLPs of one queue can be
+requested before the first is granted. ``arb_req_credit[c]`` returns one
+credit of class c in each cycle that it is high. A credit returned beyond 8
+is ignored.
+
+The arbiter keeps the same count. When it grants a queue's oldest request
+while the queue has another one, that one moves into the queue's own slot,
+and the shared slot it leaves is returned as a credit of its class. A queue
+can therefore always request its next TLP, whatever other queues and
+stations do, and two switches whose ports feed each other cannot deadlock on
+request credits.
+
+The block keeps a descriptor of every requested TLP until the egress takes it
+to send, which is 36 descriptors at ``NUM_VC`` 1 (one for each queue and 8
+for each class). A request waits while none is free. Grants of TLPs that the
+egress has not yet started wait in the block, up to the same number.
 
 Grants
 ~~~~~~
@@ -503,9 +528,13 @@ A port is enabled by setting its ``PORT_ENABLE`` bit. The enable takes effect
 once the port is idle (disabled, no TLP open and all its queues empty) and
 the committed space, with the port's reservations added, stays within 3040
 quarter cells. While a set bit waits for space, bit 16 of ``PORT_STATUS`` is
-set. Clearing the bit disables the port at once. Its stored TLPs still leave, its borrowed
-credits are repaid as they do, and the rest are released once its queues are
-empty.
+set. Clearing the bit disables the port at once. A TLP of the port that is
+still open, such as one cut off by a link going down, is ended with the cells
+it has, marked malformed (counted in ``MALFORMED_COUNT``), and leaves with
+``xb_nullify`` on its last cell. The port's later cells are dropped as cells
+of a disabled port. Its stored TLPs still leave, its borrowed credits are
+repaid as they do, and the rest are released once its queues are empty. Its
+flow control then starts again at its next enable (see UpdateFC).
 
 The ``RES`` registers of a port are read only when the port is enabled, so
 a write to them takes effect at the port's next enable. A ``POOL_HDR`` or

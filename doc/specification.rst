@@ -213,13 +213,13 @@ Units
      - queue table, enqueue at the end of a TLP, dequeue on grant
    * - ``iqm_order``
      - posted arrival and grant counters per pv, stamps, the RO and IDO pass
-       decision
+       decision, the marks that bound a hold
    * - ``iqm_credit``
      - reservations, shared pool, borrowing and repayment, committed space,
        UpdateFC scheduling
    * - ``iqm_request``
-     - the walker, request issue against the request credits of each class,
-       the table of requested descriptors
+     - the walker, request issue in each queue's own slot or against the
+       request credits of its class, the table of requested descriptors
    * - ``iqm_egress``
      - grant register and FIFO, pointer chase, bank read pointer, crossbar
        sideband, freeing read cells, credit release
@@ -465,8 +465,9 @@ Borrowing and repayment
 Each queue has reserved header and data credits (``RES``), and the station
 has one shared pool. A queue advertises its reservation when its port is
 enabled. When a TLP is accepted, the queue borrows the TLP's credits from the
-pool and advertises them again at once, if the pool, the queue's 127 and
-2047 credit limits and the committed space all allow it. Otherwise its
+pool and advertises them again at once, if the pool, the queue's limits
+(127 header credits, 96 for a posted queue, and 2047 data credits) and the
+committed space all allow it. Otherwise its
 advertised credits shrink by the TLP's. When a TLP leaves, the queue repays
 what it borrowed first and advertises the rest again. So a queue always
 offers at least its reservation while it is idle, and a busy queue keeps
@@ -482,6 +483,38 @@ exactly the reservation.
 
 UpdateFC sends the cumulative allocated counters of one marked queue per
 cycle, round robin, so a lost or merged update does no harm.
+
+Port enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A small sequencer in ``iqm_credit`` works on one port at a time and one queue
+per cycle. At an enable, once the port is idle and its reservations fit in
+the committed space, it loads each queue's reservation. A posted reservation
+above 96 header credits is loaded as 96. Once a disabled port is idle, the
+sequencer drains its queues. The borrowed credits go back to the pool, the
+committed space is released, and the queue's available and consumed counters
+are set to zero. Flow control therefore starts again at the next enable, as
+it does in the link partner after its link was down, and the first UpdateFC
+of each queue carries exactly its reservation.
+
+For example, the link of port 1 drops and retrains while one of its queues
+has advertised 100 header credits and received 68. The partner starts again
+from 0 consumed. Had the block gone on from 100, the partner would take 100
+credits from its first update, and its 33rd TLP would be dropped as a
+flow-control error. With the counters zeroed, the first update carries the
+reservation and both sides agree.
+
+A TLP that is still open when its port is disabled is cut in the ingress, in
+the same way as when a new ``in_sop`` arrives on the port. It ends with the
+cells already written, is marked malformed, and leaves with ``xb_nullify``.
+The cut needs the TLP end at E3, and only one TLP can end per cycle. It is
+therefore made with the port's next cell at E2, which is dropped, or else in
+the first cycle whose E2 cell cannot end a TLP. A cell of the port that
+reaches E2 before the disable is written and belongs to the cut TLP, even if
+it is written at E3 in the cycle of the disable. The port's later cells find
+no open TLP and are dropped and counted. Note that while the other ports send
+one-cell TLPs back to back without an idle cycle, the cut waits, and the port
+does not become idle until it is made.
 
 Cell budget
 ~~~~~~~~~~~
@@ -573,18 +606,14 @@ the requester ID of every posted TLP stored and not granted), and A
 otherwise. At the requester cursor it is held while (s - G) mod 256 lies in
 1 to N.
 
-The stamp is exact because the credit logic stops advertising posted header
-credits once 127 posted TLPs of the pv are stored or advertised, so N <= 127.
-Grants of one queue are served in arrival order, so the posted TLPs older
-than a waiting TLP and not yet granted are the oldest k of the N, and
-(s - G) mod 256 = k with 1 <= k <= N <= 127. A held TLP is therefore never
-released early. A test of the grant count against the stamp alone would fail.
-With 200 one-cell posted writes stored on one pv by borrowing, a read that
-follows them is 200 grants away, which an 8-bit distance reads as -56, so the
-read would pass all 200 writes.
-
-The bound also makes the longer hold described below rare. With N allowed up
-to 255, a single younger posted grant could hold a released read again.
+The stamp is exact because a posted queue advertises at most 96 header
+credits, so at most 96 posted TLPs of the pv are stored or advertised, and
+N <= 96. Grants of one queue are served in arrival order, so the posted TLPs
+older than a waiting TLP and not yet granted are the oldest k of the N, and
+(s - G) mod 256 = k with 1 <= k <= N <= 96. A held TLP is therefore never
+released early. Without the limit the test would fail. A read behind 200
+stored posted writes would be 200 grants away, which an 8-bit distance reads
+as -56, so the read would pass all 200 writes.
 
 Take a worked case. A = G = 250, then ten posted writes arrive (A = 4), then
 a read takes s = 4. With G = 250 we get (4 - 250) mod 256 = 10 and N = 10,
@@ -592,22 +621,47 @@ so the read is held. After nine grants G = 3, (4 - 3) = 1 and N = 1, so it is
 still held. After the tenth G = 4, the distance is 0, and the read is
 released.
 
-Held longer than needed
-~~~~~~~~~~~~~~~~~~~~~~~
+Wrap of the distance
+~~~~~~~~~~~~~~~~~~~~
 
-The distance wraps when a TLP waits while more than 128 younger posted TLPs
-of its pv are granted. Once all older posted TLPs are granted, the distance
-is 256 - j after j younger grants, and it lies in 1 to N again once
-j >= 256 - N. Say a read is released but waits behind other reads of its
-queue, 200 younger writes are granted meanwhile, and 100 are still stored.
-Then (s - G) mod 256 = 56, which lies in 1 to 100, and the read is held again.
+The distance wraps when a TLP waits long. Once all older posted TLPs are
+granted, it is 256 - j after j younger posted grants, and it lies in 1 to N
+again once j >= 256 - N, which is 160 grants at N = 96. Take a completion with
+RO set that takes s = 0 at G = 0 and waits behind other completions of its
+queue while 200 posted TLPs pass it. Then 60 younger posted TLPs are stored.
+(0 - 200) mod 256 = 56 lies in 1 to 60, so the stamp test alone would hold
+the completion until 56 of them are granted, and they may be held by the
+arbiter.
 
-We make the release sticky at the requester cursor. The cursor TLP, once
-found released, stays released until it is requested. A TLP behind the
-cursor can still be found held when it reaches the cursor. That is
-conservative, never early, and it cannot last, because the posted queue is
-granted in bounded time. Either N falls to 0, or G moves on, and within
-at most 256 posted grants the distance leaves 1 to N.
+``iqm_order`` therefore marks the waiting TLPs by age. A boundary is every
+32nd posted grant of a pv (G crossing a multiple of 32). At each boundary
+every non-posted and completion queue of the pv takes its count of
+unrequested TLPs as its newest mark, and keeps the marks of the last three
+boundaries. At the third boundary after a mark was taken, the mark becomes
+the queue's skip count, unless the count is larger. Each request takes the
+queue's oldest unrequested TLP, so it lowers every mark and the skip count by
+one, down to zero. While the skip count is not zero, the cursor TLP is a
+marked one, and ``stamp_skip`` tells the requester to skip the stamp test for
+it.
+
+A marked TLP was stamped before its boundary, so at least 96 posted grants
+of its pv have been made since its stamp when it skips the test. At most 96
+older posted TLPs were waiting then, and they are granted in order, so the
+skip is never early. A TLP waits at most 32 grants for its first boundary,
+so it is never held once 128 posted TLPs of its pv have been granted after
+its arrival, and until then the test is exact because 128 < 160. The two
+figures follow from each other. With a posted limit of L header credits, a
+marked TLP must wait L grants and be released before 256 - L, so
+32 + L < 256 - L, or L < 112. 96 is the largest multiple of 32 below that,
+which makes the wait three boundaries and the bound 32 + 96 = 128.
+
+Each of the 8 x ``NUM_VC`` non-posted and completion queues keeps three
+7-bit marks, a 7-bit skip count and the registered ``stamp_skip``, 232
+flops at ``NUM_VC`` = 1. The boundary pulse is registered, and the request
+pulse only selects the lowered value at the end of each path.
+
+The release is also sticky at the requester cursor. The cursor TLP, once
+found released, stays released until it is requested.
 
 ID-based ordering
 ~~~~~~~~~~~~~~~~~
@@ -625,19 +679,62 @@ Requests and request credits
 
 The requester keeps, for each queue, a cursor on the next TLP to request. It
 issues at most one request per cycle, round robin over the queues whose
-cursor TLP is eligible and not held and whose class still has a request
-credit. There are 8 request credits per class, and ``arb_req_credit[c]``
-returns one of class c. Classes are kept apart because a shared pool of
-credits lets reads toward a destination without non-posted credits take all
-of them, so posted writes and completions could no longer be requested and
-the switch could deadlock.
+cursor TLP is eligible and not held and that may request. Each queue has one
+request slot of its own in the arbiter, and each class has 8 shared request
+credits, of which ``arb_req_credit[c]`` returns one of class c. A queue with
+nothing requested and ungranted requests in its own slot, and a further
+request takes a credit of its class. Classes are kept apart because a shared
+pool of credits lets reads toward a destination without non-posted credits
+take all of them, so posted writes and completions could no longer be
+requested and the switch could deadlock.
+
+The own slot is needed for a similar reason between switches. Take two
+switches whose ports feed each other. A station's 8 posted credits can all be
+held by writes toward the other switch, which cannot be granted while that
+switch is full in the same way. The TLPs that the station has received over
+the connecting link could then never be requested, and neither switch would
+drain. With its own slot a queue can always request its next TLP, whatever
+other queues and stations hold.
+
+The arbiter applies the same rule, so both sides must agree on it cycle by
+cycle. A request on the pins in cycle t goes into its queue's own slot when
+every earlier request of the queue was granted in cycle t or before. The
+request stage decides in cycle t - 1 from its registered count of requested
+and ungranted TLPs, which has not yet seen the grants of cycles t - 2 to t.
+It therefore takes a credit whenever that count is not zero, and checks the
+request again in cycle t + 1, when those grants have been registered. If
+they took every older request of the queue, the credit is given back. For
+example, a queue with one request outstanding is granted in cycle 10, and its
+next request is on the pins in cycle 11. The requester takes a credit for it,
+finds in cycle 12 that the request went into the own slot, and can use the
+credit again from cycle 13. The count of the request stage can only be too
+high, so the block never uses a shared slot that the arbiter does not have
+free.
 
 Several TLPs of one queue can be requested before the first is granted. The
 walker steps from one TLP to the next with at most two link reads: the
 first-cell entry for the second and last cells, and the last-cell entry for
 the next TLP. It hands every requested TLP's descriptor to the table of
-requested descriptors (8 per class), from which a grant takes the queue's
-oldest entry. A grant for a queue with no entry is ignored and counted.
+requested descriptors, where the descriptors of each queue form a list in
+request order, and a grant takes the head of its queue's list. A grant for a
+queue with no entry is ignored and counted.
+
+A descriptor is held from the request until the egress starts the TLP. The
+arbiter holds at most one request per queue in the own slots and 8 per class
+in the shared ones, 12 x ``NUM_VC`` + 24 in all, which is 36 at ``NUM_VC`` =
+1. A grant frees its arbiter slot at once, but the granted TLP can still wait
+in the egress behind a long TLP, so the request credits do not bound the TLPs
+held in the block. The table therefore has 12 x ``NUM_VC`` + 24 descriptors
+of its own, and a request waits while none is free. The wait is bounded,
+because every descriptor that the arbiter does not hold belongs to a granted
+TLP, and the egress starts those in order. The grant FIFO in the egress has
+as many entries, since each waiting grant holds a descriptor, and descriptor
+numbers are 6 bits wide up to ``NUM_VC`` = 3 (60 descriptors).
+
+Whether a class has a credit, whether a descriptor is free, and whether a
+queue has a request outstanding are each registered a cycle ahead, like the
+lowest free descriptor, so the walker's pick and the request stage only
+combine flags.
 
 The chase has priority on each link read port, and the walker retries a read
 that lost. A TLP is requested only once the linking entry behind it has been
@@ -645,12 +742,10 @@ read, or while it is the last TLP of its queue, and a last TLP is not
 requested in a cycle in which another TLP of its queue ends. Otherwise a TLP
 can be granted and its last cell freed before the walker reads that cell's
 entry to find the next TLP, and once the cell is reallocated the walker
-follows another TLP's pointer (the pipeline model's counterexample). Each
-class has 8 slots in the table of requested descriptors, and a class issues
-no request while its slots hold requested TLPs or granted TLPs that have not
-started, whatever credits the arbiter has returned. The chase reads no entry in at least three cycles of every TLP it
-streams, because the descriptor gives the first, second and last cells. The
-walker needs at most two reads per TLP, so a single busy queue stays at line
+follows another TLP's pointer (the pipeline model's counterexample). The
+chase reads no entry in at least three cycles of every TLP it streams,
+because the descriptor gives the first, second and last cells. The walker
+needs at most two reads per TLP, so a single busy queue stays at line
 rate. A queue of one-cell TLPs needs one walker read per cycle, and the chase
 then reads nothing.
 

@@ -251,6 +251,9 @@ module iqm #(
     wire  [5:0] grant_taken_queue;
     wire [NUM_PV*8-1:0] posted_granted;
     wire [NUM_PV*8-1:0] posted_waiting;
+    wire [NUM_QUEUES-1:0] request_select;
+    wire [NUM_QUEUES*7-1:0] queue_unrequested;
+    wire [NUM_QUEUES-1:0] stamp_skip;
 
     iqm_credit #(
         .NUM_VC (NUM_VC)
@@ -287,20 +290,23 @@ module iqm #(
     iqm_order #(
         .NUM_VC (NUM_VC)
     ) u_order (
-        .clk            (clk_core),
-        .core_reset     (core_reset),
-        .tlp_end        (tlp_end),
-        .tlp_end_queue  (tlp_end_queue),
-        .tlp_end_id     (tlp_end_id),
-        .stamp_pv       (stamp_pv),
-        .stamp_relaxed  (stamp_relaxed),
-        .stamp_id_based (stamp_id_based),
-        .stamp_id       (stamp_id),
-        .stamp          (stamp),
-        .grant_taken    (grant_taken),
-        .grant_queue    (grant_taken_queue),
-        .posted_granted (posted_granted),
-        .posted_waiting (posted_waiting)
+        .clk               (clk_core),
+        .core_reset        (core_reset),
+        .tlp_end           (tlp_end),
+        .tlp_end_queue     (tlp_end_queue),
+        .tlp_end_id        (tlp_end_id),
+        .stamp_pv          (stamp_pv),
+        .stamp_relaxed     (stamp_relaxed),
+        .stamp_id_based    (stamp_id_based),
+        .stamp_id          (stamp_id),
+        .stamp             (stamp),
+        .grant_taken       (grant_taken),
+        .grant_queue       (grant_taken_queue),
+        .posted_granted    (posted_granted),
+        .posted_waiting    (posted_waiting),
+        .request_select    (request_select),
+        .queue_unrequested (queue_unrequested),
+        .stamp_skip        (stamp_skip)
     );
 
     // data and check banks
@@ -477,7 +483,6 @@ module iqm #(
     wire  [5:0] direct_dest;
     wire  [7:0] direct_stamp;
     wire        direct_malformed;
-    wire [NUM_QUEUES-1:0] request_select;
     wire [NUM_QUEUES-1:0] queue_stored;
     wire [NUM_QUEUES-1:0] queue_single;
     wire [NUM_QUEUES-1:0] queue_pair;
@@ -532,6 +537,7 @@ module iqm #(
         .queue_eligible    (queue_eligible),
         .queue_eligible2   (queue_eligible2),
         .queue_eligible3   (queue_eligible3),
+        .queue_unrequested (queue_unrequested),
         .port_busy         (port_busy)
     );
 
@@ -572,9 +578,9 @@ module iqm #(
     wire        grant_valid;
     wire  [5:0] grant_queue;
     wire        grant_stale;
-    wire  [4:0] grant_slot;
+    wire  [5:0] grant_slot;
     wire        take_valid;
-    wire  [4:0] take_slot;
+    wire  [5:0] take_slot;
     wire  [9:0] slot_first;
     wire  [9:0] slot_second;
     wire  [9:0] slot_last;
@@ -612,6 +618,7 @@ module iqm #(
         .walker_entry      (walker_entry),
         .posted_granted    (posted_granted),
         .posted_waiting    (posted_waiting),
+        .stamp_skip        (stamp_skip),
         .arb_req_valid     (arb_req_valid),
         .arb_req_queue     (arb_req_queue),
         .arb_req_dest      (arb_req_dest),
@@ -636,7 +643,9 @@ module iqm #(
         .slot_malformed    (slot_malformed)
     );
 
-    iqm_egress u_egress (
+    iqm_egress #(
+        .NUM_VC (NUM_VC)
+    ) u_egress (
         .clk                 (clk_core),
         .core_reset          (core_reset),
         .arb_gnt_valid       (arb_gnt_valid),

@@ -1,9 +1,10 @@
 // Flow-control credits: reservations, shared pool, borrow and repay, port enable and UpdateFC.
 // Each queue keeps its advertised-and-unused (available), consumed (received) and
-// borrowed credits and its room under the 127 and 2047 limits. An accepted TLP
-// is taken from available and, if the pool, the queue limits and the committed
-// space allow, borrowed and advertised again, while a release repays the pool
-// first. Port enable and drain run one queue per cycle in a small sequencer.
+// borrowed credits and its room under the header limit (96 posted, 127 otherwise)
+// and the 2047 data limit. An accepted TLP is taken from available and, if the
+// pool, the queue limits and the committed space allow, borrowed and advertised
+// again, while a release repays the pool first. Port enable and drain run one
+// queue per cycle in a small sequencer, and the drain zeroes the queue's counters.
 module iqm_credit #(
     parameter NUM_VC = 1
 ) (
@@ -49,6 +50,7 @@ module iqm_credit #(
     localparam LAST_QUEUE = NUM_QUEUES - 1;
     localparam COMMIT_LIMIT = 3040;
     localparam QUEUE_HDR_LIMIT = 127;
+    localparam POSTED_HDR_LIMIT = 96;
     localparam QUEUE_DATA_LIMIT = 2047;
 
     // RES reset value, loaded into every queue at core reset because ports come up enabled
@@ -59,11 +61,15 @@ module iqm_credit #(
     // queue record: room 7+13, borrowed 7+11, available 7+12, received 8+12
     localparam RECORD = 77;
     localparam [6:0]  RESET_ROOM_HDR = QUEUE_HDR_LIMIT - RESET_HDR;
+    localparam [6:0]  RESET_POSTED_ROOM_HDR = POSTED_HDR_LIMIT - RESET_HDR;
     localparam [12:0] RESET_ROOM_DATA = QUEUE_DATA_LIMIT - RESET_DATA;
     localparam [6:0]  RESET_AVAIL_HDR = RESET_HDR;
     localparam [11:0] RESET_AVAIL_DATA = RESET_DATA;
     localparam [RECORD-1:0] RESET_RECORD = {
         RESET_ROOM_HDR, RESET_ROOM_DATA, 7'd0, 11'd0, RESET_AVAIL_HDR, RESET_AVAIL_DATA, 8'd0, 12'd0
+    };
+    localparam [RECORD-1:0] RESET_POSTED_RECORD = {
+        RESET_POSTED_ROOM_HDR, RESET_ROOM_DATA, 7'd0, 11'd0, RESET_AVAIL_HDR, RESET_AVAIL_DATA, 8'd0, 12'd0
     };
 
     localparam STATE_IDLE = 3'd0;
@@ -128,7 +134,7 @@ module iqm_credit #(
     reg  [NUM_QUEUES*RECORD-1:0] queue_state;
     reg  [NUM_QUEUES-1:0]        marked;
     wire [NUM_QUEUES*39-1:0]     advertised_record;
-    wire [NUM_QUEUES*58-1:0]     holding_record;
+    wire [NUM_QUEUES*38-1:0]     holding_record;
     wire [NUM_QUEUES*19-1:0]     reserve_record;
     wire [NUM_QUEUES-1:0]        credit_fits;
 
@@ -425,7 +431,7 @@ module iqm_credit #(
     // sequencer reads: the reservation at enable, the queue's holdings at drain
     wire [6:0]        load_hdr;
     wire [11:0]       load_data;
-    wire [57:0]       sequence_record;
+    wire [37:0]       sequence_record;
 
     iqm_select #(.WIDTH(19), .COUNT(NUM_QUEUES)) u_load_select (
         .data     (reserve_record),
@@ -433,7 +439,7 @@ module iqm_credit #(
         .selected ({load_hdr, load_data})
     );
 
-    iqm_select #(.WIDTH(58), .COUNT(NUM_QUEUES)) u_sequence_record (
+    iqm_select #(.WIDTH(38), .COUNT(NUM_QUEUES)) u_sequence_record (
         .data     (holding_record),
         .index    (sequence_queue),
         .selected (sequence_record)
@@ -447,7 +453,8 @@ module iqm_credit #(
     reg [5:0]  read_queue;
     reg [6:0]  read_hdr;
     reg [11:0] read_data;
-    reg [57:0] read_record;
+    reg        read_posted;
+    reg [37:0] read_record;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -460,19 +467,19 @@ module iqm_credit #(
     always @(posedge clk) begin
         read_load <= state == STATE_LOAD;
         read_queue <= sequence_queue;
+        read_posted <= queue_type(sequence_queue) == 2'd0;
         read_hdr <= load_hdr;
         read_data <= load_data;
         read_record <= sequence_record;
     end
 
-    wire [6:0]  drain_room_hdr = read_record[57:51];
-    wire [12:0] drain_room_data = read_record[50:38];
-    wire [6:0]  drain_borrowed_hdr = read_record[37:31];
-    wire [10:0] drain_borrowed_data = read_record[30:20];
-    wire [7:0]  drain_received_hdr = read_record[19:12];
-    wire [11:0] drain_received_data = read_record[11:0];
+    wire [6:0]  drain_room_hdr = read_record[37:31];
+    wire [12:0] drain_room_data = read_record[30:18];
+    wire [6:0]  drain_borrowed_hdr = read_record[17:11];
+    wire [10:0] drain_borrowed_data = read_record[10:0];
+    wire [6:0]  read_hdr_limit = read_posted ? POSTED_HDR_LIMIT[6:0] : QUEUE_HDR_LIMIT[6:0];
     wire [9:0]  load_hdr_times7 = {read_hdr, 3'd0} - {3'd0, read_hdr};
-    wire [9:0]  drain_held_hdr = 10'd7 * {3'd0, 7'd127 - drain_room_hdr};
+    wire [9:0]  drain_held_hdr = 10'd7 * {3'd0, read_hdr_limit - drain_room_hdr};
     wire [12:0] drain_held_data = 13'd2047 - drain_room_data;
 
     // sequencer fill, written two cycles after the read
@@ -483,8 +490,6 @@ module iqm_credit #(
     reg [11:0] fill_avail_data;
     reg [6:0]  fill_room_hdr;
     reg [12:0] fill_room_data;
-    reg [7:0]  fill_received_hdr;
-    reg [11:0] fill_received_data;
     reg [6:0]  fill_pool_hdr;
     reg [10:0] fill_pool_data;
     reg [12:0] fill_commit;
@@ -497,9 +502,8 @@ module iqm_credit #(
         end
     end
 
-    // A drain drops the unused credits from the advertised total, so the first
-    // update after the next enable is the consumed count plus the reservation,
-    // which is exactly what the link partner may then use.
+    // A drain zeroes the queue's counters, as the link partner does when its link
+    // goes down, so the first update after the next enable is the reservation.
     always @(posedge clk) begin
         fill_load <= read_load;
         fill_queue <= read_queue;
@@ -508,7 +512,7 @@ module iqm_credit #(
         if (read_load) begin
             fill_avail_hdr <= read_hdr;
             fill_avail_data <= read_data;
-            fill_room_hdr <= 7'd127 - read_hdr;
+            fill_room_hdr <= read_hdr_limit - read_hdr;
             fill_room_data <= 13'd2047 - {1'b0, read_data};
             fill_commit <= {3'd0, load_hdr_times7} + {1'b0, read_data};
         end else begin
@@ -518,8 +522,6 @@ module iqm_credit #(
             fill_room_data <= 13'd0;
             fill_commit <= {3'd0, drain_held_hdr} + drain_held_data;
         end
-        fill_received_hdr <= drain_received_hdr;
-        fill_received_data <= drain_received_data;
     end
 
     always @(posedge clk) begin
@@ -533,7 +535,7 @@ module iqm_credit #(
     assign fill_write = fill_valid;
     assign fill_write_queue = fill_queue;
     assign fill_record = {fill_room_hdr, fill_room_data, 7'd0, 11'd0,
-                          fill_avail_hdr, fill_avail_data, fill_received_hdr, fill_received_data};
+                          fill_avail_hdr, fill_avail_data, 8'd0, 12'd0};
 
     // Room returned to the station by repays and drains. It is applied one cycle
     // late, which only delays borrowing and never lets it overrun.
@@ -730,14 +732,29 @@ module iqm_credit #(
             wire repay_here = repay_write & (repay_write_queue == q);
 
             assign advertised_record[39*q +: 39] = queue_state[RECORD*q +: 39];
-            assign holding_record[58*q +: 58] = {queue_state[RECORD*q+39 +: 38], queue_state[RECORD*q +: 20]};
-            assign reserve_record[19*q +: 19] = {reserve_hdr[7*q +: 7], reserve_data[12*q +: 12]};
+            assign holding_record[38*q +: 38] = queue_state[RECORD*q+39 +: 38];
+
+            // A posted reservation above the posted limit counts as the limit
+            wire [RECORD-1:0] reset_record;
+            wire [6:0]        reserve_hdr_used;
+
+            if ((q % 3) == 0) begin : g_posted
+                wire above = reserve_hdr[7*q +: 7] > POSTED_HDR_LIMIT[6:0];
+
+                assign reserve_hdr_used = above ? POSTED_HDR_LIMIT[6:0] : reserve_hdr[7*q +: 7];
+                assign reset_record = RESET_POSTED_RECORD;
+            end else begin : g_other
+                assign reserve_hdr_used = reserve_hdr[7*q +: 7];
+                assign reset_record = RESET_RECORD;
+            end
+
+            assign reserve_record[19*q +: 19] = {reserve_hdr_used, reserve_data[12*q +: 12]};
             assign credit_fits[q] = (queue_state[RECORD*q+32 +: 7] != 7'd0) &
                                     (queue_state[RECORD*q+20 +: 12] >= {3'd0, check_data});
 
             always @(posedge clk) begin
                 if (core_reset) begin
-                    queue_state[RECORD*q +: RECORD] <= RESET_RECORD;
+                    queue_state[RECORD*q +: RECORD] <= reset_record;
                 end else if (fill_here) begin
                     queue_state[RECORD*q +: RECORD] <= fill_record;
                 end else if (accept_here) begin

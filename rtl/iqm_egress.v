@@ -5,7 +5,9 @@
 // taking the first, second and last cells from the descriptor and every other
 // cell from the middle entry read at the previous edge, and the sideband
 // follows each cell through the slices' capture and output stages.
-module iqm_egress (
+module iqm_egress #(
+    parameter NUM_VC = 1
+) (
     input         clk,
     input         core_reset,
 
@@ -17,11 +19,11 @@ module iqm_egress (
     output reg       grant_valid,
     output reg [5:0] grant_queue,
     input         grant_stale,
-    input   [4:0] grant_slot,
+    input   [5:0] grant_slot,
 
     // slot table
     output        take_valid,
-    output  [4:0] take_slot,
+    output  [5:0] take_slot,
     input   [9:0] slot_first,
     input   [9:0] slot_second,
     input   [9:0] slot_last,
@@ -66,6 +68,10 @@ module iqm_egress (
     output reg       count_uncorrectable
 );
 
+    localparam NUM_SLOTS = 12 * NUM_VC + 24;
+    localparam LAST_INDEX = NUM_SLOTS - 1;
+    localparam [5:0] LAST_SLOT = LAST_INDEX[5:0];
+
     // grant input register
     always @(posedge clk) begin
         if (core_reset) begin
@@ -79,14 +85,19 @@ module iqm_egress (
         grant_queue <= arb_gnt_queue;
     end
 
-    // grant FIFO of slots
-    // It never holds more than the 24 slots of the requester.
-    reg   [4:0] fifo_slot [0:31];
-    reg   [5:0] fifo_write;
-    reg   [5:0] fifo_read;
+    // grant FIFO of descriptors
+    // It has one entry per descriptor of the requester, so it cannot overflow.
+    // Bit 6 of a pointer flips at each wrap to tell a full FIFO from an empty one.
+    reg   [5:0] fifo_slot [0:NUM_SLOTS-1];
+    reg   [6:0] fifo_write;
+    reg   [6:0] fifo_read;
+    wire  [6:0] write_step;
+    wire  [6:0] read_step;
     wire        fifo_any;
     wire        grant_new;
 
+    assign write_step = (fifo_write[5:0] == LAST_SLOT) ? {~fifo_write[6], 6'd0} : (fifo_write + 7'd1);
+    assign read_step = (fifo_read[5:0] == LAST_SLOT) ? {~fifo_read[6], 6'd0} : (fifo_read + 7'd1);
     assign fifo_any = fifo_write != fifo_read;
     assign grant_new = grant_valid & ~grant_stale;
 
@@ -109,7 +120,7 @@ module iqm_egress (
     assign continuing = read_valid & (remaining != 7'd0);
     assign start = ~continuing & (fifo_any | grant_new);
     assign take_valid = start;
-    assign take_slot = fifo_any ? fifo_slot[fifo_read[4:0]] : grant_slot;
+    assign take_slot = fifo_any ? fifo_slot[fifo_read[5:0]] : grant_slot;
     assign push = grant_new & ~(~continuing & ~fifo_any);
 
     // pointer chase
@@ -119,16 +130,16 @@ module iqm_egress (
 
     always @(posedge clk) begin
         if (core_reset) begin
-            fifo_write <= 6'd0;
-            fifo_read <= 6'd0;
+            fifo_write <= 7'd0;
+            fifo_read <= 7'd0;
             read_valid <= 1'b0;
             remaining <= 7'd0;
         end else begin
             if (push) begin
-                fifo_write <= fifo_write + 6'd1;
+                fifo_write <= write_step;
             end
             if (start & fifo_any) begin
-                fifo_read <= fifo_read + 6'd1;
+                fifo_read <= read_step;
             end
             read_valid <= continuing | start;
             if (start) begin
@@ -141,7 +152,7 @@ module iqm_egress (
 
     always @(posedge clk) begin
         if (push) begin
-            fifo_slot[fifo_write[4:0]] <= grant_slot;
+            fifo_slot[fifo_write[5:0]] <= grant_slot;
         end
         read_pointer <= next_pointer;
         at_first <= start;

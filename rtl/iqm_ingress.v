@@ -4,6 +4,7 @@
 // register the write command, the end of a TLP and the credit take. A TLP is
 // accepted or dropped whole at its first cell, and its later cells are counted
 // against the header so that a malformed TLP never holds more cells than its credits.
+// A TLP left open by a port disable is cut in the next free end slot.
 module iqm_ingress #(
     parameter NUM_VC = 1
 ) (
@@ -177,6 +178,7 @@ module iqm_ingress #(
     reg [63:0] context_id;
 
     wire       open_now = context_open[port2];
+    wire       enabled_now = port_enabled[port2];
     wire       discard_now = context_discard[port2];
     wire       malformed_now = context_malformed[port2];
     wire [6:0] remaining_now = context_remaining[7*port2 +: 7];
@@ -192,15 +194,29 @@ module iqm_ingress #(
     wire start_bad = start_new & (~port_enabled[port2] | bad2);
     wire start_fc_error = start_new & port_enabled[port2] & ~bad2 & ~check_ok;
     wire accept = start_new & port_enabled[port2] & ~bad2 & check_ok;
-    wire more_write = more & open_now & ~remaining_zero;
-    wire more_extra = more & open_now & remaining_zero;
+    wire more_write = more & open_now & enabled_now & ~remaining_zero;
+    wire more_extra = more & open_now & enabled_now & remaining_zero;
     wire more_stray = more & ~open_now & ~discard_now;
+    wire more_cut = more & open_now & ~enabled_now;
     wire write_now = accept | more_write;
+
+    // TLPs cut off by a disable
+    // A disabled port's open TLP ends at its own next cell, which is dropped, or
+    // else in a cycle whose E2 cell cannot end a TLP, since one end fits per cycle.
+    // A first cell on that port ends it through start_cut.
+    wire [3:0] cut_pending = context_open & ~port_enabled;
+    wire       slot_free = ~valid2 | (~eop2 & ~open_now);
+    wire       cut_idle = slot_free & (|cut_pending);
+    wire [1:0] cut_port = cut_pending[0] ? 2'd0 :
+                          cut_pending[1] ? 2'd1 :
+                          cut_pending[2] ? 2'd2 :
+                          2'd3;
+    wire [1:0] context_port = cut_idle ? cut_port : port2;
 
     // end of TLP
     wire end_single = accept & eop2;
-    wire end_more = more & open_now & eop2;
-    wire end_now = end_single | end_more | start_cut;
+    wire end_more = more & open_now & enabled_now & eop2;
+    wire end_now = end_single | end_more | start_cut | more_cut | cut_idle;
     wire end_malformed = end_single ? (cells2 != 7'd1) :
                          end_more ? (malformed_now | ~remaining_one) :
                          1'b1;
@@ -214,10 +230,10 @@ module iqm_ingress #(
     assign stamp_id = id2;
 
     // the ending TLP's own fields
-    wire [5:0]  end_queue = end_single ? queue2 : context_queue[6*port2 +: 6];
-    wire [5:0]  end_dest = end_single ? dest2 : context_dest[6*port2 +: 6];
-    wire [7:0]  end_stamp = end_single ? stamp : context_stamp[8*port2 +: 8];
-    wire [15:0] end_id = end_single ? id2 : context_id[16*port2 +: 16];
+    wire [5:0]  end_queue = end_single ? queue2 : context_queue[6*context_port +: 6];
+    wire [5:0]  end_dest = end_single ? dest2 : context_dest[6*context_port +: 6];
+    wire [7:0]  end_stamp = end_single ? stamp : context_stamp[8*context_port +: 8];
+    wire [15:0] end_id = end_single ? id2 : context_id[16*context_port +: 16];
 
     // context update
     always @(posedge clk) begin
@@ -225,20 +241,25 @@ module iqm_ingress #(
             context_open <= 4'd0;
             context_discard <= 4'd0;
             context_malformed <= 4'd0;
-        end else if (valid2) begin
-            if (start) begin
-                context_open[port2] <= accept & ~eop2;
-                context_discard[port2] <= ~accept & ~eop2;
-                context_malformed[port2] <= 1'b0;
-            end else if (open_now) begin
-                if (more_extra) begin
-                    context_malformed[port2] <= 1'b1;
+        end else begin
+            if (valid2) begin
+                if (start) begin
+                    context_open[port2] <= accept & ~eop2;
+                    context_discard[port2] <= ~accept & ~eop2;
+                    context_malformed[port2] <= 1'b0;
+                end else if (open_now) begin
+                    if (more_extra) begin
+                        context_malformed[port2] <= 1'b1;
+                    end
+                    if (eop2 | ~enabled_now) begin
+                        context_open[port2] <= 1'b0;
+                    end
+                end else if (eop2) begin
+                    context_discard[port2] <= 1'b0;
                 end
-                if (eop2) begin
-                    context_open[port2] <= 1'b0;
-                end
-            end else if (eop2) begin
-                context_discard[port2] <= 1'b0;
+            end
+            if (cut_idle) begin
+                context_open[cut_port] <= 1'b0;
             end
         end
     end
@@ -277,14 +298,14 @@ module iqm_ingress #(
             accept_valid <= accept;
             count_fc_error <= start_fc_error;
             count_malformed <= end_now & end_malformed;
-            count_drop <= start_bad | start_cut | start_discard | more_stray;
+            count_drop <= start_bad | start_cut | start_discard | more_stray | more_cut;
         end
     end
 
     always @(posedge clk) begin
         cell_port <= port2;
         cell_first <= accept;
-        tlp_end_port <= port2;
+        tlp_end_port <= context_port;
         tlp_end_queue <= end_queue;
         tlp_end_dest <= end_dest;
         tlp_end_stamp <= end_stamp;

@@ -4,6 +4,8 @@
 // holds it while older posted TLPs of its port and VC are waiting.
 // The IDO tracker keeps one requester ID per port and VC while every waiting
 // posted TLP carries it, and blocks IDO passing once two IDs are mixed.
+// Every 32 posted grants we mark the TLPs then waiting unrequested in the other
+// queues of the port and VC, and 96 grants later they skip the stamp test.
 module iqm_order #(
     parameter NUM_VC = 1
 ) (
@@ -27,7 +29,14 @@ module iqm_order #(
     input      [5:0]            grant_queue,
 
     output     [NUM_VC*32-1:0]  posted_granted,
-    output     [NUM_VC*32-1:0]  posted_waiting
+    output     [NUM_VC*32-1:0]  posted_waiting,
+
+    // wrap guard: requests and unrequested TLPs of every queue
+    // verilator lint_off UNUSEDSIGNAL
+    input      [NUM_VC*12-1:0]  request_select,
+    input      [NUM_VC*84-1:0]  queue_unrequested,
+    // verilator lint_on UNUSEDSIGNAL
+    output     [NUM_VC*12-1:0]  stamp_skip
 );
 
     localparam NUM_PV = 4 * NUM_VC;
@@ -91,6 +100,7 @@ module iqm_order #(
     reg  [NUM_PV*8-1:0]  waiting;
     reg  [NUM_PV*16-1:0] shared_id;
     reg  [NUM_PV-1:0]    mixed;
+    reg  [NUM_PV-1:0]    boundary;
     wire [NUM_PV*8-1:0]  arrived_next;
     wire [NUM_PV*41-1:0] pv_record;
 
@@ -111,8 +121,10 @@ module iqm_order #(
                     granted[8*v +: 8] <= 8'd0;
                     waiting[8*v +: 8] <= 8'd0;
                     mixed[v] <= 1'b0;
+                    boundary[v] <= 1'b0;
                 end else begin
                     arrived[8*v +: 8] <= arrived_next[8*v +: 8];
+                    boundary[v] <= grant_here & (granted[8*v +: 5] == 5'd31);
                     if (grant_here) begin
                         granted[8*v +: 8] <= granted[8*v +: 8] + 8'd1;
                     end
@@ -162,5 +174,53 @@ module iqm_order #(
     assign stamp = pass ? query_granted : query_arrived;
     assign posted_granted = granted;
     assign posted_waiting = waiting;
+
+    // Wrap guard. At each boundary (the grant count crossing a multiple of 32) a
+    // queue notes its unrequested TLPs in mark_newest, and the marks move one
+    // step on. The oldest mark becomes the skip count at the third boundary. A
+    // request takes the oldest TLP, so it lowers every count by one.
+    // The request is only a late select, and the boundary pulse is registered.
+    genvar q;
+    generate
+        for (q = 0; q < NUM_QUEUES; q = q + 1) begin : g_queue
+            if ((q % 3) == 0) begin : g_posted
+                assign stamp_skip[q] = 1'b0;
+            end else begin : g_ordered
+                wire       request = request_select[q];
+                wire       step = boundary[q / 3];
+                reg  [6:0] mark_newest;
+                reg  [6:0] mark_middle;
+                reg  [6:0] mark_oldest;
+                reg  [6:0] skip_count;
+                reg        skip_flag;
+
+                wire [6:0] skip_oldest = (skip_count > mark_oldest) ? skip_count : mark_oldest;
+                wire [6:0] newest_base = step ? queue_unrequested[7*q +: 7] : mark_newest;
+                wire [6:0] middle_base = step ? mark_newest : mark_middle;
+                wire [6:0] oldest_base = step ? mark_middle : mark_oldest;
+                wire [6:0] skip_base = step ? skip_oldest : skip_count;
+                wire       skip_more = skip_base > 7'd1;
+                wire       skip_one = skip_base == 7'd1;
+
+                always @(posedge clk) begin
+                    if (core_reset) begin
+                        mark_newest <= 7'd0;
+                        mark_middle <= 7'd0;
+                        mark_oldest <= 7'd0;
+                        skip_count <= 7'd0;
+                        skip_flag <= 1'b0;
+                    end else begin
+                        mark_newest <= (request & (newest_base != 7'd0)) ? newest_base - 7'd1 : newest_base;
+                        mark_middle <= (request & (middle_base != 7'd0)) ? middle_base - 7'd1 : middle_base;
+                        mark_oldest <= (request & (oldest_base != 7'd0)) ? oldest_base - 7'd1 : oldest_base;
+                        skip_count <= (request & (skip_base != 7'd0)) ? skip_base - 7'd1 : skip_base;
+                        skip_flag <= skip_more | (skip_one & ~request);
+                    end
+                end
+
+                assign stamp_skip[q] = skip_flag;
+            end
+        end
+    endgenerate
 
 endmodule

@@ -63,6 +63,7 @@ module iqm_queue #(
     output [12*NUM_VC-1:0] queue_eligible,
     output [12*NUM_VC-1:0] queue_eligible2,
     output [12*NUM_VC-1:0] queue_eligible3,
+    output [12*NUM_VC*7-1:0] queue_unrequested,
 
     output  [3:0] port_busy
 );
@@ -258,6 +259,7 @@ module iqm_queue #(
             assign queue_eligible[queue] = eligible_flag;
             assign queue_eligible2[queue] = eligible2_flag;
             assign queue_eligible3[queue] = eligible3_flag;
+            assign queue_unrequested[7 * queue +: 7] = unrequested[queue][6:0];
         end
     endgenerate
 

@@ -5,7 +5,10 @@
 // the second and last cells) or its last-cell entry (for the TLP behind it),
 // after which the request stage issues the request. A TLP is requested only
 // once the entry behind it has been read, or while it is the last of its
-// queue, so no entry is read after its cell could have been freed.
+// queue, so no entry is read after its cell could have been freed. A queue
+// with nothing requested and ungranted uses its own slot in the arbiter, a
+// further request takes a credit of its class, and every requested TLP holds
+// a descriptor until the egress starts it.
 module iqm_request #(
     parameter NUM_VC = 1
 ) (
@@ -43,6 +46,10 @@ module iqm_request #(
     // ordering state per port and VC
     input  [32*NUM_VC-1:0] posted_granted,
     input  [32*NUM_VC-1:0] posted_waiting,
+    // bits of posted queues are unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  [12*NUM_VC-1:0] stamp_skip,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // arbiter requests
     output reg       arb_req_valid,
@@ -56,14 +63,14 @@ module iqm_request #(
     input         grant_valid,
     input   [5:0] grant_queue,
     output        grant_stale,
-    output  [4:0] grant_slot,
+    output  [5:0] grant_slot,
     output reg       grant_taken,
     output reg [5:0] grant_taken_queue,
     output reg       count_stale_grant,
 
     // slot taken by the egress
     input         take_valid,
-    input   [4:0] take_slot,
+    input   [5:0] take_slot,
     output  [9:0] slot_first,
     output  [9:0] slot_second,
     output  [9:0] slot_last,
@@ -74,7 +81,7 @@ module iqm_request #(
 );
 
     localparam NUM_QUEUES = 12 * NUM_VC;
-    localparam NUM_SLOTS = 24;
+    localparam NUM_SLOTS = 12 * NUM_VC + 24;
 
     localparam KIND_CHECK = 2'd0;
     localparam KIND_FIRST = 2'd1;
@@ -126,12 +133,14 @@ module iqm_request #(
     reg         copy_malformed;
     reg         copy_complete;
 
-    // credits and slots
-    // Both flags are registered beside their counts to keep the walker's pick short.
+    // credits, descriptors and own slots
+    // The flags are registered beside their counts to keep the walker's pick short.
     reg   [3:0] credit [0:2];
-    reg   [7:0] slot_free [0:2];
     reg   [2:0] credit_ok;
-    reg   [2:0] slot_ok;
+    reg  [NUM_SLOTS-1:0] slot_free;
+    reg   [5:0] free_index;
+    reg         slot_ok;
+    reg  [NUM_QUEUES-1:0] requested_any;
 
     genvar class_index;
 
@@ -141,6 +150,7 @@ module iqm_request #(
     wire        served_stored_pair;
     wire        served_eligible2;
     wire        served_eligible3;
+    wire        served_requested_any;
     reg   [7:0] served_granted;
     reg   [7:0] served_waiting;
 
@@ -149,6 +159,7 @@ module iqm_request #(
     assign served_stored_pair = |(served_select & queue_pair);
     assign served_eligible2 = |(served_select & queue_eligible2);
     assign served_eligible3 = |(served_select & queue_eligible3);
+    assign served_requested_any = |(served_select & requested_any);
 
     always @* begin
         served_granted = 8'd0;
@@ -165,7 +176,7 @@ module iqm_request #(
 
     // A cursor that is the last of its queue may not be requested while a TLP joins behind it.
     assign gate_ok = (served_kind == KIND_NEXT) ? served_ok : (served_kind == KIND_CHECK) ? (served_stored_single & ~(tlp_end & (tlp_end_queue == served_queue))) : 1'b0;
-    assign fire = served_valid & copy_complete & credit_ok[served_class] & slot_ok[served_class] & served_release & gate_ok;
+    assign fire = served_valid & copy_complete & (~served_requested_any | credit_ok[served_class]) & slot_ok & served_release & gate_ok;
 
     assign request_select = served_select & {NUM_QUEUES{fire}};
 
@@ -262,7 +273,7 @@ module iqm_request #(
                 wire       held;
 
                 assign distance = cursor_stamp[8 * queue +: 8] - queue_granted[8 * queue +: 8];
-                assign held = (distance != 8'd0) & (distance <= queue_waiting[8 * queue +: 8]);
+                assign held = (distance != 8'd0) & (distance <= queue_waiting[8 * queue +: 8]) & ~stamp_skip[queue];
 
                 always @(posedge clk) begin
                     if (core_reset) begin
@@ -290,7 +301,7 @@ module iqm_request #(
             candidate[item] = queue_stored[item] & ~served_select[item] & (
                 (~cursor_complete[item] & queue_eligible[item]) |
                 (cursor_complete[item] & queue_eligible[item] & (queue_eligible2[item] | queue_single[item]) &
-                 credit_ok[item % 3] & slot_ok[item % 3] & unheld[item]));
+                 (~requested_any[item] | credit_ok[item % 3]) & slot_ok & unheld[item]));
             candidate_high[item] = candidate[item] & pointer_mask[item];
         end
     end
@@ -479,77 +490,31 @@ module iqm_request #(
         end
     end
 
-    // request credits per class
-    generate
-        for (class_index = 0; class_index < 3; class_index = class_index + 1) begin : g_credit
-            wire       spend;
-            wire [4:0] sum;
-
-            assign spend = fire & (served_class == class_index);
-            assign sum = {1'b0, credit[class_index]} - {4'd0, spend} + {4'd0, arb_req_credit[class_index]};
-
-            always @(posedge clk) begin
-                if (core_reset) begin
-                    credit[class_index] <= 4'd8;
-                    credit_ok[class_index] <= 1'b1;
-                end else begin
-                    credit[class_index] <= (sum > 5'd8) ? 4'd8 : sum[3:0];
-                    credit_ok[class_index] <= arb_req_credit[class_index] | (spend ? (credit[class_index] >= 4'd2) : (credit[class_index] != 4'd0));
-                end
-            end
-        end
-    endgenerate
-
-    // slot for the new request
-    // A class issues no request while its eight slots are requested or granted
-    // and not yet started, whatever credits the arbiter has returned.
-    reg   [7:0] fire_free;
-    reg   [2:0] new_index;
-    wire  [4:0] new_slot;
-
-    always @* begin
-        fire_free = slot_free[served_class];
-        new_index = 3'd0;
-        for (item = 7; item >= 0; item = item - 1) begin
-            if (fire_free[item]) begin
-                new_index = item[2:0];
-            end
-        end
-    end
-
-    assign new_slot = {served_class, new_index};
-
     // requested TLPs per queue
-    reg   [3:0] requested [0:NUM_QUEUES-1];
-    reg   [2:0] head      [0:NUM_QUEUES-1];
-    reg   [2:0] tail      [0:NUM_QUEUES-1];
-    reg   [2:0] next      [0:NUM_SLOTS-1];
+    reg   [5:0] requested [0:NUM_QUEUES-1];
+    reg   [5:0] head      [0:NUM_QUEUES-1];
+    reg   [5:0] tail      [0:NUM_QUEUES-1];
+    reg   [5:0] next      [0:NUM_SLOTS-1];
 
     wire [NUM_QUEUES-1:0] grant_select;
-    reg   [3:0] grant_requested;
-    reg   [2:0] grant_head;
-    wire  [1:0] grant_class;
+    reg   [5:0] grant_head;
     wire        grant_hit;
 
     assign grant_select = {{(NUM_QUEUES-1){1'b0}}, grant_valid} << grant_queue;
-    assign grant_class = {|(grant_select & class_mask[2]), |(grant_select & class_mask[1])};
 
     always @* begin
-        grant_requested = 4'd0;
-        grant_head = 3'd0;
+        grant_head = 6'd0;
         for (item = 0; item < NUM_QUEUES; item = item + 1) begin
-            grant_requested = grant_requested | ({4{grant_select[item]}} & requested[item]);
-            grant_head = grant_head | ({3{grant_select[item]}} & head[item]);
+            grant_head = grant_head | ({6{grant_select[item]}} & head[item]);
         end
     end
 
-    assign grant_stale = grant_valid & (grant_requested == 4'd0);
+    assign grant_stale = grant_valid & ~(|(grant_select & requested_any));
     assign grant_hit = grant_valid & ~grant_stale;
-    assign grant_slot = {grant_class, grant_head};
+    assign grant_slot = grant_head;
 
     generate
         for (queue = 0; queue < NUM_QUEUES; queue = queue + 1) begin : g_list
-            localparam [1:0] QUEUE_CLASS = ((queue % 3) == 2) ? 2'd2 : ((queue % 3) == 1) ? 2'd1 : 2'd0;
             wire append;
             wire remove;
 
@@ -558,42 +523,112 @@ module iqm_request #(
 
             always @(posedge clk) begin
                 if (core_reset) begin
-                    requested[queue] <= 4'd0;
+                    requested[queue] <= 6'd0;
+                    requested_any[queue] <= 1'b0;
                 end else begin
-                    requested[queue] <= requested[queue] + {3'd0, append} - {3'd0, remove};
+                    requested[queue] <= requested[queue] + {5'd0, append} - {5'd0, remove};
+                    requested_any[queue] <= append | (requested[queue] > {5'd0, remove});
                 end
             end
 
             always @(posedge clk) begin
-                if (append & ((requested[queue] == 4'd0) | ((requested[queue] == 4'd1) & remove))) begin
-                    head[queue] <= new_index;
+                if (append & ((requested[queue] == 6'd0) | ((requested[queue] == 6'd1) & remove))) begin
+                    head[queue] <= free_index;
                 end else if (remove) begin
-                    head[queue] <= next[{QUEUE_CLASS, head[queue]}];
+                    head[queue] <= next[head[queue]];
                 end
                 if (append) begin
-                    tail[queue] <= new_index;
+                    tail[queue] <= free_index;
                 end
             end
         end
     endgenerate
 
-    reg   [3:0] served_requested;
-    reg   [2:0] served_tail;
+    reg   [5:0] served_requested;
+    reg   [5:0] served_tail;
 
     always @* begin
-        served_requested = 4'd0;
-        served_tail = 3'd0;
+        served_requested = 6'd0;
+        served_tail = 6'd0;
         for (item = 0; item < NUM_QUEUES; item = item + 1) begin
-            served_requested = served_requested | ({4{served_select[item]}} & requested[item]);
-            served_tail = served_tail | ({3{served_select[item]}} & tail[item]);
+            served_requested = served_requested | ({6{served_select[item]}} & requested[item]);
+            served_tail = served_tail | ({6{served_select[item]}} & tail[item]);
         end
     end
 
     always @(posedge clk) begin
-        if (fire & (served_requested != 4'd0)) begin
-            next[{served_class, served_tail}] <= new_index;
+        if (fire & served_requested_any) begin
+            next[served_tail] <= free_index;
         end
     end
+
+    // own slot check of requests that took a credit
+    // The request stage decides a cycle ahead of the pins and sees grants two
+    // cycles late, so it takes a credit whenever its queue still counts a
+    // request. If the grants up to the request's own cycle on the pins took
+    // every older request, the arbiter has put it in the queue's own slot, and
+    // the credit is given back.
+    wire        spend_any;
+    wire        hit_now;
+    wire        hit_first;
+    wire        hit_second;
+    reg         recheck_valid_first;
+    reg   [5:0] recheck_queue_first;
+    reg   [1:0] recheck_class_first;
+    reg   [5:0] recheck_older_first;
+    reg         recheck_valid_second;
+    reg   [5:0] recheck_queue_second;
+    reg   [1:0] recheck_class_second;
+    reg   [5:0] recheck_older_second;
+    wire        refund;
+
+    assign spend_any = fire & served_requested_any;
+    assign hit_now = grant_hit & (grant_queue == served_queue);
+    assign hit_first = grant_hit & (grant_queue == recheck_queue_first) & (recheck_older_first != 6'd0);
+    assign hit_second = grant_hit & (grant_queue == recheck_queue_second);
+    assign refund = recheck_valid_second & ((recheck_older_second == 6'd0) | ((recheck_older_second == 6'd1) & hit_second));
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            recheck_valid_first <= 1'b0;
+            recheck_valid_second <= 1'b0;
+        end else begin
+            recheck_valid_first <= spend_any;
+            recheck_valid_second <= recheck_valid_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        recheck_queue_first <= served_queue;
+        recheck_class_first <= served_class;
+        recheck_older_first <= served_requested - {5'd0, hit_now};
+        recheck_queue_second <= recheck_queue_first;
+        recheck_class_second <= recheck_class_first;
+        recheck_older_second <= recheck_older_first - {5'd0, hit_first};
+    end
+
+    // request credits per class
+    generate
+        for (class_index = 0; class_index < 3; class_index = class_index + 1) begin : g_credit
+            wire       spend;
+            wire       give_back;
+            wire [4:0] sum;
+
+            assign spend = spend_any & (served_class == class_index);
+            assign give_back = refund & (recheck_class_second == class_index);
+            assign sum = {1'b0, credit[class_index]} - {4'd0, spend} + {4'd0, arb_req_credit[class_index]} + {4'd0, give_back};
+
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    credit[class_index] <= 4'd8;
+                    credit_ok[class_index] <= 1'b1;
+                end else begin
+                    credit[class_index] <= (sum > 5'd8) ? 4'd8 : sum[3:0];
+                    credit_ok[class_index] <= arb_req_credit[class_index] | give_back | (spend ? (credit[class_index] >= 4'd2) : (credit[class_index] != 4'd0));
+                end
+            end
+        end
+    endgenerate
 
     // slot table
     wire [NUM_SLOTS*10-1:0] table_first;
@@ -617,7 +652,7 @@ module iqm_request #(
             reg  [5:0] row_queue;
             reg        row_malformed;
 
-            assign write = fire & (new_slot == slot);
+            assign write = fire & (free_index == slot);
 
             iqm_clock_gate u_gate (
                 .clk         (clk),
@@ -646,37 +681,44 @@ module iqm_request #(
         end
     endgenerate
 
-    generate
-        for (class_index = 0; class_index < 3; class_index = class_index + 1) begin : g_free
-            wire [7:0] taken;
-            wire [7:0] returned;
-            wire       spend;
-            reg  [3:0] free_count;
-            integer    bit_index;
+    // free descriptors
+    // The next descriptor is found a cycle ahead, both for a cycle that fires
+    // and for one that does not, so the fire only selects. A descriptor the
+    // egress returns is offered from the cycle after.
+    wire [NUM_SLOTS-1:0] taken;
+    wire [NUM_SLOTS-1:0] returned;
+    wire [NUM_SLOTS-1:0] free_after;
+    reg   [5:0] lowest_free;
+    reg   [5:0] lowest_after;
 
-            always @* begin
-                free_count = 4'd0;
-                for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
-                    free_count = free_count + {3'd0, slot_free[class_index][bit_index]};
-                end
+    assign taken = {{(NUM_SLOTS-1){1'b0}}, fire} << free_index;
+    assign returned = {{(NUM_SLOTS-1){1'b0}}, take_valid} << take_slot;
+    assign free_after = slot_free & ~({{(NUM_SLOTS-1){1'b0}}, 1'b1} << free_index);
+
+    always @* begin
+        lowest_free = 6'd0;
+        lowest_after = 6'd0;
+        for (item = NUM_SLOTS - 1; item >= 0; item = item - 1) begin
+            if (slot_free[item]) begin
+                lowest_free = item[5:0];
             end
-
-            assign spend = fire & (served_class == class_index);
-
-            assign taken = {7'd0, spend} << new_index;
-            assign returned = {7'd0, take_valid & (take_slot[4:3] == class_index)} << take_slot[2:0];
-
-            always @(posedge clk) begin
-                if (core_reset) begin
-                    slot_free[class_index] <= 8'hFF;
-                    slot_ok[class_index] <= 1'b1;
-                end else begin
-                    slot_free[class_index] <= (slot_free[class_index] & ~taken) | returned;
-                    slot_ok[class_index] <= (|returned) | (spend ? (free_count >= 4'd2) : (free_count != 4'd0));
-                end
+            if (free_after[item]) begin
+                lowest_after = item[5:0];
             end
         end
-    endgenerate
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            slot_free <= {NUM_SLOTS{1'b1}};
+            free_index <= 6'd0;
+            slot_ok <= 1'b1;
+        end else begin
+            slot_free <= (slot_free & ~taken) | returned;
+            free_index <= fire ? lowest_after : lowest_free;
+            slot_ok <= fire ? (|free_after) : (|slot_free);
+        end
+    end
 
     assign slot_first = table_first[10 * take_slot +: 10];
     assign slot_second = table_second[10 * take_slot +: 10];
