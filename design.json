@@ -47,7 +47,13 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=linked_free",
+      "+test=cascade",
+      "+test=prefix",
+      "+test=grant_backlog",
+      "+test=retrain",
+      "+test=stamp_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,6 +88,10 @@ module iqm_tb;
     longint out_cycle;
     longint arb_ready;
     bit idle_at_grant;
+    Tlp grant_anchor;
+    int grant_offset;
+    int arrival_grants;
+    longint free_since;
   endclass
 
   // Run settings
@@ -210,6 +214,7 @@ module iqm_tb;
   int edge_plan = 0;
   int ingress_idle_pct = 0;
   int port_idle_pct[4];
+  int ingress_first = -1;
 
   // Injection expected on the next stored cell
   int inject_mode = 0;
@@ -240,12 +245,24 @@ module iqm_tb;
   int seen_multi[4];
   int max_outstanding[3];
   Tlp stale_candidate[$];
+  longint port_tlps_out[4];
+
+  // Descriptors in use by cycle
+  int descriptor_limit = 36;
+  int held_ring[16];
+  longint held_valid_from = 0;
+  int max_held = 0;
+
+  // Posted grants by port and VC, and the largest posted credits seen
+  int posted_grants[16];
+  int max_posted_credits = 0;
 
   // Arbiter model
   int outstanding[3];
   bit withhold[3];
   bit withhold_port[4];
   bit withhold_queue[64];
+  int grant_quota[64];
   bit arb_on = 1;
   int grant_pct = 100;
   int grant_delay_max = 0;
@@ -431,6 +448,10 @@ module iqm_tb;
     t.out_cycle = 0;
     t.arb_ready = 0;
     t.idle_at_grant = 0;
+    t.grant_anchor = null;
+    t.grant_offset = 0;
+    t.arrival_grants = 0;
+    t.free_since = 0;
     return t;
   endfunction
 
@@ -640,6 +661,7 @@ module iqm_tb;
     case (t.fate)
       FATE_STORE: begin
         if (t.malformed) exp_count[CNT_MALFORMED]++;
+        t.arrival_grants = posted_grants[t.port * num_vc + t.vc];
         stored_q[t.queue].push_back(t);
         if (t.cls != 0) begin
           pv = t.port * num_vc + t.vc;
@@ -762,7 +784,8 @@ module iqm_tb;
       if (edge_plan == 2) exp_count[CNT_DROP]++;
       return;
     end
-    if (core_in_reset || !ingress_on || num_vc == 0 || chance(ingress_idle_pct)) begin
+    if (core_in_reset || !ingress_on || num_vc == 0 ||
+        (chance(ingress_idle_pct) && !(ingress_first >= 0 && port_ready(ingress_first)))) begin
       drive_idle();
       return;
     end
@@ -775,6 +798,7 @@ module iqm_tb;
       return;
     end
     p = ready[urange(0, ready.size() - 1)];
+    foreach (ready[i]) if (ready[i] == ingress_first) p = ingress_first;
     send_cell(p);
   endtask
 
@@ -792,11 +816,11 @@ module iqm_tb;
     if (!fc_allowed[p]) fail($sformatf("UpdateFC from port %0d, which is disabled", p));
     q = qnum(p, vc, ty);
     if (!fc_seen[q]) begin
-      // the counters go on from the credits consumed, so the partner's own
-      // counters see exactly the new reservation
-      if (h != ((consumed_h[q] + res_hdr[q]) & 8'hFF) || d != ((consumed_d[q] + res_data[q]) & 12'hFFF))
-        fail($sformatf("first UpdateFC of queue %0d after its port's enable carries %0d/%0d credits, expected %0d/%0d consumed plus its reservation %0d/%0d",
-                       q, h, d, consumed_h[q] & 8'hFF, consumed_d[q] & 12'hFFF, res_hdr[q], res_data[q]));
+      // flow control starts again at every enable, and the partner's counters
+      // were cleared with the block's
+      if (h != (res_hdr[q] & 8'hFF) || d != (res_data[q] & 12'hFFF))
+        fail($sformatf("first UpdateFC of queue %0d after its port's enable carries %0d/%0d credits, expected exactly its reservation %0d/%0d",
+                       q, h, d, res_hdr[q], res_data[q]));
       first_update_order.push_back(q);
       fc_limit_h[q] = consumed_h[q] + res_hdr[q];
       fc_limit_d[q] = consumed_d[q] + res_data[q];
@@ -822,6 +846,11 @@ module iqm_tb;
                      q, fc_limit_h[q] - base_h[q], fc_limit_d[q] - base_d[q], res_hdr[q], res_data[q], sent_h[q], sent_d[q]));
     if (fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q] > 127)
       fail($sformatf("queue %0d holds and advertises more than 127 header credits (%0d)",
+                     q, fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q]));
+    if (ty == 0 && fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q] > max_posted_credits)
+      max_posted_credits = int'(fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q]);
+    if (ty == 0 && fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q] > 96)
+      fail($sformatf("posted queue %0d holds and advertises more than 96 header credits (%0d)",
                      q, fc_limit_h[q] - consumed_h[q] + sent_h[q] - left_h[q]));
     if (fc_limit_d[q] - consumed_d[q] + sent_d[q] - left_d[q] > 2047)
       fail($sformatf("queue %0d holds and advertises more than 2047 data credits (%0d)",
@@ -912,9 +941,15 @@ module iqm_tb;
         fail($sformatf("request for queue %0d, which does not exist", q));
         return;
       end
-      if (outstanding[cls] >= 8) fail($sformatf("request of class %0d with 8 requests of that class outstanding", cls));
-      outstanding[cls]++;
-      if (outstanding[cls] > max_outstanding[cls]) max_outstanding[cls] = outstanding[cls];
+      // A queue with nothing requested and ungranted uses its own slot.
+      // Grants seen in this cycle have already left requested_q.
+      if (requested_q[q].size() > 0) begin
+        if (outstanding[cls] >= 8)
+          fail($sformatf("request of queue %0d beyond its own slot with all 8 shared request credits of class %0d in use", q, cls));
+        outstanding[cls]++;
+        if (outstanding[cls] > max_outstanding[cls]) max_outstanding[cls] = outstanding[cls];
+        if (credit_mode == 1) credit_due[cls].push_back(cycle + urange(0, credit_delay_max));
+      end
       if (stored_q[q].size() == 0) begin
         fail($sformatf("request for queue %0d, which holds no unrequested TLP", q));
         return;
@@ -928,13 +963,75 @@ module iqm_tb;
       t.req_cycle = cycle;
       t.arb_ready = cycle + urange(0, grant_delay_max);
       requested_q[q].push_back(t);
-      if (credit_mode == 1) credit_due[cls].push_back(cycle + urange(0, credit_delay_max));
       req_last = {arb_req_queue, arb_req_dest, arb_req_cells};
       req_hold_armed = 1;
     end else if (req_hold_armed) begin
       if ({arb_req_queue, arb_req_dest, arb_req_cells} !== req_last) fail("request outputs changed while arb_req_valid was low");
     end
     for (int c = 0; c < 3; c++) if (arb_req_credit[c] && outstanding[c] > 0) outstanding[c]--;
+  endtask
+
+  // Ordering on the crossbar: a non-posted or completion TLP that may not pass
+  // leaves after every posted TLP of its port and VC that ended before it
+  task automatic check_leave_order(Tlp t);
+    int pv = t.port * num_vc + t.vc;
+    Tlp older;
+    if (t.cls == 0 || (t.cls == 2 && t.ro) || t.ido) return;
+    foreach (posted_list[pv][i]) begin
+      older = posted_list[pv][i];
+      if (older.eop_cycle >= t.eop_cycle) break;
+      if (older.out_cycle == 0) begin
+        fail($sformatf("ordering: %s left before the older posted %s", describe(t), describe(older)));
+        return;
+      end
+    end
+  endtask
+
+  // Requested TLPs that have not started hold a descriptor each. One that
+  // starts within 6 cycles may already have been taken by the egress, so it
+  // is taken out of the count of those cycles.
+  function automatic int held_now();
+    int count = granted_fifo.size();
+    for (int q = 0; q < num_queues; q++) count += requested_q[q].size();
+    return count;
+  endfunction
+
+  task automatic release_descriptor(Tlp t);
+    for (int k = 1; k <= 6; k++)
+      if (cycle - k >= t.req_cycle && cycle - k >= held_valid_from) held_ring[(cycle - k) % 16]--;
+  endtask
+
+  task automatic monitor_descriptors();
+    int held;
+    held_ring[cycle % 16] = held_now();
+    if (cycle - 6 < held_valid_from) return;
+    held = held_ring[(cycle - 6) % 16];
+    if (held > max_held) max_held = held;
+    if (held > descriptor_limit)
+      fail($sformatf("%0d requested TLPs had not started on the crossbar in cycle %0d, more than the %0d descriptors",
+                     held, cycle - 6, descriptor_limit));
+  endtask
+
+  // A non-posted or completion TLP at the head of its queue, with its own
+  // slot free, must be requested once 128 posted TLPs of its port and VC
+  // have been granted after its arrival. The bench allows 64 cycles.
+  task automatic check_hold_bound();
+    Tlp t;
+    int pv;
+    for (int q = 0; q < num_queues; q++) begin
+      if (q % 3 == 0 || stored_q[q].size() == 0) continue;
+      t = stored_q[q][0];
+      pv = t.port * num_vc + t.vc;
+      if (requested_q[q].size() == 0 && held_now() < descriptor_limit - 1 && cycle > t.eop_cycle + 16 &&
+          posted_grants[pv] - t.arrival_grants >= 130) begin
+        if (t.free_since == 0) t.free_since = cycle;
+        if (cycle - t.free_since > 64)
+          fail($sformatf("%s is still held %0d cycles after %0d posted TLPs of its port and VC were granted after its arrival",
+                         describe(t), cycle - t.free_since, posted_grants[pv] - t.arrival_grants));
+      end else begin
+        t.free_since = 0;
+      end
+    end
   endtask
 
   // Crossbar monitor
@@ -977,6 +1074,8 @@ module iqm_tb;
       xb_cur = granted_fifo.pop_front();
       xb_index = 0;
       xb_cur.out_cycle = cycle;
+      release_descriptor(xb_cur);
+      check_leave_order(xb_cur);
       latency = int'(cycle - xb_cur.gnt_cycle);
       if (latency < 1) fail($sformatf("%s left before its grant", describe(xb_cur)));
       if (xb_cur.idle_at_grant) begin
@@ -1028,6 +1127,7 @@ module iqm_tb;
       end
       xb_last_end = cycle;
       tlps_out++;
+      port_tlps_out[xb_cur.port]++;
       if (xb_cur.out_cells > max_tlp_cells) max_tlp_cells = xb_cur.out_cells;
       if (xb_cur.out_cells == 1) seen_single[xb_cur.cls]++;
       else seen_multi[xb_cur.cls]++;
@@ -1039,6 +1139,8 @@ module iqm_tb;
   task automatic drive_arbiter();
     logic [2:0] credit = 3'd0;
     int found[$];
+    int anchored = -1;
+    bit grant_open;
     int q;
     Tlp t;
     Tlp head;
@@ -1064,19 +1166,34 @@ module iqm_tb;
       arb_gnt_valid <= 1'b1;
       arb_gnt_queue <= 6'(stale_grants.pop_front());
       exp_count[CNT_STALE]++;
-    end else if (arb_on && chance(grant_pct) && backlog() <= backlog_limit) begin
+    end else if (arb_on) begin
+      grant_open = chance(grant_pct) && backlog() <= backlog_limit;
       for (int i = 0; i < num_queues; i++) begin
         if (requested_q[i].size() == 0) continue;
         head = requested_q[i][0];
-        if (!withhold[i % 3] && !withhold_port[head.port] && !withhold_queue[i] && head.arb_ready <= cycle) found.push_back(i);
+        if (withhold[i % 3] || withhold_port[head.port] || withhold_queue[i] || grant_quota[i] == 0 || head.arb_ready > cycle) continue;
+        // A grant placed against the last cell of another TLP lands in
+        // cycle + 1 and goes ahead of the backlog limit.
+        if (head.grant_anchor != null) begin
+          if (head.grant_anchor.sop_cycle == 0 ||
+              cycle + 1 < head.grant_anchor.sop_cycle + head.grant_anchor.send_cells - 1 + head.grant_offset) continue;
+          anchored = i;
+        end else if (!grant_open) begin
+          continue;
+        end
+        found.push_back(i);
       end
       if (found.size() > 0) begin
-        q = found[urange(0, found.size() - 1)];
+        q = (anchored >= 0) ? anchored : found[urange(0, found.size() - 1)];
+        // the request behind the granted one moves into the own slot, so
+        // its shared slot goes back
+        if (credit_mode == 0 && requested_q[q].size() > 1) credit_due[q % 3].push_back(cycle + urange(0, credit_delay_max));
+        if (grant_quota[q] > 0) grant_quota[q]--;
         t = requested_q[q].pop_front();
         t.gnt_cycle = cycle + 1;
         t.idle_at_grant = (granted_fifo.size() == 0) && (xb_cur == null);
+        if (t.cls == 0) posted_grants[t.port * num_vc + t.vc]++;
         granted_fifo.push_back(t);
-        if (credit_mode == 0) credit_due[t.cls].push_back(cycle + urange(0, credit_delay_max));
         arb_gnt_valid <= 1'b1;
         arb_gnt_queue <= 6'(q);
         if (verbose) $display("TRACE %0d grant queue %0d, %s", cycle, q, describe(t));
@@ -1108,6 +1225,8 @@ module iqm_tb;
       check_after_reset();
       monitor_requests();
       monitor_crossbar();
+      monitor_descriptors();
+      check_hold_bound();
       monitor_updates();
     end
     if (bench_started) begin
@@ -1157,6 +1276,7 @@ module iqm_tb;
       queue_weight[q] = 10;
       gen_queue[q] = 0;
       withhold_queue[q] = 0;
+      grant_quota[q] = -1;
     end
     for (int p = 0; p < 4; p++) begin
       cur[p] = null;
@@ -1167,6 +1287,7 @@ module iqm_tb;
       withhold_port[p] = 0;
       seen_single[p] = 0;
       seen_multi[p] = 0;
+      port_tlps_out[p] = 0;
     end
     for (int c = 0; c < 3; c++) begin
       outstanding[c] = 0;
@@ -1174,7 +1295,11 @@ module iqm_tb;
       withhold[c] = 0;
     end
     for (int i = 0; i < 6; i++) exp_count[i] = 0;
-    for (int i = 0; i < 16; i++) posted_stored[i] = 0;
+    for (int i = 0; i < 16; i++) begin
+      posted_stored[i] = 0;
+      posted_grants[i] = 0;
+      held_ring[i] = 0;
+    end
   endfunction
 
   // The test sequence is a class so that its tasks are compiled once rather
@@ -1308,7 +1433,10 @@ module iqm_tb;
           text = {text, $sformatf(" q%0d:pend %0d stored %0d requested %0d credits %0d/%0d;", q, pend[q].size(),
                                   stored_q[q].size(), requested_q[q].size(), fc_limit_h[q] - consumed_h[q], fc_limit_d[q] - consumed_d[q])};
       end
-      for (int p = 0; p < 4; p++) if (cur[p] != null || direct[p].size() > 0) text = {text, $sformatf(" port %0d busy;", p)};
+      for (int p = 0; p < 4; p++)
+        if (cur[p] != null || direct[p].size() > 0)
+          text = {text, $sformatf(" port %0d busy (%s, %0d direct%s);", p, (cur[p] != null) ? describe(cur[p]) : "no TLP open", direct[p].size(),
+                                  (direct[p].size() > 0) ? {" first ", describe(direct[p][0])} : "")};
       return {text, $sformatf(" granted %0d, outstanding %0d/%0d/%0d", granted_fifo.size(), outstanding[0], outstanding[1], outstanding[2])};
     endfunction
 
@@ -1355,13 +1483,16 @@ module iqm_tb;
       end
     endtask
 
-    // Port enables, as the partner sees them
+    // Port enables, as the partner sees them. The partner's counters start
+    // again at the enable, as after a link down.
     task automatic set_port_enable(input logic [3:0] value);
       for (int p = 0; p < 4; p++) begin
         if (value[p] && !port_enable_reg[p]) begin
           for (int q = 0; q < num_queues; q++) begin
             if (queue_port(q) != p) continue;
             fc_seen[q] = 0;
+            consumed_h[q] = 0;
+            consumed_d[q] = 0;
             res_hdr[q] = res_hdr_reg[q];
             res_data[q] = res_data_reg[q];
           end
@@ -1473,7 +1604,10 @@ module iqm_tb;
       backlog_limit = 8;
       for (int c = 0; c < 3; c++) withhold[c] = 0;
       for (int p = 0; p < 4; p++) withhold_port[p] = 0;
-      for (int q = 0; q < 64; q++) withhold_queue[q] = 0;
+      for (int q = 0; q < 64; q++) begin
+        withhold_queue[q] = 0;
+        grant_quota[q] = -1;
+      end
     endtask
 
     // Random traffic for a number of TLPs
@@ -1527,7 +1661,10 @@ module iqm_tb;
         fc_allowed[p] = 1;
         tc_map[p] = 16'h0;
       end
-      for (int i = 0; i < 16; i++) posted_list[i].delete();
+      for (int i = 0; i < 16; i++) begin
+        posted_list[i].delete();
+        posted_grants[i] = 0;
+      end
       granted_fifo.delete();
       xb_cur = null;
       xb_hold_armed = 0;
@@ -1561,6 +1698,7 @@ module iqm_tb;
       @(posedge clk_core);
       #(SKEW_NS);
       reset_check_cycle = cycle;
+      held_valid_from = cycle;
       core_in_reset = 0;
       if (edges) wait_cycles(2);
     endtask
@@ -1629,6 +1767,7 @@ module iqm_tb;
         fail($sformatf("ID reads 0x%08h, expected 0x49514D00 plus NUM_VC of 1 to 3", id));
       num_vc = (id[1:0] == 2'd0 || $isunknown(id[1:0])) ? 2 : int'(id[1:0]);
       num_queues = 12 * num_vc;
+      descriptor_limit = 12 * num_vc + 24;
       fc_delay_limit = 12 * num_vc + 8 + FREE_CYCLES;
       for (int q = num_queues; q < 64; q++) begin
         res_hdr_reg[q] = 0;
@@ -1806,7 +1945,7 @@ module iqm_tb;
       $display("INFO order: %0d posted TLPs stored on port 0 VC 0, up to %0d posted TLPs waiting at the arrival of a read or completion, %0d RO and %0d IDO passes",
                posted_stored[pv0], max_posted_waiting, ro_passes, ido_passes);
       if (posted_stored[pv0] <= 256) fail("order: fewer than 257 posted TLPs stored on port 0 VC 0");
-      if (max_posted_waiting < 100) fail("order: no read or completion arrived behind 100 waiting posted TLPs");
+      if (max_posted_waiting < 90) fail("order: no read or completion arrived behind 90 waiting posted TLPs");
       if (ro_passes == 0) fail("order: no completion with RO passed a waiting posted TLP");
       if (ido_passes == 0) fail("order: no IDO TLP passed a waiting posted TLP of another requester");
     endtask
@@ -1962,9 +2101,23 @@ module iqm_tb;
       check_counters("credits, densest fill");
     endtask
 
+    // Requests of a class that the arbiter holds: one in the own slot of every
+    // queue that has any, the rest on shared credits
+    function automatic int class_requests(int cls, output int queues);
+      int count = 0;
+      queues = 0;
+      for (int q = cls; q < num_queues; q += 3) begin
+        count += requested_q[q].size();
+        if (requested_q[q].size() > 0) queues++;
+      end
+      return count;
+    endfunction
+
     task automatic test_reqcredit();
       longint start;
       bit flowing;
+      int queues;
+      int count;
       set_tc_maps_spread();
       reg_write(ADDR_POOL_HDR, 1023);
       reg_write(ADDR_POOL_DATA, 4095);
@@ -1983,8 +2136,12 @@ module iqm_tb;
       start = cycle;
       while (!(outstanding[0] == 8 && outstanding[1] == 8 && outstanding[2] == 8) && cycle - start < 20000) @(posedge clk_core);
       wait_cycles(300);
-      for (int c = 0; c < 3; c++)
-        if (outstanding[c] != 8) fail($sformatf("reqcredit: %0d requests of class %0d outstanding with grants held, expected 8", outstanding[c], c));
+      for (int c = 0; c < 3; c++) begin
+        count = class_requests(c, queues);
+        if (outstanding[c] != 8 || count != 8 + queues)
+          fail($sformatf("reqcredit: %0d requests of class %0d from %0d queues outstanding with grants held, %0d of them on shared credits, expected %0d and 8",
+                         count, c, queues, outstanding[c], 8 + queues));
+      end
       for (int c = 0; c < 3; c++) withhold[c] = 0;
       drain("reqcredit, held grants");
       gen_all(1);
@@ -2392,6 +2549,7 @@ module iqm_tb;
       logic [31:0] value;
       logic [11:0] unlisted[12] = '{12'h007, 12'h00F, 12'h014, 12'h020, 12'h03F, 12'h07F, 12'h086, 12'h0FF, 12'h100, 12'h400, 12'h800, 12'hFFF};
       int q1;
+      int q2;
       int big;
       int others3;
       int others2;
@@ -2503,7 +2661,9 @@ module iqm_tb;
       drain("registers, new reservation");
       check_counters("registers, new reservation");
 
-      // an enable waits for committed space
+      // An enable waits for committed space. The large reservation goes on a
+      // non-posted queue, because a posted one counts at most 96 header credits.
+      q2 = qnum(1, 0, 1);
       others3 = 3 * 3 * num_vc * 60;
       others2 = 2 * 3 * num_vc * 60;
       base1 = 7 * 127 + (3 * num_vc - 1) * 60;
@@ -2514,7 +2674,8 @@ module iqm_tb;
       big = (low + high) / 2;
       set_port_enable(4'hD);
       wait_idle_status(4'h2, "registers, space");
-      reg_write(ADDR_RES + 12'(q1), {5'h0, 11'(big), 9'h0, 7'd127});
+      reg_write(ADDR_RES + 12'(q1), 32'h00200004);
+      reg_write(ADDR_RES + 12'(q2), {5'h0, 11'(big), 9'h0, 7'd127});
       set_port_enable(4'hF);
       wait_cycles(200);
       expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h1020D, "PORT_STATUS while an enable waits for space");
@@ -2528,7 +2689,7 @@ module iqm_tb;
       set_port_enable(4'hD);
       wait_ports_ready(4'h8, "registers, port 3 enable");
       expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0020D, "PORT_STATUS after port 3 enabled");
-      reg_write(ADDR_RES + 12'(q1), 32'h00200004);
+      reg_write(ADDR_RES + 12'(q2), 32'h00200004);
       set_port_enable(4'hF);
       wait_ports_ready(4'h2, "registers, restore");
       reg_write(ADDR_POOL_HDR, 64);
@@ -2539,6 +2700,515 @@ module iqm_tb;
       run_traffic(300, "registers, end");
       drain("registers, end");
       check_counters("registers, end");
+    endtask
+
+    // A TLP of one class with the given number of cells: a posted write, a
+    // deferrable write or a completion with data, 3-DW header, no prefix
+    function automatic Tlp class_tlp(int port, int vc, int cls, int cells, logic [5:0] dest);
+      int kind = (cls == 0) ? KIND_MWR : (cls == 1) ? KIND_DMWR : KIND_CPLD;
+      int len = (cells == 1) ? urange(1, 13) : urange(16 * cells - 18, 16 * cells - 3);
+      Tlp t = build_tlp(port, pick_tc(port, vc), kind, len, 0, 0, 0, 0, 0, 16'h0100, dest);
+      if (t.cells != cells || t.queue != qnum(port, vc, cls)) fail("bench error: class TLP");
+      return t;
+    endfunction
+
+    function automatic bit queue_idle(int q);
+      if (pend[q].size() > 0 || stored_q[q].size() > 0 || requested_q[q].size() > 0) return 0;
+      if (xb_cur != null && xb_cur.queue == q) return 0;
+      foreach (granted_fifo[i]) if (granted_fifo[i].queue == q) return 0;
+      return 1;
+    endfunction
+
+    task automatic wait_port_sent(input int port, input string where);
+      longint start = cycle;
+      while (direct[port].size() > 0 || cur[port] != null) begin
+        @(posedge clk_core);
+        if (cycle - start > 20000) begin
+          fail($sformatf("%s: port %0d could not send its TLPs:%s", where, port, state_summary()));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_until_requested(input Tlp t, input int timeout, input string where);
+      longint start = cycle;
+      while (t.req_cycle == 0) begin
+        @(posedge clk_core);
+        if (cycle - start > timeout) begin
+          fail($sformatf("%s: %s was not requested within %0d cycles:%s", where, describe(t), timeout, state_summary()));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_requests(input int q, input int count, input string where);
+      longint start = cycle;
+      while (requested_q[q].size() < count) begin
+        @(posedge clk_core);
+        if (cycle - start > 5000) begin
+          fail($sformatf("%s: queue %0d has %0d requests outstanding, expected %0d:%s", where, q, requested_q[q].size(), count, state_summary()));
+          return;
+        end
+      end
+    endtask
+
+    // A one-cell TLP A of queue X is requested, then B ends in X, and A is
+    // granted within a few cycles of B's last cell, so A's cell is freed and
+    // can be given to another queue before the block has stepped on to B.
+    task automatic test_linked_free();
+      Tlp a;
+      Tlp b;
+      int port;
+      int q;
+      int idle[$];
+      int held = -1;
+      int low = 100;
+      int high = -100;
+      longint start;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      profile_default();
+      prof_max_dc = 8;
+      prof_small_pct = 100;
+      arbiter_default();
+      ingress_idle_pct = 20;
+      gen_budget = 1000000;
+      gen_on = 1;
+      for (int i = 0; i < 600; i++) begin
+        port = i % 4;
+
+        // a completion queue held for a while moves the cells in use
+        if (i % 100 == 0) begin
+          if (held >= 0) withhold_queue[held] = 0;
+          held = qnum(urange(0, 3), urange(0, num_vc - 1), 2);
+          withhold_queue[held] = (i < 500);
+        end
+
+        // the other ports keep every class busy
+        for (int k = 0; k < num_queues; k++) begin
+          gen_queue[k] = queue_port(k) != port;
+          if (queue_port(k) == port) pend[k].delete();
+        end
+        start = cycle;
+        q = -1;
+        while (q < 0) begin
+          idle.delete();
+          for (int k = 0; k < num_queues; k++) if (queue_port(k) == port && k != held && queue_idle(k)) idle.push_back(k);
+          if (cur[port] == null && idle.size() > 0) begin
+            q = idle[urange(0, idle.size() - 1)];
+          end else begin
+            @(posedge clk_core);
+            if (cycle - start > 20000) begin
+              fail($sformatf("linked_free: no queue of port %0d emptied:%s", port, state_summary()));
+              return;
+            end
+          end
+        end
+
+        a = class_tlp(port, queue_vc(q), q % 3, 1, 6'(rand32()));
+        b = class_tlp(port, queue_vc(q), q % 3, urange(1, 3), 6'(rand32()));
+        a.grant_anchor = b;
+        a.grant_offset = urange(2 - b.cells, 10);
+        send_direct(a);
+        wait_until_requested(a, 5000, "linked_free");
+        wait_cycles(urange(0, 3));
+
+        // B's cells go back to back, so its last cell is known from its first
+        ingress_first = port;
+        send_direct(b);
+        wait_port_sent(port, "linked_free");
+        ingress_first = -1;
+        start = cycle;
+        while (b.out_cycle == 0) begin
+          @(posedge clk_core);
+          if (cycle - start > 5000) begin
+            fail($sformatf("linked_free: %s did not leave after %s:%s", describe(b), describe(a), state_summary()));
+            return;
+          end
+        end
+        if (a.gnt_cycle - b.eop_cycle != a.grant_offset)
+          fail($sformatf("bench error: linked_free grant %0d cycles from the last cell, planned %0d", a.gnt_cycle - b.eop_cycle, a.grant_offset));
+        if (a.grant_offset < low) low = a.grant_offset;
+        if (a.grant_offset > high) high = a.grant_offset;
+      end
+      gen_on = 0;
+      drain("linked_free");
+      check_counters("linked_free");
+      $display("INFO linked_free: 600 pairs, A granted from %0d to %0d cycles after the last cell of B", low, high);
+    endtask
+
+    // Every shared credit of a class is held by requests of one queue whose
+    // grants the arbiter withholds. Another port's queue must still request
+    // in its own slot, and only grants that free a shared slot return credits.
+    task automatic test_cascade();
+      int qa;
+      int qb;
+      Tlp t;
+      longint start;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      arbiter_default();
+      gen_all(0);
+      for (int c = 0; c < 3; c++) begin
+        qa = qnum(0, 0, c);
+        qb = qnum(1, 0, c);
+
+        // the destination of queue A is blocked
+        withhold_queue[qa] = 1;
+        for (int i = 0; i < 12; i++) send_direct(class_tlp(0, 0, c, 1, 6'd10));
+        wait_requests(qa, 9, "cascade, blocked queue");
+        wait_cycles(200);
+        if (requested_q[qa].size() != 9 || outstanding[c] != 8)
+          fail($sformatf("cascade: blocked queue %0d has %0d requests outstanding, %0d on shared credits, expected 9 and 8",
+                         qa, requested_q[qa].size(), outstanding[c]));
+
+        // another port's TLP goes in its own slot, is granted and leaves
+        t = class_tlp(1, 0, c, 2, 6'd20);
+        send_direct(t);
+        start = cycle;
+        while (t.out_cycle == 0) begin
+          @(posedge clk_core);
+          if (cycle - start > 1000) begin
+            fail($sformatf("cascade: %s was not requested and sent while queue %0d held every shared credit:%s",
+                           describe(t), qa, state_summary()));
+            return;
+          end
+        end
+        wait_cycles(50);
+        if (outstanding[c] != 8) fail($sformatf("cascade: %0d shared credits of class %0d in use after a grant from an own slot, expected 8", outstanding[c], c));
+
+        // two more: the first takes the own slot, the second finds no shared credit
+        withhold_queue[qb] = 1;
+        for (int i = 0; i < 2; i++) send_direct(class_tlp(1, 0, c, 1, 6'd21));
+        wait_requests(qb, 1, "cascade, second queue");
+        wait_cycles(300);
+        if (requested_q[qb].size() != 1 || stored_q[qb].size() != 1)
+          fail($sformatf("cascade: queue %0d has %0d requested and %0d unrequested TLPs, expected 1 and 1", qb, requested_q[qb].size(), stored_q[qb].size()));
+
+        // one grant of queue A moves its next request into the own slot and returns one credit
+        grant_quota[qa] = 1;
+        withhold_queue[qa] = 0;
+        start = cycle;
+        while (grant_quota[qa] != 0 && cycle - start < 100) @(posedge clk_core);
+        withhold_queue[qa] = 1;
+        grant_quota[qa] = -1;
+        wait_cycles(300);
+        if (outstanding[c] != 8 || requested_q[qa].size() + requested_q[qb].size() != 10)
+          fail($sformatf("cascade: after one grant of queue %0d, queues %0d and %0d have %0d and %0d requests outstanding, %0d on shared credits, expected 10 in all and 8",
+                         qa, qa, qb, requested_q[qa].size(), requested_q[qb].size(), outstanding[c]));
+
+        withhold_queue[qa] = 0;
+        withhold_queue[qb] = 0;
+        drain("cascade");
+      end
+      check_counters("cascade");
+    endtask
+
+    // Prefixes in front of every kind of header, with cell counts on both
+    // sides of a cell boundary, and five prefixes, which drop the TLP
+    task automatic test_prefix();
+      int kinds[6] = '{KIND_MWR, KIND_MSGD, KIND_DMWR, KIND_MRD, KIND_CPLD, KIND_CPL};
+      int cells;
+      int fixed;
+      int len;
+      int port = 0;
+      int sent = 0;
+      bit payload;
+      bit four_dw;
+      int hdr[64];
+      int data[64];
+      Tlp t;
+      set_tc_maps_spread();
+
+      // 64-cell and 65-cell TLPs need 256 data credits advertised, which
+      // only port 0 VC 0 gets
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 2;
+        data[q] = (2218 / (num_queues - 3) - 14 < 64) ? 2218 / (num_queues - 3) - 14 : 64;
+      end
+      for (int cls = 0; cls < 3; cls++) data[qnum(0, 0, cls)] = 260;
+      reconfigure(hdr, data, 1023, 4095);
+      arbiter_default();
+      gen_all(0);
+      for (int prefixes = 1; prefixes <= 4; prefixes++) begin
+        foreach (kinds[k]) begin
+          payload = kinds[k] inside {KIND_MWR, KIND_MSGD, KIND_DMWR, KIND_CPLD};
+          for (int header = 0; header < 2; header++) begin
+            four_dw = header;
+            // messages have 4-DW headers and completions 3-DW ones
+            if (kinds[k] == KIND_MSGD && !four_dw) continue;
+            if ((kinds[k] == KIND_CPLD || kinds[k] == KIND_CPL) && four_dw) continue;
+            for (int td = 0; td < 2; td++) begin
+              fixed = 4 * prefixes + (four_dw ? 16 : 12) + (td ? 4 : 0);
+              for (int side = 0; side < (payload ? 6 : 1); side++) begin
+                // an exact number of cells, then one DW more
+                cells = (side < 2) ? 1 : (side < 4) ? urange(2, 12) : 64;
+                len = payload ? (64 * cells - fixed) / 4 + side % 2 : urange(1, 1024);
+                t = build_tlp((side < 4) ? port : 0, (side < 4) ? urange(0, 7) : 0, kinds[k], len, four_dw, td, prefixes, 0, 0,
+                              16'h0100 + 16'(sent), 6'(rand32()));
+                if (payload && t.cells != cells + side % 2) fail("bench error: prefix TLP size");
+                send_direct(t);
+                sent++;
+                port = (port + 1) % 4;
+              end
+            end
+          end
+        end
+      end
+      foreach (kinds[k]) begin
+        t = build_tlp(port, urange(0, 7), kinds[k], urange(1, 64), kinds[k] == KIND_MSGD || chance(50), chance(50), 5, 0, 0,
+                      16'h0100, 6'(rand32()));
+        t.fate = FATE_DROP;
+        send_direct(t);
+        port = (port + 1) % 4;
+      end
+      drain("prefix");
+      check_counters("prefix");
+      $display("INFO prefix: %0d TLPs with 1 to 4 prefixes, %0d with 5", sent, $size(kinds));
+    endtask
+
+    // Three 65-cell TLPs are granted ahead of a flood of one-cell TLPs that
+    // the arbiter grants as fast as they are requested
+    task automatic test_grant_backlog();
+      int ql;
+      Tlp longs[3];
+      longint start;
+      longint out_before;
+      int hdr[64];
+      int data[64];
+      set_tc_maps_spread();
+
+      // a 65-cell TLP needs 256 data credits advertised
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 4;
+        data[q] = 16;
+      end
+      for (int p = 0; p < 3; p++) data[qnum(p, 0, 0)] = 260;
+      reconfigure(hdr, data, 1023, 4095);
+      profile_default();
+      prof_max_dc = 1;
+      ingress_idle_pct = 0;
+      for (int round = 0; round < 3; round++) begin
+        arbiter_default();
+        backlog_limit = 1000000;
+        ql = qnum(round, 0, 0);
+        gen_all(0);
+        for (int q = 0; q < num_queues; q++) begin
+          gen_queue[q] = queue_port(q) != round;
+          withhold_queue[q] = 1;
+        end
+        foreach (longs[i]) begin
+          longs[i] = build_tlp(round, pick_tc(round, 0), KIND_MWR, 1024, 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+          if (longs[i].cells != 65) fail("bench error: long TLP size");
+          send_direct(longs[i]);
+        end
+        wait_requests(ql, 3, "grant_backlog");
+        gen_budget = 1000000;
+        gen_on = 1;
+        wait_cycles(200);
+
+        // the long TLPs first, then every grant as soon as its request
+        withhold_queue[ql] = 0;
+        start = cycle;
+        while (longs[2].gnt_cycle == 0 && cycle - start < 100) @(posedge clk_core);
+        for (int q = 0; q < num_queues; q++) withhold_queue[q] = 0;
+        out_before = tlps_out;
+        start = cycle;
+        while (tlps_out - out_before < 800) begin
+          @(posedge clk_core);
+          if (cycle - start > 20000) begin
+            fail($sformatf("grant_backlog: only %0d TLPs left after the long ones:%s", tlps_out - out_before, state_summary()));
+            return;
+          end
+        end
+        gen_on = 0;
+        for (int q = 0; q < num_queues; q++) pend[q].delete();
+        drain("grant_backlog");
+      end
+      check_counters("grant_backlog");
+      $display("INFO grant_backlog: at most %0d requested TLPs had not started, %0d descriptors", max_held, descriptor_limit);
+      if (max_held < descriptor_limit)
+        fail($sformatf("grant_backlog: at most %0d requested TLPs waited to start, so the %0d descriptors were never all in use", max_held, descriptor_limit));
+    endtask
+
+    // Port 1 goes down in the middle of a TLP and comes back, while the other
+    // three ports carry traffic
+    task automatic test_retrain();
+      Tlp t;
+      Tlp x;
+      int cut_at[3] = '{1, 3, 6};
+      int kinds[3] = '{KIND_MWR, KIND_CPLD, KIND_DMWR};
+      longint others_before[4];
+      longint start;
+      int q;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      profile_default();
+      prof_max_dc = 32;
+      arbiter_default();
+      gen_all(1);
+      gen_budget = 1000000;
+      gen_on = 1;
+      foreach (cut_at[r]) begin
+        wait_cycles(urange(300, 800));
+
+        // an 8-cell TLP stops after a few cells, and its in_eop never comes
+        t = build_tlp(1, pick_tc(1, 0), kinds[r], urange(110, 120), 0, 0, 0, 0, 0, 16'h0100, 6'd12);
+        if (t.cells != 8) fail("bench error: cut TLP size");
+        t.pause_after = cut_at[r];
+        for (int k = 0; k < num_queues; k++) if (queue_port(k) == 1) gen_queue[k] = 0;
+        send_direct(t);
+        start = cycle;
+        while (!port_paused[1] && cycle - start < 5000) @(posedge clk_core);
+        if (!port_paused[1]) fail($sformatf("retrain: %s was not sent", describe(t)));
+        for (int k = 0; k < num_queues; k++) if (queue_port(k) == 1) pend[k].delete();
+
+        // disabled: the open TLP ends with its cells, malformed
+        t.malformed = 1;
+        t.nullify = 1;
+        set_out_cells(t, cut_at[r]);
+        cur[1] = null;
+        port_paused[1] = 0;
+        finalize(t, cycle);
+        for (int p = 0; p < 4; p++) others_before[p] = port_tlps_out[p];
+        set_port_enable(4'hD);
+
+        // later cells of the port are dropped
+        for (int i = 0; i < 3; i++) begin
+          x = build_tlp(1, 0, KIND_MWR, urange(1, 40), 0, 0, 0, 0, 0, 16'h0100, 6'd13);
+          x.check_credits = 0;
+          x.fate = FATE_DROP;
+          send_direct(x);
+        end
+        send_direct(make_stray(1));
+        wait_port_sent(1, "retrain, disabled port");
+        wait_idle_status(4'h2, "retrain");
+        wait_cycles(300);
+        for (int p = 0; p < 4; p++)
+          if (p != 1 && port_tlps_out[p] == others_before[p]) fail($sformatf("retrain: port %0d sent nothing while port 1 was down", p));
+
+        // enabled again: the first updates carry the reservations, and the
+        // partner uses all of them at once with its counters restarted
+        set_port_enable(4'hF);
+        wait_ports_ready(4'h2, "retrain, enable");
+        withhold_port[1] = 1;
+        for (int vc = 0; vc < num_vc; vc++) begin
+          for (int cls = 0; cls < 3; cls++) begin
+            q = qnum(1, vc, cls);
+            for (int i = 0; i < res_hdr[q]; i++) begin
+              x = build_tlp(1, pick_tc(1, vc), (cls == 0) ? KIND_MWR : (cls == 1) ? KIND_DMWR : KIND_CPLD,
+                            4 * (res_data[q] / res_hdr[q]), 0, 0, 0, 0, 0, 16'h0100, 6'd14);
+              send_direct(x);
+            end
+          end
+        end
+        wait_port_sent(1, "retrain, advertised credits");
+        wait_cycles(100);
+        expect_reg(ADDR_COUNTERS + CNT_FC_ERROR, 32'hFFFFFFFF, 32'h0, "retrain, flow-control errors after the enable");
+        withhold_port[1] = 0;
+        for (int k = 0; k < num_queues; k++) if (queue_port(k) == 1) gen_queue[k] = 1;
+      end
+      gen_on = 0;
+      drain("retrain");
+      check_counters("retrain");
+    endtask
+
+    // A TLP waits behind its own queue while the posted counts of its port
+    // and VC move on by more than 200, then is let go with younger posted
+    // TLPs waiting. Rounds alternate a completion with RO and a read held at
+    // its arrival, at the cursor and behind it.
+    task automatic test_stamp_wrap();
+      int qp;
+      int qw;
+      int pv;
+      int ahead_count[4] = '{10, 10, 9, 11};
+      Tlp held;
+      Tlp ahead[$];
+      Tlp t;
+      longint start;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      profile_default();
+      prof_max_dc = 1;
+      arbiter_default();
+      gen_all(0);
+      qp = qnum(0, 0, 0);
+      pv = 0;
+      foreach (ahead_count[r]) begin
+        qw = (r % 2 == 1) ? qnum(0, 0, 1) : qnum(0, 0, 2);
+
+        // TLPs ahead fill the queue's own slot and every shared credit of its class
+        withhold_queue[qw] = 1;
+        ahead.delete();
+        for (int i = 0; i < ahead_count[r]; i++) begin
+          t = class_tlp(0, 0, qw % 3, 1, 6'd30);
+          ahead.push_back(t);
+          send_direct(t);
+        end
+        wait_requests(qw, 9, "stamp_wrap");
+
+        // the held TLP arrives behind ten waiting posted TLPs
+        withhold_queue[qp] = 1;
+        for (int i = 0; i < 10; i++) send_direct(class_tlp(0, 0, 0, 1, 6'd31));
+        if (r % 2 == 1) held = build_tlp(0, pick_tc(0, 0), KIND_MRD, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'd32);
+        else held = build_tlp(0, pick_tc(0, 0), KIND_CPL, urange(1, 64), 0, 0, 0, 1, 0, 16'h0100, 6'd32);
+        send_direct(held);
+        wait_port_sent(0, "stamp_wrap");
+
+        // more than 200 posted grants pass it
+        withhold_queue[qp] = 0;
+        gen_queue[qp] = 1;
+        gen_budget = 1000000;
+        gen_on = 1;
+        start = cycle;
+        while (posted_grants[pv] - held.arrival_grants < 210 && cycle - start < 20000) @(posedge clk_core);
+        gen_on = 0;
+        gen_queue[qp] = 0;
+        pend[qp].delete();
+        wait_port_sent(0, "stamp_wrap");
+        if (posted_grants[pv] - held.arrival_grants < 210) fail("stamp_wrap: the posted TLPs were not granted");
+        if (held.req_cycle != 0) fail($sformatf("stamp_wrap: %s was requested while its queue held every request slot", describe(held)));
+
+        // sixty younger posted TLPs wait, then the held TLP's queue goes
+        withhold_queue[qp] = 1;
+        for (int i = 0; i < 60; i++) send_direct(class_tlp(0, 0, 0, 1, 6'd33));
+        wait_port_sent(0, "stamp_wrap");
+        wait_cycles(30);
+        withhold_queue[qw] = 0;
+        start = cycle;
+        while (ahead[ahead.size() - 1].gnt_cycle == 0 && cycle - start < 1000) @(posedge clk_core);
+        while (held.req_cycle == 0 && cycle < ahead[ahead.size() - 1].gnt_cycle + 24) @(posedge clk_core);
+        if (held.req_cycle == 0)
+          fail($sformatf("stamp_wrap: %s is held %0d posted grants after its arrival with 60 younger posted TLPs waiting",
+                         describe(held), posted_grants[pv] - held.arrival_grants));
+        else
+          $display("INFO stamp_wrap: %s requested %0d cycles after the grant ahead of it, %0d posted grants after its arrival",
+                   describe(held), held.req_cycle - ahead[ahead.size() - 1].gnt_cycle, posted_grants[pv] - held.arrival_grants);
+        withhold_queue[qp] = 0;
+        drain("stamp_wrap");
+      end
+
+      // the posted queue fills to its limit with its grants held
+      withhold_queue[qp] = 1;
+      gen_queue[qp] = 1;
+      gen_budget = 1000000;
+      gen_on = 1;
+      wait_cycles(1500);
+      gen_on = 0;
+      gen_queue[qp] = 0;
+      pend[qp].delete();
+      wait_port_sent(0, "stamp_wrap, posted limit");
+      $display("INFO stamp_wrap: %0d posted grants on port 0 VC 0, posted header credits held and advertised at most %0d",
+               posted_grants[pv], max_posted_credits);
+      if (max_posted_credits < 96) fail($sformatf("stamp_wrap: the posted queue reached only %0d of its 96 header credits", max_posted_credits));
+      withhold_queue[qp] = 0;
+      drain("stamp_wrap, posted limit");
+      if (posted_grants[pv] < 600) fail($sformatf("stamp_wrap: only %0d posted grants on port 0 VC 0", posted_grants[pv]));
+      check_counters("stamp_wrap");
     endtask
 
   endclass
@@ -2582,9 +3252,15 @@ module iqm_tb;
       "reg_reset": tests.test_reg_reset();
       "both_reset": tests.test_both_reset();
       "registers": tests.test_registers();
+      "linked_free": tests.test_linked_free();
+      "cascade": tests.test_cascade();
+      "prefix": tests.test_prefix();
+      "grant_backlog": tests.test_grant_backlog();
+      "retrain": tests.test_retrain();
+      "stamp_wrap": tests.test_stamp_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("INFO %0d TLPs and %0d cells out, %0d cells in, %0d cycles, requests outstanding at most %0d/%0d/%0d",
+    $display("INFO %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
              tlps_out, cells_out, cells_in, cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);
     if (latency_samples > 0) $display("FIGURE grant_latency_cycles %0d", worst_latency);
     if (errors > 0) begin
