@@ -288,7 +288,9 @@ plus one per four data credits, so the committed space bounds the stored
 cells to 760. The free-cell reserve of 264 cells that this leaves keeps a
 free bank for every write (the specification derives it). The 96 header
 credits of a posted queue also keep the ordering stamps exact. A posted
-queue's reservation above 96 header credits counts as 96.
+queue's reservation above 96 header credits counts as 96, both in the
+committed space and in the queue's first UpdateFC after the enable, which
+carries 96.
 
 UpdateFC
 ~~~~~~~~
@@ -313,9 +315,9 @@ leave in arrival order.
 
 For each port and VC the block counts posted arrivals and posted grants,
 both modulo 256. A posted TLP arrives when it is stored and ends, at its
-``in_eop`` or when a new ``in_sop`` cuts it short, and a dropped TLP never
-arrives. A non-posted or completion TLP takes a stamp when it ends in the
-same way:
+``in_eop`` or when it is cut short by a new ``in_sop`` or by a disable of its
+port, and a dropped TLP never arrives. A non-posted or completion TLP takes a
+stamp when it ends in the same way:
 
 * the posted grant count, if it may pass (a completion with RO set, or a TLP
   with IDO set whose ID differs from the requester ID of every posted TLP of
@@ -363,10 +365,22 @@ can therefore always request its next TLP, whatever other queues and
 stations do, and two switches whose ports feed each other cannot deadlock on
 request credits.
 
+The arbiter must place every request exactly as the block counts it. A
+request on ``arb_req_valid`` in cycle t goes into its queue's own slot if
+every earlier request of that queue was granted on ``arb_gnt_valid`` in cycle
+t or before, and into a shared slot otherwise. A grant in cycle t counts as
+coming before the request of cycle t. For example, take a queue with one
+request outstanding that is granted in cycle 10. A request of that queue in
+cycle 10 goes into the own slot. A request in cycle 9 went into a shared
+slot, the grant in cycle 10 moves it into the own slot, and its credit is
+returned.
+
 The block keeps a descriptor of every requested TLP until the egress takes it
-to send, which is 36 descriptors at ``NUM_VC`` 1 (one for each queue and 8
-for each class). A request waits while none is free. Grants of TLPs that the
-egress has not yet started wait in the block, up to the same number.
+to send. There are 12 x ``NUM_VC`` + 24 descriptors, one for each queue and 8
+for each class, which is 36 at ``NUM_VC`` 1. A request waits while none is
+free. A descriptor is free again at the latest in the cycle in which the
+first cell of its TLP is on ``xb_data``. Grants of TLPs that the egress has
+not yet started wait in the block, up to the same number.
 
 Grants
 ~~~~~~
@@ -376,8 +390,14 @@ TLP. Grants of one queue must come in request order, which this rule gives.
 A grant for a queue with no requested and ungranted TLP is ignored and counted
 in ``STALE_GRANT_COUNT``. The arbiter must grant every request in bounded
 time, also toward a destination whose link is down (the crossbar discards
-that TLP). The block cannot withdraw a request. Request credits are returned
-by the arbiter independently of grants.
+that TLP). The block cannot withdraw a request.
+
+A grant of a queue that has a further requested and ungranted TLP frees one
+shared slot (see Requests), and the arbiter returns that credit on
+``arb_req_credit`` in the cycle of the grant or later. A grant of a queue's
+only request returns nothing. The block accepts a credit in any cycle, so
+an arbiter with room for more requests may also return one before the
+grant.
 
 Crossbar
 --------
@@ -531,10 +551,19 @@ quarter cells. While a set bit waits for space, bit 16 of ``PORT_STATUS`` is
 set. Clearing the bit disables the port at once. A TLP of the port that is
 still open, such as one cut off by a link going down, is ended with the cells
 it has, marked malformed (counted in ``MALFORMED_COUNT``), and leaves with
-``xb_nullify`` on its last cell. The port's later cells are dropped as cells
-of a disabled port. Its stored TLPs still leave, its borrowed credits are
-repaid as they do, and the rest are released once its queues are empty. Its
-flow control then starts again at its next enable (see UpdateFC).
+``xb_nullify`` on its last cell. A posted TLP cut this way is stored and
+counts as an arrival for ordering, like one cut short by a new ``in_sop``.
+Every cell of the port without ``in_sop`` that arrives after the disable is
+dropped and counted in ``DROP_COUNT``, once per cell, and a TLP that starts on
+the port is dropped whole and counted once. The port's stored TLPs still
+leave, its borrowed credits are repaid as they do, and the rest are released
+once its queues are empty. Its flow control then starts again at its next
+enable (see UpdateFC).
+
+The open TLP is cut with the port's next cell, or else in a cycle in which no
+cell arrives or the cell is the first of a TLP of two or more cells, because
+only one TLP can end per cycle. The port is not idle until then. While the
+other ports send one-cell TLPs back to back, this wait has no bound.
 
 The ``RES`` registers of a port are read only when the port is enabled, so
 a write to them takes effect at the port's next enable. A ``POOL_HDR`` or
@@ -584,7 +613,13 @@ Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_reg_n`` returns the handshake to idle and lowers ``reg_ack``. It does
-not touch the core domain. A write in flight when the reset is asserted may
+not touch the core domain's registers. The core domain sees the pin through
+a reset synchronizer of its own and ignores the request while the pin is
+low, because the request flop in ``clk_reg`` is only reset a few ``clk_reg``
+cycles after the pin falls. At power-up, with both resets asserted together
+for their minimum lengths, the core reset ends about 30 core cycles before
+that flop is reset, and without this a random request would be performed
+as a register write. A write in flight when the reset is asserted may
 or may not take effect. After the reset, the block takes a new request only
 once the core domain has seen the old one end, so ``reg_ack`` may rise later
 than usual for the first access.

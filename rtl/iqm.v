@@ -118,6 +118,7 @@ module iqm #(
         .reg_rdata    (reg_rdata),
         .clk_core     (clk_core),
         .core_reset   (core_reset),
+        .rst_reg_n    (rst_reg_n),
         .access_valid (access_valid),
         .access_write (access_write),
         .access_addr  (access_addr),

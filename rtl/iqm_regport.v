@@ -5,7 +5,8 @@
 // with no reset, so neither reset can change them while the core samples them.
 // The core side performs the access once for each high level of the
 // synchronized request and acknowledges until the request falls. After a core
-// reset a request that is still high is performed again.
+// reset a request that is still high is performed again. While rst_reg_n is
+// low the core side ignores the request, whose flop may not be reset yet.
 module iqm_regport (
     input             clk_reg,
     input             reg_reset,
@@ -17,6 +18,7 @@ module iqm_regport (
     output reg [31:0] reg_rdata,
     input             clk_core,
     input             core_reset,
+    input             rst_reg_n,
     output reg        access_valid,
     output reg        access_write,
     output reg [11:0] access_addr,
@@ -40,6 +42,17 @@ module iqm_regport (
         .clk      (clk_reg),
         .data_in  (core_acknowledge),
         .data_out (acknowledge_synced)
+    );
+
+    // Register port reset seen in the core domain
+    // At power-up the core reset can end 30 core cycles before the request flop
+    // is reset in clk_reg, so a random request would be performed as a write.
+    wire register_reset;
+
+    iqm_reset_sync u_register_reset_sync (
+        .clk     (clk_core),
+        .reset_n (rst_reg_n),
+        .reset   (register_reset)
     );
 
     // Reg side handshake
@@ -91,8 +104,8 @@ module iqm_regport (
             access_valid <= 1'b0;
             core_acknowledge <= 1'b0;
         end else begin
-            access_valid <= request_synced & ~core_acknowledge & ~access_valid;
-            core_acknowledge <= request_synced & (core_acknowledge | access_valid);
+            access_valid <= request_synced & ~register_reset & ~core_acknowledge & ~access_valid;
+            core_acknowledge <= request_synced & ~register_reset & (core_acknowledge | access_valid);
         end
     end
 
