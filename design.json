@@ -39,21 +39,15 @@
       "+test=workload",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=order",
-      "+test=credits",
-      "+test=reqcredit",
-      "+test=errors",
-      "+test=stream",
+      "+test=order,stamp_wrap",
+      "+test=credits,retrain",
+      "+test=reqcredit,cascade",
+      "+test=errors,prefix",
+      "+test=stream,grant_backlog",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=both_reset",
+      "+test=reg_reset,both_reset",
       "+test=registers",
-      "+test=linked_free",
-      "+test=cascade",
-      "+test=prefix",
-      "+test=grant_backlog",
-      "+test=retrain",
-      "+test=stamp_wrap"
+      "+test=linked_free"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,8 @@ module iqm_tb;
   localparam int FREE_CYCLES = 16;
   localparam int DEFAULT_RES_HDR = 4;
   localparam int DEFAULT_RES_DATA = 32;
+  // A posted reservation above this counts as this many header credits
+  localparam int POSTED_HDR_MAX = 96;
 
   localparam int FATE_STORE = 0;
   localparam int FATE_DROP = 1;
@@ -96,10 +98,14 @@ module iqm_tb;
 
   // Run settings
   string test_name = "mixed";
+  string run_tests[$];
+  string failed_tests[$];
   int seed = 1;
   real period_ns = 1.0;
   real reg_period_ns = 10.013;
   real watchdog_ns = 2000000.0;
+  real test_start_ns = 0.0;
+  longint test_start_cycle = 0;
   int max_errors = 1;
   bit verbose = 0;
 
@@ -321,7 +327,13 @@ module iqm_tb;
   logic [31:0] rdata_last;
   bit reg_ack_seen = 0;
 
-  // Random numbers
+  // Random numbers, seeded for each test from its name
+  function automatic void seed_random(string name);
+    rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    for (int i = 0; i < name.len(); i++) rng_state = (rng_state ^ 64'(name[i])) * 64'h100000001B3;
+    if (rng_state == 0) rng_state = 1;
+  endfunction
+
   function automatic int unsigned rand32();
     rng_state = rng_state ^ (rng_state << 13);
     rng_state = rng_state ^ (rng_state >> 7);
@@ -349,7 +361,8 @@ module iqm_tb;
     errors++;
     $display("ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
     if (errors >= max_errors) begin
-      $display("BENCH FAIL %s", message);
+      if (message.substr(0, test_name.len()) == {test_name, ":"}) $display("BENCH FAIL %s", message);
+      else $display("BENCH FAIL %s: %s", test_name, message);
       $fatal(1, "bench failed");
     end
   endfunction
@@ -1256,11 +1269,20 @@ module iqm_tb;
     due_d.delete();
   endfunction
 
-  // Every piece of bench state starts cleared, also when a simulator fills
-  // uninitialised variables at random
+  // Every piece of bench state is cleared before each test, also when a
+  // simulator fills uninitialised variables at random. The worst grant
+  // latency is kept over the whole run.
   function automatic void clear_state();
     clear_due();
+    raw_updates.delete();
+    first_update_order.delete();
+    stale_candidate.delete();
+    stale_grants.delete();
+    granted_fifo.delete();
     for (int q = 0; q < 64; q++) begin
+      pend[q].delete();
+      stored_q[q].delete();
+      requested_q[q].delete();
       fc_seen[q] = 0;
       fc_limit_h[q] = 0;
       fc_limit_d[q] = 0;
@@ -1279,6 +1301,8 @@ module iqm_tb;
       grant_quota[q] = -1;
     end
     for (int p = 0; p < 4; p++) begin
+      direct[p].delete();
+      credit_due[p].delete();
       cur[p] = null;
       cur_index[p] = 0;
       open_cut[p] = null;
@@ -1296,10 +1320,49 @@ module iqm_tb;
     end
     for (int i = 0; i < 6; i++) exp_count[i] = 0;
     for (int i = 0; i < 16; i++) begin
+      posted_list[i].delete();
       posted_stored[i] = 0;
       posted_grants[i] = 0;
       held_ring[i] = 0;
     end
+
+    // scoreboard and monitors
+    xb_cur = null;
+    xb_index = 0;
+    xb_last_end = -100;
+    xb_hold_armed = 0;
+    fc_hold_armed = 0;
+    req_hold_armed = 0;
+    tlps_out = 0;
+    cells_out = 0;
+    cells_in = 0;
+    serial_count = 0;
+    max_posted_waiting = 0;
+    max_posted_credits = 0;
+    max_tlp_cells = 0;
+    max_held = 0;
+    ro_passes = 0;
+    ido_passes = 0;
+
+    // partner, arbiter and register port
+    ingress_on = 0;
+    ingress_idle_pct = 0;
+    ingress_first = -1;
+    edge_plan = 0;
+    inject_mode = 0;
+    gen_on = 0;
+    gen_budget = 0;
+    extra_credit_cycles = 0;
+    stale_every_cycle = 0;
+    reg_ack_seen = 0;
+
+    // throughput window
+    window_on = 0;
+    window_in = 0;
+    window_out = 0;
+    window_cycles = 0;
+    window_start_ns = 0;
+    window_end_ns = 0;
   endfunction
 
   // The test sequence is a class so that its tasks are compiled once rather
@@ -1493,7 +1556,7 @@ module iqm_tb;
             fc_seen[q] = 0;
             consumed_h[q] = 0;
             consumed_d[q] = 0;
-            res_hdr[q] = res_hdr_reg[q];
+            res_hdr[q] = (q % 3 == 0 && res_hdr_reg[q] > POSTED_HDR_MAX) ? POSTED_HDR_MAX : res_hdr_reg[q];
             res_data[q] = res_data_reg[q];
           end
           fc_allowed[p] = 1;
@@ -1726,42 +1789,62 @@ module iqm_tb;
       #(period_ns * (0.2 + 0.6 * real'(urange(0, 99)) / 100.0));
     endtask
 
-    // Start of every run
-    task automatic power_on();
-      logic [31:0] id;
-      logic [41:0] raw;
-      clear_state();
+    function automatic void register_defaults();
       for (int q = 0; q < 64; q++) begin
         res_hdr_reg[q] = DEFAULT_RES_HDR;
         res_data_reg[q] = DEFAULT_RES_DATA;
         res_hdr[q] = DEFAULT_RES_HDR;
         res_data[q] = DEFAULT_RES_DATA;
-        queue_weight[q] = 10;
       end
       for (int p = 0; p < 4; p++) begin
         fc_allowed[p] = 1;
         tc_map[p] = 16'h0;
       end
-      rst_core_n = 1'b0;
-      rst_reg_n = 1'b0;
-      repeat (6) @(posedge clk_reg);
-      #(0.37 * period_ns);
-      rst_core_n = 1'b1;
-      rst_reg_n = 1'b1;
-      fork
-        begin
-          @(posedge clk_core);
-          @(posedge clk_core);
-          #(SKEW_NS);
-          core_in_reset = 0;
-          bench_started = 1;
-        end
-        begin
-          @(posedge clk_reg);
-          @(posedge clk_reg);
-          reg_in_reset = 0;
-        end
-      join
+    endfunction
+
+    // Start of every test. The first test of a run starts from power-up.
+    // Later ones start from both resets at their minimum lengths, with the
+    // bench cleared as the pins fall and NUM_VC read again.
+    task automatic power_on(input bit first);
+      logic [31:0] id;
+      logic [41:0] raw;
+      if (first) begin
+        clear_state();
+        register_defaults();
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        repeat (6) @(posedge clk_reg);
+        #(0.37 * period_ns);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        fork
+          begin
+            @(posedge clk_core);
+            @(posedge clk_core);
+            #(SKEW_NS);
+            core_in_reset = 0;
+            bench_started = 1;
+          end
+          begin
+            @(posedge clk_reg);
+            @(posedge clk_reg);
+            reg_in_reset = 0;
+          end
+        join
+      end else begin
+        gen_on = 0;
+        ingress_on = 0;
+        while (reg_busy) @(posedge clk_reg);
+        mid_core_cycle();
+        num_vc = 0;
+        num_queues = 0;
+        clear_state();
+        fork
+          pulse_core_reset(4, 0);
+          pulse_reg_reset(4);
+        join
+        register_defaults();
+      end
       reg_read(ADDR_ID, id);
       if (id[31:2] !== 30'h12545340 || id[1:0] == 2'd0)
         fail($sformatf("ID reads 0x%08h, expected 0x49514D00 plus NUM_VC of 1 to 3", id));
@@ -2554,6 +2637,7 @@ module iqm_tb;
       int others3;
       int others2;
       int base1;
+      int others;
       int low;
       int high;
       Tlp t;
@@ -2660,6 +2744,33 @@ module iqm_tb;
       withhold_port[1] = 0;
       drain("registers, new reservation");
       check_counters("registers, new reservation");
+
+      // A posted reservation of 127 header credits counts as 96. Its data
+      // reservation is chosen so that the enable fits only when 96 is counted,
+      // and with the pool empty the partner gets exactly 96 to use.
+      others = (num_queues - 1) * (7 * DEFAULT_RES_HDR + DEFAULT_RES_DATA);
+      low = COMMIT_LIMIT - others - 7 * 127 + 1;
+      high = COMMIT_LIMIT - others - 7 * POSTED_HDR_MAX;
+      big = (low + high) / 2;
+      set_port_enable(4'hD);
+      wait_idle_status(4'h2, "registers, posted reservation");
+      reg_write(ADDR_RES + 12'(q1), {5'h0, 11'(big), 9'h0, 7'd127});
+      set_port_enable(4'hF);
+      wait_ports_ready(4'h2, "registers, enable with a posted reservation of 127");
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000F, "PORT_STATUS after the enable with a posted reservation of 127");
+      if (fc_limit_h[q1] - base_h[q1] != res_hdr[q1] || fc_limit_d[q1] - base_d[q1] != big)
+        fail($sformatf("registers: posted queue %0d with RES 127/%0d advertises %0d/%0d credits, expected %0d/%0d",
+                       q1, big, fc_limit_h[q1] - base_h[q1], fc_limit_d[q1] - base_d[q1], res_hdr[q1], big));
+
+      withhold_port[1] = 1;
+      for (int i = 0; i <= POSTED_HDR_MAX; i++) send_direct(build_tlp(1, 0, KIND_MWR, 4, 0, 0, 0, 0, 0, 16'h0100, 6'd8));
+      wait_cycles(400);
+      if (direct[1].size() != 1 || consumed_h[q1] - base_h[q1] != res_hdr[q1])
+        fail($sformatf("registers: the partner sent %0d posted TLPs on a reservation of 127 header credits, expected %0d",
+                       consumed_h[q1] - base_h[q1], res_hdr[q1]));
+      withhold_port[1] = 0;
+      drain("registers, posted reservation");
+      check_counters("registers, posted reservation");
 
       // An enable waits for committed space. The large reservation goes on a
       // non-posted queue, because a posted one counts at most 96 header credits.
@@ -3215,17 +3326,36 @@ module iqm_tb;
 
   TestSequence tests;
 
-  // Main sequence
+  function automatic bit known_test(string name);
+    return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
+                        "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
+                        "retrain", "stamp_wrap"};
+  endfunction
+
+  // Main sequence. +test takes one test or several separated by commas,
+  // which run one after the other in the same simulation.
   initial begin
     real reg_phase;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
+    string run_name;
+    string failed_list;
+    int start;
+    int errors_before;
+    if (!$value$plusargs("test=%s", run_name)) run_name = "mixed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
-    rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
-    for (int i = 0; i < test_name.len(); i++) rng_state = (rng_state ^ 64'(test_name[i])) * 64'h100000001B3;
-    if (rng_state == 0) rng_state = 1;
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        run_tests.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = run_name;
+    foreach (run_tests[i]) if (!known_test(run_tests[i])) fail($sformatf("unknown test %s", run_tests[i]));
+    test_name = run_tests[0];
+    seed_random(test_name);
     reg_phase = 1.0 + 7.0 * real'(urange(0, 99)) / 100.0;
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
@@ -3233,38 +3363,47 @@ module iqm_tb;
         #(reg_phase);
         forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
       end
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: test %s still running at %0t", test_name, $time));
+      forever begin
+        #(watchdog_ns / 100.0);
+        if ($realtime - test_start_ns > watchdog_ns) fail($sformatf("watchdog: test %s still running at %0t", test_name, $time));
       end
     join_none
     tests = new();
-    tests.power_on();
-    case (test_name)
-      "workload": tests.test_workload();
-      "mixed": tests.test_mixed();
-      "order": tests.test_order();
-      "credits": tests.test_credits();
-      "reqcredit": tests.test_reqcredit();
-      "errors": tests.test_errors();
-      "stream": tests.test_stream();
-      "core_reset": tests.test_core_reset();
-      "reg_reset": tests.test_reg_reset();
-      "both_reset": tests.test_both_reset();
-      "registers": tests.test_registers();
-      "linked_free": tests.test_linked_free();
-      "cascade": tests.test_cascade();
-      "prefix": tests.test_prefix();
-      "grant_backlog": tests.test_grant_backlog();
-      "retrain": tests.test_retrain();
-      "stamp_wrap": tests.test_stamp_wrap();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("INFO %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
-             tlps_out, cells_out, cells_in, cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);
+    foreach (run_tests[i]) begin
+      test_name = run_tests[i];
+      if (i > 0) seed_random(test_name);
+      test_start_ns = $realtime;
+      test_start_cycle = cycle;
+      errors_before = errors;
+      tests.power_on(i == 0);
+      case (test_name)
+        "workload": tests.test_workload();
+        "mixed": tests.test_mixed();
+        "order": tests.test_order();
+        "credits": tests.test_credits();
+        "reqcredit": tests.test_reqcredit();
+        "errors": tests.test_errors();
+        "stream": tests.test_stream();
+        "core_reset": tests.test_core_reset();
+        "reg_reset": tests.test_reg_reset();
+        "both_reset": tests.test_both_reset();
+        "registers": tests.test_registers();
+        "linked_free": tests.test_linked_free();
+        "cascade": tests.test_cascade();
+        "prefix": tests.test_prefix();
+        "grant_backlog": tests.test_grant_backlog();
+        "retrain": tests.test_retrain();
+        "stamp_wrap": tests.test_stamp_wrap();
+      endcase
+      $display("INFO %s: %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
+               test_name, tlps_out, cells_out, cells_in, cycle - test_start_cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);
+      if (errors > errors_before) failed_tests.push_back(test_name);
+    end
     if (latency_samples > 0) $display("FIGURE grant_latency_cycles %0d", worst_latency);
     if (errors > 0) begin
-      $display("BENCH FAIL %0d errors", errors);
+      failed_list = "";
+      foreach (failed_tests[i]) failed_list = {failed_list, (i > 0) ? "," : "", failed_tests[i]};
+      $display("BENCH FAIL %0d errors in %s", errors, failed_list);
       $fatal(1, "bench failed");
     end
     $display("BENCH PASS");
