@@ -2,10 +2,12 @@ Protocol and pipeline models
 ============================
 
 Two Murphi models, checked with rumur, cover the protocol of the block and
-the pipeline that reads and writes its state. The first, ``model/messages.m``, holds the messages between the link partner,
-the block and the central arbiter for one port and VC: credits and UpdateFC,
-TLP arrival, eligibility, requests, grants, request credits, departure and
-the ordering rule. The second, ``model/pipeline.m``, runs the allocator, the
+the pipeline that reads and writes its state. The first, ``model/messages.m``,
+holds the messages between the link partner, the block and the central
+arbiter for one port and VC: credits and UpdateFC, TLP arrival, eligibility,
+requests, grants, request slots and credits, departure and the ordering rule.
+A second configuration of it links two stations port to port, to check that
+switches whose ports feed each other cannot deadlock. The second model, ``model/pipeline.m``, runs the allocator, the
 link write queue, the queue table, the walker and the chase cycle by cycle,
 one rule firing per clock edge. In both, a message or access that the
 receiving state does not expect is an assertion failure.
@@ -26,9 +28,21 @@ on its own modulo counters, and the block takes the TLP at its end of TLP in
 one step: credit check, storage, ordering stamp, enqueue and the pool borrow.
 Eligibility follows later, oldest first within a queue. The requester
 requests the oldest unrequested eligible TLP of a queue when the hold test
-lets it and a request credit of its class is left. The arbiter grants each
-queue in request order, the egress sends granted TLPs in grant order, and
-departure repays the pool first and advertises the rest.
+lets it. A queue with no requested and ungranted TLP requests in its own slot,
+and any further request takes a shared credit of its class. The arbiter grants
+each queue in request order. When it grants a queue's oldest request while
+the queue has another, it returns one credit of the class (or, in the
+``messages_credit_return`` run, returns each credit at any time after the
+request). The egress sends granted TLPs in grant order, and departure repays
+the pool first and advertises the rest.
+
+Every ``MarkInterval`` posted grants, the non-posted and completion TLPs then
+stored are marked, and a marked TLP skips the stamp test after ``SkipAfter``
+more posted grants. The model uses 2 and 2 with stamps modulo 8, where the
+design uses 32 and 96 with stamps modulo 256. In both, a TLP skips the test
+after at most ``MarkInterval + SkipAfter`` posted grants (4 here, 128 in the
+design), which comes before the distance can wrap
+(``StampModulus - PostedHdrCap`` grants, 6 here and 160 in the design).
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +61,19 @@ departure repays the pool first and advertises the rest.
      - ``POOL_HDR``, ``POOL_DATA``, 3040 quarter cells
    * - Header credits per queue (reserved plus borrowed)
      - at most 2
-     - at most 127
+     - at most 96 posted, 127 otherwise
    * - Credit counters (``fc_hdr``, ``fc_data``)
      - modulo 4
      - modulo 256 and 4096
    * - Posted arrival and grant counters, stamps
-     - modulo 4
+     - modulo 8
      - modulo 256
-   * - Request credits per class
-     - 2
-     - 8
+   * - Marks
+     - every 2 posted grants, skip after 2 more
+     - every 32 posted grants, skip after 96 more
+   * - Request slots
+     - own slot per queue and 2 shared credits per class
+     - own slot per queue and 8 shared credits per class
    * - TLP data credits
      - 1 for posted and completion, 0 for non-posted
      - from Length
@@ -80,27 +97,71 @@ The model checks these properties:
   an error.
 * Order: no non-posted TLP or completion leaves before an older posted TLP of
   its port and VC, unless RO or IDO allows it.
+* Holds: a TLP is held only while a posted TLP that arrived before it is
+  stored and ungranted, and never once ``MarkInterval + SkipAfter`` posted
+  grants have passed it.
 * Counters: posted arrivals minus grants equals the posted TLPs stored and not
   granted, the partner's consumed counters equal the block's received
-  counters, and request credits plus credits held by the arbiter equal 2 per
-  class.
+  counters, and request credits plus credits held by the arbiter equal the
+  shared credits of the class. With credits returned at the grant, the shared slots that the
+  arbiter holds (requests of a queue beyond its first) equal the credits that
+  the block has given up.
 * Progress: from every reachable state the buffer can drain with every credit
   back, and the partner can come to send a TLP of every class (rumur
   liveness, which asks that such a state be reachable from every state).
   With the arbiter withholding every non-posted grant and credit, every posted
   TLP and completion can still leave.
 
+Linked stations
+~~~~~~~~~~~~~~~
+
+The ``messages_cascade`` run has two stations of two ports each. Port 1 of
+station 0 is linked to port 2 of station 1, and ports 0 and 3 face end points
+that send posted TLPs across the station and the link, and take every TLP
+sent to them. A TLP from an end point is requested toward the link port of
+its station, and the arbiter grants it only while the other station has
+advertised a credit for it. The grant then carries it through the crossbar
+and the link into that station in one step. A TLP received over the link is
+requested toward the end point. We scaled the design down to the smallest
+case that deadlocks with shared request credits only: 1 shared posted
+credit per station instead of 8, and 1 reserved header credit per posted
+queue. The pool of 1 header credit per station lets a queue hold two TLPs, so
+its second request takes the shared credit, and up to 6 TLPs are stored in
+the two stations together. The deadlock needs a queue toward
+the link that holds as many requested TLPs as its class has shared credits,
+which the design allows with 8.
+
+The same properties are checked, and the progress check now covers both
+stations, so rumur also reports a state in which no rule can fire. The run
+``bad_shared_request_credits``, with shared credits only and no pool, finds
+the deadlock (see below).
+
+Left out
+~~~~~~~~
+
 Left out of the messages model:
 
-* TLPs of more than one cell, malformed TLPs, dropped TLPs and disabled
-  ports. Cells and lists are in the pipeline model.
-* More than one port or VC. Ports and VCs have separate counters and queues.
+* TLPs of more than one cell, malformed TLPs, dropped TLPs, disabled ports
+  and the restart of flow control at a port's enable. Cells and lists are in
+  the pipeline model.
+* More than one VC, and more than one port except in the linked stations.
+  Ports and VCs have separate counters and queues.
+* In the linked stations, non-posted requests, completions and IDs, the
+  egress queue and link delay toward the other station, and a full end point.
+  Posted TLPs alone fill the request credits of a class.
+* Which TLPs the marks cover is checked only for TLPs not yet requested. A
+  requested TLP no longer takes the stamp test, so the model drops its stamp
+  and mark.
 * The latch that keeps a released TLP released until its request. The model
   evaluates the hold test at the request, which can only hold a TLP longer.
 * Lost UpdateFC DLLPs. A newer update overwrites one that the partner has not
   taken, which covers merging.
 * Credit returns before the grant are checked with 2 TLPs stored, because
   with 3 the run takes longer than 300 s.
+* A grant that reaches the block after the block has issued the queue's next
+  request. The grant and the block's dequeue are one step, which is what the
+  interface requires by counting a grant in cycle t before the request of
+  cycle t (Arbiter link, Requests).
 
 Pipeline model
 --------------
@@ -137,7 +198,7 @@ the registers do.
      - small queue in front of the write ports
    * - Requested descriptors per queue
      - 2, credit returned with the grant
-     - 8 per class
+     - own slot and 8 shared per class, 36 descriptors at ``NUM_VC`` 1
 
 A 4-cell TLP is the smallest with a middle entry, so it is the smallest that
 makes the chase read a link entry and compete with the walker.
@@ -169,7 +230,9 @@ Left out of the pipeline model:
   register per bank, loaded at the edge its cell is taken, and makes the pick
   at the write edge against the registered read bank of that edge.
 * Ordering, credits and the arbiter link, which are in the messages model.
-  Every eligible TLP may be requested.
+  Every eligible TLP may be requested, up to 2 per queue, which stands for
+  the queue's own slot and one shared credit. The pipeline writes no ordering
+  or request-slot state, so the own slot and the marks do not change it.
 * ECC, malformed TLPs, resets and the register port.
 * Two queues with 4-cell TLPs, which ran past 300 s (more than 10 million
   states), so the two-queue run has no middle entries.
@@ -212,14 +275,18 @@ them. The specification should state each one.
    held last cell of decision 1).
 #. Request credits may come back before the grant, so the requested and
    ungranted TLPs of a class are not bounded by the request credits. The
-   requester must also stop at the size of its descriptor table (8 per class
-   in the plan). The models do not exercise this bound, since they return
-   credits with the grant or hold at most 2 TLPs per queue.
+   requester must also stop at the size of its descriptor table (one per
+   queue and 8 per class). The models do not exercise this bound, since they
+   return credits with the grant or hold at most 2 TLPs per queue.
 #. A queue whose reservation is smaller than a TLP never gets that TLP,
    because the pool only re-advertises credits of TLPs that have arrived. Every
    queue that is enabled needs ``RES`` of at least 1 header credit, and posted
    and completion queues need data credits for the largest payload
    (Max_Payload_Size / 16). The default of 32 data credits covers 512 bytes.
+#. A TLP is marked once, at the first mark after it is stored, and the
+   ``SkipAfter`` grants count from that mark. Later marks do not restart
+   the count. Marks fall at posted grant counts that are multiples of
+   ``MarkInterval``.
 
 Results
 -------
@@ -234,23 +301,28 @@ Results
      - Result
    * - ``messages``
      - 3 TLPs, credit returned with the grant
-     - 319,008
-     - 21
+     - 485,878
+     - 54
      - no error
    * - ``messages_credit_return``
      - 2 TLPs, credits returned independently of grants
-     - 391,608
-     - 46
+     - 686,556
+     - 114
      - no error
    * - ``messages_np_withheld``
      - 3 TLPs, no non-posted grant or credit ever
-     - 220,438
-     - 15
+     - 437,836
+     - 52
+     - no error
+   * - ``messages_cascade``
+     - 2 linked stations, posted only, 1 shared credit, pool of 1
+     - 147,456
+     - 95
      - no error
    * - ``pipeline``
      - 1 queue, 2 banks of 4 cells, TLPs of 1 to 4 cells
      - 1,394,660
-     - 55
+     - 61
      - no error
    * - ``pipeline_two_queues``
      - 2 queues, 2 banks of 3 cells, TLPs of 1 to 3 cells
@@ -258,8 +330,10 @@ Results
      - 9
      - no error
 
-Times are with 4 threads and leave out the build (about 10 s per run). The
-whole ``make model`` takes about 5 minutes.
+Times are with 4 threads and leave out the build (about 10 s per run). Of
+the rejected alternatives, ``bad_no_marks`` (743,335 states, 36 s) and
+``bad_mark_interval`` (1,024,813 states, 47 s) take longest, and the rest
+stop within 10 s. The whole ``make model`` takes about 12 minutes.
 
 Counterexamples
 ---------------
@@ -293,11 +367,26 @@ it.
      - no offered cell outside the read bank
      - allocator: one bank full while the egress reads another, largest pools
    * - ``bad_stamp_modulus``
-     - a read leaves ahead of two older posted writes
+     - a completion is held with no older posted TLP left
      - ordering: stamp wrap with more stored posted TLPs than the stamp range
    * - ``bad_no_posted_data_reservation``
      - the partner can never send a posted TLP
      - credits: largest TLP into a queue at its smallest reservation, pool borrowed
+   * - ``bad_shared_request_credits``
+     - two linked stations deadlock
+     - ``cascade``: posted request credits taken by TLPs toward a link without credits
+   * - ``bad_no_marks``
+     - a completion is held after 6 posted grants
+     - ordering: relaxed completion reaches the requester after 200 posted grants
+   * - ``bad_mark_interval``
+     - a completion is held with no older posted TLP left
+     - ordering: the relaxed completion case of ``bad_no_marks``
+   * - ``bad_skip_after``
+     - a read leaves ahead of an older posted write
+     - ordering: read behind 96 stored posted writes, posted grants spaced out
+   * - ``bad_grant_seen_late``
+     - a request credit is lost
+     - request: grant of a queue's only request in the cycle of its next request
 
 **Last cell freed before the walker reads it.** This one was not in the
 design review. A 3-cell TLP A of queue 0 is written and requested. A 1-cell
@@ -348,11 +437,63 @@ offered banks, so this does not check the reserve of 264 cells that the
 specification derives for four banks.
 
 **Stamp wrap.** This is review finding R3. With posted counters modulo 2 and
-up to 2 posted TLPs stored, two posted writes are stored, and a read arrives
-with stamp 2, which reads as 0, equal to the posted grant count. The hold
-test lets it go, and it leaves ahead of both writes. With counters modulo 4
-and at most 2 posted header credits per queue, the same ratio as 256 and 127,
-the order holds in every state.
+up to 2 posted TLPs stored, a read that arrives behind two stored posted
+writes gets stamp 2, which reads as 0, equal to the posted grant count, so
+the hold test lets it go ahead of both writes. The run now stops earlier, at
+a relaxed completion that passes at arrival and, after one posted grant, is
+held behind a posted write that arrived after it, since the distance wraps
+in the same way. With counters modulo 8 and at
+most 2 posted header credits per queue, the order holds and no TLP is held
+without cause in every state.
+
+**Shared request credits between linked stations.** With shared credits
+only, the end point at port 0 sends X1, which crosses into station 1 and
+waits there at port 2, unrequested. The end point at port 3 sends Y1, which
+crosses into station 0 and waits at port 1. The end points then send X2 and
+Y2, and each is requested and takes the only posted credit of its station.
+X2 needs a credit of port 2, which X1 holds, and Y2 needs one of port 1, which
+Y1 holds. X1 and Y1 cannot be requested without a credit, so no rule can fire.
+This is the deadlock that the interface gives as the reason for the own slot
+(Arbiter link, Requests). With the own slot, X1 and Y1 are requested at once,
+and the run with a pool (so that a queue holds two TLPs and also takes the
+shared credit) finds no error. The ``cascade`` testbench run gives the block
+the state of station 0 in this trace at full size. Posted TLPs toward a port
+whose destination has no link credits hold all 8 posted request credits, and
+posted TLPs then arrive on the linked port for another port. Each of them
+must be requested in its queue's own slot and leave, and every request
+credit must come back once the link credits return.
+
+**Stamp wrap while a TLP waits.** With marks turned off, a completion with
+IDO passes at arrival and is then left unrequested while 6 posted TLPs are
+granted, and 2 more are stored. The distance reads (0 - 6) modulo 8 = 2, so
+the completion is held although nothing it must follow is left. In the
+design this takes 160 posted grants. The reference model's self-test has
+the same case at full size: a relaxed completion queued behind 10
+completions, 9 of them requested and held, reaches the requester after 200
+posted grants with 60 posted TLPs stored, and must be requested at once.
+With marks every 5 posted grants instead of 2 (``bad_mark_interval``) the
+skip comes after up to 7 grants, later than the wrap at 6, and a completion
+is held for a grant with no older posted TLP left.
+
+**Skip before the older posted TLPs leave.** With ``SkipAfter`` 0, one posted
+TLP is granted, two more are stored, and a read arrives behind them. The
+next posted grant marks the read, which skips the stamp test at once, is
+requested and granted, and leaves with one older posted write still stored. ``SkipAfter`` must cover the posted TLPs that
+can be stored at a mark, which is what the 96 header credits of a posted
+queue bound. The model also passes with ``SkipAfter`` one less than
+``PostedHdrCap``, because the grant that marks a TLP has already taken one
+posted TLP out, so 96 leaves a margin of one grant.
+
+**Grant that crosses a request.** With the grant reaching the block one step
+after the arbiter makes it, a completion A is requested in its queue's own
+slot and granted. Before the block sees the grant, completion B of the same
+queue is requested. The block still counts A, so B takes a shared credit,
+while the arbiter, which has no ungranted request of the queue, puts B in
+the own slot. The credit is never returned. The interface therefore fixes
+how both sides count (Arbiter link, Requests). A grant in cycle t comes
+before the request of cycle t, and the test issues the next request of a
+queue in the cycle of the grant of its only request, and in the cycle
+before, and checks that all 8 credits of the class can still be taken.
 
 **Reservation smaller than a TLP.** With no reserved data credits in the
 posted queue, the partner never gets a data credit for it, since the pool

@@ -12,6 +12,9 @@ CELL_BYTES = 64
 COMMITTED_LIMIT = 3040
 REQUEST_CREDITS = 8
 FIRST_CELL_LATENCY = 5
+HEADER_CAP = 127
+POSTED_HEADER_CAP = 96
+MARK_INTERVAL = 32
 
 # Fmt and Type of the TLPs a traffic description may name
 KINDS = {
@@ -86,7 +89,8 @@ def stamp_held(stamp, grants, waiting):
 
 
 class Queue:
-    def __init__(self):
+    def __init__(self, header_cap):
+        self.header_cap = header_cap
         self.reserved = [0, 0]
         self.borrowed = [0, 0]
         self.allocated = [0, 0]
@@ -112,13 +116,14 @@ class Model:
         for queue in range(12 * num_vc):
             self.registers[0x040 + queue] = 0x00200004
         self.counters = dict.fromkeys(["corrected", "uncorrectable", "fc_error", "malformed", "drop", "stale_grant"], 0)
-        self.queues = [Queue() for _ in range(12 * num_vc)]
+        self.queues = [Queue(POSTED_HEADER_CAP if index % 3 == POSTED else HEADER_CAP) for index in range(12 * num_vc)]
         self.pool_borrowed = [0, 0]
         self.enabled = [False] * PORTS
         self.committed_port = [False] * PORTS
         self.contexts = [None] * PORTS
         self.arrivals = [0] * (PORTS * num_vc)
         self.grants = [0] * (PORTS * num_vc)
+        self.grant_total = [0] * (PORTS * num_vc)
         self.waiting = [0] * (PORTS * num_vc)
         self.tracker = [None] * (PORTS * num_vc)
         self.request_credits = [REQUEST_CREDITS] * 3
@@ -151,7 +156,7 @@ class Model:
 
     def borrow(self, queue, data):
         if (self.pool_borrowed[0] + 1 <= self.registers[0x003] and self.pool_borrowed[1] + data <= self.registers[0x004]
-                and queue.reserved[0] + queue.borrowed[0] + 1 <= 127 and queue.reserved[1] + queue.borrowed[1] + data <= 2047
+                and queue.reserved[0] + queue.borrowed[0] + 1 <= queue.header_cap and queue.reserved[1] + queue.borrowed[1] + data <= 2047
                 and self.committed() + 7 + data <= COMMITTED_LIMIT):
             queue.borrowed[0] += 1
             queue.borrowed[1] += data
@@ -182,18 +187,20 @@ class Model:
             wanted = self.registers[0x001] >> port & 1
             if self.enabled[port] and not wanted:
                 self.enabled[port] = False
+                self.cut_open_tlp(port)
             if not self.enabled[port] and self.port_idle(port):
                 self.committed_port[port] = False
             if wanted and not self.enabled[port] and self.port_idle(port):
                 reservation = 0
                 for queue_index in range(3 * self.num_vc):
                     value = self.registers[0x040 + 3 * self.num_vc * port + queue_index]
-                    reservation += 7 * (value & 0x7F) + (value >> 16 & 0xFFF)
+                    header_cap = POSTED_HEADER_CAP if queue_index % 3 == POSTED else HEADER_CAP
+                    reservation += 7 * min(value & 0x7F, header_cap) + (value >> 16 & 0xFFF)
                 if self.committed() + reservation <= COMMITTED_LIMIT:
                     # Counters restart at an enable, as at a flow-control initialization.
                     for queue_index, queue in enumerate(self.port_queues(port)):
                         value = self.registers[0x040 + 3 * self.num_vc * port + queue_index]
-                        queue.reserved = [value & 0x7F, value >> 16 & 0xFFF]
+                        queue.reserved = [min(value & 0x7F, queue.header_cap), value >> 16 & 0xFFF]
                         queue.borrowed, queue.allocated, queue.used = [0, 0], [0, 0], [0, 0]
                         self.advertise(queue, *queue.reserved)
                     self.enabled[port] = True
@@ -235,6 +242,14 @@ class Model:
             if tlp is not None:
                 self.end_tlp(port, malformed=tlp["long"] or len(tlp["cells"]) < tlp["expected"])
             self.contexts[port] = None
+
+    def cut_open_tlp(self, port):
+        # The rest of a cut TLP arrives without in_sop, so each later cell is
+        # dropped and counted as a cell of a port with no open TLP.
+        context = self.contexts[port]
+        if context is not None and context["tlp"] is not None:
+            self.end_tlp(port, malformed=True)
+        self.contexts[port] = None
 
     def start_tlp(self, port, dest, data):
         header = decode_header(data)
@@ -298,6 +313,12 @@ class Model:
         queue = self.queues[pv * 3 + POSTED]
         return [tlp["number"] for tlp in queue.pending]
 
+    def held(self, tlp):
+        pv = tlp["pv"]
+        if "mark" in tlp and self.grant_total[pv] - tlp["mark"] >= POSTED_HEADER_CAP:
+            return False
+        return stamp_held(tlp["stamp"], self.grants[pv], self.waiting[pv])
+
     # Arbiter link
 
     def request(self):
@@ -305,7 +326,7 @@ class Model:
         for queue_index, queue in enumerate(self.queues):
             if queue_index % 3 != POSTED and not queue.released and queue.requested < len(queue.pending):
                 tlp = queue.pending[queue.requested]
-                if tlp["eligible"] <= self.cycle and not stamp_held(tlp["stamp"], self.grants[tlp["pv"]], self.waiting[tlp["pv"]]):
+                if tlp["eligible"] <= self.cycle and not self.held(tlp):
                     queue.released = True
         count = len(self.queues)
         for step in range(1, count + 1):
@@ -315,28 +336,39 @@ class Model:
                 continue
             tlp = queue.pending[queue.requested]
             tlp_class = queue_index % 3
-            if tlp["eligible"] > self.cycle or self.request_credits[tlp_class] == 0:
+            own_slot = queue.requested == 0
+            if tlp["eligible"] > self.cycle or not (own_slot or self.request_credits[tlp_class]):
                 continue
             if tlp_class != POSTED and not queue.released:
                 continue
             queue.released = False
             queue.requested += 1
-            self.request_credits[tlp_class] -= 1
+            if not own_slot:
+                self.request_credits[tlp_class] -= 1
             self.outstanding.append((self.cycle, queue_index))
             self.requests.append({"cycle": self.cycle, "queue": queue_index, "tlp": tlp["number"]})
             self.round_robin = queue_index
             return
 
-    def arbitrate(self):
+    def arbiter_holds(self, tlp_class):
         hold_until = {int(key): value for key, value in self.arbiter.get("hold_until", {}).items()}
-        ready = [entry for entry in self.outstanding
-                 if entry[0] < self.cycle and self.cycle >= hold_until.get(entry[1] % 3, 0)]
+        if self.cycle < hold_until.get(tlp_class, 0):
+            return True
+        return any(window["class"] == tlp_class and window["from"] <= self.cycle < window["until"]
+                   for window in self.arbiter.get("hold", []))
+
+    def arbitrate(self):
+        ready = [entry for entry in self.outstanding if entry[0] < self.cycle and not self.arbiter_holds(entry[1] % 3)]
         if self.arbiter.get("policy", "immediate") == "random":
             ready = [entry for entry in ready if self.random.random() < 0.5]
         if ready:
             entry = ready[0]
             self.outstanding.remove(entry)
-            self.request_credits[entry[1] % 3] += 1
+
+            # The next request of the queue moves into its own slot and frees a shared one.
+            if any(other[1] == entry[1] for other in self.outstanding):
+                tlp_class = entry[1] % 3
+                self.request_credits[tlp_class] = min(self.request_credits[tlp_class] + 1, REQUEST_CREDITS)
             self.grant(entry[1])
 
     def grant(self, queue_index):
@@ -350,11 +382,19 @@ class Model:
         pv = tlp["pv"]
         if queue_index % 3 == POSTED:
             self.grants[pv] = (self.grants[pv] + 1) % 256
+            self.grant_total[pv] += 1
             self.waiting[pv] -= 1
+            if self.grant_total[pv] % MARK_INTERVAL == 0:
+                self.mark(pv)
         granted = {entry["tlp"] for entry in self.grant_log}
         assert all(number in granted for number in tlp.get("must_follow", [])), "ordering rule broken"
         self.grant_log.append({"cycle": self.cycle, "queue": queue_index, "tlp": tlp["number"]})
         self.send(tlp)
+
+    def mark(self, pv):
+        for tlp_class in (NON_POSTED, COMPLETION):
+            for stored in self.queues[pv * 3 + tlp_class].pending:
+                stored.setdefault("mark", self.grant_total[pv])
 
     # Egress
 
@@ -410,12 +450,17 @@ def run(description):
     setup (register writes made while the ports are still idle), registers
     (writes at a cycle), tlps (cycle, port, dest, kind and the fields of
     make_tlp, with send_cells or no_eop for a malformed TLP), grants (extra
-    grants of a queue at a cycle) and arbiter (hold_until per class, policy
-    "immediate" or "random", seed). The interface fixes no cycle for
-    eligibility or release, so the model takes the longest eligibility (8)
-    and a release one cycle after the last cell. Borrow decisions that race a
-    release can differ from the RTL, and the counters at quiescence cannot.
+    grants of a queue at a cycle) and arbiter (hold_until per class, hold as
+    a list of windows with class, from and until cycles, policy "immediate"
+    or "random", seed). The interface fixes no cycle for eligibility or
+    release, so the model takes the longest eligibility (8) and a release one
+    cycle after the last cell. Borrow decisions that race a release can differ
+    from the RTL, and the counters at quiescence cannot.
     """
+    return simulate(description).results()
+
+
+def simulate(description):
     model = Model(description.get("num_vc", 2), description.get("revision", "A"), description.get("arbiter"),
                   [(entry["addr"], entry["value"]) for entry in description.get("setup", [])])
     cells, writes, grants = {}, {}, {}
@@ -436,7 +481,7 @@ def run(description):
         grants.setdefault(entry["cycle"], []).append(entry["queue"])
     for _ in range(description.get("cycles", next_free + 400)):
         model.step(cells, writes, grants)
-    return model.results()
+    return model
 
 
 def self_test():
@@ -469,7 +514,7 @@ def self_test():
     expect("read behind ten writes", stamp_held(4, 250, 10), True)
     expect("read behind the last write", stamp_held(4, 3, 1), True)
     expect("read released", stamp_held(4, 4, 0), False)
-    expect("127 writes waiting", stamp_held((50 + 127) % 256, 50, 127), True)
+    expect("96 writes waiting", stamp_held((50 + 96) % 256, 50, 96), True)
     expect("wrap holds longer", stamp_held(10, 210, 100), True)
 
     # a read waits for older writes, a relaxed completion does not
@@ -494,6 +539,48 @@ def self_test():
     expect("double error sent as read", bytes.fromhex(result["crossbar"][1]["cells"][0])[0] ^ sent[0], 0x03)
     result = run(dict(description, revision="B"))
     expect("revision B", (result["crossbar"][1]["err"], result["crossbar"][1]["nullify"]), ([True, True], True))
+
+    # Port 0 requests 9 TLPs (own slot and 8 credits) and port 1 one in its own
+    # slot. With shared credits only, port 0 would take all 8 and port 1 wait.
+    model = simulate({"num_vc": 1, "arbiter": {"hold_until": {"0": 100}}, "tlps":
+                      [{"port": 0, "kind": "MWr", "seed": 10 + index} for index in range(10)]
+                      + [{"port": 1, "kind": "MWr", "seed": 20}]})
+    early = [entry["tlp"] for entry in model.requests if entry["cycle"] < 100]
+    expect("requests before the first grant", (len(early), 11 in early), (10, True))
+    expect("credits back after the grants", model.request_credits, [REQUEST_CREDITS] * 3)
+    expect("port 1 granted", [entry["tlp"] for entry in model.grant_log if entry["queue"] == 3], [11])
+
+    # A port disabled in the middle of a TLP, then enabled again. The TLP used
+    # to keep its third cell and leave whole, and the counters went on from
+    # the credits consumed, (5, 42).
+    result = run({"num_vc": 1, "tlps": [{"port": 0, "kind": "MWr", "length": 40, "seed": 30},
+                                        {"port": 0, "kind": "MWr", "seed": 31, "cycle": 120}],
+                  "registers": [{"cycle": 1, "addr": 0x001, "value": 0xE}, {"cycle": 100, "addr": 0x001, "value": 0xF}]})
+    expect("cut TLP", [(len(t["cells"]), t["nullify"]) for t in result["crossbar"]], [(2, True), (1, False)])
+    expect("cut TLP counters", (result["counters"]["malformed"], result["counters"]["drop"]), (1, 1))
+    expect("UpdateFC restarts at the enable", result["update_fc_history"][0], [(4, 32), (5, 42), (4, 32), (5, 33)])
+    expect("cells free after the cut", result["free_cells"], 1024)
+
+    # posted reservation of 120 header credits counts as 96, no borrow beyond
+    result = run({"num_vc": 1, "setup": [{"addr": 0x040, "value": 0x00200078}],
+                  "tlps": [{"port": 0, "kind": "MWr", "seed": 40}]})
+    expect("posted header cap", result["update_fc_history"][0], [(96, 32), (97, 33)])
+
+    # A relaxed completion queues behind 10 completions, 9 of them requested,
+    # while 200 posted TLPs pass and 60 more are stored. It reaches the
+    # requester after that, and its stamp distance then reads 56, which alone
+    # would hold it until 56 more posted grants after cycle 400.
+    arbiter = {"hold_until": {"2": 280}, "hold": [{"class": 0, "from": 220, "until": 400}]}
+    tlps = [{"port": 0, "kind": "CplD", "seed": 50 + index} for index in range(10)]
+    tlps += [{"port": 0, "kind": "CplD", "ro": True, "seed": 60}]
+    tlps += [{"port": 0, "kind": "MWr", "seed": 100 + index} for index in range(260)]
+    model = simulate({"num_vc": 1, "setup": [{"addr": 0x003, "value": 300}], "arbiter": arbiter, "tlps": tlps})
+    cycle = min(entry["cycle"] for entry in model.requests if entry["tlp"] == 11)
+    posted = sum(1 for entry in model.grant_log if entry["queue"] == 0 and entry["cycle"] < cycle)
+    expect("posted grants before the relaxed completion", posted, 200)
+    expect("stamp alone would hold it", stamp_held(0, posted % 256, 60), True)
+    expect("relaxed completion requested during the posted hold", cycle < 400, True)
+    expect("every TLP leaves", (len(model.grant_log), model.free_cells), (271, 1024))
 
     for failure in failures:
         print("FAIL", failure)

@@ -67,17 +67,24 @@ run() {
 }
 
 # Messages
+cascade="Stations=2 PortsPerStation=2 PostedOnly=true NumIds=1 ReqCredits=1"
 run messages messages pass
 run messages_credit_return messages pass CreditWithGrant=false MaxInFlight=2
 run messages_np_withheld messages pass NpGrantsWithheld=true
+run messages_cascade messages pass $cascade PoolHdr=1 PoolData=1 NumSlots=6 MaxInFlight=6
 
 # Pipeline
 run pipeline pipeline pass
 run pipeline_two_queues pipeline pass NumQueues=2 CellsPerBank=3 CellLimit=3 MaxCells=3
 
 # Rejected alternatives must fail
-run bad_stamp_modulus messages "TLP leaves ahead of an older posted TLP" StampModulus=2
+run bad_stamp_modulus messages "a TLP is held only while an older posted TLP waits" StampModulus=2
 run bad_no_posted_data_reservation messages "the partner can come to send a TLP of every class" ResDataPosted=0
+run bad_shared_request_credits messages "deadlock" $cascade PoolHdr=0 PoolData=0 NumSlots=4 MaxInFlight=4 OwnSlot=false
+run bad_no_marks messages "no TLP is held once HoldBound posted grants have passed it" MarkStored=false
+run bad_mark_interval messages "a TLP is held only while an older posted TLP waits" MarkInterval=5
+run bad_skip_after messages "TLP leaves ahead of an older posted TLP" SkipAfter=0
+run bad_grant_seen_late messages "arbiter holds a shared slot for every request credit taken" GrantSeenLater=true
 run bad_cell_limit pipeline "ingress cell finds no offered cell outside the read bank" CellLimit=5
 run bad_pick_ignores_read_bank pipeline "ingress write and egress read hit one bank" PickIgnoresReadBank=true
 run bad_eligible_at_end_of_tlp pipeline "walker reads a last-cell entry before it is written" EligibleAtEndOfTlp=true
