@@ -48,6 +48,18 @@ bench:
 function:
 	signoff run signoff/iqm.toml --only function -j $(NUM_CORES) --out build/signoff/function
 
+# Own checks, on the netlist of the last flow run and on the RTL
+.PHONY: scan_sim reset_sim
+SIM_BUILD ?= build/sim
+SCAN_NETLIST ?= $(WORK_HOME)/results/asap7/iqm/base/6_final.v
+SCAN_CHAINS ?= $(WORK_HOME)/results/asap7/iqm/base/scan_chains.txt
+
+scan_sim:
+	FLOW_HOME=$(FLOW_HOME) SIM_BUILD=$(SIM_BUILD) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift_sim.sh
+
+reset_sim:
+	FLOW_HOME=$(FLOW_HOME) SIM_BUILD=$(SIM_BUILD) scripts/reset_sim.sh
+
 early: place
 	signoff run signoff/iqm.toml --early $(WORK_HOME)/results/asap7/iqm/base/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 

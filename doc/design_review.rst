@@ -4,10 +4,19 @@ Bowfell-IQM design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. R13 was found later,
-while the specification was written, and is treated the same way. Every
-finding was fixed in the plan or the specification. Tests are runs of the
-testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
-``model/pipeline.m``.
+while the specification was written, and is treated the same way.
+
+R16 to R21 come from a second reading of the plan, which worked six more
+cases through it step by step. Three of them are hazards that the design
+already handled. Two changed the architecture, giving each queue a request
+slot of its own in the arbiter (R17) and starting a disabled port's flow
+control again from zero at its next enable (R20). These two changes were
+then worked through as cases at the same level of detail. One weakness of
+R20 remains without a fix (R22). Every other finding except R15 was fixed
+in the plan or the specification.
+
+Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
+``model/messages.m`` and ``model/pipeline.m``.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +57,8 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
      - serious
      - Hold while (stamp - posted grant count) mod 256 lies in 1 to the
        number of posted TLPs stored and not granted, and stop advertising
-       posted header credits on a port and VC at 127 stored or advertised.
+       posted header credits on a port and VC at 127 stored or advertised
+       (96 since R21).
      - ``order``, ``model/messages.m``
    * - R4
      - Eight reads to a destination without non-posted credits take all 8
@@ -141,8 +151,8 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
        granted number at most N <= 127, so (stamp - grant count) mod 256
        lies in 1 to N while any remain. The release is made sticky at the
        requester cursor, and the longer hold of a TLP behind the cursor is
-       accepted as conservative. It ends within 256 posted grants or when
-       nothing posted is stored.
+       accepted as conservative. R21 replaces this with a release once 128
+       posted grants have passed the TLP.
      - ``order``
    * - R14
      - Found by the pipeline model. A 3-cell TLP A is requested, and a 1-cell
@@ -166,6 +176,96 @@ testbench (``+test=NAME``), and the Murphi models are ``model/messages.m`` and
        re-initializes flow control, as the containment of uncorrectable
        errors awaits the customer's approval.
      - ``errors`` (injection on first cells)
+   * - R16
+     - A one-cell TLP A is requested as the last TLP of its queue, and a TLP
+       B of one to three cells then ends in the same queue. If B were linked
+       through the entry of A's cell, and A were granted around B's last
+       cell, that cell could be freed and reallocated before the walker
+       reads the entry, and the walker would follow another TLP's pointer.
+     - serious
+     - Already handled. A TLP is requested only once the entry behind it has
+       been read, or while it is the last TLP of its queue. A TLP that ends
+       while nothing of its queue waits unrequested becomes the cursor
+       directly and is not linked, so no entry is read after its cell could
+       be freed.
+     - ``linked_free`` (A granted from one cycle before to ten cycles after
+       B's last cell, 600 pairs)
+   * - R17
+     - Two switches feed each other through one port each. A station's 8
+       posted request credits are all held by writes toward the other
+       switch, which cannot be granted while that switch is full in the same
+       way. The
+       writes that came in over the connecting link can then never be
+       requested, so neither switch drains.
+     - serious
+     - Each queue has one request slot of its own in the arbiter beside the
+       8 shared credits of its class. A grant that moves a queue's next
+       request into its own slot returns that request's shared credit. The
+       descriptor table and the grant FIFO grow to 12 x ``NUM_VC`` + 24
+       entries (36 at ``NUM_VC`` = 1).
+     - ``cascade``, ``reqcredit``
+   * - R18
+     - Four prefixes put the header at byte 16 of the first cell, so its
+       DW0 and its ID bytes lie in the second 16 bytes. A decoder that read
+       only the first slice, or did not skip the prefixes, would get the
+       class, cell count and credits wrong.
+     - serious
+     - Already handled. The decoder takes the first 32 bytes (slices 0 and
+       1) and skips up to four prefixes. Five or more drop the TLP.
+     - ``prefix`` (1 to 4 prefixes on every kind of header, payloads ending
+       on and one DW past a cell boundary, then five prefixes)
+   * - R19
+     - Three 65-cell TLPs are granted, and then one-cell TLPs of three ports
+       are granted as fast as they are requested. A grant frees its arbiter
+       slot at once, so granted TLPs pile up in the block behind the long
+       ones, and the grant FIFO could overflow.
+     - serious
+     - Already handled. Every request holds a descriptor until the egress
+       takes the TLP, and a request waits while none is free. With the own
+       slot there are 12 x ``NUM_VC`` + 24 descriptors and as many grant
+       FIFO entries.
+     - ``grant_backlog`` (all 36 descriptors in use, never more)
+   * - R20
+     - The link of one port retrains while a completion queue has advertised
+       40 header credits in all and received 30. The partner starts again
+       from zero consumed and takes 40 credits from the next update, while
+       the block has 10 left, so the partner's 11th TLP is dropped as a
+       flow-control error. The TLP open when the link failed never gets its
+       ``in_eop``, so the port never becomes idle again. Flow control
+       started again only at a core reset.
+     - serious
+     - A disable cuts the open TLP, which is stored as malformed and leaves
+       nullified. Once the port is idle its queues are drained and their
+       counters set to zero, and the first UpdateFC after the next enable
+       carries exactly the reservation.
+     - ``retrain``
+   * - R21
+     - A completion with RO waits behind the other completions of its queue
+       while 200 posted TLPs of its port and VC are granted, and 60 younger
+       posted TLPs are then stored. Its stamp distance reads 56, which lies
+       in 1 to 60, so it is held until 56 of the younger writes are granted,
+       however long the arbiter holds them.
+     - serious
+     - Posted queues advertise at most 96 header credits. Every 32 posted
+       grants of a port and VC mark the non-posted and completion TLPs then
+       stored and not requested, and a marked TLP skips the stamp test 96
+       posted grants later. No TLP is held once 128 posted grants have
+       passed it.
+     - ``stamp_wrap``, ``order``
+   * - R22
+     - A port's link goes down with a TLP open while the other three ports
+       send one-cell TLPs back to back. Only one TLP can end per cycle, so
+       the cut of R20 is made with the port's own next cell, or in a cycle
+       with no cell or with the first cell of a longer TLP. None of these
+       comes, so the cut waits as long as that traffic lasts, and the port
+       cannot become idle or be enabled again.
+     - minor
+     - None. The ingress has no flow control to pause the other ports, and
+       a second TLP end per cycle would need a second end path through the
+       queue table, the link write queue and the ordering counters. The
+       wait has no bound.
+     - no run (the ``retrain`` traffic has longer TLPs, whose first cells
+       let the cut through)
 
 One reviewer's report was cut off after its sixth finding, in the middle of
 a seventh on link entries. That finding is not recorded, because its case

@@ -509,12 +509,17 @@ the same way as when a new ``in_sop`` arrives on the port. It ends with the
 cells already written, is marked malformed, and leaves with ``xb_nullify``.
 The cut needs the TLP end at E3, and only one TLP can end per cycle. It is
 therefore made with the port's next cell at E2, which is dropped, or else in
-the first cycle whose E2 cell cannot end a TLP. A cell of the port that
-reaches E2 before the disable is written and belongs to the cut TLP, even if
-it is written at E3 in the cycle of the disable. The port's later cells find
-no open TLP and are dropped and counted. Note that while the other ports send
-one-cell TLPs back to back without an idle cycle, the cut waits, and the port
-does not become idle until it is made.
+the first cycle with no cell at E2 or with a cell without ``in_eop`` on a
+port that has no TLP open (in practice the first cell of a longer TLP). A
+middle cell of another port's TLP does not free the slot. A cell of the port
+that reaches E2 before the disable is written and belongs to the cut TLP,
+even if it is written at E3 in the cycle of the disable. The port's later
+cells find no open TLP and are dropped and counted, one count per cell. A
+posted TLP that is cut this way counts as an arrival in ``iqm_order``, like
+any other end of TLP. Note that while the other ports send one-cell TLPs back
+to back without an idle cycle, the cut waits, and the port does not become
+idle until it is made. The wait has no bound, and the Bowfell-IQM design
+review lists it as a known weakness.
 
 Cell budget
 ~~~~~~~~~~~

@@ -11,11 +11,13 @@ queues from it.
 The bench surrounds the block with models of its neighbours:
 
 * a link partner that sends TLPs only within the credits it has seen on
-  UpdateFC, and keeps its consumed credits of each queue from the core reset
-  on, also across a port's disable and enable,
-* an arbiter that grants requests immediately, after a random delay, or not at
-  all for a chosen class or port, and returns request credits at the grant or
-  independently of it,
+  UpdateFC, and starts the counters of a port's queues again from zero at
+  every enable of the port and at a core reset, as after its link was down,
+* an arbiter with an own slot for every queue and 8 shared slots for every
+  class, which grants requests immediately, after a random delay, or not at
+  all for a chosen class, port or queue, and returns a shared credit when a
+  grant moves the queue's next request into its own slot (in the ``mixed
+  +seed=2`` run, at a random time after the request instead),
 * a crossbar monitor that takes every cell to the scoreboard.
 
 Clocks and resets
@@ -44,17 +46,26 @@ The ordering rule is checked at each request. A non-posted or completion TLP
 must not be requested while an older posted TLP of its port and VC is stored
 and not yet granted, unless it is a completion with RO set, or it has IDO set
 and no such posted TLP has its ID. The bench allows 16 cycles around the
-``in_eop`` of the held TLP for the block to see the grants.
+``in_eop`` of the held TLP for the block to see the grants. The crossbar
+monitor checks the outcome as well. A non-posted or completion TLP that may
+not pass (neither a completion with RO nor a TLP with IDO) must not start on
+the crossbar before every posted TLP of its port and VC that ended before it.
+
+The hold must also end. A non-posted or completion TLP that is the oldest
+unrequested TLP of its queue must be requested within 64 cycles once 130
+posted TLPs of its port and VC have been granted after its arrival, which is
+the bound of 128 with two grants of margin. The check applies while its queue
+has no request outstanding, so its own slot is free, at least two
+descriptors are free, and its last cell came more than 16 cycles earlier.
 
 For each queue the bench keeps the cumulative credits it has seen on UpdateFC.
 An update must never move backwards, never exceed the reservation plus the
 credits of the TLPs stored, and never leave a queue holding and advertising
-more than 127 header or 2047 data credits. The first update after every
-enable of a port must carry the credits that the queue's TLPs have consumed
-since the core reset plus the new reservation, modulo 256 and 4096, so the
-partner's own counters find exactly the reservation available. After a core
-reset the consumed credits start again from zero. A dropped TLP takes no
-credits from the partner.
+more than 127 header credits (96 for a posted queue) or 2047 data credits.
+The first update of each queue after every enable of its port, and after a
+core reset, must carry exactly the queue's reservation, because flow control
+starts again from zero on both sides. A dropped TLP takes no credits from the
+partner.
 
 The bench allows 16 cycles from the last cell of a TLP on the crossbar to its
 cells being freed, so every queue has 12 x ``NUM_VC`` + 24 cycles from that
@@ -64,8 +75,15 @@ Borrowed credits only add to that. After every drain, the same time after
 the last cell, each queue must have allocated exactly its reservation plus
 the credits of every TLP it stored, and ``FREE_CELLS`` must read 1024.
 
-The request monitor counts requests against the credits the arbiter returned,
-and fails a request of a class that already has 8 outstanding. The crossbar
+The request monitor places every request as the interface requires of the
+arbiter. A request goes into its queue's own slot when the queue has no
+requested and ungranted TLP, counting a grant of the same cycle as earlier,
+and takes a shared credit otherwise. A request on a shared credit while all 8
+of its class are in use fails. In every cycle, the TLPs that have been
+requested and have not started on the crossbar must number at most
+12 x ``NUM_VC`` + 24, the block's descriptors (36 at ``NUM_VC`` 1). A TLP
+stops counting six cycles before its first cell is on ``xb_data``, which
+allows for a descriptor that the egress has already taken. The crossbar
 monitor fails an idle cycle inside a TLP, and a TLP that starts later than the
 end of the previous one or six cycles after its grant, whichever is later.
 Outputs are checked to hold, or to be low, while their valid is low. The
@@ -76,37 +94,59 @@ end of every phase, then cleared.
 Runs
 ----
 
-Each run is named by its plusargs, and ends with ``BENCH PASS`` or with
-``BENCH FAIL`` and the first error. All twelve runs together take about 7 s
-of Verilator time on the RTL at ``NUM_VC`` 1, and about 9 s at 3.
+A run names one test, or several separated by commas
+(``+test=order,stamp_wrap``), which follow each other in one simulation.
+Every test after the first starts from both resets together at their minimum
+lengths, with the bench models and the scoreboard cleared and ``NUM_VC``
+read again, so it checks what it checks when it runs alone. A run ends with
+``BENCH PASS`` only if every test in it passed, and otherwise with
+``BENCH FAIL``, the name of the failing test and its first error. Each run
+prints ``grant_latency_cycles`` once, as the worst over its tests. The
+twelve runs together take about 8 s of Verilator time on the RTL at
+``NUM_VC`` 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Test
      - Covers
      - Review finding
    * - ``+test=workload``
+     - ``workload``
      - Full-rate ingress and egress with mixed TLPs of every class on all
        ports, reservations and pool set generously, and grant latency probes
        with the egress idle. Prints ``throughput_gbps`` and
        ``grant_latency_cycles``.
      - R1, R5
    * - ``+test=mixed +seed=1``
+     - ``mixed``
      - Random traffic of every class and size from 1 to 65 cells on all
        ports, with prefixes, digests, RO and IDO, random TC maps, random grant
        delays, request credits returned at the grant, and classes withheld for
        short spells. ``FREE_CELLS`` is polled during traffic.
      -
    * - ``+test=mixed +seed=2``
+     - ``mixed``
      - The same with request credits returned independently of grants.
      -
-   * - ``+test=order``
-     - Posted grants withheld in rounds on port 0 VC 0 so that up to 127
+   * - ``+test=order,stamp_wrap``
+     - ``order``
+     - Posted grants withheld in rounds on port 0 VC 0 so that up to 96
        posted TLPs wait while reads and completions arrive, over 256 posted
        TLPs in the run, with RO and IDO passes required.
      - R3
-   * - ``+test=credits``
+   * -
+     - ``stamp_wrap``
+     - A completion with RO, or a read held at its arrival, waits behind a
+       full queue while over 200 posted TLPs of its port and VC are granted.
+       Then 60 younger posted TLPs wait, its queue is let go, and it must be
+       requested within 24 cycles of the grant ahead of it. Four rounds and a
+       fill of the posted queue to 96 header credits make over 1000 posted
+       grants, with the 128-grant bound checked throughout.
+     - R3, R13
+   * - ``+test=credits,retrain``
+     - ``credits``
      - Two-cell TLPs with ECRC at the largest pool until the credits run out
        (committed space 3029 to 3040 quarter cells, stored cells at most 760,
        ``FREE_CELLS`` exact), the pool set below what is borrowed, no
@@ -116,12 +156,31 @@ of Verilator time on the RTL at ``NUM_VC`` 1, and about 9 s at 3.
        posted TLPs whose prefixes, header and ECRC fill every cell, which
        must store at least 600 cells.
      - R2, R10
-   * - ``+test=reqcredit``
-     - Credits returned beyond 8 are ignored, exactly 8 requests per class
-       with grants withheld, and posted and completion traffic draining while
-       every non-posted grant is withheld.
+   * -
+     - ``retrain``
+     - Port 1 disabled in the middle of a TLP in three rounds while the
+       other ports run. The cut TLP leaves nullified and counted, later TLPs
+       and a stray cell of the port are dropped, and after the enable each
+       queue's first UpdateFC carries exactly its reservation, which the
+       partner then uses up without a flow-control error.
+     -
+   * - ``+test=reqcredit,cascade``
+     - ``reqcredit``
+     - Credits returned beyond 8 are ignored. With grants withheld, each
+       class has exactly one request in the own slot of every queue that
+       requests and 8 on shared credits. Posted and completion traffic drains
+       while every non-posted grant is withheld.
      - R4
-   * - ``+test=errors``
+   * -
+     - ``cascade``
+     - For each class, one queue holds its own slot and all 8 shared credits
+       with its grants withheld. A TLP of another port must still be
+       requested in its own slot, granted and sent, and the next one must
+       wait for a credit. One grant of the blocked queue must return exactly
+       one credit, and a grant from an own slot none.
+     - R4
+   * - ``+test=errors,prefix``
+     - ``errors``
      - Single and double errors through ``INJECT`` on first, middle and last
        cells, malformed TLPs (short, long, cut by the next ``in_sop``, and a
        second ``in_sop`` while the rest is dropped), stray cells, five
@@ -130,32 +189,62 @@ of Verilator time on the RTL at ``NUM_VC`` 1, and about 9 s at 3.
        after the last update came from the highest queue, and its queues'
        first updates must follow in ascending order (round robin).
      - R6
-   * - ``+test=stream``
+   * -
+     - ``prefix``
+     - TLPs of every class with 1 to 4 prefixes, 3-DW and 4-DW headers and
+       with and without digest, whose payloads end exactly on a cell boundary
+       or one DW past it (1 to 2, up to 13, and 64 to 65 cells), then five
+       prefixes on every kind, which must be dropped and counted.
+     -
+   * - ``+test=stream,grant_backlog``
+     - ``stream``
      - One queue of back-to-back 1-cell, 2-cell and 5-cell TLPs, each
        measured, and grant latency probes up to 65 cells.
      - R1, R5, R8
+   * -
+     - ``grant_backlog``
+     - Three 65-cell TLPs granted ahead of a flood of one-cell TLPs from
+       three ports, which the arbiter grants as soon as they are requested,
+       in three rounds. The TLPs requested and not started must reach and
+       never pass the 36 descriptors.
+     -
    * - ``+test=core_reset``
+     - ``core_reset``
      - Core reset at its minimum length in mid-traffic from three random
        states, with the neighbours reset, a stray cell and a grant in the last
        reset cycle (ignored) and in the first cycle after (counted), a stale
        grant for a request made before the reset, register reset values, and
        the reset swept over every cycle of a register write.
      - R7
-   * - ``+test=reg_reset``
+   * - ``+test=reg_reset,both_reset``
+     - ``reg_reset``
      - Register port reset at its minimum length swept over every cycle of a
        register write while traffic runs undisturbed, with an access in the
        first cycle after each reset.
      -
-   * - ``+test=both_reset``
+   * -
+     - ``both_reset``
      - Both resets together at their minimum lengths in mid-traffic and swept
        over a register write.
      - R7
    * - ``+test=registers``
+     - ``registers``
      - Reset values, read and write, unlisted addresses, counters counting,
        clearing on their own write and saturating at 65535, a port disabled
-       while it holds TLPs, ``RES`` taking effect at the enable, and an
+       while it holds TLPs, ``RES`` taking effect at the enable, a
+       posted reservation of 127 header credits, which must be advertised
+       and usable as exactly 96 and fit the committed space as 96, and an
        enable that waits for committed space (``PORT_STATUS`` bit 16).
      - R10
+   * - ``+test=linked_free``
+     - ``linked_free``
+     - 600 pairs on a queue that is otherwise empty: a one-cell TLP is
+       requested, a TLP of one to three cells ends behind it, and the first
+       is granted from one cycle before to ten cycles after that last cell,
+       so its cell can be freed and given to another queue before the block
+       steps on to the second. The other ports keep every class busy, and a
+       completion queue held for 100 pairs at a time moves the cells in use.
+     - R14
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -163,12 +252,17 @@ Decisions the specification leaves open
 The bench takes these positions, and each one is the safe side for the
 block.
 
-* The arbiter model grants only while at most 8 granted cells are unsent
-  (in the ``mixed`` runs, a limit drawn from 4 to 16 cells), as a switch
-  arbiter does. This is an assumption of the model, and the interface
-  specification sets no such limit on the arbiter. Request credits go back
-  at the grant, or in the ``mixed +seed=2`` run at a random time after the
-  request.
+* Outside the ``grant_backlog`` run, the arbiter model grants only while at
+  most 8 granted cells are unsent (in the ``mixed`` runs, a limit drawn from
+  4 to 16 cells), as a switch arbiter does. The interface specification sets
+  no such limit, so ``grant_backlog`` lifts it and grants every request as
+  soon as it is made, which fills the descriptors. The grants that
+  ``linked_free`` times against the last cell of another TLP also go ahead
+  of the limit.
+* A shared request credit goes back in the cycle of the grant that frees its
+  slot, or in the ``mixed`` runs up to 12 cycles later. The ``mixed +seed=2``
+  run returns each shared credit instead at a random time up to 12 cycles
+  after its request, granted or not, which the block accepts in any cycle.
 * ``arb_req_cells`` of a malformed TLP is the number of cells it stores.
 * A write held over a core reset that was asserted before ``reg_ack`` rose
   must take effect. Once ``reg_ack`` has risen, either the written value or
@@ -233,3 +327,69 @@ survive, and no test from the specification reaches them:
        writes over the banks and at most 760 cells are stored, so a bank
        holds about 190 in the bench's traffic. A test that reads from three
        banks only while writing would reach it, and is not written yet.
+
+Own checks
+----------
+
+``make scan_sim`` shifts every scan chain of the flow's netlist in
+Verilator. It reads the final netlist and the chain list that the stitching
+step writes beside it (``SCAN_NETLIST`` and ``SCAN_CHAINS`` point it at
+others, such as a netlist written from the placed database), the kit's
+combinational cell models, our own two-state models of the scan flops and
+clock gates, and the macro models. LVT and SLVT cells are read as their RVT
+twins, because the kit has Verilog models for RVT only. With ``scan_en``
+high and both clocks at 100 MHz, a walking one and then random data, each 64
+cycles longer than the longest chain, go into all 16 scan inputs at once.
+Then each clock runs alone for 64 cycles. In every cycle each flop that the
+data has reached is compared with a model of its chain, which inverts at
+every flop, and each scan output with the last stage of the model once the
+chain is full. A wrong length, a break, two flops
+in the wrong order, a wrong inversion or a flop on the wrong clock therefore
+fails, and so does a scan flop of the netlist that is in no chain.
+
+``make reset_sim`` runs the RTL in Icarus with every register unknown at the
+start, both clocks running and every input idle. Each reset is applied at
+its minimum length of four cycles of its own clock, alone and together. In
+the together case both pins fall at once and each rises after its own
+minimum. There are three sequences, which start with both resets, the core
+reset and the register port reset, and then apply the others. From the end
+of a reset, the control outputs of its domain are sampled on every falling
+clock edge and must be 0 or 1. They are ``fc_valid``, ``xb_valid``,
+``xb_sop``, ``xb_eop``, ``xb_err``, ``xb_nullify`` and ``arb_req_valid`` in
+the core domain and ``reg_ack`` in the register port domain. The other
+outputs are undefined until their first valid cycle or read. The
+configuration outputs of the register block (port enables, TC maps,
+reservations, pools and error injection) must be known too, once a core
+reset has begun. The clock gate cell is taken
+from the kit's sequential models, which Icarus reads in four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - ``scan_sim``
+     - netlist written from the placed database, 11,456 scan flops in
+       chains of 758 or 759 flops and one of 74 on ``clk_reg``
+     - pass, 1774 shift cycles, 58 s to build and under 1 s to run
+   * - ``scan_sim``
+     - netlists written from the placed and the clock tree databases of an
+       earlier run, 10,285 scan flops in chains of 680 or 681 and one of 74
+     - pass on both, 1618 shift cycles
+   * - ``reset_sim``
+     - RTL of fe06ea5
+     - failed in the sequence that starts with both resets (see below)
+   * - ``reset_sim``
+     - RTL of 23fb9c3
+     - pass in all three sequences, 5 s
+
+When both resets start together from an unknown state, the core reset ends
+about six ``clk_core`` cycles after the pin falls, but the register port
+reset clears its request flop only at the third ``clk_reg`` edge. In
+between, the core domain sampled an unknown request, and the clock-gated TC
+map and reservation registers loaded unknown data. In silicon this is a
+register write of random data, started by the power-up state of the
+register port. Since 23fb9c3 the core domain takes ``rst_reg_n`` through a
+reset synchronizer of its own and ignores the request while the pin is low,
+and the simulation passes.
