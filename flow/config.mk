@@ -47,8 +47,8 @@ export ADDER_MAP_FILE :=
 # Floorplan
 # Core of 1.8:1, a whole number of sites wide and rows high. It is sized for
 # 52% utilization and is reset from the measured cell area.
-export IQM_CORE_WIDTH ?= 345.6
-export IQM_CORE_HEIGHT ?= 192.24
+export IQM_CORE_WIDTH ?= 362.07
+export IQM_CORE_HEIGHT ?= 201.15
 export IQM_CORE_MARGIN ?= 2.16
 export DIE_AREA = 0 0 $(shell echo "$(IQM_CORE_WIDTH) $(IQM_CORE_HEIGHT) $(IQM_CORE_MARGIN)" | awk '{ print $$1 + 2 * $$3, $$2 + 2 * $$3 }')
 export CORE_AREA = $(IQM_CORE_MARGIN) $(IQM_CORE_MARGIN) $(shell echo "$(IQM_CORE_WIDTH) $(IQM_CORE_HEIGHT) $(IQM_CORE_MARGIN)" | awk '{ print $$1 + $$3, $$2 + $$3 }')
@@ -72,6 +72,21 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(IQM_FLOW)/hooks/post_global_place.tcl
+
+# Clock tree
+# The builder makes the register tree from LVT buffers on an M5 wire estimate. The macro clock pins
+# join it afterwards, and the post-tree hook reads the constraints again with propagated clocks and
+# repairs both corners, since port budgets follow the mean clock arrival.
+export PRE_CTS_TCL = $(IQM_FLOW)/hooks/pre_cts.tcl
+export POST_CTS_TCL ?= $(IQM_FLOW)/hooks/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(IQM_FLOW)/hooks/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Timing repair (ps)
 export HOLD_SLACK_MARGIN = 20

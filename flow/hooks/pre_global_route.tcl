@@ -1,0 +1,17 @@
+# Clock routing
+
+# The tree was sized on an M5 wire estimate, so clock nets stay on M4 and above, where pins allow.
+set_routing_layers -clock M4-M7
+
+# trunk rule
+# The root net and the trunk of the register tree run up to 200 um across the core. Double width
+# halves their resistance and double spacing keeps coupling off them.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [regexp {^(clk_core|clknet_[0-3]_(\d+_)*clk_core(_regs)?|delaynet_\d+_clk_core)$} [$net getName]] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+puts "Clock routing: rule clock_trunk on $trunk_count trunk nets"
