@@ -63,8 +63,44 @@ reset_sim:
 early: place
 	signoff run signoff/iqm.toml --early $(WORK_HOME)/results/asap7/iqm/base/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
+# The sign-off command, then the project's own checks on the same database. Every step runs, and
+# the target fails if any of them failed.
+RESULTS = $(WORK_HOME)/results/asap7/iqm/base
+
 signoff: final
-	signoff run signoff/iqm.toml -j $(NUM_CORES)
+	status=0; \
+	signoff run signoff/iqm.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+# Hand-off views of the routed block in build/handoff: GDS, abstract LEF, Liberty of each corner
+# (one session each), netlist, SPEF and the constraints of both modes.
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/ports.tcl $(HANDOFF)/
+	CORNER=slow LEF=1 ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/write_views.tcl
+	CORNER=fast ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/write_views.tcl
+
+.PHONY: own_checks clock_check final_targets
+own_checks:
+	status=0; \
+	for check in scan_sim reset_sim clock_check final_targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+clock_check:
+	RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) scripts/clock_tree_check.sh
+
+final_targets:
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --config flow/config.mk
+	openroad -python -exit scripts/count_cells.py $(RESULTS)/6_final.odb
 
 ci:
 	bash .ci/run

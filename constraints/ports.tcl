@@ -1,7 +1,11 @@
 # Drivers, loads, port budgets and exceptions, shared by every mode
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A hand-off timing view is written without them (scripts/write_views.tcl), since the model
+# would count the driver into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.

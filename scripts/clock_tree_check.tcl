@@ -6,19 +6,7 @@
 # Environment: CORNER (slow or fast), ODB, SPEF, SDC, and the limits INSERTION_PS and SKEW_PS.
 
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set pattern [expr { $corner eq "slow" ? "SS" : "FF" }]
-foreach vt {L R SL} {
-  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_[string map {L LVT R RVT SL SLVT} $vt]_${pattern}_nldm_*] {
-    if { [string match *FAKE* $file] } {
-      continue
-    }
-    read_liberty $file
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/read_corner.tcl
 read_db $::env(ODB)
 source $::env(SDC)
 read_spef $::env(SPEF)
