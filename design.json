@@ -39,7 +39,7 @@
       "+test=workload",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=order,stamp_wrap",
+      "+test=order,stamp_wrap,stamp_mark",
       "+test=credits,retrain",
       "+test=reqcredit,cascade",
       "+test=errors,prefix",
@@ -47,7 +47,7 @@
       "+test=core_reset",
       "+test=reg_reset,both_reset",
       "+test=registers",
-      "+test=linked_free"
+      "+test=linked_free,bank_fill"
     ]
   },
   "spec": "doc/specification.rst",

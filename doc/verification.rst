@@ -102,7 +102,7 @@ read again, so it checks what it checks when it runs alone. A run ends with
 ``BENCH PASS`` only if every test in it passed, and otherwise with
 ``BENCH FAIL``, the name of the failing test and its first error. Each run
 prints ``grant_latency_cycles`` once, as the worst over its tests. The
-twelve runs together take about 8 s of Verilator time on the RTL at
+twelve runs together take about 9 s of Verilator time on the RTL at
 ``NUM_VC`` 1.
 
 .. list-table::
@@ -130,7 +130,7 @@ twelve runs together take about 8 s of Verilator time on the RTL at
      - ``mixed``
      - The same with request credits returned independently of grants.
      -
-   * - ``+test=order,stamp_wrap``
+   * - ``+test=order,stamp_wrap,stamp_mark``
      - ``order``
      - Posted grants withheld in rounds on port 0 VC 0 so that up to 96
        posted TLPs wait while reads and completions arrive, over 256 posted
@@ -138,13 +138,25 @@ twelve runs together take about 8 s of Verilator time on the RTL at
      - R3
    * -
      - ``stamp_wrap``
-     - A completion with RO, or a read held at its arrival, waits behind a
-       full queue while over 200 posted TLPs of its port and VC are granted.
-       Then 60 younger posted TLPs wait, its queue is let go, and it must be
-       requested within 24 cycles of the grant ahead of it. Four rounds and a
-       fill of the posted queue to 96 header credits make over 1000 posted
-       grants, with the 128-grant bound checked throughout.
-     - R3, R13
+     - A read held at its arrival and a completion with RO wait behind full
+       queues while over 200 posted TLPs of their port and VC are granted.
+       Then 60 younger posted TLPs wait, and a read and a completion that may
+       not pass join the queues behind them. The queues are let go, each
+       held TLP must be requested within 24 cycles of the grant ahead of it,
+       and the two behind must still wait for the 60. Two rounds on every
+       port, with the held TLPs at the cursor or behind it, and a fill of the
+       posted queue to 96 header credits make over 2000 posted grants, with
+       the 128-grant bound checked throughout.
+     - R3, R13, R21
+   * -
+     - ``stamp_mark``
+     - On every port a read and a completion that may not pass arrive behind
+       96 waiting posted TLPs, with the posted grant count at 31 modulo 32,
+       so the first 32-grant mark after them comes with the next grant. The
+       posted TLPs are then granted one every 24 cycles. The two must not be
+       requested before the 96th grant, and must be requested within 64
+       cycles of it.
+     - R21
    * - ``+test=credits,retrain``
      - ``credits``
      - Two-cell TLPs with ECRC at the largest pool until the credits run out
@@ -236,7 +248,7 @@ twelve runs together take about 8 s of Verilator time on the RTL at
        and usable as exactly 96 and fit the committed space as 96, and an
        enable that waits for committed space (``PORT_STATUS`` bit 16).
      - R10
-   * - ``+test=linked_free``
+   * - ``+test=linked_free,bank_fill``
      - ``linked_free``
      - 600 pairs on a queue that is otherwise empty: a one-cell TLP is
        requested, a TLP of one to three cells ends behind it, and the first
@@ -245,6 +257,16 @@ twelve runs together take about 8 s of Verilator time on the RTL at
        steps on to the second. The other ports keep every class busy, and a
        completion queue held for 100 pairs at a time moves the cells in use.
      - R14
+   * -
+     - ``bank_fill``
+     - One-cell TLPs on port 0 with the egress idle, in groups of a read or
+       completion that the arbiter holds and three posted writes, which leave
+       before the next round. The allocator takes the banks in turn while
+       nothing is read, so the 240 reads and completions of ten rounds fill
+       cells 0 to 239 of one bank. ``FREE_CELLS`` must then read 784, and
+       every TLP must leave intact. The grouping rests on the allocator's
+       order, which the ports do not show, and the checks are the usual ones.
+     -
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -308,9 +330,15 @@ lets a run go on past its first error. Known misses are listed in
 Mutants
 -------
 
-The sign-off mutant draw (seed 0) on commit 1dfd562 caught 28 of 30 over all
-modules and 18 of 20 in control logic, both above the bars. Three mutants
-survive, and no test from the specification reaches them:
+The sign-off mutant draw (seed 0) caught 29 of 30 over all modules and 19 of
+20 in control logic, both above the bars. The rounds of ``stamp_wrap`` on
+every port and the TLPs behind its held ones, ``stamp_mark`` and
+``bank_fill`` were written for four mutants that the same draw left alive
+with the earlier bench: the boundary pulse of port 1 held in reset, the skip
+count of one completion queue kept one request too long, a mark of one
+non-posted queue moved a boundary early, and the find-first of bank 0 above
+cell 223. Each was seen to fail one of those runs. Two mutants survive, and
+no test at the ports can tell them from the design:
 
 .. list-table::
    :header-rows: 1
@@ -318,15 +346,27 @@ survive, and no test from the specification reaches them:
    * - Mutant
      - Why no test sees it
    * - ``u_link.u_bank1.read_enable`` stuck at 1
-     - It adds link reads whose data no output uses.
+     - It adds reads of link bank 1 in cycles in which neither the egress
+       chase nor the walker reads that bank. Each reader takes a bank's
+       output only in the cycle after its own read of it, at the same
+       address in both designs, and a read writes nothing. The chase takes
+       it only after a chase read of the bank, and the walker only after a
+       read of its own that the chase did not displace. The requests,
+       grants, updates and crossbar cells of all twelve runs are the same,
+       cycle for cycle.
    * - ``u_request.served_stored_pair`` stuck at 1
-     - It adds a check read while no other queue is picked, and no
-       difference showed at the ports in any run.
-   * - ``u_alloc`` find-first of bank 0, cells 208 to 223
-     - It needs about 209 cells stored in bank 0. The allocator spreads
-       writes over the banks and at most 760 cells are stored, so a bank
-       holds about 190 in the bench's traffic. A test that reads from three
-       banks only while writing would reach it, and is not written yet.
+     - It adds a check cycle for a queue whose next TLP is a one-cell TLP
+       with a third TLP stored behind it but not yet eligible, and only when
+       no other queue is picked. The check cannot request, because it fires
+       only for the last unrequested TLP of a queue, and this one has two.
+       The queue cannot be picked in that cycle, so when the third TLP has
+       just become eligible, its next request comes one cycle later and
+       another queue's may come one cycle earlier. On this mutant the runs
+       move some requests by a cycle and pass with the same throughput and
+       latency figures. The interface fixes the cycle in which a TLP
+       becomes eligible only to within 8 cycles of its ``in_eop``, and gives
+       no time from eligibility to request, so the shifted order and times
+       are ones it allows.
 
 Own checks
 ----------

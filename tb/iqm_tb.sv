@@ -3229,15 +3229,21 @@ module iqm_tb;
 
     // A TLP waits behind its own queue while the posted counts of its port
     // and VC move on by more than 200, then is let go with younger posted
-    // TLPs waiting. Rounds alternate a completion with RO and a read held at
-    // its arrival, at the cursor and behind it.
+    // TLPs waiting, and a TLP that may not pass waits behind it. A round
+    // takes one port, with a read held at its arrival in the non-posted queue
+    // and a completion with RO in the completion queue, at the cursor or
+    // behind it, and every port has two rounds.
     task automatic test_stamp_wrap();
       int qp;
-      int qw;
+      int qw[4];
       int pv;
-      int ahead_count[4] = '{10, 10, 9, 11};
-      Tlp held;
-      Tlp ahead[$];
+      int port;
+      int tc;
+      int ahead_read[8] = '{10, 11, 9, 10, 9, 10, 11, 10};
+      int ahead_completion[8] = '{9, 10, 11, 10, 10, 9, 10, 11};
+      Tlp held[4];
+      Tlp later[4];
+      Tlp ahead[4][$];
       Tlp t;
       longint start;
       set_tc_maps_spread();
@@ -3247,63 +3253,86 @@ module iqm_tb;
       prof_max_dc = 1;
       arbiter_default();
       gen_all(0);
-      qp = qnum(0, 0, 0);
-      pv = 0;
-      foreach (ahead_count[r]) begin
-        qw = (r % 2 == 1) ? qnum(0, 0, 1) : qnum(0, 0, 2);
+      foreach (ahead_read[r]) begin
+        port = r % 4;
+        tc = pick_tc(port, 0);
+        qp = qnum(port, 0, 0);
+        pv = port * num_vc;
 
-        // TLPs ahead fill the queue's own slot and every shared credit of its class
-        withhold_queue[qw] = 1;
-        ahead.delete();
-        for (int i = 0; i < ahead_count[r]; i++) begin
-          t = class_tlp(0, 0, qw % 3, 1, 6'd30);
-          ahead.push_back(t);
-          send_direct(t);
+        // TLPs ahead fill each queue's own slot and every shared credit of
+        // its class. With 9 ahead the held TLP is the cursor.
+        for (int c = 1; c < 3; c++) begin
+          qw[c] = qnum(port, 0, c);
+          withhold_queue[qw[c]] = 1;
+          ahead[c].delete();
+          for (int i = 0; i < ((c == 1) ? ahead_read[r] : ahead_completion[r]); i++) begin
+            t = class_tlp(port, 0, c, 1, 6'd30);
+            ahead[c].push_back(t);
+            send_direct(t);
+          end
         end
-        wait_requests(qw, 9, "stamp_wrap");
+        for (int c = 1; c < 3; c++) wait_requests(qw[c], 9, "stamp_wrap");
 
-        // the held TLP arrives behind ten waiting posted TLPs
+        // the held TLPs arrive behind ten waiting posted TLPs
         withhold_queue[qp] = 1;
-        for (int i = 0; i < 10; i++) send_direct(class_tlp(0, 0, 0, 1, 6'd31));
-        if (r % 2 == 1) held = build_tlp(0, pick_tc(0, 0), KIND_MRD, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'd32);
-        else held = build_tlp(0, pick_tc(0, 0), KIND_CPL, urange(1, 64), 0, 0, 0, 1, 0, 16'h0100, 6'd32);
-        send_direct(held);
-        wait_port_sent(0, "stamp_wrap");
+        for (int i = 0; i < 10; i++) send_direct(class_tlp(port, 0, 0, 1, 6'd31));
+        held[1] = build_tlp(port, tc, KIND_MRD, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'd32);
+        held[2] = build_tlp(port, tc, KIND_CPL, urange(1, 64), 0, 0, 0, 1, 0, 16'h0100, 6'd32);
+        send_direct(held[1]);
+        send_direct(held[2]);
+        wait_port_sent(port, "stamp_wrap");
 
-        // more than 200 posted grants pass it
+        // more than 200 posted grants pass them
         withhold_queue[qp] = 0;
         gen_queue[qp] = 1;
         gen_budget = 1000000;
         gen_on = 1;
         start = cycle;
-        while (posted_grants[pv] - held.arrival_grants < 210 && cycle - start < 20000) @(posedge clk_core);
+        while (posted_grants[pv] - held[1].arrival_grants < 210 && cycle - start < 20000) @(posedge clk_core);
         gen_on = 0;
         gen_queue[qp] = 0;
         pend[qp].delete();
-        wait_port_sent(0, "stamp_wrap");
-        if (posted_grants[pv] - held.arrival_grants < 210) fail("stamp_wrap: the posted TLPs were not granted");
-        if (held.req_cycle != 0) fail($sformatf("stamp_wrap: %s was requested while its queue held every request slot", describe(held)));
+        wait_port_sent(port, "stamp_wrap");
+        if (posted_grants[pv] - held[1].arrival_grants < 210) fail("stamp_wrap: the posted TLPs were not granted");
+        for (int c = 1; c < 3; c++)
+          if (held[c].req_cycle != 0) fail($sformatf("stamp_wrap: %s was requested while its queue held every request slot", describe(held[c])));
 
-        // sixty younger posted TLPs wait, then the held TLP's queue goes
+        // Sixty younger posted TLPs wait, and a read and a completion that
+        // may not pass join the queues behind the held TLPs.
         withhold_queue[qp] = 1;
-        for (int i = 0; i < 60; i++) send_direct(class_tlp(0, 0, 0, 1, 6'd33));
-        wait_port_sent(0, "stamp_wrap");
+        for (int i = 0; i < 60; i++) send_direct(class_tlp(port, 0, 0, 1, 6'd33));
+        later[1] = build_tlp(port, tc, KIND_MRD, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'd34);
+        later[2] = build_tlp(port, tc, KIND_CPL, urange(1, 64), 0, 0, 0, 0, 0, 16'h0100, 6'd34);
+        send_direct(later[1]);
+        send_direct(later[2]);
+        wait_port_sent(port, "stamp_wrap");
         wait_cycles(30);
-        withhold_queue[qw] = 0;
-        start = cycle;
-        while (ahead[ahead.size() - 1].gnt_cycle == 0 && cycle - start < 1000) @(posedge clk_core);
-        while (held.req_cycle == 0 && cycle < ahead[ahead.size() - 1].gnt_cycle + 24) @(posedge clk_core);
-        if (held.req_cycle == 0)
-          fail($sformatf("stamp_wrap: %s is held %0d posted grants after its arrival with 60 younger posted TLPs waiting",
-                         describe(held), posted_grants[pv] - held.arrival_grants));
-        else
-          $display("INFO stamp_wrap: %s requested %0d cycles after the grant ahead of it, %0d posted grants after its arrival",
-                   describe(held), held.req_cycle - ahead[ahead.size() - 1].gnt_cycle, posted_grants[pv] - held.arrival_grants);
+
+        // the queues go, and each held TLP is requested soon after the grant ahead of it
+        for (int c = 1; c < 3; c++) withhold_queue[qw[c]] = 0;
+        for (int c = 1; c < 3; c++) begin
+          t = ahead[c][ahead[c].size() - 1];
+          start = cycle;
+          while (t.gnt_cycle == 0 && cycle - start < 1000) @(posedge clk_core);
+          while (held[c].req_cycle == 0 && cycle < t.gnt_cycle + 24) @(posedge clk_core);
+          if (held[c].req_cycle == 0 || held[c].req_cycle > t.gnt_cycle + 24)
+            fail($sformatf("stamp_wrap: %s is held %0d posted grants after its arrival with 60 younger posted TLPs waiting",
+                           describe(held[c]), posted_grants[pv] - held[c].arrival_grants));
+          else
+            $display("INFO stamp_wrap: %s requested %0d cycles after the grant ahead of it, %0d posted grants after its arrival",
+                     describe(held[c]), held[c].req_cycle - t.gnt_cycle, posted_grants[pv] - held[c].arrival_grants);
+        end
+
+        // the TLPs behind must wait for the sixty
+        wait_cycles(100);
+        for (int c = 1; c < 3; c++)
+          if (later[c].req_cycle != 0) fail($sformatf("stamp_wrap: %s was requested while older posted TLPs waited", describe(later[c])));
         withhold_queue[qp] = 0;
         drain("stamp_wrap");
       end
 
-      // the posted queue fills to its limit with its grants held
+      // the posted queue of port 0 fills to its limit with its grants held
+      qp = qnum(0, 0, 0);
       withhold_queue[qp] = 1;
       gen_queue[qp] = 1;
       gen_budget = 1000000;
@@ -3313,13 +3342,133 @@ module iqm_tb;
       gen_queue[qp] = 0;
       pend[qp].delete();
       wait_port_sent(0, "stamp_wrap, posted limit");
-      $display("INFO stamp_wrap: %0d posted grants on port 0 VC 0, posted header credits held and advertised at most %0d",
-               posted_grants[pv], max_posted_credits);
+      $display("INFO stamp_wrap: %0d/%0d/%0d/%0d posted grants on VC 0 of ports 0 to 3, posted header credits held and advertised at most %0d",
+               posted_grants[0], posted_grants[num_vc], posted_grants[2 * num_vc], posted_grants[3 * num_vc], max_posted_credits);
       if (max_posted_credits < 96) fail($sformatf("stamp_wrap: the posted queue reached only %0d of its 96 header credits", max_posted_credits));
       withhold_queue[qp] = 0;
       drain("stamp_wrap, posted limit");
-      if (posted_grants[pv] < 600) fail($sformatf("stamp_wrap: only %0d posted grants on port 0 VC 0", posted_grants[pv]));
+      for (int p = 0; p < 4; p++)
+        if (posted_grants[p * num_vc] < 420) fail($sformatf("stamp_wrap: only %0d posted grants on port %0d VC 0", posted_grants[p * num_vc], p));
       check_counters("stamp_wrap");
+    endtask
+
+    // Reads and completions that may not pass arrive behind 96 waiting posted
+    // TLPs of their port and VC, one posted grant before a multiple of 32, and
+    // the posted TLPs are then granted one at a time. The stamp test must hold
+    // them until the 96th grant. The first 32-grant mark after their arrival
+    // comes with the next grant, so a skip that came one boundary early would
+    // let them go while 31 older posted TLPs wait.
+    task automatic test_stamp_mark();
+      int qp;
+      int pv;
+      int tc;
+      int count;
+      Tlp held[4];
+      Tlp last;
+      longint start;
+      set_tc_maps_spread();
+      reg_write(ADDR_POOL_HDR, 1023);
+      reg_write(ADDR_POOL_DATA, 4095);
+      profile_default();
+      arbiter_default();
+      gen_all(0);
+      for (int port = 0; port < 4; port++) begin
+        tc = pick_tc(port, 0);
+        qp = qnum(port, 0, 0);
+        pv = port * num_vc;
+
+        // posted grants up to one short of a multiple of 32
+        count = 31 - posted_grants[pv] % 32;
+        for (int i = 0; i < count; i++) send_direct(class_tlp(port, 0, 0, 1, 6'd40));
+        start = cycle;
+        while (posted_grants[pv] % 32 != 31 && cycle - start < 5000) @(posedge clk_core);
+
+        // 96 posted TLPs wait, the most that a posted queue holds
+        withhold_queue[qp] = 1;
+        for (int i = 0; i < 96; i++) begin
+          last = class_tlp(port, 0, 0, 1, 6'd41);
+          send_direct(last);
+        end
+        held[1] = build_tlp(port, tc, KIND_MRD, urange(1, 1024), chance(50), 0, 0, 0, 0, 16'h0100, 6'd42);
+        held[2] = build_tlp(port, tc, KIND_CPL, urange(0, 1023), 0, 0, 0, 0, 0, 16'h0100, 6'd42);
+        send_direct(held[1]);
+        send_direct(held[2]);
+        wait_port_sent(port, "stamp_mark");
+        wait_cycles(50);
+        if (posted_grants[pv] % 32 != 31) fail($sformatf("stamp_mark: %0d posted grants on port %0d at the arrival, planned 31 modulo 32", posted_grants[pv], port));
+
+        // one grant every 24 cycles
+        grant_quota[qp] = 0;
+        withhold_queue[qp] = 0;
+        for (int i = 0; i < 96; i++) begin
+          grant_quota[qp] = 1;
+          start = cycle;
+          while (grant_quota[qp] != 0 && cycle - start < 1000) @(posedge clk_core);
+          wait_cycles(24);
+        end
+        if (last.gnt_cycle == 0) fail($sformatf("stamp_mark: the 96 posted TLPs of port %0d were not granted", port));
+        grant_quota[qp] = -1;
+
+        // released by the last grant, allowing 64 cycles as for the hold bound
+        start = cycle;
+        while ((held[1].req_cycle == 0 || held[2].req_cycle == 0) && cycle - start < 64) @(posedge clk_core);
+        for (int c = 1; c < 3; c++) begin
+          if (held[c].req_cycle == 0 || held[c].req_cycle > last.gnt_cycle + 64)
+            fail($sformatf("stamp_mark: %s was not requested within 64 cycles of the grant of the last older posted TLP", describe(held[c])));
+        end
+        drain("stamp_mark");
+      end
+      check_counters("stamp_mark");
+    endtask
+
+    // Cells go to the banks in turn while the egress reads nothing, so one-cell
+    // TLPs sent in groups of four from the reset on put every fourth cell in
+    // the same bank. The first of each group is a read or completion that the
+    // arbiter holds, and the three posted writes behind it leave before the
+    // next round, until 240 cells of that bank are in use.
+    task automatic test_bank_fill();
+      int hdr[64];
+      int data[64];
+      int qp;
+      int kept = 0;
+      Tlp t;
+      longint start;
+      set_tc_maps_spread();
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 2;
+        data[q] = 8;
+      end
+      reconfigure(hdr, data, 1023, 4095);
+      arbiter_default();
+      gen_all(0);
+      qp = qnum(0, 0, 0);
+      withhold_queue[qnum(0, 0, 1)] = 1;
+      withhold_queue[qnum(0, 0, 2)] = 1;
+      for (int round = 0; round < 10; round++) begin
+        withhold_queue[qp] = 1;
+        for (int i = 0; i < 24; i++) begin
+          if (i % 2 == 0) t = build_tlp(0, pick_tc(0, 0), KIND_MRD, urange(1, 1024), chance(50), 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+          else t = build_tlp(0, pick_tc(0, 0), KIND_CPL, urange(0, 1023), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+          send_direct(t);
+          kept++;
+          for (int k = 0; k < 3; k++) send_direct(class_tlp(0, 0, 0, 1, 6'(rand32())));
+        end
+        wait_port_sent(0, "bank_fill");
+        wait_cycles(20);
+
+        // the posted writes leave, and their cells are free before the next round
+        withhold_queue[qp] = 0;
+        start = cycle;
+        while (!queue_idle(qp) && cycle - start < 5000) @(posedge clk_core);
+        if (!queue_idle(qp)) fail($sformatf("bank_fill: the posted writes of round %0d did not leave:%s", round, state_summary()));
+        wait_cycles(FREE_CYCLES + 8);
+      end
+      expect_reg(ADDR_FREE_CELLS, 32'h7FF, 32'(1024 - kept), "bank_fill, free cells with the reads and completions stored");
+      withhold_queue[qnum(0, 0, 1)] = 0;
+      withhold_queue[qnum(0, 0, 2)] = 0;
+      drain("bank_fill");
+      check_counters("bank_fill");
+      $display("INFO bank_fill: %0d one-cell reads and completions stored at once, one in every four cells written", kept);
     endtask
 
   endclass
@@ -3329,7 +3478,7 @@ module iqm_tb;
   function automatic bit known_test(string name);
     return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                         "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
-                        "retrain", "stamp_wrap"};
+                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill"};
   endfunction
 
   // Main sequence. +test takes one test or several separated by commas,
@@ -3394,6 +3543,8 @@ module iqm_tb;
         "grant_backlog": tests.test_grant_backlog();
         "retrain": tests.test_retrain();
         "stamp_wrap": tests.test_stamp_wrap();
+        "stamp_mark": tests.test_stamp_mark();
+        "bank_fill": tests.test_bank_fill();
       endcase
       $display("INFO %s: %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
                test_name, tlps_out, cells_out, cells_in, cycle - test_start_cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);

@@ -32,5 +32,12 @@ foreach entry $::macro_clock_choice {
   set arrival [::clock_arrival_ps [get_pins $macro_name/$pin_name] fast max]
   puts $stream [format "fast macro %s on %s, %.1f ps ahead of its %d neighbouring registers (%.1f ps mean)" $macro_name $net_name [expr { $launch_mean - $arrival }] $count $launch_mean]
 }
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+puts $stream "hold buffers $hold_buffers"
 close $stream
 puts [exec cat $report_file]
