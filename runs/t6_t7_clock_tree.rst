@@ -82,6 +82,16 @@ others on fe06ea5 (11,382).
      - 481 to 645 ps (p5 to p95 516 to 613)
      - 301 to 417 ps (311 to 390)
      -
+   * - E
+     - D, each gate cloned per group of at most 24 registers within 30 um (864 gates)
+     - 492 to 717 ps
+     - 310 to 505 ps
+     - 175
+   * - F
+     - D, clones per group of at most 64 within 70 um (350 gates)
+     - 428 to 673 ps
+     - 281 to 480 ps
+     - 104
 
 The worst paths show where the time goes. The ``clk_core`` pin is driven
 by the specification's BUFx2 and arrives 54 to 98 ps late with a 140 to
@@ -93,7 +103,9 @@ channel, and one register's clock pin saw a 139 ps slew. A root buffer at
 the pin made the balancing add more delay buffers and was worse. Trees
 without latency balancing (A to C) start 100 ps earlier but spread wider.
 
-We took D for run t8: it has the narrowest spread at the fast corner,
+Cloning the gates so that every gated group is compact (E, F) made the
+tree above the gates deeper and the balancing heavier, so it did not help
+either, and the script was dropped. We took D for run t8: it has the narrowest spread at the fast corner,
 where hold is judged, and port timing counts from the mean arrival. It
 still misses both clock targets of the specification (350 ps insertion,
 80 ps skew) by a wide margin. A tree of our own above the gates, with the
