@@ -119,7 +119,13 @@ Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
      - Clock the macros 25 to 35 ps ahead of the registers that launch into
        them, keep register skew within about 45 ps, and budget 3,000
        shift-mode hold buffers.
-     - first clock tree run (macro and register arrivals, hold buffer count)
+     - run t8 (``build/iqm/reports/asap7/iqm/base/4_clock_arrivals.rpt``):
+       registers at 232 to 346 ps (FF) and 381 to 596 ps (SS), 21 of the
+       24 macros hung 1 to 22 ps ahead of their neighbouring registers at
+       FF and three 1 to 39 ps behind, 11,558 hold buffers for both
+       modes from one repair (5,824 ending on scan inputs, 1,011 on macro
+       inputs). Still open: the lead window and the register skew are
+       missed.
    * - R10
      - A port is disabled with 60 cells stored in one queue and its
        reservation moved to another queue, which advertises it at once and
