@@ -64,3 +64,33 @@ Runs
      - not run
      - 8,950 um2
      - t5_ci.rst
+   * - t6
+     - fe06ea5
+     - clock tree, stopped in hold repair
+     - -31.0 ps (flow, placement estimate)
+     - -20.9 ns
+     - -138.6 ps after 10,626 buffers
+     - not routed
+     - not run
+     -
+     - t6_t7_clock_tree.rst
+   * - t7
+     - fe06ea5 and earlier
+     - clock tree trials, no repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - t6_t7_clock_tree.rst
+   * - t8
+     - 7926317 (RTL 23fb9c3)
+     - global routing; detailed routing in progress
+     - -16.6 ps (flow, global route estimate)
+     - -159.5 ps
+     - met with 20 ps margin (flow)
+     - 0
+     - router: 32,149, 5,760, 4,525, ... 327 after iterations 0 to 5
+     - 11,370 um2
+     - t8_first_pass.rst
