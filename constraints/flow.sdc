@@ -19,3 +19,14 @@ source [file join $constraints ports.tcl]
 # capture cycles at the 100 MHz shift clock. Timed against the 1 ns core clock it would send repair after a
 # 10,000-pin net that never switches in functional mode, so the flow gives it half a shift period.
 set_max_delay 5000 -from [get_ports scan_en]
+
+# scan inputs
+# An SDFH flop takes SI only while scan_en is high, which happens in shift mode at the 100 MHz shift
+# clock and never in functional mode (func.sdc holds scan_en at 0). Timed at 1 GHz here, the shift
+# steps held 45 ps of false setup misses in run t8 and took the repair's passes, so the flow gives
+# them the shift period. Hold on them is still repaired. The shift simulation checks the chains.
+# The scan flops exist only from the floorplan on, so synthesis sees none.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs]} {
+    set_max_delay 10000 -to $scan_inputs
+}
