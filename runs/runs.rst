@@ -86,11 +86,11 @@ Runs
      - t6_t7_clock_tree.rst
    * - t8
      - 7926317 (RTL 23fb9c3)
-     - global routing; detailed routing in progress
+     - detailed routing, stopped after iteration 7
      - -16.6 ps (flow, global route estimate)
      - -159.5 ps
      - met with 20 ps margin (flow)
      - 0
-     - router: 32,149, 5,760, 4,525, ... 327 after iterations 0 to 5
+     - router: 32,149 after iteration 0, 281 after iteration 7 (rect-only on M4 and M5)
      - 11,370 um2
      - t8_first_pass.rst

@@ -82,12 +82,24 @@ Detailed routing
 ----------------
 
 The router's violation counts fell from 32,149 after iteration 0 to 5,760,
-4,525, 590, 355 and 327, using about 35 GB. Iterations 0 to 2 took 20 to 40
-minutes each on 8 threads.
+4,525, 590, 355, 327, 293 and 281, using about 35 GB. Iterations 0 to 2
+took 20 to 40 minutes each on 8 threads, the later ones about 5. We stopped
+it after iteration 7, because what was left did not move::
+
+    Viol/Layer          M4     M5     M6     M7
+    Metal Spacing       17      2      0      1
+    Rect Only           51    207      3      0
+
+From iteration 3 on, almost every violation was a rect-only one on M4 and
+M5, which are the layers of the clock tree's trunk rule. That rule doubled
+both the width and the spacing of the root and trunk nets, and the wide
+wires' joins and via landings on those layers are not rectangles. The rule
+now keeps the double spacing and the default width. The next run starts
+from the tree again with that rule and with the shift period on scan inputs.
 
 What was not run
 ----------------
 
-The GDS, fill, the final report, the full sign-off run, the drop run, the
-hand-off views and the clock check on extracted parasitics had not run
-when these figures were taken.
+Detailed routing did not finish, so the GDS, fill, the final report, the
+full sign-off run, the drop run, the hand-off views and the clock check on
+extracted parasitics were not run.

@@ -20,7 +20,10 @@ slices 2 and 3 on the east, logic in the channels.
 The design is not signed off. Run t8 (commit 7926317, RTL of 23fb9c3)
 is the first pass through the whole flow: synthesis, scan, floorplan,
 placement, a clock tree with the macros hung on it, timing repair at both
-corners and global routing with no overflow. See the table and the list
+corners and global routing with no overflow. Detailed routing was stopped
+after seven iterations with 281 violations left, almost all rect-only ones
+on M4 and M5 from the double-width clock trunk rule, which has since been
+narrowed (`runs/t8_first_pass.rst`). See the table and the list
 of open items for how far it got and what it missed. The misses of the
 sign-off command are rows of `signoff/pending`.
 
@@ -43,7 +46,7 @@ report, a review or a failing test.
 | Utilization | 52% | 52.3% after global routing (`scripts/check_floorplan.py`) | t8 |
 | SLVT share | at most 32% of cells | 10.9% (`scripts/count_cells.py`) | t8 |
 | Placed cells | about 50,000 | 84,144 with 11,558 hold buffers and 10,594 taps apart | t8 |
-| Routing | M1 to M7, no overflow | no global-route overflow, M7 0.6% used | t8 |
+| Routing | M1 to M7, no overflow, clean | no global-route overflow, M7 0.6% used; 281 router violations when stopped | t8 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Coverage, mutants | 90%; 85% and 70% | pass; 29 of 30 and 19 of 20 caught | sign-off, bbaf1cd |
@@ -68,8 +71,10 @@ stitched and ordered, the macro clock hookup and repair at both corners;
 coverage and mutants in CI.
 
 What is open:
-- Detailed routing of run t8, then GDS, fill, the full `signoff run` in both
-  modes, the drop run and the hand-off views. The routed run is the next job.
+- A routed database: detailed routing, GDS, fill, the full `signoff run` in
+  both modes, the drop run, the clock check on extracted parasitics and the
+  hand-off views. The next run starts from the tree with the narrowed trunk
+  rule and the shift period on scan inputs.
 - The clock tree misses both targets. The tree builder pads branches with
   delay buffers behind 112 clock gates, the clock pin arrives late from the
   specification's BUFx2 driver, and some gated groups run the length of a
