@@ -94,3 +94,13 @@ Runs
      - router: 32,149 after iteration 0, 281 after iteration 7 (rect-only on M4 and M5)
      - 11,370 um2
      - t8_first_pass.rst
+   * - t9
+     - 97650b6
+     - detailed placement (``.ci/run``, clean clone)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+     - t8_first_pass.rst

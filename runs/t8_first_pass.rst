@@ -103,3 +103,13 @@ What was not run
 Detailed routing did not finish, so the GDS, fill, the final report, the
 full sign-off run, the drop run, the hand-off views and the clock check on
 extracted parasitics were not run.
+
+Run t9: CI on a clean clone
+---------------------------
+
+``.ci/run`` on a fresh clone of 97650b6 with an empty HOME took about 20
+minutes and passed all six steps: lock, design, bench, coverage and
+mutants (213 s), the reset simulation, placement, the unmatched-constraint
+scan, the early sign-off run (lock, placement, exceptions, constrained,
+sdc) and the floorplan and scan targets (7 of 7, utilization 50.5% placed).
+

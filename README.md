@@ -96,7 +96,7 @@ counts as signed off. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: function checks with mutants and coverage, the reset simulation, the flow through detailed placement, the early constraint checks and the floorplan and scan targets |
+| `bash .ci/run` | the test command: function checks with mutants and coverage, the reset simulation, the flow through detailed placement, the early constraint checks and the floorplan and scan targets (about 20 minutes; run t9 passed on a clean clone of 97650b6) |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/iqm` |
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the two Murphi models |
