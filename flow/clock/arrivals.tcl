@@ -1,4 +1,4 @@
-# Clock arrival helpers, shared by the macro hookup and the tree reports
+# Clock arrival procedures, shared by the macro hookup and the tree reports
 
 # Rising-edge clock arrival (ps) at a pin for one corner, late (max) or early (min).
 proc ::clock_arrival_ps {pin corner side} {
