@@ -78,6 +78,9 @@ export POST_GLOBAL_PLACE_TCL = $(IQM_FLOW)/hooks/post_global_place.tcl
 # join it afterwards, and the post-tree hook reads the constraints again with propagated clocks and
 # repairs both corners, since port budgets follow the mean clock arrival.
 export PRE_CTS_TCL = $(IQM_FLOW)/hooks/pre_cts.tcl
+# With IQM_CLOCK_TRUNK = 1 the register tree is built stage by stage by our own script, with the
+# builder left only the register port clock (runs t11). Off until a routed run has confirmed it.
+export IQM_CLOCK_TRUNK ?= 0
 export POST_CTS_TCL ?= $(IQM_FLOW)/hooks/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16

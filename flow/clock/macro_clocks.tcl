@@ -23,7 +23,7 @@ puts [::update_arrivals]
 set tree_nets {}
 foreach inst [$block getInsts] {
   # Gated branches carry the gated net's name, and a macro must never hang behind a clock gate.
-  if { ![regexp {^(clkbuf|delaybuf)_.*_clk_core(_regs)?$} [$inst getName]] } {
+  if { ![regexp {^((clkbuf|delaybuf)_.*_(clk_core(_regs)?|clock_leaf_\d+_\d+_\d+)|clock_(trunk|tap|leaf)_\w+)$} [$inst getName]] } {
     continue
   }
   set output [$inst findITerm Y]

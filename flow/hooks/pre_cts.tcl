@@ -31,3 +31,8 @@ if { [llength $::macro_clock_pins] != 28 } {
   error "found [llength $::macro_clock_pins] macro clock pins, expected 28"
 }
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off clk_core until the register tree is built"
+
+# register tree of our own
+if { $::env(IQM_CLOCK_TRUNK) } {
+  source $::env(IQM_FLOW_DIR)/clock/trunk.tcl
+}

@@ -10,7 +10,7 @@ set_routing_layers -clock M4-M7
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_count 0
 foreach net [[ord::get_db_block] getNets] {
-  if { [regexp {^(clk_core|clknet_[0-3]_(\d+_)*clk_core(_regs)?|delaynet_\d+_clk_core)$} [$net getName]] } {
+  if { [regexp {^(clk_core|clknet_[0-3]_(\d+_)*clk_core(_regs)?|delaynet_\d+_clk_core|clock_trunk_\w+)$} [$net getName]] } {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_count
   }
