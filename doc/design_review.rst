@@ -119,13 +119,16 @@ Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
      - Clock the macros 25 to 35 ps ahead of the registers that launch into
        them, keep register skew within about 45 ps, and budget 3,000
        shift-mode hold buffers.
-     - run t8 (``build/iqm/reports/asap7/iqm/base/4_clock_arrivals.rpt``):
-       registers at 232 to 346 ps (FF) and 381 to 596 ps (SS), 21 of the
-       24 macros hung 1 to 22 ps ahead of their neighbouring registers at
-       FF and three 1 to 39 ps behind, 11,558 hold buffers for both
-       modes from one repair (5,824 ending on scan inputs, 1,011 on macro
-       inputs). Still open: the lead window and the register skew are
-       missed.
+     - Tree report of each run (``4_clock_arrivals.rpt``). Run t10, the
+       tree builder's tree, routed: registers at 232 to 346 ps (FF) and 381
+       to 596 ps (SS), 21 of the 24 macros 1 to 22 ps ahead of their
+       neighbouring registers at FF and three 1 to 39 ps behind, 11,558
+       hold buffers for both modes from one repair (5,201 in chains that
+       end only on scan inputs, 475 only on macro inputs). Run t11, our own
+       tree, through global routing: registers at 155 to 252 ps (FF) and
+       255 to 372 ps (SS), all 24 macros 2 to 27 ps ahead at FF, 8,945 hold
+       buffers (4,891 on scan inputs, 605 on macro inputs). Still open: 23
+       macros lead by less than 25 ps, and the register skew is missed.
    * - R10
      - A port is disabled with 60 cells stored in one queue and its
        reservation moved to another queue, which advertises it at once and

@@ -105,3 +105,35 @@ The tree still misses both targets on the estimate: 372 ps of insertion at
 SS and a 117 ps spread. The north-west channel half is the latest (its side
 and branch buffers each drive 50 to 60 um of wire at 45 to 55 ps a stage),
 and the south half of the control channel the earliest.
+
+Through global routing
+----------------------
+
+Run t11 then took the tree through the flow's post-tree hook (macro
+clocks, chain order, repair at both corners) and global routing on the
+same placement as run t10, so the two differ only in the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing
+     - t10, builder's tree
+     - t11, own tree
+   * - Cells
+     - 84,196
+     - 79,459
+   * - Hold buffers, after the tree and at global routing
+     - 11,558 and 549
+     - 8,945 and 311
+   * - Standard cell area
+     - 11,686 um2
+     - 11,467 um2
+   * - Setup WNS and TNS at SS (flow estimate)
+     - -12.5 ps, -26.9 ps
+     - +0.1 ps, 0 ps
+   * - Overflow, M4 usage
+     - none, 20.2%
+     - none, 19.7%
+
+Detailed routing of run t11 waits for run t10's, since each takes about
+35 GB.
