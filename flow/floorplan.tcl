@@ -77,7 +77,18 @@ while { $b != 0 } {
   set b $t
 }
 set y_grid [expr { $row_height * $track_pitch / $a }]
-set stack_height [expr { 2 * $macro_height }]
+
+# Stacked macros stand apart by the smallest step of that grid. Abutted, the pins on the lower edge
+# of the upper macro sat closer to the lower macro's M4 blockage than M4 spacing allows, and in run
+# t10 the router kept one spacing error at each such edge.
+proc ::grid_step_above {height grid} {
+  return [expr { ($height / $grid + 1) * $grid }]
+}
+proc ::grid_step_below {height grid} {
+  return [expr { (($height - 1) / $grid) * $grid }]
+}
+set upper_offset [::grid_step_above $macro_height $y_grid]
+set stack_height [expr { $upper_offset + $macro_height }]
 if { $stack_height > $core_top - $core_bottom } {
   error "floorplan: the core is lower than two data macros"
 }
@@ -112,7 +123,7 @@ if { $x > $core_right } {
 dict for {key inst} $data_macros {
   lassign [split $key ,] slice bank
   lassign [dict get $column_x $slice] west east
-  set y [expr { $bank % 2 == 0 ? $stack_bottom : $stack_bottom + $macro_height }]
+  set y [expr { $bank % 2 == 0 ? $stack_bottom : $stack_bottom + $upper_offset }]
   if { $bank < 2 } {
     place_macro -macro_name [$inst getName] -location [list [expr { $west / double($dbu) }] \
       [expr { $y / double($dbu) }]] -orientation MY
@@ -135,10 +146,10 @@ foreach bank {0 1 2 3} {
   set link [dict get $link_macros $bank]
   if { $bank % 2 == 0 } {
     set check_y $stack_bottom
-    set link_y [expr { $stack_bottom + $check_height }]
+    set link_y [expr { $stack_bottom + [::grid_step_above $check_height $y_grid] }]
   } else {
     set check_y [expr { $stack_top - $check_height }]
-    set link_y [expr { $check_y - $link_height }]
+    set link_y [expr { $stack_bottom + [::grid_step_below [expr { $check_y - $stack_bottom - $link_height }] $y_grid] }]
   }
   if { $bank < 2 } {
     set orient MY
