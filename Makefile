@@ -99,7 +99,7 @@ clock_check:
 	RESULTS=$(RESULTS) FLOW_HOME=$(FLOW_HOME) scripts/clock_tree_check.sh
 
 final_targets:
-	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --config flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --config flow/config.mk --chains $(RESULTS)/scan_chains.txt
 	openroad -python -exit scripts/count_cells.py $(RESULTS)/6_final.odb
 
 ci:

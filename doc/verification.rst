@@ -324,8 +324,8 @@ loses a ``push_back`` into an element of an array of queues of any other
 size.
 
 ``+verbose`` prints every update, request and grant, and ``+max_errors=N``
-lets a run go on past its first error. Known misses are listed in
-``tb/pending``.
+lets a run go on past its first error. Known misses of the bench and of
+the sign-off checks are listed in ``signoff/pending``.
 
 Mutants
 -------

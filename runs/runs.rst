@@ -104,3 +104,33 @@ Runs
      - not run
      -
      - t8_first_pass.rst
+   * - t10
+     - 73ca6ec (placement of t8)
+     - GDS and full sign-off run
+     - -40.4 ps (``func``, SS, sign-off)
+     - -1.465 ns
+     - met at every corner (sign-off)
+     - 0
+     - router: 13 at iteration 64 (macro abutments); deck: pass
+     - 11,376 um2
+     - t10_routed.rst
+   * - t11
+     - 1c55e6f (placement of t8)
+     - own clock tree, global routing
+     - +0.1 ps (flow, global route estimate)
+     - 0 ps
+     - met with 20 ps margin (flow)
+     - 0
+     - not routed
+     - 11,467 um2
+     - t11_clock_trunk.rst
+   * - t12
+     - a17c4dc with the own tree
+     - global routing (from synthesis)
+     - 0 ps (flow, global route estimate)
+     - 0 ps
+     - met with 20 ps margin (flow)
+     - 0
+     - not routed; detailed routing stopped to free memory for the sign-off run
+     - 11,482 um2
+     - t10_routed.rst

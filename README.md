@@ -8,84 +8,81 @@ flow-control credits, requests each TLP from the central arbiter and sends a
 granted TLP to the crossbar as back-to-back cells, one cell each way every
 cycle. The design is flat, with `NUM_VC` = 1.
 
-![Layout](runs/layout_t8.png)
+![Layout](runs/layout_t10.png)
 
-The picture is run t8 after global routing (cells and macros, no wires):
-five macro columns, data banks of
-slices 0 and 1 on the west, the check and link macros in the control column,
-slices 2 and 3 on the east, logic in the channels.
+Run t10 after routing, as the flow's final report draws it: five macro
+columns (data banks of slices 0 and 1 on the west, check and link macros in
+the control column, slices 2 and 3 on the east), logic in the channels and
+the strips along the north and south edges, pins on their interface's edge.
 
 ## Status
 
-The design is not signed off. Run t8 (commit 7926317, RTL of 23fb9c3)
-is the first pass through the whole flow: synthesis, scan, floorplan,
-placement, a clock tree with the macros hung on it, timing repair at both
-corners and global routing with no overflow. Detailed routing was stopped
-after seven iterations with 281 violations left, almost all rect-only ones
-on M4 and M5 from the double-width clock trunk rule, which has since been
-narrowed (`runs/t8_first_pass.rst`). See the table and the list
-of open items for how far it got and what it missed. The misses of the
-sign-off command are rows of `signoff/pending`.
+The design is not signed off. Run t10 is the first routed block with a GDS
+and the first full `signoff run` on it: run t8's placement (commit 7926317,
+RTL 23fb9c3) taken from the clock tree to GDS with the files of 73ca6ec.
+The run's verdict and its misses are below, and each miss is a row of
+`signoff/pending` with its figure (`runs/t10_routed.rst`). Later commits
+change the floorplan and offer our own clock tree, so `make` on the present
+commit builds a block that has reached global routing only (run t12).
 
 **RTL freeze** is declared at commit 23fb9c3. Run t8 measured 11,370 um2
 of standard cells after global routing (84,144 cells with 11,558 hold
 buffers) beside 26,404 um2 of macros. At 52% utilization and 1.8:1 that
 gives a core of 361.584 x 200.88 um and a die of 365.904 x 205.2 um
-(75,084 um2, with the 2.16 um margin). Run t8 used a core of 362.07 x
+(75,084 um2, with the 2.16 um margin). The runs use a core of 362.07 x
 201.15 um, 0.3% larger. From now on an RTL change needs a reason from a
 report, a review or a failing test.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s (RTL bench) | sign-off bench, bbaf1cd |
-| Grant to first crossbar cell | at most 6 cycles | 5 cycles (RTL bench) | sign-off bench, bbaf1cd |
-| Setup at SS, `func` | 0 ps | -16.6 ps, TNS -159.5 ps (flow, global route estimate) | t8 |
-| Hold at FF | 0 ps | met with 20 ps margin in the flow after 11,558 hold buffers; sign-off not run | t8 |
-| Insertion delay | at most 350 ps | 381 to 596 ps at SS, 232 to 346 ps at FF (registers, after repair) | t8 |
-| Skew | at most 80 ps | 215 ps at SS, 114 ps at FF (registers) | t8 |
-| Utilization | 52% | 52.3% after global routing (`scripts/check_floorplan.py`) | t8 |
-| SLVT share | at most 32% of cells | 10.9% (`scripts/count_cells.py`) | t8 |
-| Placed cells | about 50,000 | 84,144 with 11,558 hold buffers and 10,594 taps apart | t8 |
-| Routing | M1 to M7, no overflow, clean | no global-route overflow, M7 0.6% used; 281 router violations when stopped | t8 |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Coverage, mutants | 90%; 85% and 70% | pass; 29 of 30 and 19 of 20 caught | sign-off, bbaf1cd |
+| Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | t10 sign-off (bench) |
+| Grant to first crossbar cell | at most 6 cycles | 5 cycles | t10 sign-off (bench) |
+| Setup at SS, both modes | 0 ps | -40.4 ps in `func`, 102 endpoints, TNS -1.465 ns; `shift` met | t10 sign-off |
+| Hold at SS and FF, both modes | 0 ps | met | t10 sign-off |
+| Insertion delay | at most 350 ps | 536 ps at SS, 325 ps at FF (`make clock_check`, extracted) | t10 |
+| Skew | at most 80 ps | 211 ps at SS, 127 ps at FF (`make clock_check`) | t10 |
+| Insertion and skew, own tree | as above | 279 to 385 ps at SS, 167 to 261 ps at FF, before routing | t12 (global routing) |
+| Utilization | 52% | 52.3% (`make final_targets`) | t10 |
+| SLVT share | at most 32% of cells | 10.9% (`make final_targets`) | t10 |
+| Placed cells | about 50,000 | 84,196 (11,458 flops, 12,107 hold buffers); 79,810 in run t12 | t10, t12 |
+| Routing | M1 to M7, clean | no overflow; 13 router errors at the macro abutments | t10 sign-off (routing) |
+| Static IR drop | 3% per rail | 3.28% VDD, 3.21% VSS, at the link macros | t10 sign-off (ir) |
+| DRC, LVS | no class beyond a stock block's | pass | t10 sign-off (drc, lvs) |
+| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | pass; 29 of 30 and 19 of 20 caught; 24 of 24 | t10 sign-off |
 
-Own checks (`make own_checks`, also run by `make signoff`):
+Own checks (`make own_checks`, also run by `make signoff`), on run t10:
 
 | Check | What it measures | Result |
 | --- | --- | --- |
-| `make reset_sim` | four-state Icarus run, no control output unknown after each reset | pass on 23fb9c3 (failed on fe06ea5, which led to the register port fix) |
-| `make scan_sim` | shift through all 16 chains of a flow netlist | pass on run t8's netlist after the tree and hold repair, with the chains in their re-ordered order (11,458 flops, 1,774 shift cycles); not run on the final netlist |
-| `make clock_check` | insertion and skew over registers and macro clock pins, SS and FF | not run on a routed database |
-| `scripts/check_floorplan.py` | utilization, halos, keep-outs, orientation, pin sides, layers, chains | 6 of 6 on run t8's global-routed database (chains checked on the placed one in CI) |
-| `scripts/count_cells.py` | cell counts and SLVT share | 10.9% SLVT, run t8 |
+| `make reset_sim` | four-state Icarus run, no control output unknown after each reset | pass (the first version failed on fe06ea5, which led to the register port fix) |
+| `make scan_sim` | shift through all 16 chains of the final netlist | pass: 11,458 flops, 1,774 shift cycles, every flop matched |
+| `make clock_check` | insertion and skew over registers and macro clock pins, SS and FF, extracted | fail, figures above |
+| `make final_targets` | utilization, halos, keep-outs, orientation, pin sides, layers, chains, SLVT share | pass, 7 of 7 and 10.9% SLVT |
 
-What is closed: the specification and interface, with the own request slot
-per queue, flow-control restart at enable and stamp release marks; the
-review table with the six later cases (R16 to R22); the Murphi models
-(`make model`, all runs and planted faults as expected); the Python
-reference model; the RTL (frozen); the testbench (12 runs, 20 tests, all
-pass); the constraints by mode; the flow through global routing with scan
-stitched and ordered, the macro clock hookup and repair at both corners;
-coverage and mutants in CI.
+What is closed: the specification and interface; the review table (R1 to
+R22); the Murphi models (`make model`); the Python reference model; the
+RTL (frozen); the testbench (12 runs, 20 tests); the constraints by mode;
+the flow to GDS with scan stitched and ordered, the macro clock hookup and
+repair at both corners; a full sign-off run in which equivalence, crossings,
+the gate-level bench, DRC, LVS, power and the port budgets pass.
 
-What is open:
-- A routed database: detailed routing, GDS, fill, the full `signoff run` in
-  both modes, the drop run, the clock check on extracted parasitics and the
-  hand-off views. The next run starts from the tree with the narrowed trunk
-  rule and the shift period on scan inputs.
-- The clock tree misses both targets. The tree builder pads branches with
-  delay buffers behind 112 clock gates, the clock pin arrives late from the
-  specification's BUFx2 driver, and some gated groups run the length of a
-  channel (runs t6 and t7). A tree of our own above the gates is needed.
-- The macro clock lead is 1 to 22 ps at FF for 21 macros and behind for
-  three, against the plan's 25 to 35 ps.
-- 11,558 hold buffers, 5,824 of them ending on scan inputs: the flow's
-  20 ps hold margin applies to every shift step.
+What is open (rows of `signoff/pending`, from run t10):
+- Setup: -40.4 ps on 102 paths into the credit state. No repair stage runs
+  on the routed database yet.
+- Slew: 416 scan input and scan enable pins over 320 ps at SS after
+  extraction, and clock slew up to 144 ps at TT on 502 register pins
+  against 60 ps.
+- The clock tree: insertion and skew far over their limits with the tree
+  builder's tree. Our own tree (`IQM_CLOCK_TRUNK=1`, run t11) cuts the
+  spread from 215 to 117 ps and the hold buffers by a quarter, and still
+  misses both limits before routing. Port registers lie up to 99 ps from
+  the mean arrival (limit 50 ps).
+- IR drop 3.2 to 3.3% at the link macros.
+- 13 router errors where stacked macros abut; the floorplan leaves a gap
+  from a17c4dc on, not yet routed.
 - A disable can wait without bound for the cycle that cuts the open TLP
-  (review R22).
-- Two mutants survive with written reasons; revision B.
+  (review R22). Two mutants survive with written reasons.
+- Revision B (the ECO) is not started.
 
 ## Building and testing
 
@@ -103,5 +100,7 @@ counts as signed off. `make model` also needs the Debian package `rumur`.
 | `make signoff` | the whole flow, the full `signoff run` and the own checks |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make reset_sim`, `make scan_sim` | the four-state reset simulation and the scan shift simulation |
+| `make clock_check`, `make final_targets` | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets |
+| `make final IQM_CLOCK_TRUNK=1` | the flow with our own register clock tree in place of the tree builder's |
 
 `build/` is scratch space and is never committed. Run records are in `runs/`.
