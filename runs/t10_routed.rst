@@ -33,22 +33,32 @@ and three end-of-line errors beside them are the ``routing`` misses below.
 Sign-off
 --------
 
-``signoff run signoff/iqm.toml -j 10 --record`` on the routed block took
-about 35 minutes.
+``signoff run signoff/iqm.toml -j 12 --record`` on the routed block took
+27 minutes, most of it in the ``rtl`` check (24 minutes), and ended::
+
+    SIGNOFF OPEN iqm (not signed off): 23 passed; open: routing, ir, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+A first run, before ``signoff/pending`` and the ``[[allow]]`` entries
+existed, was stopped in ``rtl`` once every other result was in. Its only
+difference was the ``structure`` failure in the table. The run wrote its
+figures to ``runs/signoff.csv`` (``--record``), among them 238.5 mW of power
+on the workload's activity and a worst hold slack of +4.1 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, bench, coverage, mutants, gatesim
+   * - lock, design, bench, coverage, mutants, gatesim, goals
      - pass (gatesim: 24 runs on both netlists)
-   * - size, equiv, crossings
-     - pass (equiv in 131 s)
+   * - size, equiv, rtl, crossings
+     - pass
    * - structure
-     - fail: 7 constant outputs and 5 unread inputs that the configuration
-       leaves so (``NUM_VC`` = 1, register widths); now listed under
-       ``[[allow]]`` with their reasons
+     - pass; in the first run it failed on 7 constant outputs and 5 unread
+       inputs that the configuration leaves so (``NUM_VC`` = 1, register
+       widths), which are now listed under ``[[allow]]`` with their reasons
    * - placement, macros, grid, parasitics, corners, power, sdc,
        constrained, exceptions, lvs, drc
      - pass

@@ -20,8 +20,10 @@ the strips along the north and south edges, pins on their interface's edge.
 The design is not signed off. Run t10 is the first routed block with a GDS
 and the first full `signoff run` on it: run t8's placement (commit 7926317,
 RTL 23fb9c3) taken from the clock tree to GDS with the files of 73ca6ec.
-The run's verdict and its misses are below, and each miss is a row of
-`signoff/pending` with its figure (`runs/t10_routed.rst`). Later commits
+Its verdict is `SIGNOFF OPEN`: 23 checks pass, and routing, IR drop,
+slack, clocks and electrical are open. Each miss is a row of
+`signoff/pending` with its figure (`runs/t10_routed.rst`), and the run's
+figures are in `runs/signoff.csv`, written by `signoff run --record`. Later commits
 change the floorplan and offer our own clock tree, so `make` on the present
 commit builds a block that has reached global routing only (run t12).
 
@@ -48,6 +50,7 @@ report, a review or a failing test.
 | Routing | M1 to M7, clean | no overflow; 13 router errors at the macro abutments | t10 sign-off (routing) |
 | Static IR drop | 3% per rail | 3.28% VDD, 3.21% VSS, at the link macros | t10 sign-off (ir) |
 | DRC, LVS | no class beyond a stock block's | pass | t10 sign-off (drc, lvs) |
+| Power | none stated | 238.5 mW on the workload's activity (estimate: typical-only macro views) | t10 sign-off (power) |
 | Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | pass; 29 of 30 and 19 of 20 caught; 24 of 24 | t10 sign-off |
 
 Own checks (`make own_checks`, also run by `make signoff`), on run t10:
