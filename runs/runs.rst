@@ -126,11 +126,11 @@ Runs
      - t11_clock_trunk.rst
    * - t12
      - a17c4dc with the own tree
-     - global routing (from synthesis)
-     - 0 ps (flow, global route estimate)
-     - 0 ps
-     - met with 20 ps margin (flow)
+     - GDS (from synthesis); sign-off spoilt by a net naming fault
+     - -13.6 ps (flow final report)
+     - -96.6 ps
+     - -1.8 ps at FF, one endpoint (sign-off)
      - 0
-     - not routed; detailed routing stopped to free memory for the sign-off run
+     - router: 0 after iteration 7; deck: pass
      - 11,482 um2
      - t10_routed.rst

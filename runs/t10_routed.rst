@@ -96,14 +96,24 @@ Next: run t12
 -------------
 
 Run t12 started from synthesis at a17c4dc with the macro gap and our own
-tree (``IQM_CLOCK_TRUNK=1``, run t11), on 4 threads beside this run. It
-reached global routing with no overflow and no setup or hold miss on the
-flow's estimate: 79,810 cells, 11,482 um2 of standard cells, registers at
-279 to 385 ps (SS) and 167 to 261 ps (FF), all 24 macros 4 to 27 ps ahead of
-their neighbours at FF, and 8,907 hold buffers after the tree (4,929 on scan
-inputs, 549 on macro inputs) plus 462 at global routing. Its detailed
-routing was started and then stopped after ten minutes, because the
-sign-off run and the router's 39 GB do not fit in memory together.
+tree (``IQM_CLOCK_TRUNK=1``, run t11) and reached GDS: detailed routing in
+43 minutes on 12 threads (37.6 GB) with 0 violations after 8 iterations,
+79,810 cells, 52.0% utilization, 11.3% SLVT. The flow's final report gave
+setup -13.6 ps (TNS -96.6 ps). ``make clock_check`` measured 317.7 ps of
+insertion and 125.4 ps of skew at SS, 198.4 ps and 84.4 ps at FF.
+
+Its sign-off run (``--out build/signoff/t12``, without ``--record``) ended
+``SIGNOFF FAIL``. The cause is a fault of ``flow/clock/trunk.tcl``: every
+tree buffer had an output net of its own name, and 1,105 such names broke
+the written Verilog (Yosys: "Cannot add cell ... because a signal with the
+same name") and the parasitics of those nets, so gatesim, equiv, rtl,
+structure, crossings, power, ir and parasitics could not run on it, and
+``make scan_sim`` could not build. The nets now end in ``_out`` (checked on
+a tree trial: no name is both a cell and a net). What the run could judge:
+routing and DRC and LVS pass, clock slew passes, port skew 55 ps (5 of
+1,136), setup -13.6 ps on 16 endpoints, and one hold miss of -1.8 ps at FF
+from ``arb_gnt_queue[2]``. Run t12 must be repeated with the fix before its
+figures replace run t10's.
 
 Setup and the slew misses also want a scripted repair stage on the routed
 database, and the drop wants denser straps over the control column.

@@ -146,10 +146,11 @@ proc ::trunk_place {inst x y} {
   dict lappend ::trunk_blocked $site_y [list $site_x [expr { $site_x + $width }]]
 }
 
-# Creates a buffer driven from input_net, with an output net of its own name.
+# Creates a buffer driven from input_net. Its output net takes the buffer's name with _out, since a
+# net and a cell of one name break the written Verilog (run t12).
 proc ::trunk_buffer {block master name x y input_net} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -308,7 +309,7 @@ foreach half {0 1} {
         set band [lrange $registers $first [expr { $first + $band_size - 1 }]]
         set name clock_leaf_${index}_${half}_[expr { $first / $band_size }]
         set leaf_root [odb::dbInst_create $block $leaf_master $name]
-        set leaf_net [odb::dbNet_create $block $name]
+        set leaf_net [odb::dbNet_create $block ${name}_out]
         $leaf_net setSigType CLOCK
         [$leaf_root findITerm Y] connect $leaf_net
         ::trunk_place $leaf_root {*}[::trunk_group_center $band]
@@ -359,7 +360,7 @@ foreach net [concat $leaf_roots $gated_nets] {
   set gated [expr { [lsearch -exact $gated_nets $net] >= 0 }]
   set group_index 0
   foreach group [::trunk_groups [::trunk_sinks $net] $leaf_size [expr { $leaf_span * $dbu }] 4] {
-    set name [expr { $gated ? "clock_gated_leaf_$leaf_count" : "[$net getName]_$group_index" }]
+    set name [expr { $gated ? "clock_gated_leaf_$leaf_count" : "[string range [$net getName] 0 end-4]_$group_index" }]
     set leaf_net [::trunk_buffer $block $leaf_master $name {*}[::trunk_group_center $group] $net]
     foreach sink $group {
       set iterm [lindex $sink 0]

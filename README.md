@@ -24,8 +24,10 @@ Its verdict is `SIGNOFF OPEN`: 23 checks pass, and routing, IR drop,
 slack, clocks and electrical are open. Each miss is a row of
 `signoff/pending` with its figure (`runs/t10_routed.rst`), and the run's
 figures are in `runs/signoff.csv`, written by `signoff run --record`. Later commits
-change the floorplan and offer our own clock tree, so `make` on the present
-commit builds a block that has reached global routing only (run t12).
+change the floorplan and offer our own clock tree. Run t12 (a17c4dc with
+our own tree, from synthesis) routed with no router error and setup at
+-13.6 ps, but a naming fault of the tree script spoilt its netlist for
+sign-off, so it must be repeated with the fix (`runs/t10_routed.rst`).
 
 **RTL freeze** is declared at commit 23fb9c3. Run t8 measured 11,370 um2
 of standard cells after global routing (84,144 cells with 11,558 hold
