@@ -12,8 +12,8 @@ already handled. Two changed the architecture, giving each queue a request
 slot of its own in the arbiter (R17) and starting a disabled port's flow
 control again from zero at its next enable (R20). These two changes were
 then worked through as cases at the same level of detail. One weakness of
-R20 remains without a fix (R22). Every other finding except R15 was fixed
-in the plan or the specification.
+R20 (R22) was fixed in the RTL after its freeze. Every other finding except
+R15 was fixed in the plan or the specification.
 
 Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
 ``model/messages.m`` and ``model/pipeline.m``.
@@ -268,13 +268,15 @@ Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
        with no cell or with the first cell of a longer TLP. None of these
        comes, so the cut waits as long as that traffic lasts, and the port
        cannot become idle or be enabled again.
-     - minor
-     - None. The ingress has no flow control to pause the other ports, and
-       a second TLP end per cycle would need a second end path through the
-       queue table, the link write queue and the ordering counters. The
-       wait has no bound.
-     - no run (the ``retrain`` traffic has longer TLPs, whose first cells
-       let the cut through)
+     - serious
+     - No UpdateFC is sent for any port while a cut waits, and the held
+       updates go out round robin after the cut. The other ports run out of
+       the credits they have seen, which the committed space limits, so a
+       free slot comes. The TLP is cut at most 436 cycles after ``reg_ack``
+       rises for the disabling write (derived in the specification). A
+       second end path per cycle was not taken, because it would run through
+       the queue table, the link write queue and the ordering counters.
+     - ``cut_bound``
 
 One reviewer's report was cut off after its sixth finding, in the middle of
 a seventh on link entries. That finding is not recorded, because its case

@@ -303,8 +303,11 @@ disabled, and the reservation is added at the enable, so the first update of
 each queue carries exactly its reservation. The link layer keeps a port in
 flow-control initialization while it is disabled. A queue whose counters changed is marked, and the
 marked queues are sent round robin, one per cycle. Every change is sent
-within 12 x ``NUM_VC`` + 8 cycles, and several changes may be merged into one update. A
-disabled port sends none.
+within 12 x ``NUM_VC`` + 8 cycles, except while a cut waits after a port
+disable (see Port enable and pool settings). No update is sent for any port
+then, and the changes held back are sent within that many cycles after the
+cut. Several changes may be merged into one update. A disabled port sends
+none.
 
 Ordering
 --------
@@ -561,9 +564,13 @@ once its queues are empty. Its flow control then starts again at its next
 enable (see UpdateFC).
 
 The open TLP is cut with the port's next cell, or else in a cycle in which no
-cell arrives or the cell is the first of a TLP of two or more cells, because
-only one TLP can end per cycle. The port is not idle until then. While the
-other ports send one-cell TLPs back to back, this wait has no bound.
+other TLP ends, because only one TLP can end per cycle. The port is not idle until then. While the
+cut waits, no UpdateFC is sent for any port. The other ports can then only
+send TLPs within the credits they have already seen, and the committed space
+limits those, so the traffic that keeps the cut waiting runs out. The open
+TLP is therefore cut at most 436 ``clk_core`` cycles after ``reg_ack``
+rises for the write that cleared the bit (the specification derives the
+figure). The bound assumes that the other ports send no TLP that is dropped.
 
 The ``RES`` registers of a port are read only when the port is enabled, so
 a write to them takes effect at the port's next enable. A ``POOL_HDR`` or

@@ -509,17 +509,28 @@ the same way as when a new ``in_sop`` arrives on the port. It ends with the
 cells already written, is marked malformed, and leaves with ``xb_nullify``.
 The cut needs the TLP end at E3, and only one TLP can end per cycle. It is
 therefore made with the port's next cell at E2, which is dropped, or else in
-the first cycle with no cell at E2 or with a cell without ``in_eop`` on a
-port that has no TLP open (in practice the first cell of a longer TLP). A
-middle cell of another port's TLP does not free the slot. A cell of the port
+the first cycle whose cell at E2 ends no TLP: no cell, the first cell of a
+longer TLP, or a middle cell of a TLP open on an enabled port. A cell of the port
 that reaches E2 before the disable is written and belongs to the cut TLP,
 even if it is written at E3 in the cycle of the disable. The port's later
 cells find no open TLP and are dropped and counted, one count per cell. A
 posted TLP that is cut this way counts as an arrival in ``iqm_order``, like
-any other end of TLP. Note that while the other ports send one-cell TLPs back
-to back without an idle cycle, the cut waits, and the port does not become
-idle until it is made. The wait has no bound, and the Bowfell-IQM design
-review lists it as a known weakness.
+any other end of TLP. The port does not become idle until the cut is made.
+
+While the other ports send one-cell TLPs back to back, no free slot would
+come, so no UpdateFC is sent for any port while a cut waits. The ingress
+registers ``cut_waiting`` from its pending cuts, ``iqm_credit`` picks no
+marked queue while it is set, and the marks go out round robin after the cut.
+The other ports can then only spend credits already advertised. Only a cell
+that ends a TLP keeps E2 busy, and every TLP that ends holds a header credit
+in the committed space, whose 3040 quarter cells hold at most 434. The cut
+TLP holds at least one of them, so at most 433 cycles can be busy. The
+disable reaches E2 two cycles after the edge that writes ``PORT_ENABLE``, and
+the end is registered at E3 one edge after the free slot. The TLP is
+therefore cut at most 2 + 433 + 1 = 436 cycles after that edge, and
+``reg_ack`` rises later. The registered hold starts one cycle after the cut
+falls due, which adds nothing, because the last update already counts every
+TLP accepted before the disable reached E2.
 
 Cell budget
 ~~~~~~~~~~~

@@ -53,10 +53,12 @@ export IQM_CORE_MARGIN ?= 2.16
 export DIE_AREA = 0 0 $(shell echo "$(IQM_CORE_WIDTH) $(IQM_CORE_HEIGHT) $(IQM_CORE_MARGIN)" | awk '{ print $$1 + 2 * $$3, $$2 + 2 * $$3 }')
 export CORE_AREA = $(IQM_CORE_MARGIN) $(IQM_CORE_MARGIN) $(shell echo "$(IQM_CORE_WIDTH) $(IQM_CORE_HEIGHT) $(IQM_CORE_MARGIN)" | awk '{ print $$1 + $$3, $$2 + $$3 }')
 
-# The register-port strip leaves rows of 14 um beside the 2 um macro halo.
+# The register-port strip leaves rows of 14 um beside the 2 um macro halo. The control units
+# take about 7,800 um2 of cells and a slice about 550, so the control channel gets the width
+# that the slice channels do not need (runs t10 and fp14).
 export IQM_REGPORT_STRIP ?= 16.2
-export IQM_SLICE_CHANNEL ?= 26
-export IQM_CONTROL_CHANNEL ?= 50
+export IQM_SLICE_CHANNEL ?= 18
+export IQM_CONTROL_CHANNEL ?= 82
 export IQM_PIN_BAND ?= 4
 
 export FOOTPRINT_TCL = $(IQM_FLOW)/hooks/footprint.tcl
@@ -79,8 +81,9 @@ export POST_GLOBAL_PLACE_TCL = $(IQM_FLOW)/hooks/post_global_place.tcl
 # repairs both corners, since port budgets follow the mean clock arrival.
 export PRE_CTS_TCL = $(IQM_FLOW)/hooks/pre_cts.tcl
 # With IQM_CLOCK_TRUNK = 1 the register tree is built stage by stage by our own script, with the
-# builder left only the register port clock (runs t11). Off until a routed run has confirmed it.
-export IQM_CLOCK_TRUNK ?= 0
+# builder left only the register port clock (runs t11 and t12). IQM_CLOCK_TRUNK = 0 gives the
+# builder's tree of run t10.
+export IQM_CLOCK_TRUNK ?= 1
 export POST_CTS_TCL ?= $(IQM_FLOW)/hooks/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16

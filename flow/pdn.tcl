@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # About 350 mA flows at 3.4 W/mm2, so the pitches are set from the drop budget
 # rather than taken from the stock grid. VDD and VSS straps alternate at half
 # the pitch. Widths are values of the layers' width tables, and on M5 to M7,
-# which also carry signals, the straps take 9 to 16% of the tracks.
+# which also carry signals, the straps take 9 to 16% of the tracks. M8 and M9
+# carry no signals, so their straps are as wide as the layers allow (2 um) at
+# half the pitch of run t10, whose drop of 3.3% sat in these two thin layers.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +24,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 2.16
 
 # Via pitches on M6 to M7 and M8 to M9 keep the cuts at the deck's spacing,
 # which is wider than the technology LEF's there.

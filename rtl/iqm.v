@@ -175,6 +175,7 @@ module iqm #(
     wire  [5:0] accept_queue;
     wire  [8:0] accept_data;
     wire  [3:0] port_active;
+    wire        cut_waiting;
     wire  [3:0] stamp_pv;
     wire        stamp_relaxed;
     wire        stamp_id_based;
@@ -223,6 +224,7 @@ module iqm #(
         .accept_queue      (accept_queue),
         .accept_data       (accept_data),
         .port_active       (port_active),
+        .cut_waiting       (cut_waiting),
         .stamp_pv          (stamp_pv),
         .stamp_relaxed     (stamp_relaxed),
         .stamp_id_based    (stamp_id_based),
@@ -276,6 +278,7 @@ module iqm #(
         .accept_queue     (accept_queue),
         .accept_data      (accept_data),
         .port_active      (port_active),
+        .cut_waiting      (cut_waiting),
         .port_busy        (port_busy),
         .release_valid    (release_valid),
         .release_queue    (release_queue),

@@ -29,6 +29,7 @@ module iqm_credit #(
     input      [5:0]            accept_queue,
     input      [8:0]            accept_data,
     input      [3:0]            port_active,
+    input                       cut_waiting,
 
     // storage
     input      [3:0]            port_busy,
@@ -655,9 +656,11 @@ module iqm_credit #(
     reg  [NUM_QUEUES-1:0] pick_clear;
     integer               i;
 
+    // Nothing is picked while the ingress waits to cut a disabled port's TLP.
+    // The marks stay set and go out in the usual order after the cut.
     always @* begin
         for (i = 0; i < NUM_QUEUES; i = i + 1) begin
-            eligible[i] = marked[i] & port_on[queue_port(i[5:0])];
+            eligible[i] = marked[i] & port_on[queue_port(i[5:0])] & ~cut_waiting;
         end
         pick_index = 6'd0;
         for (i = NUM_QUEUES - 1; i >= 0; i = i - 1) begin

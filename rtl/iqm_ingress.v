@@ -4,7 +4,8 @@
 // register the write command, the end of a TLP and the credit take. A TLP is
 // accepted or dropped whole at its first cell, and its later cells are counted
 // against the header so that a malformed TLP never holds more cells than its credits.
-// A TLP left open by a port disable is cut in the next free end slot.
+// A TLP left open by a port disable is cut in the next free end slot. While it
+// waits, the credit unit sends no UpdateFC, which bounds the wait.
 module iqm_ingress #(
     parameter NUM_VC = 1
 ) (
@@ -47,6 +48,7 @@ module iqm_ingress #(
     output reg [5:0]  accept_queue,
     output reg [8:0]  accept_data,
     output     [3:0]  port_active,
+    output reg        cut_waiting,
 
     // ordering stamp, answered within the cycle
     output     [3:0]  stamp_pv,
@@ -205,13 +207,24 @@ module iqm_ingress #(
     // else in a cycle whose E2 cell cannot end a TLP, since one end fits per cycle.
     // A first cell on that port ends it through start_cut.
     wire [3:0] cut_pending = context_open & ~port_enabled;
-    wire       slot_free = ~valid2 | (~eop2 & ~open_now);
+    wire       slot_free = ~valid2 | (~eop2 & ~(open_now & (sop2 | ~enabled_now)));
     wire       cut_idle = slot_free & (|cut_pending);
     wire [1:0] cut_port = cut_pending[0] ? 2'd0 :
                           cut_pending[1] ? 2'd1 :
                           cut_pending[2] ? 2'd2 :
                           2'd3;
     wire [1:0] context_port = cut_idle ? cut_port : port2;
+
+    // UpdateFC is held from the cycle after a cut falls due, so the other ports
+    // can only spend credits they have already seen and a free slot must come.
+    // Registered to keep the cut logic out of the UpdateFC pick (up to 36 wide).
+    always @(posedge clk) begin
+        if (core_reset) begin
+            cut_waiting <= 1'b0;
+        end else begin
+            cut_waiting <= |cut_pending;
+        end
+    end
 
     // end of TLP
     wire end_single = accept & eop2;
