@@ -30,3 +30,12 @@ set scan_inputs [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_inputs]} {
     set_max_delay 10000 -to $scan_inputs
 }
+
+# macro inputs
+# Hold at the macro inputs came out up to 28 ps worse in sign-off than in the flow's estimate (run
+# t10), against about 11 ps at the registers, so the flow repairs them with 10 ps more uncertainty.
+# Their clock pins exist on the tree only after the post-tree hook has hung them there.
+set macro_clock_pins [get_pins -quiet {*.u_ram/clk *.u_ram/wclk *.u_ram/rclk}]
+if {[llength $macro_clock_pins]} {
+    set_clock_uncertainty -hold 18 $macro_clock_pins
+}

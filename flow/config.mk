@@ -95,7 +95,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQM_FLOW)/hooks/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Timing repair (ps)
-export HOLD_SLACK_MARGIN = 20
+# On run t10, near the margin the flow's hold slack was at most 11 ps above sign-off's for 99% of
+# register endpoints, and the macro inputs up to 28 ps, which the flow constraints cover with a
+# larger hold uncertainty on the macro clock pins. Re-running the repair of that run at 10 ps
+# instead of 20 gave 4,800 hold buffers instead of 11,550. The repair after detailed routing mends
+# the few that the estimate misses.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Final report
