@@ -40,10 +40,10 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=order,stamp_wrap,stamp_mark",
-      "+test=credits,retrain",
+      "+test=credits,retrain,cut_bound",
       "+test=reqcredit,cascade",
       "+test=errors,prefix",
-      "+test=stream,grant_backlog",
+      "+test=stream,grant_backlog,request_timing",
       "+test=core_reset",
       "+test=reg_reset,both_reset",
       "+test=registers",

@@ -162,6 +162,11 @@ of 0x012 (second 0x1A0, last 0x014) and the middle entries of 0x1A0 (next
 last-cell entry when the next TLP of the queue has been written. The egress
 takes 0x012, 0x1A0 and 0x014 from the descriptor and reads two middle entries.
 
+The chase reads only the link macro of its cell's bank, while a walker read,
+whose enables wait for neither its address nor its bank, reads every link
+macro that the chase leaves free. At any edge no link macro is read, one is
+read for the chase, or all four are read.
+
 The link macros carry no check bits, so a flipped bit in a stored entry is
 not detected. It can send the cells of another TLP or free a cell twice. The
 entries fill the 64-bit words, so check bits would need a second macro in
@@ -764,6 +769,12 @@ because the descriptor gives the first, second and last cells. The walker
 needs at most two reads per TLP, so a single busy queue stays at line
 rate. A queue of one-cell TLPs needs one walker read per cycle, and the chase
 then reads nothing.
+
+For example, take a posted queue that alone holds TLPs, and TLPs A, B and C
+that end on it with their ``in_eop`` in cycles 0, 1 and 1 + k, where B and C
+have one cell and k is 1 to 4. A is requested on ``arb_req_valid`` in cycle
+8. B waits for the read of the entry that links C, so it is requested in
+cycle 8 + k, 7 cycles after the ``in_eop`` of C, and C follows in cycle 9 + k.
 
 Errors
 ------

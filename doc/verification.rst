@@ -75,6 +75,12 @@ Borrowed credits only add to that. After every drain, the same time after
 the last cell, each queue must have allocated exactly its reservation plus
 the credits of every TLP it stored, and ``FREE_CELLS`` must read 1024.
 
+While a disabled port's open TLP waits to be cut, the block sends no
+UpdateFC. From the start of such a disable write, the bench therefore holds
+every update deadline until the cut TLP is requested, or at the latest 436
+cycles after ``reg_ack`` rose, and then allows the same 12 x ``NUM_VC`` + 24
+cycles again.
+
 The request monitor places every request as the interface requires of the
 arbiter. A request goes into its queue's own slot when the queue has no
 requested and ungranted TLP, counting a grant of the same cycle as earlier,
@@ -91,6 +97,13 @@ register port is checked for ``reg_ack`` within 12 ``clk_reg`` cycles and for
 ``reg_rdata`` holding between reads. Counters are read and compared at the
 end of every phase, then cleared.
 
+The model of the link macro checks a rule of the specification at the pins
+of the four link macros. At every rising edge no link macro is read, one is
+read for the chase, or all four are read for the walker, so an edge that
+reads two or three of them stops the run with ``$error``. The count is shared
+by the four instances, which needs SystemVerilog, so the check is left out
+when the reset simulation reads the model as Verilog-2005.
+
 Runs
 ----
 
@@ -102,7 +115,7 @@ read again, so it checks what it checks when it runs alone. A run ends with
 ``BENCH PASS`` only if every test in it passed, and otherwise with
 ``BENCH FAIL``, the name of the failing test and its first error. Each run
 prints ``grant_latency_cycles`` once, as the worst over its tests. The
-twelve runs together take about 9 s of Verilator time on the RTL at
+twelve runs together take about 10 s of Verilator time on the RTL at
 ``NUM_VC`` 1.
 
 .. list-table::
@@ -157,7 +170,7 @@ twelve runs together take about 9 s of Verilator time on the RTL at
        requested before the 96th grant, and must be requested within 64
        cycles of it.
      - R21
-   * - ``+test=credits,retrain``
+   * - ``+test=credits,retrain,cut_bound``
      - ``credits``
      - Two-cell TLPs with ECRC at the largest pool until the credits run out
        (committed space 3029 to 3040 quarter cells, stored cells at most 760,
@@ -175,6 +188,17 @@ twelve runs together take about 9 s of Verilator time on the RTL at
        and a stray cell of the port are dropped, and after the enable each
        queue's first UpdateFC carries exactly its reservation, which the
        partner then uses up without a flow-control error.
+     -
+   * -
+     - ``cut_bound``
+     - Ports 1 and then 3 disabled in the middle of an 8-cell posted TLP
+       while the other three ports send one-cell TLPs without payload back
+       to back, every cycle, on reservations of 44 header credits. No
+       UpdateFC may come from the rise of ``reg_ack`` to the first cycle in
+       which no TLP ends, and the cut TLP must be requested in its queue
+       within 436 + 8 + 12 x ``NUM_VC`` cycles of that rise (see below). The
+       stream must go on after the cut, and the cut TLP leaves nullified
+       and counted.
      -
    * - ``+test=reqcredit,cascade``
      - ``reqcredit``
@@ -208,7 +232,7 @@ twelve runs together take about 9 s of Verilator time on the RTL at
        or one DW past it (1 to 2, up to 13, and 64 to 65 cells), then five
        prefixes on every kind, which must be dropped and counted.
      -
-   * - ``+test=stream,grant_backlog``
+   * - ``+test=stream,grant_backlog,request_timing``
      - ``stream``
      - One queue of back-to-back 1-cell, 2-cell and 5-cell TLPs, each
        measured, and grant latency probes up to 65 cells.
@@ -219,6 +243,13 @@ twelve runs together take about 9 s of Verilator time on the RTL at
        three ports, which the arbiter grants as soon as they are requested,
        in three rounds. The TLPs requested and not started must reach and
        never pass the 36 descriptors.
+     -
+   * -
+     - ``request_timing``
+     - The request cycles that the specification gives for TLPs A, B and C
+       on a posted queue that alone holds TLPs, with their ``in_eop`` in
+       cycles 0, 1 and 1 + k. Every port, A of one to three cells, and k
+       from 1 to 4, so B waits for the entry that links C.
      -
    * - ``+test=core_reset``
      - ``core_reset``
@@ -293,10 +324,33 @@ block.
 * ``FREE_CELLS`` counts every cell that holds no stored TLP, so it reads
   exactly 1024 less the stored cells while nothing moves.
 
-One position is not on the safe side. The specification gives no time from a
+Two positions are not on the safe side. The specification gives no time from a
 TLP's last cell to its cells being freed, and the bench allows 16 cycles for
 it in the UpdateFC bound. A block that frees later than that fails the bench
 although the specification allows it.
+
+The cut of a disabled port's open TLP is not seen at the pins, so
+``cut_bound`` takes the request of the cut TLP on ``arb_req_valid``, with
+its queue on ``arb_req_queue``, as the sign of the cut. It allows the 436
+cycles of the interface specification from the rise of ``reg_ack``, the 8
+cycles from the end of a TLP to its eligibility, and 12 x ``NUM_VC`` cycles
+for one turn of the request round robin, 456 cycles in all at ``NUM_VC`` 1.
+The interface specification names the round robin but gives it no time, so a
+block that requests later after eligibility fails this check although it may
+have cut in time. The TLP is cut only once a cycle comes in which no other TLP
+ends, so until the first cycle without a cell the stream of one-cell TLPs
+keeps it open, and any UpdateFC in that stretch fails.
+
+On the RTL before the bound (af5e38b), ``+test=credits,retrain,cut_bound``
+fails with its first error::
+
+    BENCH FAIL cut_bound: UpdateFC of port 0 VC 0 type 0 0 cycles after reg_ack rose for the disable of port 1, whose TLP is still open
+
+With ``+max_errors`` set high the run goes on, the stream never pauses, and
+the cut TLPs of ports 1 and 3 are requested 5,015 and 5,013 cycles after
+``reg_ack``, once the stream stops. On the RTL with the bound (ff5adc8) the
+first cycle without a cell comes 355 and 351 cycles after ``reg_ack``, and
+the cut TLPs are requested after 364 and 358 cycles.
 
 Revision B
 ----------
@@ -330,43 +384,43 @@ the sign-off checks are listed in ``signoff/pending``.
 Mutants
 -------
 
-The sign-off mutant draw (seed 0) caught 29 of 30 over all modules and 19 of
-20 in control logic, both above the bars. The rounds of ``stamp_wrap`` on
-every port and the TLPs behind its held ones, ``stamp_mark`` and
-``bank_fill`` were written for four mutants that the same draw left alive
-with the earlier bench: the boundary pulse of port 1 held in reset, the skip
-count of one completion queue kept one request too long, a mark of one
-non-posted queue moved a boundary early, and the find-first of bank 0 above
-cell 223. Each was seen to fail one of those runs. Two mutants survive, and
-no test at the ports can tell them from the design:
+The sign-off mutant draw (seed 0) caught 30 of 30 over all modules and 20 of
+20 in control logic, on the RTL of ff5adc8 with the bench of the runs above.
+The rounds of ``stamp_wrap`` on every port and the TLPs behind its held ones,
+``stamp_mark`` and ``bank_fill`` were written for four mutants that the same
+draw left alive with an earlier bench: the boundary pulse of port 1 held in
+reset, the skip count of one completion queue kept one request too long, a
+mark of one non-posted queue moved a boundary early, and the find-first of
+bank 0 above cell 223. Each was seen to fail one of those runs. Two more
+survived until the link macro check and ``request_timing`` were added,
+because their requests, grants, updates and crossbar cells were ones that the
+interface specification allows:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no test sees it
+     - What it changes
+     - What catches it
    * - ``u_link.u_bank1.read_enable`` stuck at 1
-     - It adds reads of link bank 1 in cycles in which neither the egress
-       chase nor the walker reads that bank. Each reader takes a bank's
-       output only in the cycle after its own read of it, at the same
-       address in both designs, and a read writes nothing. The chase takes
-       it only after a chase read of the bank, and the walker only after a
-       read of its own that the chase did not displace. The requests,
-       grants, updates and crossbar cells of all twelve runs are the same,
-       cycle for cycle.
+     - Link bank 1 is also read in cycles in which the walker does not read.
+       Each reader takes only the word of its own read in the cycle after,
+       so the ports see nothing.
+     - In a cycle in which the chase alone reads another bank, two link
+       macros are read, which the link macro model rejects. Ten of the
+       twelve runs fail, all but ``order,stamp_wrap,stamp_mark`` and
+       ``linked_free,bank_fill``.
    * - ``u_request.served_stored_pair`` stuck at 1
-     - It adds a check cycle for a queue whose next TLP is a one-cell TLP
-       with a third TLP stored behind it but not yet eligible, and only when
-       no other queue is picked. The check cannot request, because it fires
-       only for the last unrequested TLP of a queue, and this one has two.
-       The queue cannot be picked in that cycle, so when the third TLP has
-       just become eligible, its next request comes one cycle later and
-       another queue's may come one cycle earlier. On this mutant the runs
-       move some requests by a cycle and pass with the same throughput and
-       latency figures. The interface fixes the cycle in which a TLP
-       becomes eligible only to within 8 cycles of its ``in_eop``, and gives
-       no time from eligibility to request, so the shifted order and times
-       are ones it allows.
+     - After the request of a TLP whose follower has one cell and is not the
+       last of its queue, the queue is served once more for nothing, so it
+       cannot be picked in the next cycle. When the third TLP has just
+       become eligible, the follower is requested a cycle late.
+     - ``request_timing`` with k = 2, where B is requested in cycle 11
+       instead of 10. The reference model gives the cycles of the
+       specification (``python3 model/iqm_ref.py --self-test``).
+
+Both were also built by hand, with the signal tied to 1 in a copy of the RTL,
+and seen to fail as above, while every run passes on the RTL itself.
 
 Own checks
 ----------

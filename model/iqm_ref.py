@@ -306,6 +306,7 @@ class Model:
             passes = (tlp["class"] == COMPLETION and tlp["relaxed"]) or ido_pass
             tlp["stamp"] = self.grants[pv] if passes else self.arrivals[pv]
             tlp["must_follow"] = [] if passes else list(self.posted_waiting(pv))
+        tlp["end"] = self.cycle
         tlp["eligible"] = self.cycle + self.eligible_delay
         self.queues[tlp["queue"]].pending.append(tlp)
 
@@ -339,6 +340,8 @@ class Model:
             own_slot = queue.requested == 0
             if tlp["eligible"] > self.cycle or not (own_slot or self.request_credits[tlp_class]):
                 continue
+            if self.waits_for_link(queue, tlp):
+                continue
             if tlp_class != POSTED and not queue.released:
                 continue
             queue.released = False
@@ -349,6 +352,15 @@ class Model:
             self.requests.append({"cycle": self.cycle, "queue": queue_index, "tlp": tlp["number"]})
             self.round_robin = queue_index
             return
+
+    def waits_for_link(self, queue, tlp):
+        # A TLP whose follower ended at least 4 cycles ago is requested once the
+        # entry that links the follower has been read, 7 cycles after its end.
+        index = queue.pending.index(tlp)
+        if index + 1 == len(queue.pending):
+            return False
+        follower = queue.pending[index + 1]
+        return follower["end"] <= self.cycle - 4 and self.cycle < follower["end"] + 7
 
     def arbiter_holds(self, tlp_class):
         hold_until = {int(key): value for key, value in self.arbiter.get("hold_until", {}).items()}
@@ -455,7 +467,9 @@ def run(description):
     or "random", seed). The interface fixes no cycle for eligibility or
     release, so the model takes the longest eligibility (8) and a release one
     cycle after the last cell. Borrow decisions that race a release can differ
-    from the RTL, and the counters at quiescence cannot.
+    from the RTL, and the counters at quiescence cannot. A TLP waits for the
+    entry that links the next TLP of its queue, which gives the request cycles
+    of the specification's example of a posted queue alone.
     """
     return simulate(description).results()
 
@@ -581,6 +595,13 @@ def self_test():
     expect("stamp alone would hold it", stamp_held(0, posted % 256, 60), True)
     expect("relaxed completion requested during the posted hold", cycle < 400, True)
     expect("every TLP leaves", (len(model.grant_log), model.free_cells), (271, 1024))
+
+    # A posted queue alone: B waits for the entry that links C
+    for gap in range(1, 5):
+        model = simulate({"num_vc": 1, "tlps": [{"port": 2, "kind": "MWr", "length": 20, "seed": 70},
+                                                {"port": 2, "kind": "MWr", "length": 4, "seed": 71},
+                                                {"port": 2, "kind": "MWr", "length": 4, "seed": 72, "cycle": 2 + gap}]})
+        expect(f"requests with C {gap} cycles after B", [entry["cycle"] for entry in model.requests], [9, 9 + gap, 10 + gap])
 
     for failure in failures:
         print("FAIL", failure)

@@ -26,6 +26,8 @@ module iqm_tb;
   localparam real SKEW_NS = 0.1;
 
   localparam int COMMIT_LIMIT = 3040;
+  // Cycles from the rise of reg_ack for a disable to the cut of the port's open TLP
+  localparam int CUT_LIMIT = 436;
   // Cycles the bench allows from a TLP's last cell on the crossbar to its
   // cells being freed, on top of the UpdateFC bound of 12 x NUM_VC + 8
   localparam int FREE_CYCLES = 16;
@@ -94,6 +96,7 @@ module iqm_tb;
     int grant_offset;
     int arrival_grants;
     longint free_since;
+    longint not_before;
   endclass
 
   // Run settings
@@ -222,6 +225,20 @@ module iqm_tb;
   int port_idle_pct[4];
   int ingress_first = -1;
 
+  // Open TLP cut by its port's disable. Until the cut no UpdateFC is sent,
+  // so the update deadlines wait for it.
+  Tlp cut_tlp;
+  longint cut_ack = -1;
+  longint ack_rise_cycle = 0;
+  bit cut_bound_on = 0;
+  int cut_request_limit = 0;
+  bit fc_frozen = 0;
+  longint fc_resume = -1000;
+  bit freeze_arm = 0;
+  bit freeze_watch = 0;
+  longint freeze_end = 0;
+  longint ingress_idle_cycles = 0;
+
   // Injection expected on the next stored cell
   int inject_mode = 0;
   int inject_word = 0;
@@ -317,6 +334,7 @@ module iqm_tb;
   int prof_cells = 0;
   int prof_ecrc2 = 0;
   int prof_dense = 0;
+  int prof_single = 0;
 
   // Register port
   bit reg_busy = 0;
@@ -465,6 +483,7 @@ module iqm_tb;
     t.grant_offset = 0;
     t.arrival_grants = 0;
     t.free_since = 0;
+    t.not_before = 0;
     return t;
   endfunction
 
@@ -589,6 +608,17 @@ module iqm_tb;
       if (res_data[q] >= 250) return build_tlp(port, tc, KIND_MWR, 1000, 1, 1, 4, 0, 0, rid, 6'(rand32()));
       return build_tlp(port, tc, KIND_MWR, 8, 1, 1, 4, 0, 0, rid, 6'(rand32()));
     end
+    if (prof_single > 0) begin
+      // one-cell TLPs, without payload when the queue has no data credits to spare
+      len = (max_dc < 4) ? 4 * max_dc : 13;
+      case (cls)
+        0: return (len == 0) ? build_tlp(port, tc, KIND_MSG, 0, 1, 0, 0, 0, 0, rid, 6'(rand32()))
+                             : build_tlp(port, tc, KIND_MWR, urange(1, len), 0, 0, 0, 0, 0, rid, 6'(rand32()));
+        1: return build_tlp(port, tc, KIND_MRD, urange(1, 1024), 0, 0, 0, 0, 0, rid, 6'(rand32()));
+        default: return (len == 0 || chance(50)) ? build_tlp(port, tc, KIND_CPL, urange(0, 1023), 0, 0, 0, 0, 0, rid, 6'(rand32()))
+                                                 : build_tlp(port, tc, KIND_CPLD, urange(1, len), 0, 0, 0, 0, 0, rid, 6'(rand32()));
+      endcase
+    end
     if (prof_ecrc2 > 0) begin
       // two-cell TLPs with ECRC, the worst cells for their credits
       case (cls)
@@ -657,7 +687,7 @@ module iqm_tb;
   function automatic bit port_ready(int p);
     if (port_paused[p]) return 0;
     if (cur[p] != null) return 1;
-    if (direct[p].size() > 0) return credit_ok(direct[p][0]);
+    if (direct[p].size() > 0) return direct[p][0].not_before <= cycle && credit_ok(direct[p][0]);
     return pick_queue(p) >= 0;
   endfunction
 
@@ -799,7 +829,7 @@ module iqm_tb;
     end
     if (core_in_reset || !ingress_on || num_vc == 0 ||
         (chance(ingress_idle_pct) && !(ingress_first >= 0 && port_ready(ingress_first)))) begin
-      drive_idle();
+      drive_ingress_idle();
       return;
     end
     for (int i = 0; i < 4; i++) begin
@@ -807,12 +837,27 @@ module iqm_tb;
       if (port_ready(i)) ready.push_back(i);
     end
     if (ready.size() == 0) begin
-      drive_idle();
+      drive_ingress_idle();
       return;
     end
     p = ready[urange(0, ready.size() - 1)];
     foreach (ready[i]) if (ready[i] == ingress_first) p = ingress_first;
     send_cell(p);
+
+    // A cell that ends no TLP, or a cell of the cut port, lets the cut be made
+    if (freeze_watch && (p == cut_tlp.port || cur[p] != null || open_cut[p] != null)) stop_freeze_watch();
+  endtask
+
+  task automatic drive_ingress_idle();
+    drive_idle();
+    if (bench_started && !core_in_reset) ingress_idle_cycles++;
+    if (freeze_watch) stop_freeze_watch();
+  endtask
+
+  task automatic stop_freeze_watch();
+    freeze_watch = 0;
+    freeze_end = cycle;
+    if (verbose) $display("TRACE %0d first cycle in which the cut can be made", cycle + 1);
   endtask
 
   // UpdateFC monitor
@@ -877,6 +922,9 @@ module iqm_tb;
     end
     if (fc_valid) begin
       if (verbose) $display("TRACE %0d fc port %0d vc %0d type %0d hdr %0d data %0d", cycle, fc_port, fc_vc, fc_type, fc_hdr, fc_data);
+      if (freeze_watch)
+        fail($sformatf("UpdateFC of port %0d VC %0d type %0d %0d cycles after reg_ack rose for the disable of port %0d, whose TLP is still open",
+                       fc_port, fc_vc, fc_type, cycle - cut_ack, cut_tlp.port));
       if (num_vc == 0) raw_updates.push_back({fc_port, fc_vc, fc_type, fc_hdr, fc_data, 16'd0});
       else process_update(fc_port, fc_vc, fc_type, fc_hdr, fc_data);
       fc_last = {fc_hdr, fc_data};
@@ -891,6 +939,7 @@ module iqm_tb;
 
   task automatic check_updates_due();
     int q;
+    if (fc_frozen || cycle < fc_resume + fc_delay_limit) return;
     while (due_cycle.size() > 0 && due_cycle[0] <= cycle) begin
       q = due_queue[0];
       if (due_epoch[0] == epoch[q] && fc_seen[q] && fc_allowed[queue_port(q)] &&
@@ -974,6 +1023,7 @@ module iqm_tb;
                        describe(t), arb_req_dest, arb_req_cells, t.dest, t.out_cells));
       if (cls != 0) check_order(t);
       t.req_cycle = cycle;
+      if (t == cut_tlp) check_cut_request(t);
       t.arb_ready = cycle + urange(0, grant_delay_max);
       requested_q[q].push_back(t);
       req_last = {arb_req_queue, arb_req_dest, arb_req_cells};
@@ -983,6 +1033,41 @@ module iqm_tb;
     end
     for (int c = 0; c < 3; c++) if (arb_req_credit[c] && outstanding[c] > 0) outstanding[c]--;
   endtask
+
+  // The cut must come within CUT_LIMIT cycles of the rise of reg_ack, and the
+  // bench sees it when the cut TLP is requested.
+  task automatic check_cut_request(Tlp t);
+    longint latency = cycle - cut_ack;
+    $display("INFO %s: the TLP cut from port %0d was requested %0d cycles after reg_ack rose for the disable",
+             test_name, t.port, latency);
+    if (cut_bound_on && latency > cut_request_limit)
+      fail($sformatf("%s: %s, cut by the disable of its port, was requested %0d cycles after reg_ack rose, more than %0d",
+                     test_name, describe(t), latency, cut_request_limit));
+    cut_bound_on = 0;
+  endtask
+
+  task automatic watch_cut();
+    if (cut_tlp == null || cut_ack < 0) return;
+    if (fc_frozen && (cut_tlp.req_cycle != 0 || cycle >= cut_ack + CUT_LIMIT)) begin
+      fc_frozen = 0;
+      fc_resume = cycle;
+    end
+    if (cut_bound_on && cut_tlp.req_cycle == 0 && cycle > cut_ack + cut_request_limit) begin
+      fail($sformatf("%s: %s, cut by the disable of its port, was not requested within %0d cycles of the rise of reg_ack",
+                     test_name, describe(cut_tlp), cut_request_limit));
+      cut_bound_on = 0;
+    end
+  endtask
+
+  // Rise of reg_ack, in core cycles
+  always @(posedge reg_ack) begin
+    ack_rise_cycle = cycle;
+    if (freeze_arm) begin
+      freeze_arm = 0;
+      freeze_watch = 1;
+      cut_ack = cycle;
+    end
+  end
 
   // Ordering on the crossbar: a non-posted or completion TLP that may not pass
   // leaves after every posted TLP of its port and VC that ended before it
@@ -1237,6 +1322,7 @@ module iqm_tb;
     if (bench_started && !core_in_reset) begin
       check_after_reset();
       monitor_requests();
+      watch_cut();
       monitor_crossbar();
       monitor_descriptors();
       check_hold_bound();
@@ -1260,6 +1346,16 @@ module iqm_tb;
     end
     if (!reg_in_reset && bench_started && $isunknown(reg_ack)) fail("reg_ack is unknown");
   end
+
+  function automatic void clear_cut();
+    cut_tlp = null;
+    cut_ack = -1;
+    cut_bound_on = 0;
+    fc_frozen = 0;
+    fc_resume = -1000;
+    freeze_arm = 0;
+    freeze_watch = 0;
+  endfunction
 
   function automatic void clear_due();
     due_cycle.delete();
@@ -1325,6 +1421,8 @@ module iqm_tb;
       posted_grants[i] = 0;
       held_ring[i] = 0;
     end
+
+    clear_cut();
 
     // scoreboard and monitors
     xb_cur = null;
@@ -1565,6 +1663,22 @@ module iqm_tb;
       reg_write(ADDR_PORT_ENABLE, {28'h0, value});
       for (int p = 0; p < 4; p++) if (!value[p]) fc_allowed[p] = 0;
       port_enable_reg = value;
+      if (cut_tlp != null && cut_ack < 0) cut_ack = ack_rise_cycle;
+    endtask
+
+    // A disable ends the port's open TLP with the cells it has
+    task automatic disable_open_port(input int port);
+      Tlp t = cur[port];
+      t.malformed = 1;
+      t.nullify = 1;
+      set_out_cells(t, cur_index[port]);
+      cur[port] = null;
+      port_paused[port] = 0;
+      finalize(t, cycle);
+      cut_tlp = t;
+      cut_ack = -1;
+      fc_frozen = 1;
+      set_port_enable(port_enable_reg & ~(4'b0001 << port));
     endtask
 
     task automatic wait_idle_status(input logic [3:0] ports, input string where);
@@ -1653,6 +1767,7 @@ module iqm_tb;
       prof_cells = 0;
       prof_ecrc2 = 0;
       prof_dense = 0;
+      prof_single = 0;
       gen_depth = 2;
       for (int q = 0; q < 64; q++) queue_weight[q] = 10;
       for (int p = 0; p < 4; p++) port_idle_pct[p] = 0;
@@ -1739,6 +1854,7 @@ module iqm_tb;
       end
       stale_grants.delete();
       clear_due();
+      clear_cut();
       port_enable_reg = 4'hF;
       pool_hdr = 64;
       pool_data = 512;
@@ -3178,14 +3294,8 @@ module iqm_tb;
         for (int k = 0; k < num_queues; k++) if (queue_port(k) == 1) pend[k].delete();
 
         // disabled: the open TLP ends with its cells, malformed
-        t.malformed = 1;
-        t.nullify = 1;
-        set_out_cells(t, cut_at[r]);
-        cur[1] = null;
-        port_paused[1] = 0;
-        finalize(t, cycle);
         for (int p = 0; p < 4; p++) others_before[p] = port_tlps_out[p];
-        set_port_enable(4'hD);
+        disable_open_port(1);
 
         // later cells of the port are dropped
         for (int i = 0; i < 3; i++) begin
@@ -3225,6 +3335,130 @@ module iqm_tb;
       gen_on = 0;
       drain("retrain");
       check_counters("retrain");
+    endtask
+
+    // A port is disabled in the middle of a TLP while the other three send
+    // one-cell TLPs back to back, so no cycle would let the cut be made. The
+    // block must withhold UpdateFC until the partner runs out of credits, cut
+    // the TLP within the bound, and let the stream go on.
+    task automatic test_cut_bound();
+      int hdr[64];
+      int data[64];
+      int victims[2] = '{1, 3};
+      int cut_at[2] = '{3, 1};
+      int victim;
+      Tlp t;
+      longint start;
+      longint idle_before;
+      longint in_before;
+      longint others_before[4];
+      set_tc_maps_spread();
+      for (int round = 0; round < 2; round++) begin
+        victim = victims[round];
+        // Reservations of 44 header credits without data leave the partner
+        // about 400 credits to spend when the updates stop, near the bound.
+        for (int q = 0; q < 64; q++) begin
+          hdr[q] = (queue_port(q) == victim) ? 1 : 44 / num_vc;
+          data[q] = (q == qnum(victim, 0, 0)) ? DEFAULT_RES_DATA : 0;
+        end
+        reconfigure(hdr, data, 1023, 4095);
+        arbiter_default();
+        profile_default();
+        prof_single = 1;
+        prof_max_dc = 0;
+        gen_depth = 4;
+        gen_all(0);
+        for (int q = 0; q < num_queues; q++) gen_queue[q] = queue_port(q) != victim;
+        ingress_idle_pct = 0;
+        gen_budget = 1000000;
+        gen_on = 1;
+
+        // the stream runs without a gap before the disable
+        wait_cycles(300);
+        idle_before = ingress_idle_cycles;
+        wait_cycles(300);
+        if (ingress_idle_cycles != idle_before)
+          fail($sformatf("cut_bound: bench error, the three ports left %0d cycles without a cell", ingress_idle_cycles - idle_before));
+
+        // an 8-cell TLP stops after a few cells
+        t = build_tlp(victim, pick_tc(victim, 0), KIND_MWR, urange(110, 120), 0, 0, 0, 0, 0, 16'h0100, 6'd12);
+        if (t.cells != 8) fail("bench error: cut TLP size");
+        t.pause_after = cut_at[round];
+        send_direct(t);
+        start = cycle;
+        while (!port_paused[victim] && cycle - start < 5000) @(posedge clk_core);
+        if (!port_paused[victim]) fail($sformatf("cut_bound: %s was not sent", describe(t)));
+
+        // disabled while the others stream on
+        cut_request_limit = CUT_LIMIT + 8 + 12 * num_vc;
+        cut_bound_on = 1;
+        freeze_arm = 1;
+        idle_before = ingress_idle_cycles;
+        disable_open_port(victim);
+        while (cycle < cut_ack + 3000) @(posedge clk_core);
+        if (freeze_watch) $display("INFO cut_bound: port %0d disabled, no cycle without a cell in the 3000 cycles after reg_ack", victim);
+        else $display("INFO cut_bound: port %0d disabled, first cycle without a cell %0d cycles after reg_ack, %0d such cycles in the 3000",
+                      victim, freeze_end + 1 - cut_ack, ingress_idle_cycles - idle_before);
+
+        // the stream goes on after the cut
+        for (int p = 0; p < 4; p++) others_before[p] = port_tlps_out[p];
+        in_before = cells_in;
+        idle_before = ingress_idle_cycles;
+        wait_cycles(2000);
+        $display("INFO cut_bound: %0d cells in and %0d cycles without a cell in the next 2000 cycles",
+                 cells_in - in_before, ingress_idle_cycles - idle_before);
+        for (int p = 0; p < 4; p++)
+          if (p != victim && port_tlps_out[p] - others_before[p] < 200)
+            fail($sformatf("cut_bound: port %0d sent only %0d TLPs in the 2000 cycles from 3000 cycles after reg_ack",
+                           p, port_tlps_out[p] - others_before[p]));
+        gen_on = 0;
+        for (int q = 0; q < num_queues; q++) pend[q].delete();
+        drain("cut_bound");
+        clear_cut();
+
+        wait_idle_status(4'b0001 << victim, "cut_bound");
+        set_port_enable(4'hF);
+        wait_ports_ready(4'b0001 << victim, "cut_bound, enable");
+        check_counters("cut_bound");
+      end
+    endtask
+
+    // TLPs A, B and C end on a posted queue that alone holds TLPs, with their
+    // in_eop in cycles 0, 1 and 1 + k, B and C of one cell. B waits for the
+    // entry that links C, and the specification gives each request cycle.
+    task automatic test_request_timing();
+      Tlp tlps[3];
+      longint expected[3];
+      longint start;
+      set_tc_maps_spread();
+      arbiter_default();
+      for (int k = 1; k <= 4; k++) begin
+        for (int port = 0; port < 4; port++) begin
+          for (int cells = 1; cells <= 3; cells++) begin
+            wait_cycles(urange(20, 40));
+            start = cycle + 4;
+            tlps[0] = class_tlp(port, 0, 0, cells, 6'(rand32()));
+            tlps[1] = class_tlp(port, 0, 0, 1, 6'(rand32()));
+            tlps[2] = class_tlp(port, 0, 0, 1, 6'(rand32()));
+            tlps[0].not_before = start;
+            tlps[1].not_before = start + cells;
+            tlps[2].not_before = start + cells + k;
+            foreach (tlps[i]) send_direct(tlps[i]);
+            wait_quiet("request_timing", 2000);
+            if (tlps[1].eop_cycle != tlps[0].eop_cycle + 1 || tlps[2].eop_cycle != tlps[1].eop_cycle + k)
+              fail("bench error: request_timing TLPs not sent in their cycles");
+            expected[0] = tlps[0].eop_cycle + 8;
+            expected[1] = tlps[0].eop_cycle + 8 + k;
+            expected[2] = tlps[0].eop_cycle + 9 + k;
+            foreach (tlps[i])
+              if (tlps[i].req_cycle != expected[i])
+                fail($sformatf("request_timing: with in_eop in cycles 0, 1 and %0d, %s was requested in cycle %0d, expected %0d",
+                               1 + k, describe(tlps[i]), tlps[i].req_cycle - tlps[0].eop_cycle, expected[i] - tlps[0].eop_cycle));
+          end
+        end
+      end
+      drain("request_timing");
+      check_counters("request_timing");
     endtask
 
     // A TLP waits behind its own queue while the posted counts of its port
@@ -3478,7 +3712,7 @@ module iqm_tb;
   function automatic bit known_test(string name);
     return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                         "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
-                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill"};
+                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing"};
   endfunction
 
   // Main sequence. +test takes one test or several separated by commas,
@@ -3545,6 +3779,8 @@ module iqm_tb;
         "stamp_wrap": tests.test_stamp_wrap();
         "stamp_mark": tests.test_stamp_mark();
         "bank_fill": tests.test_bank_fill();
+        "cut_bound": tests.test_cut_bound();
+        "request_timing": tests.test_request_timing();
       endcase
       $display("INFO %s: %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
                test_name, tlps_out, cells_out, cells_in, cycle - test_start_cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);
