@@ -87,6 +87,15 @@ handoff: final
 	CORNER=fast ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/write_views.tcl
 
+# Where each unit's cells lie on the placed block, as a table and a picture in build/units
+.PHONY: unit_placement
+unit_placement:
+	mkdir -p build/units
+	openroad -python -exit scripts/unit_placement.py $(RESULTS)/3_place.odb build/units/cells.csv | tee build/units/units.txt
+	echo "read_db $(RESULTS)/3_place.odb; write_def build/units/place.def" > build/units/def.tcl
+	openroad -no_init -exit build/units/def.tcl
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/unit_picture.py build/units/cells.csv build/units/place.def build/units/units.png
+
 .PHONY: own_checks clock_check final_targets
 own_checks:
 	status=0; \

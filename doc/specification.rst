@@ -894,24 +894,29 @@ vertical channel, and neighbouring stacks stand back to back.
      - Width (um)
    * - slice 0, slice 1
      - banks 0 (south) and 1 (north)
-     - slice logic, 26 um
+     - slice logic, 18 um
      - banks 2 and 3
-     - 59.44
+     - 51.44
    * - control
      - check and link macros of banks 0 and 1
-     - control logic, 50 um
+     - control logic, 82 um
      - check and link macros of banks 2 and 3
-     - 83.44
+     - 115.44
    * - slice 2, slice 3
      - banks 0 and 1
-     - slice logic, 26 um
+     - slice logic, 18 um
      - banks 2 and 3
-     - 59.44
+     - 51.44
 
 The register port logic takes a strip on the west side at least 14 um wide,
 because shorter rows beside a macro get no tap cells. We plan 16.2 um. The
-columns and the strip take 16.2 + 4 x 59.44 + 83.44 = 337.4 um, which leaves
-about 8 um for the gaps between stacks and the margins. A control stack is
+columns and the strip take 16.2 + 4 x 51.44 + 115.44 = 337.4 um, which leaves
+about 8 um for the gaps between stacks and the margins. The channels are set
+from the cells each holds. The control units take about 7,800 um2 of cells
+and a slice about 550 um2 (run t12, cells given to a unit by their nearest
+registers), so with 26 um slice channels and a 50 um control channel the
+credit unit and the allocator spilled into the slice 0 and 1 channels and the
+south-west strip, while the slice 2 and 3 channels stayed nearly empty. A control stack is
 2 x 42 + 2 x 33.6 = 151.2 um tall.
 
 Two data macros stacked fill 168 um. The input ranks sit in a band below the

@@ -101,7 +101,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # instead of 20 gave 4,800 hold buffers instead of 11,550. The repair after detailed routing mends
 # the few that the estimate misses.
 export HOLD_SLACK_MARGIN = 10
+export IQM_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 0
+
+# Routed repair
+# Ahead of fill, the routed block is extracted and repaired for slew, capacitance, setup and
+# hold; only new and resized cells are legalized and only changed nets are routed again.
+export PRE_FILLCELL_TCL = $(IQM_FLOW)/hooks/pre_fillcell.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(IQM_FLOW)/hooks/pre_final_report.tcl

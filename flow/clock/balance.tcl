@@ -4,17 +4,17 @@
 # clock gates are slower than the leaf roots that stand in for them. So the groups that arrive early
 # get weaker buffers, which adds delay without adding stages. Taps take the coarse steps, and clock
 # gates, leaf roots and leaf buffers the fine ones. Buffers are only made narrower, so the fixed tree cells keep
-# their sites, and leaf buffers stop at BUFx8 to hold the slew at the registers. Taps and leaf roots
-# drive only tree buffers, so they may go down to the delay cells (HB), which the platform otherwise
-# bars.
+# their sites, and leaf buffers stop at BUFx8 to hold the slew at the registers. Leaf roots drive
+# only leaf buffers fixed beside them, so they may go down to the delay cells (HB), which the
+# platform otherwise bars. Taps stop at BUFx4f and gates at ICGx2, since their loads can move.
 source $::env(IQM_FLOW_DIR)/clock/arrivals.tcl
 
 set balance_target_quantile 0.9
 set balance_tolerance 6
 set balance_passes 30
 set balance_steps {
-  gate {ICGx4 ICGx3 ICGx2 ICGx1}
-  tap {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2 HB1xp67 HB2xp67}
+  gate {ICGx4 ICGx3 ICGx2}
+  tap {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
   root {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   leaf {BUFx12f BUFx10 BUFx8}
 }

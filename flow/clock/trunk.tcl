@@ -373,8 +373,6 @@ foreach net [concat $leaf_roots $gated_nets] {
 }
 puts "Clock trunk: $leaf_count leaf buffers"
 
-source $::env(IQM_FLOW_DIR)/clock/balance.tcl
-
 # The builder grows only the register port clock. Left out of -clk_nets, the nets above would be
 # buffered again from the root.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
