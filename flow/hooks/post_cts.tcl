@@ -1,10 +1,5 @@
 # After the register tree: macro clocks, chain order, constraints with the built tree, repair
 
-# The own tree is balanced once its cells are legal. Balanced ahead of legalization in run t14, a
-# tap stepped down to BUFx2 lost 60 ps when the clock gates it drives were moved.
-if { $::env(IQM_CLOCK_TRUNK) } {
-  source $::env(IQM_FLOW_DIR)/clock/balance.tcl
-}
 source $::env(IQM_FLOW_DIR)/clock/macro_clocks.tcl
 source $::env(IQM_FLOW_DIR)/scan/order_chains.tcl
 
