@@ -413,17 +413,68 @@ being sent, and never more than 6.
 
 Each 64-bit word of a cell carries a (72,64) SEC-DED code in the buffer.
 
-* A single-bit error is corrected and counted in ``CORRECTED_COUNT``.
-* An uncorrectable error sets ``xb_err`` on that cell and is counted in
-  ``UNCORRECTABLE_COUNT``. The cell's data is sent as read.
+* A single-bit error is corrected. A cell with one or more corrected words
+  adds one to ``CORRECTED_COUNT``.
+* An uncorrectable error sets ``xb_err`` on that cell, and a cell with one or
+  more uncorrectable words adds one to ``UNCORRECTABLE_COUNT``. The cell's
+  data is sent as read.
 * ``xb_nullify`` is set on the last cell of a malformed TLP, and on the last
   cell of a TLP whose last cell had an uncorrectable error. An uncorrectable
   error on an earlier cell does not set it.
 
+A cell with both kinds of word counts in both counters. Every word of a cell
+is checked, including the words past the end of a short last cell, so an
+error in such a word counts and flags the cell like any other.
+
+The credits that a TLP returns when it leaves are taken from the header of
+its first cell as read. An uncorrectable error in the header words can
+therefore return a wrong number of data credits to the TLP's queue, in both
+revisions, and the flow control of that queue is then wrong until the next
+core reset. A flipped bit in a stored link entry is not detected (see below),
+and can send cells of another TLP without ``xb_err`` and free cells that are
+still in use.
+
 This is revision A. Revision B, an ECO on the routed revision A, makes the
 flag sticky: from the first cell with an uncorrectable error to the TLP's
 last cell, every cell has ``xb_err`` set, and the last cell has
-``xb_nullify`` set. Nothing else changes.
+``xb_nullify`` set. In revision B, ``xb_err`` is set on a cell that is
+uncorrectable or that follows an uncorrectable cell of the same TLP, and
+``xb_nullify`` on the last cell of a TLP that is malformed or has any
+uncorrectable cell. The table gives both revisions for a TLP of n cells
+(cells 0 to n-1) with one uncorrectable cell k, and only the error's part of
+``xb_nullify`` (a malformed TLP is nullified in both).
+
+.. list-table:: ``xb_err`` and ``xb_nullify`` for an uncorrectable error in cell k
+   :header-rows: 1
+
+   * - Case
+     - Revision A
+     - Revision B
+   * - first cell (k = 0, n > 1)
+     - ``xb_err`` on cell 0, no ``xb_nullify``
+     - ``xb_err`` on cells 0 to n-1, ``xb_nullify`` on cell n-1
+   * - middle cell (0 < k < n-1)
+     - ``xb_err`` on cell k, no ``xb_nullify``
+     - ``xb_err`` on cells k to n-1, ``xb_nullify`` on cell n-1
+   * - last cell (k = n-1, n > 1)
+     - ``xb_err`` and ``xb_nullify`` on cell n-1
+     - as revision A
+   * - one-cell TLP (n = 1)
+     - ``xb_err`` and ``xb_nullify`` on its cell
+     - as revision A
+
+In revision B, further uncorrectable cells after k change nothing, and the
+counter still counts each uncorrectable cell once. The flag ends with the
+TLP's last cell, so the next TLP starts clear even when its first cell
+follows in the next cycle. For example, with TLP A of four cells (error in
+cell 1) and TLP B of two cells granted right behind it, revision B sends
+``xb_err`` on A's cells 1, 2 and 3, ``xb_nullify`` on A's cell 3, and neither
+on B. A core reset clears the flag together with the rest of the egress, and
+the TLP that was being sent is cut off without ``xb_eop`` (see Core reset
+alone), so the first TLP after the reset starts clear. A register port reset
+does not touch the flag. A port
+disable does not touch the flag, because the port's stored TLPs still leave
+whole (see Port enable and pool settings).
 
 The link macros carry no check bits, so a flipped bit in a stored link entry
 is not detected.

@@ -1095,15 +1095,33 @@ is set on the failing cell and on every later cell of the TLP, and
 ``xb_nullify`` is set on the last cell. A malformed TLP is still nullified as
 before.
 
-The change is one flop and a few gates in the egress sideband, beside the
-OR of the four slices' uncorrectable flags, in the stage that loads the
-crossbar output register. The flop is set by an uncorrectable cell that is
-not the last of its TLP, and cleared by the last cell and by the core reset.
-No cycle is added, and the path keeps more than 400 ps of slack in the
-estimate above. It is done as an ECO on the routed database of revision A.
-Macros, grid and clock tree stay as they are, at most 300 instances are
-added, moved or resized, and the new flop goes on an existing clock leaf and
-an existing scan chain.
+The change is three gates in the egress sideband and no flop. The output
+registers already hold the state that the sticky flag needs, because the
+cells of a TLP leave back to back. When ``xb_valid`` is set and ``xb_eop`` is
+clear, the cell in the output stage is the next cell of the same TLP, and
+``xb_err`` then says whether any earlier cell of that TLP was uncorrectable.
+So ``xb_err`` is loaded with the cell's own uncorrectable flag (the OR of the
+four slices' double error flags) or that term, and ``xb_nullify`` on the last
+cell with the malformed flag, the cell's own flag or that term. A core reset
+clears ``xb_valid`` and ``xb_err``, so nothing is carried across it, and
+scan chains, clock leaves and resets stay as they are.
+
+A first version added a flop (``tlp_uncorrectable``) set by an uncorrectable
+cell that is not the last of its TLP. The review of the change (review B2 to
+B4) found that its input was a new endpoint on the slow decode path, and that
+it would need a clock leaf, a scan chain place and a reset of its own, so it
+was replaced by the form above before any layout work.
+
+No cycle is added. The path that grows ends at ``xb_err`` and
+``xb_nullify``. It starts at the capture registers of G3 and has a whole
+cycle for the syndrome of each 64-bit word, the double error flag of each
+slice, the wire from the slices to the sideband registers and the OR of the
+four flags. The new term comes from registers in the same place and joins
+that OR, which adds at most one gate level (about 15 ps at SS). The slack of
+these endpoints before and after the change is in the run record of
+revision B. It is done as an ECO on the routed database of revision A.
+Macros, grid and clock tree stay as they are, and at most 300 instances are
+added, moved or resized.
 
 Verification
 ------------

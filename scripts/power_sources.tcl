@@ -2,7 +2,7 @@
 #
 # The block sits under the chip's bump array, and we take one bump per rail every 50 um in each
 # direction, VDD and VSS on alternate sites of a 25 um lattice. Each site is moved to the nearest M9
-# strap of its rail. The output is the [power] sources table of signoff/iqm.toml.
+# strap of its rail. The output is the [power] sources table of signoff/iqm_common.toml.
 # Usage: openroad -no_init -exit with ODB set to a database that has the grid.
 
 set bump_pitch 50.0
