@@ -282,3 +282,78 @@ One reviewer's report was cut off after its sixth finding, in the middle of
 a seventh on link entries. That finding is not recorded, because its case
 could not be read. The link macros have no check bits, so a flipped pointer
 bit is not detected, and the specification says so.
+
+Revision B
+----------
+
+The revision B sections of the interface document and the specification
+were reviewed by a reviewer who had no part in them and had only the
+requirements and those sections. The first version of the change added a
+flop for the sticky flag. B2 to B4 led to the form without a flop, which
+takes the flag from the crossbar output registers, and B5 to B7 to clearer
+text. B1 is accepted for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An uncorrectable error in the header words of a first cell. The
+       release of the TLP's credits decodes the data credits from that
+       header, so a one-cell read can return up to 256 data credits that
+       were never taken, and a long write can lose its credits until a core
+       reset.
+     - serious
+     - None in revision B, whose change the requirements give exactly. The
+       interface document states the effect for both revisions, and the
+       integration notes list it as open.
+     - not covered
+   * - B2
+     - The flop's input was a new endpoint on the decode path, 40 to 65 ps
+       longer than the path into ``xb_err``, and the sections gave no slack
+       for it.
+     - moderate
+     - No flop. The earlier cells' flag is ``xb_valid``, ``xb_err`` and not
+       ``xb_eop`` of the output registers, which joins the OR into
+       ``xb_err`` and ``xb_nullify``. The slack of those endpoints before and
+       after is in the run record of revision B.
+     - revision B sign-off (slack), ``sticky_grant``
+   * - B3
+     - A core reset in the middle of a TLP with the flag set. A flop without
+       a clock edge during the reset would stay set, and the next good TLP
+       would leave with ``xb_err`` and ``xb_nullify``.
+     - moderate
+     - No flop. ``xb_valid`` and ``xb_err`` are cleared by the core reset as
+       in revision A.
+     - ``sticky_reset``
+   * - B4
+     - The new flop's clock leaf and scan chain were not named, so its hold
+       paths and the chain list could not be checked.
+     - moderate
+     - No flop, so clock tree and scan chains are unchanged.
+     - ``frozen`` (clock tree), ``make scan_sim`` on revision B
+   * - B5
+     - "``xb_nullify`` adds it to the malformed flag" could be read as the
+       flop alone, which drops the nullify of a one-cell TLP with an error.
+     - minor
+     - The rule is given in full for both signals.
+     - ``sticky_cells``, ``sticky_next``
+   * - B6
+     - The counters' rule was unclear for a cell with two bad words, with
+       mixed errors, or with an error past the end of a short last cell.
+     - minor
+     - Both counters count cells, and every word of a cell is checked.
+     - not covered by a directed test
+   * - B7
+     - A flipped next pointer in a link entry sends another TLP's cells
+       without ``xb_err`` and frees cells still in use. The sections said
+       only that the flip is not detected.
+     - minor
+     - The effect is stated in the interface document. Parity on the link
+       entries is left to a later stepping.
+     - not covered

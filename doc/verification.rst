@@ -358,7 +358,56 @@ Revision B
 Defining ``IQM_STICKY_ERROR`` when the bench is built makes it expect the
 revision B behaviour, in which ``xb_err`` stays set from the first cell with
 an uncorrectable error to the last cell of the TLP, and that cell carries
-``xb_nullify``.
+``xb_nullify``. The tests of revision B come with the bench patch in
+``eco/``, which ``make eco_sources`` applies to a copy in ``build/eco/src``,
+and ``design_eco.json`` gives them in these runs, with the define.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+   * - ``sticky_cells``
+     - errors on the first, a middle and the last cell, on a one-cell TLP, on
+       65-cell TLPs, two errors in one TLP, and corrected words before,
+       after and alone
+   * - ``sticky_next``
+     - the failing TLP followed back to back by the next, also when the
+       failing TLP is malformed and when the next has its own error on its
+       last cell
+   * - ``sticky_grant``
+     - the next TLP granted 0 to 3 cycles after the error cell is on the
+       crossbar, each plan once without and once with the error, with equal
+       start cycles
+   * - ``sticky_reset``
+     - a core reset at three points of a flagged TLP, then clean TLPs, and
+       a register port reset that leaves the flag alone
+   * - ``sticky_disable``
+     - a port disabled while its flagged TLP waits for its grant and while
+       it is on the crossbar
+   * - ``xb_trace``
+     - 530 random TLPs with no uncorrectable error, every crossbar cell
+       folded into a digest with its cycle, compared with the digest,
+       cell count and last cycle that the same test gives on revision A
+
+The bench may not write files, so ``xb_trace`` holds revision A's figures
+(1,213 cells, the last in cycle 1,417, digest ``501b65e78ac1028f``) rather
+than a trace file. They hold only for that seed and ``NUM_VC`` = 1, and must
+be taken again from revision A whenever the bench's random draws change.
+Each of the first five tests fails on revision A's RTL with the patched
+bench, for example::
+
+    BENCH FAIL sticky_cells: TLP 4 (... 8 cells) cell 4 has xb_err 0, expected 1
+
+Copies of the egress with one fault each were caught: a grant one cycle
+later (``xb_trace``, ``sticky_grant``), a flag that reaches the next TLP, a
+flag that a core reset leaves set, and flagged cells counted as
+uncorrectable. The disable on the crossbar and the register port reset
+round were not shown failing on a faulty copy, because the egress sees
+neither signal. The new tests keep the first header word of a first cell
+clean, because an uncorrectable error there returns a wrong credit count
+(review B1). The older ``errors`` test draws that word at random, and it
+fails for this reason on revision A at ``+seed=14``, which no run uses.
 
 Running
 -------

@@ -44,9 +44,22 @@ while queue:
             unit[other] = unit[name]
             queue.append(other)
 
+# Cells added by the flow keep the prefix of the step that made them.
+def kind(inst):
+    name = inst.getName()
+    if inst.getMaster().getName().startswith(("SDF", "DFF")):
+        return "flops"
+    if re.match(r"hold\d", name):
+        return "hold buffers"
+    if re.match(r"(place|wire|load_slew|rebuffer|clone|split|input|output|scan_out_buffer|repair)\w*\d", name):
+        return "repair buffers"
+    return "logic"
+
+
 # table
 rows = []
 groups = collections.defaultdict(list)
+kinds = collections.defaultdict(collections.Counter)
 for inst in cells:
     name = inst.getName()
     master = inst.getMaster()
@@ -54,6 +67,7 @@ for inst in cells:
         group = "clock tree"
     else:
         group = unit.get(name, "unreached")
+    kinds[group][kind(inst)] += 1
     x, y = inst.getLocation()
     width = master.getWidth() / dbu
     height = master.getHeight() / dbu
@@ -79,3 +93,12 @@ for group, members in sorted(groups.items(), key=lambda item: -sum(member[2] for
     # box of the middle 90% on each axis, so that a few strays do not set it
     print(f"{group:18s} {len(members):6d} {area:7.0f} {xs[low]:6.1f} {xs[high]:6.1f} {ys[low]:6.1f} {ys[high]:6.1f} "
           f"{centre_x:6.1f} {centre_y:6.1f}")
+
+print()
+kind_names = ["flops", "logic", "repair buffers", "hold buffers"]
+print(f"{'unit':18s} " + " ".join(f"{name:>14s}" for name in kind_names))
+totals = collections.Counter()
+for group in sorted(kinds):
+    totals.update(kinds[group])
+    print(f"{group:18s} " + " ".join(f"{kinds[group][name]:14d}" for name in kind_names))
+print(f"{'total':18s} " + " ".join(f"{totals[name]:14d}" for name in kind_names))
