@@ -48,9 +48,13 @@ proc net_signatures { block } {
 set ::clock_tree_built 1
 source $::env(IQM_SDC_FILE)
 
-# Nets that repair changes are estimated from their global routes. Every other net keeps the
-# extracted parasitics read after the estimate.
-estimate_parasitics -global_routing
+# Nets that repair changes are estimated from their global routes, or from placement where the
+# router holds none. Every other net keeps the extracted parasitics read after the estimate.
+global_route -start_incremental
+if { [catch { estimate_parasitics -global_routing } message] } {
+  puts "Routed repair: changed nets estimated from placement ($message)"
+  estimate_parasitics -placement
+}
 read_extracted_parasitics $::env(RESULTS_DIR)/5_2_route.odb
 report_repair_figures start
 
@@ -78,8 +82,6 @@ foreach net [$block getNets] {
 foreach object $tree_objects {
   $object setDoNotTouch 1
 }
-
-global_route -start_incremental
 
 repair_design -verbose
 
