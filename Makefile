@@ -51,14 +51,16 @@ function:
 # Own checks, on the netlist of the last flow run and on the RTL
 .PHONY: scan_sim reset_sim
 SIM_BUILD ?= build/sim
-SCAN_NETLIST ?= $(WORK_HOME)/results/asap7/iqm/base/6_final.v
-SCAN_CHAINS ?= $(WORK_HOME)/results/asap7/iqm/base/scan_chains.txt
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 
 scan_sim:
 	FLOW_HOME=$(FLOW_HOME) SIM_BUILD=$(SIM_BUILD) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift_sim.sh
 
+RTL_DIR ?= rtl
+
 reset_sim:
-	FLOW_HOME=$(FLOW_HOME) SIM_BUILD=$(SIM_BUILD) scripts/reset_sim.sh
+	FLOW_HOME=$(FLOW_HOME) SIM_BUILD=$(SIM_BUILD) RTL_DIR=$(RTL_DIR) scripts/reset_sim.sh
 
 early: place
 	signoff run signoff/iqm.toml --early $(WORK_HOME)/results/asap7/iqm/base/3_place.odb -j $(NUM_CORES) --out build/signoff/early
@@ -67,25 +69,36 @@ early: place
 # the target fails if any of them failed.
 RESULTS = $(WORK_HOME)/results/asap7/iqm/base
 
-signoff: final
+signoff: final eco
 	status=0; \
 	signoff run signoff/iqm.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	signoff run signoff/iqm_eco.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own_checks RESULTS=$(ECO_RESULTS) SIM_BUILD=build/eco/sim RTL_DIR=build/eco/src/rtl || status=1; \
+	$(MAKE) --no-print-directory eco_frozen_check || status=1; \
 	exit $$status
 
-# Hand-off views of the routed block in build/handoff: GDS, abstract LEF, Liberty of each corner
-# (one session each), netlist, SPEF and the constraints of both modes.
+# Hand-off views of each revision in build/handoff/NAME: GDS, abstract LEF, Liberty of each corner
+# (one session each), netlist, SPEF and the constraints of both modes. The kit has one extraction
+# rule set, so the SPEF of every corner is the flow's one extraction.
 HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typical fast
+
+define handoff_views
+	mkdir -p $(HANDOFF)/$(2)
+	cp $(1)/6_final.gds $(1)/6_final.v constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl \
+	  constraints/ports.tcl $(HANDOFF)/$(2)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2)_$$corner.spef && \
+	  CORNER=$$corner LEF=$$([ $$corner = slow ] && echo 1 || echo 0) ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef \
+	    OUT=$(HANDOFF)/$(2) NAME=$(2) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/write_views.tcl || exit 1; \
+	done
+endef
 
 .PHONY: handoff
-handoff: final
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl constraints/ports.tcl $(HANDOFF)/
-	CORNER=slow LEF=1 ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit scripts/write_views.tcl
-	CORNER=fast ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit scripts/write_views.tcl
+handoff: final eco
+	$(call handoff_views,$(RESULTS),iqm)
+	$(call handoff_views,$(ECO_RESULTS),iqm_eco)
 
 # Where each unit's cells lie on the placed block, as a table and a picture in build/units
 .PHONY: unit_placement
@@ -113,3 +126,10 @@ final_targets:
 
 ci:
 	bash .ci/run
+
+# Macros and power grid of revision B against revision A's routed database
+.PHONY: eco_frozen_check
+eco_frozen_check:
+	openroad -python -exit scripts/check_frozen.py $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+
+include flow/eco/eco.mk

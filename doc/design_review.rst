@@ -291,7 +291,10 @@ were reviewed by a reviewer who had no part in them and had only the
 requirements and those sections. The first version of the change added a
 flop for the sticky flag. B2 to B4 led to the form without a flop, which
 takes the flag from the crossbar output registers, and B5 to B7 to clearer
-text. B1 is accepted for both revisions.
+text. B1 is accepted for both revisions. The form without a new register
+still adds one flop to the netlist, because revision A's synthesis had
+merged ``xb_err`` with the equal ``count_uncorrectable``, and the two differ
+in revision B.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +321,7 @@ text. B1 is accepted for both revisions.
        longer than the path into ``xb_err``, and the sections gave no slack
        for it.
      - moderate
-     - No flop. The earlier cells' flag is ``xb_valid``, ``xb_err`` and not
+     - No new register. The earlier cells' flag is ``xb_valid``, ``xb_err`` and not
        ``xb_eop`` of the output registers, which joins the OR into
        ``xb_err`` and ``xb_nullify``. The slack of those endpoints before and
        after is in the run record of revision B.
@@ -328,15 +331,19 @@ text. B1 is accepted for both revisions.
        a clock edge during the reset would stay set, and the next good TLP
        would leave with ``xb_err`` and ``xb_nullify``.
      - moderate
-     - No flop. ``xb_valid`` and ``xb_err`` are cleared by the core reset as
+     - No new register. ``xb_valid`` and ``xb_err`` are cleared by the core reset as
        in revision A.
      - ``sticky_reset``
    * - B4
      - The new flop's clock leaf and scan chain were not named, so its hold
        paths and the chain list could not be checked.
      - moderate
-     - No flop, so clock tree and scan chains are unchanged.
-     - ``frozen`` (clock tree), ``make scan_sim`` on revision B
+     - No new register. The one flop that the netlist gains (``xb_err``,
+       split from ``count_uncorrectable``) goes on the clock leaf of the
+       nearest register and into the scan chain behind the nearest chain
+       flop on that leaf, and the chain list is written again.
+     - ``frozen`` (clock tree, with that flop excepted), ``make scan_sim``
+       on revision B
    * - B5
      - "``xb_nullify`` adds it to the malformed flag" could be read as the
        flop alone, which drops the nullify of a one-cell TLP with an error.

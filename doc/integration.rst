@@ -115,8 +115,36 @@ The data and check macros carry a (72,64) SEC-DED code. ``xb_err`` marks a
 cell with an uncorrectable error, and the crossbar must treat it as an
 uncorrectable buffer error of the station. The link macros carry no check
 bits, so a flipped bit in a stored link entry is not detected and can send
-the cells of another TLP. Revision B also sets ``xb_err`` on every later cell
-of the TLP and nullifies it.
+the cells of another TLP. An uncorrectable error in the header words of a
+first cell can return a wrong number of data credits to its queue, in both
+revisions, until the next core reset.
+
+Revisions
+---------
+
+Both revisions ship and have the same pins, outline, macros, grid, clock
+tree and scan chains. They differ only at the crossbar port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off name
+     - Uncorrectable error in cell k of a TLP
+   * - A
+     - ``iqm``
+     - ``xb_err`` on cell k only, ``xb_nullify`` only when cell k is the last
+   * - B
+     - ``iqm_eco``
+     - ``xb_err`` on cell k and every later cell of the TLP, ``xb_nullify``
+       on the last cell
+
+Revision A is rebuilt from the repository by ``make final``. Revision B is
+made by ``make eco`` from revision A's routed database: the RTL and bench
+patches in ``eco/`` are applied to a copy, the patched RTL is synthesized,
+and the ECO script in ``flow/eco`` brings the changed logic into the routed
+database and routes it incrementally. ``make signoff`` does both and signs
+off each revision.
 
 Register port
 -------------
@@ -171,12 +199,15 @@ its routed database with ``make handoff``.
      - the block abstract, pins on M4 and M5 at the edges, supply pins on M9,
        routing obstruction on M1 to M7
    * - Liberty
-     - timing model at the slow and fast corners, extracted from the routed
-       database
+     - timing model at the slow, typical and fast corners, each written in a
+       session of its own from the functional constraints without the
+       ports' driving cells
    * - netlist
      - the routed Verilog netlist, with scan chains
    * - SPEF
-     - parasitics extracted from the routed database
+     - parasitics extracted from the routed database, one file per corner.
+       The kit has one extraction rule set, so the three files hold the same
+       extraction
    * - SDC
      - the constraints of the ``func`` and ``shift`` modes
 

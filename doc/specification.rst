@@ -1095,22 +1095,28 @@ is set on the failing cell and on every later cell of the TLP, and
 ``xb_nullify`` is set on the last cell. A malformed TLP is still nullified as
 before.
 
-The change is three gates in the egress sideband and no flop. The output
-registers already hold the state that the sticky flag needs, because the
-cells of a TLP leave back to back. When ``xb_valid`` is set and ``xb_eop`` is
+The change is a few gates in the egress sideband, and the RTL gains no
+register. The output registers already hold the state that the sticky flag
+needs, because the cells of a TLP leave back to back. When ``xb_valid`` is set and ``xb_eop`` is
 clear, the cell in the output stage is the next cell of the same TLP, and
 ``xb_err`` then says whether any earlier cell of that TLP was uncorrectable.
 So ``xb_err`` is loaded with the cell's own uncorrectable flag (the OR of the
 four slices' double error flags) or that term, and ``xb_nullify`` on the last
 cell with the malformed flag, the cell's own flag or that term. A core reset
-clears ``xb_valid`` and ``xb_err``, so nothing is carried across it, and
-scan chains, clock leaves and resets stay as they are.
+clears ``xb_valid`` and ``xb_err``, so nothing is carried across it.
 
-A first version added a flop (``tlp_uncorrectable``) set by an uncorrectable
-cell that is not the last of its TLP. The review of the change (review B2 to
-B4) found that its input was a new endpoint on the slow decode path, and that
-it would need a clock leaf, a scan chain place and a reset of its own, so it
-was replaced by the form above before any layout work.
+In revision A, ``xb_err`` and ``count_uncorrectable`` take the same value,
+so synthesis keeps one flop for both (``u_egress.count_uncorrectable``). In
+revision B they differ, and the netlist gains one flop for ``xb_err``. The
+ECO places it beside the logic that feeds it, on the clock leaf net of the
+nearest register of ``clk_core``, and puts it into the scan chain right
+behind the nearest chain flop on that leaf.
+
+A first version added a register (``tlp_uncorrectable``) set by an
+uncorrectable cell that is not the last of its TLP. The review of the change
+(review B2 to B4) found that its input was a new endpoint on the slow decode
+path, with a reset of its own, so it was replaced by the form above before
+any layout work.
 
 No cycle is added. The path that grows ends at ``xb_err`` and
 ``xb_nullify``. It starts at the capture registers of G3 and has a whole

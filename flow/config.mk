@@ -10,7 +10,8 @@ export PLATFORM = asap7
 # Sources
 # STUB replaces the RTL with a single file, for flow trials.
 STUB ?=
-export VERILOG_FILES = $(if $(STUB),$(STUB),$(sort $(wildcard $(IQM_ROOT)/rtl/*.v)))
+IQM_RTL_DIR ?= $(IQM_ROOT)/rtl
+export VERILOG_FILES = $(if $(STUB),$(STUB),$(sort $(wildcard $(IQM_RTL_DIR)/*.v)))
 
 # SDC_FILE is dropped from the environment after synthesis, so later hooks
 # read the same file through IQM_SDC_FILE.

@@ -134,3 +134,33 @@ Runs
      - router: 0 after iteration 7; deck: pass
      - 11,482 um2
      - t10_routed.rst
+   * - t13
+     - af5e38b (placement of t12)
+     - own tree with the net-name fix, global routing
+     - +0.27 ps (flow, global route estimate)
+     - 0 ps
+     - met (flow)
+     - 0
+     - stopped before detailed routing to free memory
+     -
+     - clock_tree.rst
+   * - fp14
+     - ff5adc8 (floorplan trial)
+     - placement, slice channels 18 um and control channel 82 um
+     - flow, placement estimate
+     - -0.28 ns (against -1.49 ns with 26 and 50 um)
+     -
+     - not routed
+     - not run
+     -
+     - placement_units.rst
+   * - t14
+     - ff5adc8 to CTS, 3196fcd after
+     - global routing (detailed routing ended with the machine)
+     - +0.74 ps (flow, global route estimate)
+     - 0 ps
+     - met (flow), 4,411 hold buffers at the tree and 263 at global routing
+     - 0
+     - not finished
+     -
+     - clock_tree.rst

@@ -1,7 +1,7 @@
-# Liberty of one corner (CORNER slow or fast): every cell flavour the flow uses, and the macros
+# Liberty of one corner (CORNER slow, typical or fast): every cell flavour the flow uses, and the macros
 set platform $::env(FLOW_HOME)/platforms/asap7
 define_corners $::env(CORNER)
-set corner_pattern [expr { $::env(CORNER) eq "slow" ? "SS" : "FF" }]
+set corner_pattern [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 foreach flavour {LVT RVT SLVT} {
   foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner_pattern}_nldm_*] {
     if { ![string match *FAKE* $file] } {

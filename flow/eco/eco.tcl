@@ -1,0 +1,654 @@
+# Revision B of iqm as an ECO on revision A's routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc report_figures { stage } {
+  puts [format "ECO %s: setup %.1f ps, TNS %.1f ps (slow), hold %.1f ps (fast), %d max slew and %d max capacitance violations" \
+    $stage [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+    [sta::worst_slack -scene fast -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Pins of each signal net, with the master and place of their cells
+proc net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Extraction rewrites every wire of the block it runs on, so it runs in a session of its own.
+proc read_extracted_parasitics { odb_file spef_file } {
+  set commands "read_db $odb_file
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+file delete $::env(DESIGN_NAME).totCap"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit << $commands >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Middle of a cell or a port
+proc center { object } {
+  set box [$object getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc middle { points } {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+}
+
+proc distance { first second } {
+  return [expr { abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]) }]
+}
+
+# Places of the cells and ports on a net, leaving out the cell given
+proc net_points { net skip } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst ne $skip && [$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED" } {
+      lappend points [center $inst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [center $bterm]
+  }
+  return $points
+}
+
+# A new cell is placed at the patch's anchor from the start. The parasitics estimate fails for good
+# (EST-0104) once an unplaced cell has been connected.
+proc create_cell { block master name } {
+  global eco_anchor eco_created
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}$eco_anchor
+  $inst setPlacementStatus PLACED
+  lappend eco_created $inst
+  return $inst
+}
+
+# The net that a patch reference names: an existing net (the candidate nearest the patch), a new
+# net, or a tie cell's output.
+proc patch_net { block reference } {
+  global eco_anchor eco_new_nets eco_created
+  set kind [lindex $reference 0]
+  if { $kind eq "new" } {
+    set name [lindex $reference 1]
+    if { ![dict exists $eco_new_nets $name] } {
+      dict set eco_new_nets $name [odb::dbNet_create $block $name]
+    }
+    return [dict get $eco_new_nets $name]
+  }
+  if { $kind eq "const" } {
+    set name eco_tie_[lindex $reference 1]
+    if { ![dict exists $eco_new_nets $name] } {
+      set master [[ord::get_db] findMaster [expr { [lindex $reference 1] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L" }]]
+      set tie [create_cell $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$tie findITerm [expr { [lindex $reference 1] ? "H" : "L" }]] connect $net
+      dict set eco_new_nets $name $net
+    }
+    return [dict get $eco_new_nets $name]
+  }
+  set best ""
+  set best_distance ""
+  foreach name [lrange $reference 1 end] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    foreach point [net_points $net NULL] {
+      set gap [distance $point $eco_anchor]
+      if { $best eq "" || $gap < $best_distance } {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "ECO: none of the nets [lrange $reference 1 end] is in the database"
+  }
+  return $best
+}
+
+# libraries, database, constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)/6_final.odb
+set ::clock_tree_built 1
+source $::env(IQM_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Parasitics
+# Nets that the ECO changes are estimated from their global routes, every other net keeps revision
+# A's extracted parasitics. The final report of revision A wrote them as 6_final.spef.
+set spef_file $::env(ECO_START)/6_final.spef
+estimate_parasitics -global_routing
+if { [file exists $spef_file] } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+} elseif { [design_is_routed] } {
+  read_extracted_parasitics $::env(ECO_START)/6_final.odb $::env(RESULTS_DIR)/6_0_start.spef
+  set spef_file $::env(RESULTS_DIR)/6_0_start.spef
+} else {
+  puts "ECO: revision A is not routed, so every net is estimated from its global route"
+}
+report_figures start
+
+remove_fillers
+global_route -start_incremental
+
+# state before the ECO
+set masters_before [dict create]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [net_signatures $block]
+
+# Resizer set-up
+# The resizer must be set up before the first edit by odb, or its parasitics estimate fails for good
+# afterwards (EST-0104). A repair with every net held does that and changes nothing.
+proc hold_nets { block hold } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      $net setDoNotTouch $hold
+    }
+  }
+}
+hold_nets $block 1
+repair_design
+hold_nets $block 0
+
+# Patch
+# The patch compares the two synthesized netlists register by register and maps the new cones
+# onto the nets of this database by simulation. It is a Tcl list in eco_records.
+set routed_netlist $::env(RESULTS_DIR)/6_0_start.v
+write_verilog -remove_cells [find_physical_only_masters] $routed_netlist
+set patch_file $::env(RESULTS_DIR)/6_0_patch.tcl
+exec python3 $::env(IQM_FLOW_DIR)/eco/cone_patch.py --before $::env(ECO_SYNTH_BEFORE) \
+  --after $::env(ECO_SYNTH_AFTER) --routed $routed_netlist --out $patch_file \
+  --liberty {*}$::env(SLOW_LIB_FILES) >@ stdout 2>@ stderr
+source $patch_file
+
+# The customer allows 300 changed cells in all, so a patch that alone needs more stops here.
+set cell_budget 300
+set patch_cells 0
+foreach record $::eco_records {
+  if { [lindex $record 0] in {gate flop remove} } {
+    incr patch_cells
+  }
+}
+if { $patch_cells > $cell_budget } {
+  error "ECO: the patch needs $patch_cells cells, more than $cell_budget"
+}
+
+# The new cones are placed around the cells whose inputs they drive.
+set endpoint_points {}
+foreach record $::eco_records {
+  switch [lindex $record 0] {
+    connect {
+      lappend endpoint_points [center [$block findInst [lindex $record 1]]]
+    }
+    port {
+      lappend endpoint_points [center [$block findBTerm [lindex $record 1]]]
+    }
+  }
+}
+if { ![llength $endpoint_points] } {
+  error "ECO: the patch changes no register or port of revision A"
+}
+set eco_anchor [middle $endpoint_points]
+set eco_new_nets [dict create]
+set eco_created {}
+set new_flops {}
+set old_nets {}
+
+# new flops, as scan flops under their synthesized names
+foreach record $::eco_records {
+  if { [lindex $record 0] ne "flop" } {
+    continue
+  }
+  lassign $record kind name master data_pin output_pin peers
+  if { ![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} $master -> size vt] } {
+    error "ECO: new register $name is a $master, which has no scan twin"
+  }
+  set flop [create_cell $block [[ord::get_db] findMaster SDFH${size}_ASAP7_75t_$vt] $name]
+  lappend new_flops [list $flop [lrange $peers 1 end]]
+  [$flop findITerm D] connect [patch_net $block [lindex $data_pin 1]]
+  [$flop findITerm QN] connect [patch_net $block [lindex $output_pin 1]]
+}
+
+# new gates
+foreach record $::eco_records {
+  if { [lindex $record 0] ne "gate" } {
+    continue
+  }
+  lassign $record kind name master connections
+  set gate [create_cell $block [[ord::get_db] findMaster $master] $name]
+  foreach connection $connections {
+    [$gate findITerm [lindex $connection 0]] connect [patch_net $block [lindex $connection 1]]
+  }
+}
+
+# changed registers, macro inputs and ports
+foreach record $::eco_records {
+  switch [lindex $record 0] {
+    connect {
+      lassign $record kind name pin reference
+      set iterm [[$block findInst $name] findITerm $pin]
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [patch_net $block $reference]
+    }
+    port {
+      # The port leaves its old driver and the buffers in between, which the sweep below removes
+      # once nothing else reads them.
+      lassign $record kind name reference
+      set port [$block findBTerm $name]
+      lappend old_nets [$port getNet]
+      $port disconnect
+      $port connect [patch_net $block $reference]
+    }
+    remove {
+      # A register that revision B drops would have to leave its scan chain as well.
+      error "ECO: revision B drops register [lindex $record 1], which this script does not handle"
+    }
+  }
+}
+
+# Old cones
+# Gates whose outputs no longer reach anything are traced back to the first net that still has
+# another load, and the resizer removes them with every other cell held. Removed by odb, they leave
+# the resizer with stale pins (ORD-2018).
+set dead [dict create]
+while { [llength $old_nets] } {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  if { [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { ![dict exists $dead [[$iterm getInst] getName]] } {
+      incr loads
+    }
+  }
+  if { $loads || $driver eq "" || [dict exists $dead [$driver getName]] || [[$driver getMaster] isBlock]
+       || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [[$driver getMaster] getName]] } {
+    continue
+  }
+  dict set dead [$driver getName] 1
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend old_nets [$iterm getNet]
+    }
+  }
+}
+set cells_before_sweep [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  if { ![dict exists $dead [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+eliminate_dead_logic
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+set removed_gates [expr { $cells_before_sweep - [llength [$block getInsts]] }]
+if { $removed_gates != [dict size $dead] } {
+  error "ECO: the resizer removed $removed_gates cells of the [dict size $dead] that the patch left without loads"
+}
+
+# First places
+# Each new cell moves to the middle of the drivers of its inputs and the loads of its output, new
+# cells taking their place from the previous pass.
+foreach pass {1 2 3} {
+  foreach inst $eco_created {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst ne $inst && [$other isOutputSignal] != [$iterm isOutputSignal] } {
+          lappend points [center $other_inst]
+        }
+      }
+      if { [$iterm isOutputSignal] } {
+        foreach bterm [$net getBTerms] {
+          lappend points [center $bterm]
+        }
+      }
+    }
+    if { ![llength $points] } {
+      set points [list $eco_anchor]
+    }
+    $inst setLocation {*}[middle $points]
+  }
+}
+
+# Clock
+# A new flop takes the clock leaf of the nearest register that shares its clock in revision B.
+foreach entry $new_flops {
+  lassign $entry flop peers
+  set best ""
+  foreach name $peers {
+    set peer [$block findInst $name]
+    if { $peer eq "NULL" } {
+      continue
+    }
+    set gap [distance [center $peer] [center $flop]]
+    if { $best eq "" || $gap < $best_distance } {
+      set best $peer
+      set best_distance $gap
+    }
+  }
+  if { $best eq "" } {
+    error "ECO: no register of the clock of [$flop getName] is in the database"
+  }
+  [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
+  puts "ECO: [$flop getName] on clock leaf [[[$best findITerm CLK] getNet] getName] of [$best getName]"
+}
+
+# Scan
+# A new flop joins its chain right behind the nearest chain flop on its own clock leaf, so the shift
+# order by falling clock arrival holds without hold buffers.
+set chains {}
+set stream [open $::env(ECO_START)/scan_chains.txt]
+while { [gets $stream line] >= 0 } {
+  if { [string match "#*" $line] || $line eq "" } {
+    continue
+  }
+  if { [regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)$} $line -> index clock length scan_in scan_out] } {
+    lappend chains [list $index $clock $scan_in $scan_out {}]
+  } else {
+    set chain [lindex $chains end]
+    lset chains end 4 [concat [lindex $chain 4] [list $line]]
+  }
+}
+close $stream
+foreach entry $new_flops {
+  set flop [lindex $entry 0]
+  set leaf [[$flop findITerm CLK] getNet]
+  set best ""
+  foreach iterm [$leaf getITerms] {
+    set peer [$iterm getInst]
+    if { $peer eq $flop || ![regexp {^SDF} [[$peer getMaster] getName]] } {
+      continue
+    }
+    set gap [distance [center $peer] [center $flop]]
+    if { $best eq "" || $gap < $best_distance } {
+      set best $peer
+      set best_distance $gap
+    }
+  }
+  if { $best eq "" } {
+    error "ECO: no scan flop shares the clock leaf [$leaf getName] of [$flop getName]"
+  }
+  set chain_index -1
+  foreach chain $chains {
+    incr chain_index
+    set position [lsearch -exact [lindex $chain 4] [$best getName]]
+    if { $position >= 0 } {
+      break
+    }
+  }
+  if { $position < 0 } {
+    error "ECO: [$best getName] is in no scan chain"
+  }
+  lassign [lindex $chains $chain_index] index clock scan_in scan_out order
+  if { $position == [llength $order] - 1 } {
+    set next_input [[[[$block findBTerm $scan_out] getNet] getFirstOutput] getInst]
+    set next_input [$next_input findITerm A]
+  } else {
+    set next_input [[$block findInst [lindex $order [expr { $position + 1 }]]] findITerm SI]
+  }
+
+  # Hold buffers on the shift path stay between the flop ahead and the new one.
+  set shift_net [$next_input getNet]
+  set net $shift_net
+  while { [set driver [$net getFirstOutput]] ne "NULL" && [$driver getInst] ne $best } {
+    if { ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      error "ECO: the shift path after [$best getName] passes [[$driver getInst] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if { $driver eq "NULL" } {
+    error "ECO: the chain list does not match the scan wiring after [$best getName]"
+  }
+  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+  [$flop findITerm SI] connect $shift_net
+  $next_input disconnect
+  $next_input connect [[$flop findITerm QN] getNet]
+  lset chains $chain_index 4 [linsert $order [expr { $position + 1 }] [$flop getName]]
+  puts "ECO: [$flop getName] in scan chain $index after [$best getName]"
+}
+set stream [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $stream "# Scan chains of iqm revision B, written by flow/eco/eco.tcl from revision A's list."
+puts $stream "# Every SDFH flop shifts SI into QN inverted. A chain line gives index, clock, length, scan input and"
+puts $stream "# scan output, and the flops follow from scan input to scan output."
+foreach chain $chains {
+  lassign $chain index clock scan_in scan_out order
+  puts $stream "chain $index $clock [llength $order] $scan_in $scan_out"
+  foreach name $order {
+    puts $stream $name
+  }
+}
+close $stream
+
+# The patched database must match revision B at every register and output, scan aside.
+set patched_netlist $::env(RESULTS_DIR)/6_0_patched.v
+write_verilog -remove_cells [find_physical_only_masters] $patched_netlist
+exec python3 $::env(IQM_FLOW_DIR)/eco/cone_patch.py --check --inserted {scan_out*} --after $::env(ECO_SYNTH_AFTER) \
+  --routed $patched_netlist --liberty {*}$::env(SLOW_LIB_FILES) >@ stdout 2>@ stderr
+
+# Legalization
+# Only new and resized cells move. Every other placed cell is locked meanwhile, so the wiring
+# around it stays valid.
+proc legalize_changed { block masters_before } {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+         && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalize_changed $block $masters_before
+
+# Timing repair
+# Repair may touch only the nets that the patch made or changed, other than clock nets, and the cells
+# on them. Every other cell and net is held, so revision A stays as it was elsewhere. Pin swaps and
+# gate cloning stay off because they stop on a held net (ODB-0372).
+set nets_after_patch [net_signatures $block]
+set open_nets 0
+set open_cells [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { [$net getSigType] eq "CLOCK" || ([dict exists $nets_before $name]
+       && [dict get $nets_before $name] eq [dict get $nets_after_patch $name]) } {
+    $net setDoNotTouch 1
+    continue
+  }
+  incr open_nets
+  foreach iterm [$net getITerms] {
+    dict set open_cells [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![dict exists $open_cells [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+puts "ECO: $open_nets nets and [dict size $open_cells] cells open to repair"
+
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(IQM_HOLD_SLACK_MARGIN) -verbose
+
+hold_nets $block 0
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+legalize_changed $block $masters_before
+report_figures repaired
+
+# ECO_STOP_BEFORE_ROUTE ends the run here, for a trial on a database that is not routed yet.
+if { [info exists ::env(ECO_STOP_BEFORE_ROUTE)] } {
+  write_db $::env(RESULTS_DIR)/6_0_repaired.odb
+  exit
+}
+
+# wires of changed nets
+set nets_after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $nets_after {
+  if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+
+# Detailed route
+# Arguments as in the route stage. The router can stop with DRT-1231 on a pin of a net that the ECO
+# did not touch, once its neighbours have changed. That net's wire is destroyed as well and the
+# route is run again.
+proc route_changed_nets { block } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+  } else {
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend route_args -verbose 1 -drc_report_iter_step 5
+  }
+  set start [clock seconds]
+  set cleared_pins {}
+  utl::teeStringBegin
+  while { [catch { detailed_route {*}$route_args } error_code] } {
+    set route_log [utl::teeStringEnd]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if { $error_code ne "DRT-1231" || $pins eq {} } {
+      error $error_code
+    }
+    foreach {match pin} $pins {
+      if { $pin in $cleared_pins || ![regexp {^(.*)/([^/]+)$} $pin match inst_name term_name] } {
+        error "DRT-1231 on pin $pin again"
+      }
+      lappend cleared_pins $pin
+      if { $inst_name eq "PIN" } {
+        set net [[$block findBTerm $term_name] getNet]
+      } else {
+        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO: wire of [$net getName] destroyed for pin $pin"
+    }
+    utl::teeStringBegin
+  }
+  utl::teeStringEnd
+  puts "ECO: detailed route took [expr { [clock seconds] - $start }] s"
+}
+route_changed_nets $block
+
+# Antennas
+# Rerouted long nets can break antenna rules again. Diodes go in as in the route stage, and the
+# router runs once more.
+if { [repair_antennas] } {
+  route_changed_nets $block
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# revision B
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# counts and figures
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match FILLER* $name] } {
+    continue
+  }
+  if { ![dict exists $masters_before $name] } {
+    incr added
+  } else {
+    if { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+      incr resized
+    }
+    if { [dict get $places_before $name] ne [list [$inst getLocation] [$inst getOrient]] } {
+      incr moved
+    }
+  }
+}
+set removed 0
+dict for {name master} $masters_before {
+  if { ![string match FILLER* $name] && [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_end.spef
+report_figures end
+puts "ECO done: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
+set changed_cells [expr { $added + $removed + $resized + $moved }]
+if { $changed_cells > $cell_budget } {
+  puts "ECO: $changed_cells changed cells, over the budget of $cell_budget"
+}
