@@ -139,6 +139,11 @@ source $::env(IQM_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# The incremental route starts ahead of the estimate, which otherwise finds no global routes in a
+# routed database and leaves the parasitics in a state that the resizer refuses (EST-0104).
+remove_fillers
+global_route -start_incremental
+
 # Parasitics
 # Nets that the ECO changes are estimated from their global routes, every other net keeps revision
 # A's extracted parasitics. The final report of revision A wrote them as 6_final.spef.
@@ -155,9 +160,6 @@ if { [file exists $spef_file] } {
   puts "ECO: revision A is not routed, so every net is estimated from its global route"
 }
 report_figures start
-
-remove_fillers
-global_route -start_incremental
 
 # state before the ECO
 set masters_before [dict create]
