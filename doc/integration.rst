@@ -35,7 +35,29 @@ Clocks and resets
 
 The block's insertion delay is at most 350 ps and its skew at most 80 ps. The
 link layer and the crossbar are built to the same figures, so the 512-bit
-crossings keep the port budgets below.
+crossings keep the port budgets below. The chip's tree should allow for the
+arrivals of run t15 at ``clk_core``, over every register and macro clock pin
+and with extracted parasitics (``make clock_check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest (insertion)
+     - Skew
+   * - SS
+     - 229.2 ps
+     - 336.3 ps
+     - 107.1 ps, over the 80 ps limit
+   * - FF
+     - 139.7 ps
+     - 216.7 ps
+     - 77.0 ps
+
+The earliest pin at both corners is the clock pin of the check macro of
+bank 2, which the macro hookup clocks ahead of its registers on purpose.
+The typical corner was not measured.
 
 A core reset alone empties the buffer, returns the request credits to 8 per
 class, and clears every core register, including ``PORT_ENABLE``. The chip
@@ -217,11 +239,26 @@ Liberty view is an estimate.
 IR drop
 -------
 
-The block is signed off at 3% static drop per rail, measured from its own
-supply pins on M9 with the macro powers of 6, 3.5 and 3 mW per
-``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64``. The chip
-grid feeding those pins adds its own drop to the block's. The block's grid is
+The block is signed off at 3% static drop per rail with the macro powers of
+6, 3.5 and 3 mW per
+``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64``. The
+drop run feeds each rail at one bump every 50 um in a staggered pattern
+(rows 25 um apart, VDD and VSS bumps offset by half a pitch), each moved onto
+the nearest M9 strap of its rail, 60 points per rail (``[power]`` sources in
+``signoff/iqm_common.toml``). The M8 and M9 straps are 2.0 um wide at a
+pitch of 8.64 um. The chip's bumps must lie on that pattern or closer. Run
+t15 measured 1.44% on VDD and 1.78% on VSS. The chip grid feeding those
+points adds its own drop to the block's. The block's grid is
 planned for about half of the 3% (about 9 mV at 0.63 V), so if the chip
 holds 3% from its bumps to every cell, the chip grid has the other half up to
 the block's pins. The block draws about 352 mA per rail at the slow corner,
 spread over its whole area.
+
+Open items
+----------
+
+Revision A misses setup at SS by 16.5 ps on 20 paths into the link macros'
+read address, and its clock skew at SS is 107.1 ps against 80 ps. Revision
+B has not been routed yet, so its database and views do not exist. The
+README of the repository lists the open items with the run that measured
+them.

@@ -1076,6 +1076,77 @@ which comes nearest the 50,000 placed cells, and the throughput does not
 depend on it. The placed count of run t4 at ``NUM_VC`` = 1 is 61,454 cells
 with 10,306 flops, 8,940 um2 of cell area and 16.8% SLVT.
 
+The 50,000 placed cells of the requirements were an estimate. The planned
+size is now the routed count of run t15 (``make unit_placement`` and
+``scripts/hold_buffers.py`` on its final database), at ``NUM_VC`` = 1 with
+full scan, where a cell other than a register takes the unit of its nearest
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Logic cells
+     - Repair buffers
+     - Hold buffers
+   * - four slices
+     - 2,816
+     - 9,397
+     - 2,295
+     - 3,471
+   * - allocator and bitmap
+     - 1,077
+     - 6,133
+     - 939
+     - 19
+   * - credits (``u_credit``)
+     - 1,462
+     - 11,082
+     - 1,531
+     - 309
+   * - requester and descriptor table
+     - 3,076
+     - 10,524
+     - 642
+     - 133
+   * - queue table and ordering
+     - 1,027
+     - 5,118
+     - 182
+     - 19
+   * - ingress, egress, link
+     - 1,478
+     - 7,504
+     - 868
+     - 82
+   * - register port, registers, reset synchronizers
+     - 523
+     - 1,518
+     - 229
+     - 30
+   * - not reached from a register (mostly port buffers)
+     -
+     - 11
+     - 238
+     - 1
+   * - clock tree
+     -
+     - 1,150
+     -
+     -
+   * - total, 74,884 cells
+     - 11,459
+     - 52,437
+     - 6,924
+     - 4,064
+
+Every flop is a scan flop, so scan costs no cells of its own beyond the 16
+buffers at the chain outputs, which are counted with the repair buffers. The
+hold buffers are about 5% of the cells, and 3,471 of them delay the slices'
+macro write data and capture registers. The cell area is 10,761 um2, which
+fills 51.4% of the core with the macros.
+
 Scan
 ----
 

@@ -54,6 +54,11 @@ clock wire estimate) unless the row says it is extracted.
      - 268.2 / 314.8 / 379.8
      - 157.1 / 197.4 / 248.0
      - 3,736
+   * - t15
+     - extracted after routing (``make clock_check``)
+     - skew 107.1, insertion 336.3
+     - skew 77.0, insertion 216.7
+     - 4,064 in the end
 
 The figures of t14 come from that run's logs, which were lost with the
 machine before this record was written. Only the lines quoted here were
@@ -99,7 +104,11 @@ Attempts
    then stopped OpenROAD with signal 11 in ``report_clock_skew``. The pass
    was removed (fe94755), and run t15 was built without it.
 
-None of them reached 80 ps. The next step would balance each gate's leaf
+None of them reached 80 ps at SS. After routing, run t15 meets the
+insertion limit at both corners and the skew limit at FF, and sign-off's
+``clocks`` check (clock slew, and port registers within 50 ps of the mean)
+passes. The picture of the tree over the floorplan is
+``runs/clock_tree_t15.png``. The next step would balance each gate's leaf
 buffers by load capacitance rather than by count, and give the gated groups
 a matching buffer on the ungated side, which is a change to the tree script
 itself and was not tried. The miss stays in ``signoff/pending`` under the

@@ -46,7 +46,9 @@ buffers from the repair after the tree and 64 from global routing::
 macro pin, where the repair found it cheapest to delay. The cell kinds by
 unit (``make unit_placement``) put 3,252 of the 3,800 in the four slices,
 which hold the macro write data and the capture registers behind the
-macros.
+macros. The routed repair added 264 more, for 4,064 in the final database
+(2,303 chains, 218 buffers on scan inputs). The count is now about the
+plan's 3,000 plus a third, and 5% of the cells.
 
 .. list-table::
    :header-rows: 1
@@ -66,4 +68,8 @@ macros.
    * - t15, global routing
      - 3,800
      - 199
-     - 80,177 standard cells at the tree
+     -
+   * - t15, final
+     - 4,064
+     - 218
+     - 74,884

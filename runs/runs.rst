@@ -164,3 +164,23 @@ Runs
      - not finished
      -
      - clock_tree.rst
+   * - t15
+     - 7688e09 from synthesis (857ebcc to placement, fe94755 for the tree)
+     - GDS with the routed repair, full sign-off run
+     - -16.5 ps (``func``, SS, sign-off); +3.2 ps in the flow
+     - -0.177 ns
+     - met at every corner (sign-off)
+     - 0
+     - router: 0 after iteration 5, and 0 after the repair's route; deck: pass
+     - 10,761 um2
+     - t15_routed.rst
+   * - t15 ECO trial
+     - 84e0357 on t15's routed database
+     - revision B to the end of its repair, stopped before routing
+     - +3.2 ps (flow)
+     - 0 ps
+     - +2.9 ps at FF (flow)
+     - not routed
+     - not run
+     - 6 cells added, 3 removed
+     - t15_routed.rst
