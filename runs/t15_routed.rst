@@ -174,7 +174,11 @@ share the machine with revision A's sign-off. So there is no revision B
 database yet, and its sign-off, ``make clock_check``, ``make scan_sim`` and
 ``make final_targets`` have not run on one.
 
-Not run
--------
+Hand-off views
+--------------
 
-The hand-off views (``make handoff``) were not built from this run.
+The views of revision A were written from this run with the hand-off
+target's script, one session a corner (``scripts/write_views.tcl``): the
+abstract LEF and Liberty at SS, TT and FF, each session ending without
+error. ``make handoff`` itself needs revision B's database too, so it was
+not run as a whole.

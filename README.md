@@ -97,8 +97,9 @@ What is open (rows of `signoff/pending`):
   balance by downsizing before and after legalization) did not reach the
   limit.
 - Revision B has not been routed, so it has no sign-off, no own checks and
-  no hand-off views. The hand-off views of revision A were not built from
-  run t15 either.
+  no hand-off views. Revision A's LEF and Liberty at SS, TT and FF were
+  written from run t15 by the hand-off script, but `make handoff` as a
+  whole waits for revision B.
 - Weaknesses: the bench's `errors` test fails on revision A at
   `+seed=14`, which no run uses, because an uncorrectable error in the
   first header word returns a wrong credit count (review B1); the
