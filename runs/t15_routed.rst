@@ -46,6 +46,22 @@ wires of the changed nets and routes again::
 The router went over the whole block again (1,694 violations after its
 first pass, 0 after five), which is why the step takes as long as it does.
 
+Verdict
+-------
+
+The full run at 4897ec8 ended ``SIGNOFF FAIL`` with 23 checks passing,
+because four rows of run t10's pending list (routing, IR drop, clocks and
+electrical) no longer failed. With those rows removed, a run of the six
+checks concerned (``--only lock,routing,ir,clocks,electrical,slack``) gave::
+
+    PASS  electrical   13 of 13 items passed, 351 s
+    OPEN  slack        35 of 36 items passed, 353 s
+    PASS  ir           2 of 2 items passed, 1045 s
+    PASS  routing      5 of 5 items passed, 1350 s
+    PASS  clocks       16 of 16 items passed, 1493 s
+
+So setup at SS is the one open check of revision A's sign-off.
+
 Setup
 -----
 

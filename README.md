@@ -32,7 +32,10 @@ it has no database and no sign-off yet. The open items are the rows of
 `runs/signoff.csv` written by `signoff run --record`). That run ended
 `SIGNOFF FAIL` only because four rows of the earlier pending list (routing,
 IR drop, clock slew and port skew, slew) no longer failed, and those rows
-were removed.
+were removed. A run of those checks with the new list (`--only
+lock,routing,ir,clocks,electrical,slack`) passed them all and left setup
+open, so with the full run's other 23 passes the verdict of revision A is
+`SIGNOFF OPEN`, with setup as its one open check.
 
 RTL freeze is at commit 23fb9c3. The one change after it is the fix of
 review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
