@@ -35,7 +35,10 @@ if {[llength $scan_inputs]} {
 # Hold at the macro inputs came out up to 28 ps worse in sign-off than in the flow's estimate (run
 # t10), against about 11 ps at the registers, so the flow repairs them with 10 ps more uncertainty.
 # Their clock pins exist on the tree only after the post-tree hook has hung them there.
+# An uncertainty on a pin replaces the clock's for both checks, so the setup figure is given again.
+# With -hold alone, setup at the macro inputs was timed with none, 30 ps better than sign-off (run t15).
 set macro_clock_pins [get_pins -quiet {*.u_ram/clk *.u_ram/wclk *.u_ram/rclk}]
 if {[llength $macro_clock_pins]} {
+    set_clock_uncertainty -setup 30 $macro_clock_pins
     set_clock_uncertainty -hold 18 $macro_clock_pins
 }

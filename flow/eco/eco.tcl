@@ -1,45 +1,7 @@
 # Revision B of iqm as an ECO on revision A's routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
-
-proc report_figures { stage } {
-  puts [format "ECO %s: setup %.1f ps, TNS %.1f ps (slow), hold %.1f ps (fast), %d max slew and %d max capacitance violations" \
-    $stage [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
-    [sta::worst_slack -scene fast -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-# Pins of each signal net, with the master and place of their cells
-proc net_signatures { block } {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# Extraction rewrites every wire of the block it runs on, so it runs in a session of its own.
-proc read_extracted_parasitics { odb_file spef_file } {
-  set commands "read_db $odb_file
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef_file
-file delete $::env(DESIGN_NAME).totCap"
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit << $commands >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_file
-  }
-}
+source $::env(IQM_FLOW_DIR)/routed.tcl
 
 # Middle of a cell or a port
 proc center { object } {
@@ -159,7 +121,7 @@ if { [file exists $spef_file] } {
 } else {
   puts "ECO: revision A is not routed, so every net is estimated from its global route"
 }
-report_figures start
+report_routed_figures ECO start
 
 # state before the ECO
 set masters_before [dict create]
@@ -473,24 +435,6 @@ exec python3 $::env(IQM_FLOW_DIR)/eco/cone_patch.py --check --inserted {scan_out
   --routed $patched_netlist --liberty {*}$::env(SLOW_LIB_FILES) >@ stdout 2>@ stderr
 
 # Legalization
-# Only new and resized cells move. Every other placed cell is locked meanwhile, so the wiring
-# around it stays valid.
-proc legalize_changed { block masters_before } {
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-         && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
 legalize_changed $block $masters_before
 
 # Timing repair
@@ -532,7 +476,7 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 legalize_changed $block $masters_before
-report_figures repaired
+report_routed_figures ECO repaired
 
 # ECO_STOP_BEFORE_ROUTE ends the run here, for a trial on a database that is not routed yet.
 if { [info exists ::env(ECO_STOP_BEFORE_ROUTE)] } {
@@ -541,76 +485,18 @@ if { [info exists ::env(ECO_STOP_BEFORE_ROUTE)] } {
 }
 
 # wires of changed nets
-set nets_after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $nets_after {
-  if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins } {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+set rerouted [destroy_changed_wires $block $nets_before]
 global_route -end_incremental
 
 # Detailed route
-# Arguments as in the route stage. The router can stop with DRT-1231 on a pin of a net that the ECO
-# did not touch, once its neighbours have changed. That net's wire is destroyed as well and the
-# route is run again.
-proc route_changed_nets { block } {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log]
-  if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
-    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
-  } else {
-    append_env_var route_args dbProcessNode -db_process_node 1
-    append_env_var route_args OR_SEED -or_seed 1
-    append_env_var route_args OR_K -or_k 1
-    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    lappend route_args -verbose 1 -drc_report_iter_step 5
-  }
-  set start [clock seconds]
-  set cleared_pins {}
-  utl::teeStringBegin
-  while { [catch { detailed_route {*}$route_args } error_code] } {
-    set route_log [utl::teeStringEnd]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if { $error_code ne "DRT-1231" || $pins eq {} } {
-      error $error_code
-    }
-    foreach {match pin} $pins {
-      if { $pin in $cleared_pins || ![regexp {^(.*)/([^/]+)$} $pin match inst_name term_name] } {
-        error "DRT-1231 on pin $pin again"
-      }
-      lappend cleared_pins $pin
-      if { $inst_name eq "PIN" } {
-        set net [[$block findBTerm $term_name] getNet]
-      } else {
-        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-      }
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-      puts "ECO: wire of [$net getName] destroyed for pin $pin"
-    }
-    utl::teeStringBegin
-  }
-  utl::teeStringEnd
-  puts "ECO: detailed route took [expr { [clock seconds] - $start }] s"
-}
-route_changed_nets $block
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+route_changed_nets $block ECO $drc_report
 
 # Antennas
 # Rerouted long nets can break antenna rules again. Diodes go in as in the route stage, and the
 # router runs once more.
 if { [repair_antennas] } {
-  route_changed_nets $block
+  route_changed_nets $block ECO $drc_report
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
@@ -648,7 +534,7 @@ dict for {name master} $masters_before {
   }
 }
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_end.spef
-report_figures end
+report_routed_figures ECO end
 puts "ECO done: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
 set changed_cells [expr { $added + $removed + $resized + $moved }]
 if { $changed_cells > $cell_budget } {
