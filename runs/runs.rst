@@ -184,3 +184,13 @@ Runs
      - not run
      - 6 cells added, 3 removed
      - t15_routed.rst
+   * - t15 ECO
+     - 1c0fe57 on t15's routed database
+     - revision B to GDS (``make eco NUM_CORES=8``)
+     - -16.4 ps (flow, extracted; revision A's misses)
+     - -0.177 ns
+     - +2.9 ps at FF (flow)
+     - 0
+     - router: 0 after four passes; antennas 0
+     - 6 cells added, 3 removed, 12 signal and 3 clock nets rerouted
+     - eco_routed.rst

@@ -1,0 +1,59 @@
+Revision B: the ECO to GDS
+==========================
+
+``make eco`` applies the patches in ``eco/`` to a copy of the sources,
+synthesizes the patched RTL with revision A's settings, and runs
+``flow/eco/eco.tcl`` on revision A's routed database, followed by the
+flow's final report and GDS steps on the ``eco`` variant. It ran to GDS
+twice: once on run t15's database, to try the route, fill and GDS steps
+that the earlier trial had left out, and once on run t16's.
+
+On run t15
+----------
+
+``make eco NUM_CORES=8`` at 1c0fe57, on run t15's routed database. The
+script's own lines::
+
+    cone_patch: 3 changed endpoints, 1 new and 0 removed registers
+    cone_patch: 5 new gates, 1 new flops, 0 rare nets rebuilt
+    Removed 3 unused instances and 3 unused nets.
+    ECO: u_egress.xb_err$_SDFF_PN0_ on clock leaf clock_leaf_2_1_8_1_out of u_alloc.bitmap\[0\]\[156\]$_SDFF_PN1_
+    ECO: u_egress.xb_err$_SDFF_PN0_ in scan chain 5 after u_alloc.bitmap\[0\]\[156\]$_SDFF_PN1_
+    cone_patch: all 15271 endpoints match revision B
+    ECO: 15 nets and 104 cells open to repair
+    ECO start: setup -16.5 ps, TNS -177.2 ps (slow), hold 2.9 ps (fast), 0 max slew and 0 max capacitance violations
+    ECO: detailed route took 72 min
+    ECO end: setup -16.4 ps, TNS -177.1 ps (slow), hold 2.9 ps (fast), 0 max slew and 0 max capacitance violations
+    ECO done: 6 cells added, 3 removed, 0 resized, 0 moved, 16 nets rerouted
+
+The router ended with no violation after four passes (109, 8, 6, 0) and no
+antenna violation, and peaked at 41.1 GB on 8 threads. Although it had 16
+nets to route, its first pass went over the whole block (37 minutes), as
+in the routed repair. The setup misses are revision A's, since the ECO
+opens only the nets that the patch made or changed to repair, and none of
+those paths touches them.
+
+What the router touched, from ``scripts/route_changes.py`` on the two
+final databases::
+
+    route_changes: 78037 nets before, 78040 after
+    route_changes: 6 nets added, 3 removed; 5 nets without wire before, 5 after
+    route_changes: 3 clock nets rerouted
+    route_changes: 12 signal nets rerouted
+    route_changes: wire length of rerouted nets changed by 0.5 um
+    route_changes: clock net rerouted clknet_0_clk_reg
+    route_changes: clock net rerouted clock_gated_leaf_842_out
+    route_changes: clock net rerouted clock_leaf_2_1_8_1_out
+
+The new flop's leaf was routed again, as it should be, and the router also
+moved the wiring of two clock nets next to the patch. The clock tree's
+cells and connections are judged by sign-off's ``[frozen]`` items, which
+were not run on this database.
+
+Own checks on that database: ``make eco_frozen_check`` passed (24 macros,
+both supply nets with 189,466 shapes, both power pins as in revision A),
+``make scan_sim`` passed through the new flop (11,460 flops, chain 5 now
+760 long, 1,776 cycles), ``make reset_sim`` on the patched RTL passed, and
+``make final_targets`` passed (74,887 cells, 11,460 flops, 13.3% SLVT).
+Sign-off of that database was not run, because run t16 was routing on the
+same machine.
