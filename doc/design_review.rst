@@ -324,8 +324,9 @@ in revision B.
      - No new register. The earlier cells' flag is ``xb_valid``, ``xb_err`` and not
        ``xb_eop`` of the output registers, which joins the OR into
        ``xb_err`` and ``xb_nullify``. The flow's worst slack was unchanged
-       by the patch in the ECO trial on run t15.
-     - revision B sign-off (slack, not yet run), ``sticky_grant``
+       by the patch in the ECO on run t15.
+     - revision B sign-off on run t15 (slack: only revision A's misses),
+       ``sticky_grant``
    * - B3
      - A core reset in the middle of a TLP with the flag set. A flop without
        a clock edge during the reset would stay set, and the next good TLP

@@ -36,7 +36,7 @@ Clocks and resets
 The block's insertion delay is at most 350 ps and its skew at most 80 ps. The
 link layer and the crossbar are built to the same figures, so the 512-bit
 crossings keep the port budgets below. The chip's tree should allow for the
-arrivals of run t15 at ``clk_core``, over every register and macro clock pin
+arrivals of run t16 at ``clk_core``, over every register and macro clock pin
 and with extracted parasitics (``make clock_check``):
 
 .. list-table::
@@ -47,16 +47,16 @@ and with extracted parasitics (``make clock_check``):
      - Latest (insertion)
      - Skew
    * - SS
-     - 229.2 ps
-     - 336.3 ps
-     - 107.1 ps, over the 80 ps limit
+     - 234.4 ps
+     - 332.6 ps
+     - 98.2 ps, over the 80 ps limit
    * - FF
-     - 139.7 ps
-     - 216.7 ps
-     - 77.0 ps
+     - 143.5 ps
+     - 213.8 ps
+     - 70.3 ps
 
 The earliest pin at both corners is the clock pin of the check macro of
-bank 2, which the macro hookup clocks ahead of its registers on purpose.
+bank 0, which the macro hookup clocks ahead of its registers on purpose.
 The typical corner was not measured.
 
 A core reset alone empties the buffer, returns the request credits to 8 per
@@ -257,8 +257,8 @@ spread over its whole area.
 Open items
 ----------
 
-Revision A misses setup at SS by 16.5 ps on 20 paths into the link macros'
-read address, and its clock skew at SS is 107.1 ps against 80 ps. Revision
-B has not been routed yet, so its database and views do not exist. The
-README of the repository lists the open items with the run that measured
-them.
+Revision A's clock skew at SS is 98.2 ps against 80 ps (run t16). Revision
+B has been made by the ECO on run t15's database only, which misses setup
+by 16.5 ps, so the views of a shipping pair (revision A of run t16 and its
+revision B) have not been built. The README of the repository lists the
+open items with the run that measured them.

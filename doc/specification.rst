@@ -1195,9 +1195,10 @@ cycle for the syndrome of each 64-bit word, the double error flag of each
 slice, the wire from the slices to the sideband registers and the OR of the
 four flags. The new term comes from registers in the same place and joins
 that OR, which adds at most one gate level (about 15 ps at SS). In the
-ECO trial on run t15 the flow's worst setup and hold slack were the same
-before and after the patch (+3.2 ps and +2.9 ps), so no new path became the
-worst one. Sign-off timing of revision B has not run yet. It is done as an ECO on the routed database of revision A.
+ECO on run t15 the flow's worst setup and hold slack were the same before
+and after the patch (-16.4 ps and +2.9 ps, revision A's own paths), and
+sign-off of that revision B found no new failing path. The change is made
+as an ECO on the routed database of revision A.
 Macros, grid and clock tree stay as they are, and at most 300 instances are
 added, moved or resized.
 

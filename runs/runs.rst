@@ -194,3 +194,13 @@ Runs
      - router: 0 after four passes; antennas 0
      - 6 cells added, 3 removed, 12 signal and 3 clock nets rerouted
      - eco_routed.rst
+   * - t16
+     - 1c0fe57 from synthesis (sign-off at d95947d)
+     - GDS with the routed repair, full sign-off run
+     - +1.1 ps (``func``, SS, sign-off); +1.1 ps in the flow
+     - 0 ps
+     - met at every corner (sign-off)
+     - 0
+     - sign-off routing 0; the repair's route kept 564 markers; deck: pass
+     - 10,725 um2
+     - t16_routed.rst

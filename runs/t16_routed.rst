@@ -74,3 +74,86 @@ as sign-off does::
 
     Routed repair start: setup -5.3 ps, TNS -19.9 ps (slow), hold -5.7 ps (fast), 648 max slew and 0 max capacitance violations
     Routed repair: 116 cells added, 6 resized, 0 removed, 252 nets to route again
+
+The router then stopped twice with DRT-1231, each time on a pin of a net
+that the repair had not touched, and the stage destroyed that net's wire
+and started the route again, as it is written to do::
+
+    Routed repair: wire of net17493 destroyed for pin u_request.copy_stamp\[2\]$_DFF_P_/SE
+    Routed repair: wire of net16308 destroyed for pin u_request.g_slot\[32\].row_dest\[5\]$_DFF_P_/D
+    Routed repair: detailed route took 130 min
+    Routed repair end: setup 1.1 ps, TNS 0.0 ps (slow), hold 5.3 ps (fast), 0 max slew and 0 max capacitance violations
+
+Each restart begins with the pass over the whole block again (about 35
+minutes). The third route fell from 1,986 to 564 violations in three
+passes and then reported 564 in every later pass, and the stage went on to
+fill and GDS. By kind (from ``5_3_fillcell_drc.rpt``): 277 shorts, 176
+end-of-line keep-outs, 60 metal spacing, 22 end-of-line spacing, 8 cut
+spacing, 5 cut shorts and 16 rechecks, 313 of them on M2 and 215 on M3,
+many on the supply rails. Sign-off's ``routing`` check, which runs the
+router's checker afresh on the final database with the technology LEF's
+rules and then traces every net for opens and shorts, found none of them
+(``routing/violations.txt`` is empty, 5 of 5 items passed). So the markers
+of the repair's route were not violations of the final wiring. We did not
+find out why the router kept reporting them, and the white crosses in the
+picture are those markers, stored in the database.
+
+Sign-off
+--------
+
+``signoff run signoff/iqm.toml -j 8 --record`` at d95947d, beside the
+sign-off of revision B on run t15 (``-j 6``). Every check that had
+finished when this record was written passed, in this order: placement,
+size, structure, design, grid, equiv, crossings, parasitics, electrical,
+slack (36 of 36), corners, coverage, lvs, power, macros, bench, gatesim,
+ir, routing, exceptions, clocks, constrained, sdc, mutants and drc. The
+``rtl`` check was still running after 57 minutes, so the run's verdict,
+and its rows in ``runs/signoff.csv``, are not in this record. Setup at SS
+in ``func`` (``timing/func/SS/sta.tsv``)::
+
+    slack	max	setup	0	0.001124	u_egress.current_dest[2]$_DFFE_PP_/D	u_egress.grant_valid$_SDFF_PN0_/QN
+
+IR drop was 1.44% on VDD and 1.78% on VSS, as in run t15.
+
+Own checks on run t16 (``make own_checks``): ``make scan_sim`` passed
+(11,459 flops, 1,774 cycles), ``make reset_sim`` passed, ``make
+final_targets`` passed (74,624 cells, 10,725 um2, 51.4% utilization, 13.3%
+SLVT), and ``make clock_check`` failed at SS only::
+
+    FAIL clock_tree slow: 11409 registers and 28 macro clock pins, insertion 332.6 ps (limit 350, at u_slice1.capture_data[92]$_DFF_P_/CLK), skew 98.2 ps (limit 80, earliest u_check.u_bank0.u_ram/clk)
+    PASS clock_tree fast: 11409 registers and 28 macro clock pins, insertion 213.8 ps (limit 350, at u_slice1.capture_data[92]$_DFF_P_/CLK), skew 70.3 ps (limit 80, earliest u_check.u_bank0.u_ram/clk)
+
+Hold buffers (``scripts/hold_buffers.py``): 4,077 in 2,310 chains, of
+which 2,698 on logic inputs, 690 on flop data inputs, 496 on macro write
+data and 193 on scan inputs and the scan enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t15
+     - t16
+   * - setup at SS in ``func`` (sign-off)
+     - -16.5 ps, 20 endpoints
+     - +1.1 ps, no endpoint misses
+   * - flow's setup after the routed repair
+     - +3.2 ps (timed without uncertainty at the macros)
+     - +1.1 ps (timed as sign-off)
+   * - router markers after the routed repair, sign-off routing
+     - 0, clean
+     - 564, clean
+   * - clock skew at SS, FF (``make clock_check``)
+     - 107.1 ps, 77.0 ps
+     - 98.2 ps, 70.3 ps
+   * - insertion at SS
+     - 336.3 ps
+     - 332.6 ps
+   * - cells, hold buffers
+     - 74,884, 4,064
+     - 74,624, 4,077
+
+Run t16 is the best routed database of revision A. Setup, the purpose of
+this attempt, is met at sign-off with the same worst slack that the flow
+reads, so the flow and sign-off now agree on the macro paths. Clock skew at
+SS (98.2 ps) is the one target it misses. Revision B was made on run t15
+before run t16 had finished, and must be made again from this database.
