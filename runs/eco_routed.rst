@@ -55,5 +55,18 @@ both supply nets with 189,466 shapes, both power pins as in revision A),
 ``make scan_sim`` passed through the new flop (11,460 flops, chain 5 now
 760 long, 1,776 cycles), ``make reset_sim`` on the patched RTL passed, and
 ``make final_targets`` passed (74,887 cells, 11,460 flops, 13.3% SLVT).
-Sign-off of that database was not run, because run t16 was routing on the
-same machine.
+Sign-off of that database (``signoff run signoff/iqm_eco.toml -j 6
+--record`` at d95947d, after run t16 had finished routing) passed the 25
+checks that had finished when this record was written: lock, placement,
+size, structure, design, grid, crossings, frozen (6 of 6, with the one
+clock tree change that ``except`` allows, and 6 cells added and 3 removed
+against the goal of 300), bench, parasitics, electrical, corners, lvs,
+coverage, power, exceptions, constrained, clocks, sdc, macros, routing,
+gatesim, ir, mutants and drc. Slack is open with revision A's misses::
+
+    fail setup/func/SS: -0.016448 ns (at least 0), _122096_/QN to u_link.u_bank0.u_ram/raddr_in[0]; 20 of 26212 endpoints miss, by 0.1771 ns in all
+
+The same 20 endpoints miss in revision A of run t15, by 0.1772 ns in all,
+so the patch added no failing path. The ``rtl`` check was still running,
+so the run's verdict is not in this record. Revision B has not been made
+from run t16's database, which meets setup.

@@ -187,7 +187,7 @@ Runs
    * - t15 ECO
      - 1c0fe57 on t15's routed database
      - revision B to GDS (``make eco NUM_CORES=8``)
-     - -16.4 ps (flow, extracted; revision A's misses)
+     - -16.4 ps (sign-off, revision A's 20 endpoints)
      - -0.177 ns
      - +2.9 ps at FF (flow)
      - 0

@@ -27,7 +27,7 @@ flow constraints had given the macro clock pins a hold uncertainty only,
 which took away their setup uncertainty in every stage, so paths into the
 macros were timed 30 ps better than sign-off times them
 (`runs/t16_routed.rst`). Its full `signoff run` (at d95947d, `-j 8 --record`) passed each of
-its first 31 checks to finish, setup and hold at every corner, routing, DRC,
+the 25 checks that had finished, setup and hold at every corner, routing, DRC,
 LVS, IR drop, clocks and mutants among them. Its `rtl` check, which run t15
 finished last, was still running when this README was written, so the
 verdict of revision A is not yet known. The project's own clock check still misses skew at SS
