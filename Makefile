@@ -95,9 +95,13 @@ define handoff_views
 	done
 endef
 
-.PHONY: handoff
-handoff: final eco
+.PHONY: handoff handoff_iqm handoff_iqm_eco
+handoff: handoff_iqm handoff_iqm_eco
+
+handoff_iqm: final
 	$(call handoff_views,$(RESULTS),iqm)
+
+handoff_iqm_eco: eco
 	$(call handoff_views,$(ECO_RESULTS),iqm_eco)
 
 # Where each unit's cells lie on the placed block, as a table and a picture in build/units
