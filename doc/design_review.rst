@@ -324,8 +324,8 @@ in revision B.
      - No new register. The earlier cells' flag is ``xb_valid``, ``xb_err`` and not
        ``xb_eop`` of the output registers, which joins the OR into
        ``xb_err`` and ``xb_nullify``. The flow's worst slack was unchanged
-       by the patch in the ECO on run t15.
-     - revision B sign-off on run t15 (slack: only revision A's misses),
+       by the patch in the ECOs on runs t15 and t16.
+     - revision B sign-off on run t16 (slack 36 of 36, +1.1 ps at SS),
        ``sticky_grant``
    * - B3
      - A core reset in the middle of a TLP with the flag set. A flop without

@@ -166,7 +166,10 @@ made by ``make eco`` from revision A's routed database: the RTL and bench
 patches in ``eco/`` are applied to a copy, the patched RTL is synthesized,
 and the ECO script in ``flow/eco`` brings the changed logic into the routed
 database and routes it incrementally. ``make signoff`` does both and signs
-off each revision.
+off each revision. The delivered pair was built with ``NUM_CORES=12``. A
+rebuild at another thread count can place and route differently. The hand-off views of
+each revision are built with ``make handoff_iqm`` and ``make
+handoff_iqm_eco`` (both by ``make handoff``).
 
 Register port
 -------------
@@ -247,7 +250,7 @@ drop run feeds each rail at one bump every 50 um in a staggered pattern
 the nearest M9 strap of its rail, 60 points per rail (``[power]`` sources in
 ``signoff/iqm_common.toml``). The M8 and M9 straps are 2.0 um wide at a
 pitch of 8.64 um. The chip's bumps must lie on that pattern or closer. Run
-t15 measured 1.44% on VDD and 1.78% on VSS. The chip grid feeding those
+t16 measured 1.44% on VDD and 1.78% on VSS, on both revisions. The chip grid feeding those
 points adds its own drop to the block's. The block's grid is
 planned for about half of the 3% (about 9 mV at 0.63 V), so if the chip
 holds 3% from its bumps to every cell, the chip grid has the other half up to
@@ -257,8 +260,7 @@ spread over its whole area.
 Open items
 ----------
 
-Revision A's clock skew at SS is 98.2 ps against 80 ps (run t16). Revision
-B has been made by the ECO on run t15's database only, which misses setup
-by 16.5 ps, so the views of a shipping pair (revision A of run t16 and its
-revision B) have not been built. The README of the repository lists the
+Revision A's clock skew at SS is 98.2 ps against 80 ps (run t16), and
+revision B, which keeps the same tree, has the same figure. Every other
+target is met on both revisions. The README of the repository lists the
 open items with the run that measured them.

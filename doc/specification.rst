@@ -1077,7 +1077,7 @@ depend on it. The placed count of run t4 at ``NUM_VC`` = 1 is 61,454 cells
 with 10,306 flops, 8,940 um2 of cell area and 16.8% SLVT.
 
 The 50,000 placed cells of the requirements were an estimate. The planned
-size is now the routed count of run t15 (``make unit_placement`` and
+size is now the routed count of run t16 (``scripts/unit_placement.py`` and
 ``scripts/hold_buffers.py`` on its final database), at ``NUM_VC`` = 1 with
 full scan, where a cell other than a register takes the unit of its nearest
 register:
@@ -1092,60 +1092,61 @@ register:
      - Hold buffers
    * - four slices
      - 2,816
-     - 9,397
-     - 2,295
-     - 3,471
+     - 9,134
+     - 1,919
+     - 3,462
    * - allocator and bitmap
-     - 1,077
-     - 6,133
-     - 939
-     - 19
+     - 1,075
+     - 6,270
+     - 725
+     - 11
    * - credits (``u_credit``)
      - 1,462
-     - 11,082
-     - 1,531
-     - 309
+     - 11,373
+     - 1,461
+     - 247
    * - requester and descriptor table
-     - 3,076
-     - 10,524
-     - 642
-     - 133
+     - 3,078
+     - 10,289
+     - 740
+     - 132
    * - queue table and ordering
-     - 1,027
-     - 5,118
-     - 182
-     - 19
+     - 1,029
+     - 5,128
+     - 168
+     - 14
    * - ingress, egress, link
-     - 1,478
-     - 7,504
-     - 868
-     - 82
+     - 1,476
+     - 7,596
+     - 1,182
+     - 183
    * - register port, registers, reset synchronizers
      - 523
-     - 1,518
-     - 229
-     - 30
+     - 1,491
+     - 241
+     - 26
    * - not reached from a register (mostly port buffers)
      -
-     - 11
-     - 238
-     - 1
+     - 9
+     - 231
+     - 2
    * - clock tree
      -
-     - 1,150
+     - 1,131
      -
      -
-   * - total, 74,884 cells
+   * - total, 74,624 cells
      - 11,459
-     - 52,437
-     - 6,924
-     - 4,064
+     - 52,421
+     - 6,667
+     - 4,077
 
 Every flop is a scan flop, so scan costs no cells of its own beyond the 16
 buffers at the chain outputs, which are counted with the repair buffers. The
-hold buffers are about 5% of the cells, and 3,471 of them delay the slices'
-macro write data and capture registers. The cell area is 10,761 um2, which
-fills 51.4% of the core with the macros.
+hold buffers are about 5% of the cells, and 3,462 of them delay the slices'
+macro write data and capture registers. The cell area is 10,725 um2, which
+fills 51.4% of the core with the macros. Revision B adds 6 cells and removes
+3 (74,627 cells, 11,460 flops).
 
 Scan
 ----
@@ -1195,9 +1196,9 @@ cycle for the syndrome of each 64-bit word, the double error flag of each
 slice, the wire from the slices to the sideband registers and the OR of the
 four flags. The new term comes from registers in the same place and joins
 that OR, which adds at most one gate level (about 15 ps at SS). In the
-ECO on run t15 the flow's worst setup and hold slack were the same before
-and after the patch (-16.4 ps and +2.9 ps, revision A's own paths), and
-sign-off of that revision B found no new failing path. The change is made
+ECO on run t16 the flow's worst setup and hold slack were the same before
+and after the patch (+1.1 ps and +5.3 ps), and sign-off of that revision B
+reads +1.1 ps at SS in ``func``, on the same endpoint as revision A. The change is made
 as an ECO on the routed database of revision A.
 Macros, grid and clock tree stay as they are, and at most 300 instances are
 added, moved or resized.

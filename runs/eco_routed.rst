@@ -6,7 +6,8 @@ synthesizes the patched RTL with revision A's settings, and runs
 ``flow/eco/eco.tcl`` on revision A's routed database, followed by the
 flow's final report and GDS steps on the ``eco`` variant. It ran to GDS
 twice: once on run t15's database, to try the route, fill and GDS steps
-that the earlier trial had left out, and once on run t16's.
+that the earlier trial had left out, and once on run t16's, which is the
+revision B that ships.
 
 On run t15
 ----------
@@ -68,5 +69,53 @@ gatesim, ir, mutants and drc. Slack is open with revision A's misses::
 
 The same 20 endpoints miss in revision A of run t15, by 0.1772 ns in all,
 so the patch added no failing path. The ``rtl`` check was still running,
-so the run's verdict is not in this record. Revision B has not been made
-from run t16's database, which meets setup.
+so the run's verdict is not in this record. That revision B was not
+handed off, since it carries run t15's misses.
+
+On run t16
+----------
+
+``make eco NUM_CORES=12`` at f989c8b, on run t16's routed database (the
+``eco`` variant beside it in the same build folder). The patch and the
+placement of the new flop came out as on run t15, with a neighbouring
+bitmap flop as the leaf and chain reference::
+
+    cone_patch: 3 changed endpoints, 1 new and 0 removed registers
+    cone_patch: 5 new gates, 1 new flops, 0 rare nets rebuilt
+    ECO: u_egress.xb_err$_SDFF_PN0_ on clock leaf clock_leaf_2_1_8_1_out of u_alloc.bitmap\[0\]\[158\]$_SDFF_PN1_
+    ECO: u_egress.xb_err$_SDFF_PN0_ in scan chain 5 after u_alloc.bitmap\[0\]\[158\]$_SDFF_PN1_
+    cone_patch: all 15271 endpoints match revision B
+    ECO: 15 nets and 92 cells open to repair
+    ECO start: setup 1.1 ps, TNS 0.0 ps (slow), hold 5.3 ps (fast), 0 max slew and 0 max capacitance violations
+    ECO: wire of net17493 destroyed for pin u_request.copy_stamp\[2\]$_DFF_P_/SE
+    ECO: detailed route took 69 min
+    ECO end: setup 1.1 ps, TNS 0.0 ps (slow), hold 5.3 ps (fast), 0 max slew and 0 max capacitance violations
+    ECO done: 6 cells added, 3 removed, 0 resized, 0 moved, 16 nets rerouted
+
+The repair had nothing to mend, since revision A meets every target but
+skew and the patch's paths have slack. The router stopped once with
+DRT-1231, on the same scan enable pin that had stopped the routed repair
+of run t16, and went on after that net's wire was destroyed. The pin lies
+at least 64 um from every cell that the ECO added, so a changed neighbour
+does not explain this stop. It recurs on a net that an earlier
+incremental route had routed. The route then fell to 24 markers in four
+passes (156, 73, 58, 24) and reported 24 in every later pass, as the
+routed repair's route did with its 564. Peak memory was 42.9 GB on 12
+threads. The 24 markers are 16 shorts, 6 end-of-line keep-outs, one
+end-of-line spacing and one metal spacing, most of them beside the patch
+(new nets, the new flop and its clock leaf).
+
+What the router touched (``scripts/route_changes.py``)::
+
+    route_changes: 77777 nets before, 77780 after
+    route_changes: 6 nets added, 3 removed; 5 nets without wire before, 5 after
+    route_changes: 3 clock nets rerouted
+    route_changes: 16 signal nets rerouted
+    route_changes: wire length of rerouted nets changed by 0.3 um
+    route_changes: clock net rerouted clk_reg
+    route_changes: clock net rerouted clknet_0_clk_reg
+    route_changes: clock net rerouted clock_leaf_2_1_8_1_out
+
+Besides the new flop's leaf, the router moved wiring of the register
+clock's root net and first tree net on the west side, where the routed
+repair's stored markers lie, far from the patch.

@@ -195,7 +195,7 @@ Runs
      - 6 cells added, 3 removed, 12 signal and 3 clock nets rerouted
      - eco_routed.rst
    * - t16
-     - 1c0fe57 from synthesis (sign-off at d95947d)
+     - 1c0fe57 from synthesis (sign-off at d95947d and f989c8b)
      - GDS with the routed repair, full sign-off run
      - +1.1 ps (``func``, SS, sign-off); +1.1 ps in the flow
      - 0 ps
@@ -204,3 +204,13 @@ Runs
      - sign-off routing 0; the repair's route kept 564 markers; deck: pass
      - 10,725 um2
      - t16_routed.rst
+   * - t16 ECO
+     - f989c8b on t16's routed database (sign-off at a66f8e2)
+     - revision B to GDS (``make eco NUM_CORES=12``), full sign-off run
+     - +1.1 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.5 ps at FF (sign-off)
+     - 0
+     - sign-off routing 0; the route kept 24 markers; deck: pass
+     - 10,726 um2; 6 cells added, 3 removed
+     - eco_routed.rst
