@@ -119,3 +119,70 @@ What the router touched (``scripts/route_changes.py``)::
 Besides the new flop's leaf, the router moved wiring of the register
 clock's root net and first tree net on the west side, where the routed
 repair's stored markers lie, far from the patch.
+
+Sign-off of this revision B was started three times beside revision A's
+second full run before it ran alone. The first run was stopped after its
+slack check failed only on the stale pending row of run t15's revision B,
+which was then removed (a66f8e2). The second was ended by the kernel's
+out-of-memory killer (the sign-off process held 15.8 GB, beside revision A's
+run and a script of ours that had a database loaded). The third (``-j 6``)
+was stopped after its ``rtl`` check had spent 100 minutes on reads of the
+optimised netlist, as revision A's did before it failed. Run alone (``signoff run
+signoff/iqm_eco.toml -j 12 --record`` at a66f8e2, 43 minutes), it passed::
+
+    PASS  frozen       6 of 6 items passed, 458 s
+        note: clock_tree: frozen.except allows 1 changes
+    PASS  slack        36 of 36 items passed, 380 s
+    PASS  routing      5 of 5 items passed, 1431 s
+    PASS  rtl          7 of 7 items passed, 2544 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS iqm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+The ``lock`` check had nothing to compare in that checkout, and passed
+when run on its own (``--only lock``) in the project's checkout. The 24
+markers of the ECO's route are not violations of the final wiring, since
+the routing check (the router's checker run afresh, and a trace of every
+net) and LVS pass. Setup at SS in ``func`` is +1.126 ps at
+u_egress.current_dest[2], revision A's endpoint, and hold is +8.5 ps at FF.
+The goal on instance changes reads 9 (6 added, 3 removed) against 300.
+
+Own checks on this database (``make own_checks`` with the ``eco``
+results, the patched RTL and its own simulation folder, and ``make
+eco_frozen_check``): ``make scan_sim`` passed through the new flop (11,460
+flops, chain 5 now 760 long, 1,776 cycles), ``make reset_sim`` passed on
+the patched RTL, ``make final_targets`` passed (74,627 cells, 10,726 um2,
+13.3% SLVT), ``make eco_frozen_check`` passed (24 macros, both supply nets
+with 189,466 shapes, both power pins as in revision A), and ``make
+clock_check`` failed at SS with revision A's figures (insertion 332.6 ps,
+skew 98.2 ps), since the tree is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A, run t16
+     - Revision B, ECO on run t16
+   * - setup at SS, ``func`` (sign-off)
+     - +1.124 ps
+     - +1.126 ps
+   * - hold at FF (sign-off)
+     - +8.5 ps
+     - +8.5 ps
+   * - cells, flops
+     - 74,624, 11,459
+     - 74,627, 11,460
+   * - cell area
+     - 10,725 um2
+     - 10,726 um2
+   * - power (sign-off estimate)
+     - 236.5 mW
+     - 236.5 mW
+   * - clock skew at SS, FF
+     - 98.2 ps, 70.3 ps
+     - 98.2 ps, 70.3 ps
+
+The hand-off views of both revisions (``make handoff_iqm`` and ``make
+handoff_iqm_eco``) were built from these two databases. Each corner's
+Liberty view was written in its own session, and the clock-to-output of
+``xb_valid`` reads 515 ps at SS, 380 ps at TT and 303 ps at FF in revision
+A's views.

@@ -6,16 +6,37 @@ iqm,bench_stream_5cell_gbps,512
 iqm,bench_throughput_gbps,510.3
 iqm,bench_window_end_ns,16412
 iqm,bench_window_start_ns,4412
-iqm,cell_area_um2,10761.2
+iqm,cell_area_um2,10725.4
 iqm,core_area_um2,72830.4
 iqm,die_area_um2,75282.2
 iqm,excepted_endpoints,1964
 iqm,exceptions,8
-iqm,hold_slack_ns,0.010072
+iqm,hold_slack_ns,0.008492
 iqm,max_delays_ns,1
 iqm,period_ns,1
-iqm,power_mw,236.602
-iqm,setup_slack_ns,-0.016453
+iqm,power_mw,236.481
+iqm,setup_slack_ns,0.001124
 iqm,synth_cells,68943
-iqm,timed_endpoints,53644
-iqm,wire_length_um,901799
+iqm,timed_endpoints,53650
+iqm,wire_length_um,901792
+iqm_eco,bench_grant_latency_cycles,5
+iqm_eco,bench_stream_1cell_gbps,512
+iqm_eco,bench_stream_2cell_gbps,512
+iqm_eco,bench_stream_5cell_gbps,512
+iqm_eco,bench_throughput_gbps,510.3
+iqm_eco,bench_window_end_ns,16412
+iqm_eco,bench_window_start_ns,4412
+iqm_eco,cell_area_um2,10725.6
+iqm_eco,core_area_um2,72830.4
+iqm_eco,die_area_um2,75282.2
+iqm_eco,eco_instance_changes,9
+iqm_eco,excepted_endpoints,1964
+iqm_eco,exceptions,8
+iqm_eco,hold_slack_ns,0.008492
+iqm_eco,max_delays_ns,1
+iqm_eco,period_ns,1
+iqm_eco,power_mw,236.483
+iqm_eco,setup_slack_ns,0.001126
+iqm_eco,synth_cells,68455
+iqm_eco,timed_endpoints,53654
+iqm_eco,wire_length_um,901710

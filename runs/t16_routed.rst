@@ -102,13 +102,40 @@ Sign-off
 --------
 
 ``signoff run signoff/iqm.toml -j 8 --record`` at d95947d, beside the
-sign-off of revision B on run t15 (``-j 6``). Every check that had
-finished when this record was written passed, in this order: placement,
-size, structure, design, grid, equiv, crossings, parasitics, electrical,
-slack (36 of 36), corners, coverage, lvs, power, macros, bench, gatesim,
-ir, routing, exceptions, clocks, constrained, sdc, mutants and drc. The
-``rtl`` check was still running after 57 minutes, so the run's verdict,
-and its rows in ``runs/signoff.csv``, are not in this record. Setup at SS
+sign-off of revision B on run t15 (``-j 6``), passed 25 checks before the
+session ended with its ``rtl`` check still running. A second full run at
+f989c8b (``-j 7 --record``), beside the first sign-off of revision B on
+run t16, passed 26 checks and failed ``rtl`` after 137 minutes::
+
+    FAIL  rtl          3 of 6 items passed, 8208 s
+        fail outputs: 2 of 603 outputs differ from the RTL: xb_err, reg_rdata[30]
+        fail registers: 312 of 11504 registers' next states differ from the RTL: u_credit.copy_avail_data[0], ...
+        note: 7 registers of the RTL have no partner: u_link.chase_bank[0], u_regport.read_data[30], ...
+    SIGNOFF FAIL iqm (not signed off): 26 passed; failed: rtl
+
+The same check on the same netlist and RTL, run alone earlier that day
+(``--only rtl -j 3`` while the ECO routed), passed all 7 items in 22
+minutes, with 54 of 38,232 compare points resting on 20,000 random
+cycles. Its log folder holds only the reads of the written netlist, while
+the failing run went on to reads of the optimised netlist after those,
+and it was in these that registers were left without a partner. So the
+failure came with the two sign-off runs sharing the machine. We did not find which limit the check hit. Both revisions were
+then signed off again, one run at a time, as below.
+
+Run alone (``signoff run signoff/iqm.toml -j 12 --record`` at a66f8e2,
+43 minutes, after revision B's run alone), every check passed and the
+figures in ``runs/signoff.csv`` were recorded::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      5 of 5 items passed, 1641 s
+    PASS  drc          3 of 3 items passed, 1757 s
+    PASS  rtl          7 of 7 items passed, 2458 s
+    SIGNOFF PASS iqm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The ``lock`` check had nothing to compare in that checkout, and passed
+when run on its own (``--only lock``) in the project's checkout.
+
+Setup at SS
 in ``func`` (``timing/func/SS/sta.tsv``)::
 
     slack	max	setup	0	0.001124	u_egress.current_dest[2]$_DFFE_PP_/D	u_egress.grant_valid$_SDFF_PN0_/QN
