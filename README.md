@@ -113,7 +113,7 @@ What is open:
 
 ## Release
 
-Release 1.0 is both revisions as run t16 built them: revision A from
+Release 1.0 is commit d150383. It holds both revisions as run t16 built them: revision A from
 synthesis at 1c0fe57 and revision B by the ECO at f989c8b, each with `SIGNOFF
 PASS` from the command at a66f8e2, with the hand-off views of `make handoff` built
 from those two databases. The design, constraints and scripts of the
