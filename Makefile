@@ -71,9 +71,9 @@ RESULTS = $(WORK_HOME)/results/asap7/iqm/base
 
 signoff: final eco
 	status=0; \
-	signoff run signoff/iqm.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/iqm.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	signoff run signoff/iqm_eco.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/iqm_eco.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own_checks RESULTS=$(ECO_RESULTS) SIM_BUILD=build/eco/sim RTL_DIR=build/eco/src/rtl || status=1; \
 	$(MAKE) --no-print-directory eco_frozen_check || status=1; \
 	exit $$status

@@ -490,13 +490,16 @@ global_route -end_incremental
 
 # Detailed route
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-route_changed_nets $block ECO $drc_report
+route_changed_nets $block ECO $rerouted $drc_report
 
 # Antennas
 # Rerouted long nets can break antenna rules again. Diodes go in as in the route stage, and the
-# router runs once more.
+# nets that they join are routed once more.
+set nets_before_diodes [net_signatures $block]
 if { [repair_antennas] } {
-  route_changed_nets $block ECO $drc_report
+  set diode_nets [destroy_changed_wires $block $nets_before_diodes]
+  route_changed_nets $block ECO $diode_nets $drc_report
+  set rerouted [lsort -unique [concat $rerouted $diode_nets]]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
@@ -535,7 +538,7 @@ dict for {name master} $masters_before {
 }
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_end.spef
 report_routed_figures ECO end
-puts "ECO done: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
+puts "ECO done: $added cells added, $removed removed, $resized resized, $moved moved, [llength $rerouted] nets rerouted"
 set changed_cells [expr { $added + $removed + $resized + $moved }]
 if { $changed_cells > $cell_budget } {
   puts "ECO: $changed_cells changed cells, over the budget of $cell_budget"
