@@ -88,14 +88,8 @@ proc route_changed_nets { block label changed_nets drc_report } {
   }
   set start [clock seconds]
   set scratch $::env(RESULTS_DIR)/held_route
-  file delete -force $scratch
-  file mkdir $scratch
-  write_def $scratch/held.def
-  set stream [open $scratch/changed.txt w]
-  puts $stream [join $changed_nets "\n"]
-  close $stream
 
-  set route_args [list -output_drc $drc_report -output_maze $scratch/maze.log]
+  set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/held_route_maze.log]
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
     lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
   } else {
@@ -106,23 +100,55 @@ proc route_changed_nets { block label changed_nets drc_report } {
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -verbose 1
   }
-  set stream [open $scratch/route_args.txt w]
-  puts $stream $route_args
-  close $stream
 
-  set ::env(IQM_HELD_DIR) $scratch
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-    $::env(IQM_FLOW_DIR)/held_route.tcl >@ stdout 2>@ stderr
+  # A marker against held wiring stays in every later pass, since that wiring cannot move. So the
+  # router stops after 20 passes, and the held nets named in its markers are freed and routed with
+  # the changed nets in the next round.
+  lappend route_args -droute_end_iter 20
+  set routed_nets $changed_nets
+  foreach round {1 2 3} {
+    file delete -force $scratch $drc_report
+    file mkdir $scratch
+    write_def $scratch/held.def
+    set stream [open $scratch/changed.txt w]
+    puts $stream [join $routed_nets "\n"]
+    close $stream
+    set stream [open $scratch/route_args.txt w]
+    puts $stream $route_args
+    close $stream
+    set ::env(IQM_HELD_DIR) $scratch
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      $::env(IQM_FLOW_DIR)/held_route.tcl >@ stdout 2>@ stderr
+
+    lassign [marker_nets $drc_report] markers marker_nets
+    set freed {}
+    foreach name $marker_nets {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] && $name ni $routed_nets && $name ni $freed } {
+        lappend freed $name
+      }
+    }
+    if { $markers == 0 || ![llength $freed] || $round == 3 } {
+      break
+    }
+    puts "$label: round $round left $markers markers, and [llength $freed] held nets in them are routed again"
+    foreach name $freed {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lappend routed_nets {*}$freed
+  }
 
   # wires back
   set routed_db [odb::dbDatabase_create]
   odb::read_db $routed_db $scratch/routed.odb
   set routed_block [[$routed_db getChip] getBlock]
   set copied 0
-  foreach name $changed_nets {
+  foreach name $routed_nets {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
       continue
@@ -142,7 +168,32 @@ proc route_changed_nets { block label changed_nets drc_report } {
   }
   odb::dbDatabase_destroy $routed_db
   file delete -force $scratch
-  puts "$label: $copied nets routed with every other net held, in [expr { ([clock seconds] - $start) / 60 }] min"
+  puts "$label: $copied nets routed with every other net held, in $round rounds and\
+    [expr { ([clock seconds] - $start) / 60 }] min, $markers markers left"
+  return $routed_nets
+}
+
+# Number of markers in a router report, and the nets that they name
+proc marker_nets { report } {
+  if { ![file exists $report] } {
+    error "the router wrote no marker report $report"
+  }
+  set markers 0
+  set nets {}
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr markers
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [string match "net:*" $source] } {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $stream
+  return [list $markers [lsort -unique $nets]]
 }
 
 # A wire of another database, copied opcode by opcode with objects found by name

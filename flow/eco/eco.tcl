@@ -490,7 +490,7 @@ global_route -end_incremental
 
 # Detailed route
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-route_changed_nets $block ECO $rerouted $drc_report
+set rerouted [route_changed_nets $block ECO $rerouted $drc_report]
 
 # Antennas
 # Rerouted long nets can break antenna rules again. Diodes go in as in the route stage, and the
@@ -498,7 +498,7 @@ route_changed_nets $block ECO $rerouted $drc_report
 set nets_before_diodes [net_signatures $block]
 if { [repair_antennas] } {
   set diode_nets [destroy_changed_wires $block $nets_before_diodes]
-  route_changed_nets $block ECO $diode_nets $drc_report
+  set diode_nets [route_changed_nets $block ECO $diode_nets $drc_report]
   set rerouted [lsort -unique [concat $rerouted $diode_nets]]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log

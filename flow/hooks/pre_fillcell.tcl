@@ -80,7 +80,7 @@ if { [info exists ::env(IQM_REPAIR_DEVELOPMENT_STOP)] } {
   exit
 }
 
-route_changed_nets $block "Routed repair" $changed_nets $::env(REPORTS_DIR)/5_3_fillcell_drc.rpt
+set changed_nets [route_changed_nets $block "Routed repair" $changed_nets $::env(REPORTS_DIR)/5_3_fillcell_drc.rpt]
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_fillcell_antennas.log
 
 # figures after repair
