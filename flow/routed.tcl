@@ -107,7 +107,23 @@ proc route_changed_nets { block label changed_nets drc_report } {
   # router stops after 20 passes, and the held nets named in its markers are freed and routed with
   # the changed nets in the next round.
   lappend route_args -droute_end_iter 20
+
+  # Nets can lose their wires without any change of their pins (three did in the routed repair on
+  # run t16's database, most likely in the incremental global route), so every net left without
+  # wires is routed as well.
   set routed_nets $changed_nets
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}
+         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getName] in $routed_nets } {
+      continue
+    }
+    lappend routed_nets [$net getName]
+    incr unrouted
+  }
+  if { $unrouted } {
+    puts "$label: $unrouted more nets without wires are routed too"
+  }
   foreach round {1 2 3} {
     file delete -force $scratch $drc_report
     file mkdir $scratch
