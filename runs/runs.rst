@@ -214,3 +214,15 @@ Runs
      - sign-off routing 0; the route kept 24 markers; deck: pass
      - 10,726 um2; 6 cells added, 3 removed
      - eco_routed.rst
+   * - t16 repair, held route
+     - 45676dd, b72052c and 7915c8b, each on t16's ``5_2_route.odb``
+     - routed repair and the flow's final report, no sign-off
+     - +0.9 ps (flow, SS)
+     - 0 ps
+     - -11.3 ps at b72052c (three nets without wires); +4.1 ps after the
+       repair and -1.6 ps in the final report at 7915c8b (flow, FF; run
+       t16's final report read -0.5 ps)
+     - 0
+     - router: 2 shorts kept at 45676dd; 0 markers at b72052c and 7915c8b
+     - 10,725 um2
+     - held_route.rst

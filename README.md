@@ -40,6 +40,14 @@ revision A beside revision B's ended `SIGNOFF FAIL` on the `rtl` check
 alone, which passes on the same netlist when the run has the machine to
 itself (`runs/t16_routed.rst`).
 
+Since release 1.0, the routed repair and the ECO route only the nets that
+they change, with every other net held as fixed wiring, where before they
+ran the router over the whole block (`runs/held_route.rst`, 7915c8b). On
+run t16's routed database that repair ended clean in 71 minutes, against
+130 minutes and 564 stored markers before. The figures in this README
+come from run t16 and its ECO, made before that change, and no full run
+of the head commit has finished yet.
+
 RTL freeze is at commit 23fb9c3. The one change after it is the fix of
 review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
 after `reg_ack`, where before it could wait without bound.
@@ -95,15 +103,16 @@ What is open:
   (equal stage counts, and a balance by downsizing before and after
   legalization). The spread lies below the clock gates
   (`runs/clock_tree.rst`).
-- `make signoff` has not been run as one command from a fresh clone. Its
+- `make signoff` has not finished as one command from a fresh clone. Its
   steps were run one by one on run t16: the flow in an empty build folder,
-  the ECO, both sign-off runs and the own checks. Together they take about
-  8 hours at 12 threads, 2 hours of it in the routed repair's route.
-- Weaknesses: the incremental routes of the routed repair and the ECO stop
-  with DRT-1231 on pins of nets that they did not change, and each
-  restart repeats the pass over the whole block (130 minutes in the
-  routed repair of run t16). Both routes also kept markers (564 and 24)
-  that sign-off's routing check does not find in the final wiring. The
+  the ECO, both sign-off runs and the own checks, about 8 hours at 12
+  threads. A run of `make signoff NUM_CORES=12` from a fresh clone at
+  7915c8b, with the held route, was started and had not finished when
+  this README was written. Its estimate is about 6 hours.
+- Weaknesses: the held route has been tried on the routed repair only,
+  not yet on the ECO. Its rounds still take 10 to 35 minutes each, since
+  the router's first two passes visit the whole block even with every
+  other net held. The
   bench's `errors` test fails on revision A at `+seed=14`, which no run
   uses, because an uncorrectable error in the first header word returns a
   wrong credit count (review B1). The `cut_bound` test's request allowance
