@@ -102,6 +102,14 @@ t16's repair. This database was not signed off, since it joins run t16's
 placement and route with a later repair script, and a full run from a
 fresh clone at 7915c8b (run t17) was started in its place.
 
+Run t17, ``make signoff NUM_CORES=12`` from a fresh clone at 7915c8b,
+repeated run t16 exactly through detailed routing (the same global route,
+and the same counts of router violations pass by pass, 27,862 down to 0).
+Its routed repair therefore started from the same database, and on a
+machine of its own the held route took 37 minutes for both rounds, with
+the same end figures (setup +0.9 ps, hold +4.1 ps, 0 markers). The run
+was stopped in the final report step that follows.
+
 Not done
 --------
 

@@ -107,8 +107,11 @@ What is open:
   steps were run one by one on run t16: the flow in an empty build folder,
   the ECO, both sign-off runs and the own checks, about 8 hours at 12
   threads. A run of `make signoff NUM_CORES=12` from a fresh clone at
-  7915c8b, with the held route, was started and had not finished when
-  this README was written. Its estimate is about 6 hours.
+  7915c8b with an empty build folder (run t17) was stopped in revision
+  A's final report. Up to there it repeated run t16 exactly through
+  detailed routing, and its routed repair ended clean in 37 minutes
+  (setup +0.9 ps, hold +4.1 ps in the flow). The same command in the
+  same clone goes on from the last finished stage.
 - Weaknesses: the held route has been tried on the routed repair only,
   not yet on the ECO. Its rounds still take 10 to 35 minutes each, since
   the router's first two passes visit the whole block even with every
