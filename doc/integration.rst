@@ -165,12 +165,11 @@ Revision A is rebuilt from the repository by ``make final``. Revision B is
 made by ``make eco`` from revision A's routed database: the RTL and bench
 patches in ``eco/`` are applied to a copy, the patched RTL is synthesized,
 and the ECO script in ``flow/eco`` brings the changed logic into the routed
-database and routes the changed nets with all other wiring held as it
-was. ``make signoff`` does both and signs
+database and routes it incrementally. ``make signoff`` does both and signs
 off each revision. The delivered pair was built with ``NUM_CORES=12``. A
-rebuild at another thread count can place and route differently, and a
-rebuild at a commit after release 1.0 differs in the wiring of the
-routed repair and the ECO, whose routes changed then. The hand-off views of
+rebuild at another thread count can place and route differently. A
+rebuild at a commit after release 1.0 gives a different revision B,
+because the ECO script now chooses the new flop's clock leaf by slack. The hand-off views of
 each revision are built with ``make handoff_iqm`` and ``make
 handoff_iqm_eco`` (both by ``make handoff``).
 

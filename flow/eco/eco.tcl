@@ -320,26 +320,73 @@ foreach pass {1 2 3} {
 }
 
 # Clock
-# A new flop takes the clock leaf of the nearest register that shares its clock in revision B.
-foreach entry $new_flops {
-  lassign $entry flop peers
-  set best ""
-  foreach name $peers {
-    set peer [$block findInst $name]
-    if { $peer eq "NULL" } {
+# A new flop takes the clock leaf of the nearest register that shares its clock in revision B, among
+# the leaves within 20 um whose registers keep 5 ps of setup and hold slack, or else the one of them
+# with the most slack. The new sink reroutes the whole leaf net, which moved its arrival by about a
+# picosecond in run t17 (-0.56 ps at u_egress.current_dest[2], +0.9 ps on revision A's leaf).
+set leaf_margin 5.0
+set leaf_reach [expr { 20 * [$block getDbUnitsPerMicron] }]
+proc leaf_slack { leaf } {
+  set worst 1e30
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
       continue
     }
-    set gap [distance [center $peer] [center $flop]]
-    if { $best eq "" || $gap < $best_distance } {
-      set best $peer
-      set best_distance $gap
+    set inst [$iterm getInst]
+    foreach pin_iterm [$inst getITerms] {
+      if { [[$pin_iterm getMTerm] getSigType] in {POWER GROUND} || [$pin_iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$pin_iterm getMTerm] getName]]
+      foreach property {slack_max slack_min} {
+        set slack [get_property $pin $property]
+        if { [string is double -strict $slack] } {
+          set worst [expr { min($worst, $slack) }]
+        }
+      }
     }
   }
-  if { $best eq "" } {
+  return $worst
+}
+foreach entry $new_flops {
+  lassign $entry flop peers
+  set candidates {}
+  foreach name $peers {
+    set peer [$block findInst $name]
+    if { $peer ne "NULL" } {
+      lappend candidates [list [distance [center $peer] [center $flop]] $peer]
+    }
+  }
+  if { ![llength $candidates] } {
     error "ECO: no register of the clock of [$flop getName] is in the database"
   }
-  [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
-  puts "ECO: [$flop getName] on clock leaf [[[$best findITerm CLK] getNet] getName] of [$best getName]"
+  set best ""
+  set best_slack -1e30
+  set leaf_slacks [dict create]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate gap peer
+    if { $gap > $leaf_reach && $best ne "" } {
+      break
+    }
+    set leaf [[$peer findITerm CLK] getNet]
+    if { ![dict exists $leaf_slacks [$leaf getName]] } {
+      dict set leaf_slacks [$leaf getName] [leaf_slack $leaf]
+    }
+    set slack [dict get $leaf_slacks [$leaf getName]]
+    if { $slack > $best_slack } {
+      set best $peer
+      set best_slack $slack
+      set best_gap $gap
+    }
+    if { $slack >= $leaf_margin } {
+      break
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $leaf
+  puts [format "ECO: %s on clock leaf %s of %s, %.1f um away, worst slack on the leaf %.1f ps (%d leaves tried)" \
+    [$flop getName] [$leaf getName] [$best getName] [expr { double($best_gap) / [$block getDbUnitsPerMicron] }] \
+    $best_slack [dict size $leaf_slacks]]
 }
 
 # Scan
@@ -490,16 +537,13 @@ global_route -end_incremental
 
 # Detailed route
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-set rerouted [route_changed_nets $block ECO $rerouted $drc_report]
+route_changed_nets $block ECO $drc_report
 
 # Antennas
 # Rerouted long nets can break antenna rules again. Diodes go in as in the route stage, and the
-# nets that they join are routed once more.
-set nets_before_diodes [net_signatures $block]
+# router runs once more.
 if { [repair_antennas] } {
-  set diode_nets [destroy_changed_wires $block $nets_before_diodes]
-  set diode_nets [route_changed_nets $block ECO $diode_nets $drc_report]
-  set rerouted [lsort -unique [concat $rerouted $diode_nets]]
+  route_changed_nets $block ECO $drc_report
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
@@ -538,7 +582,7 @@ dict for {name master} $masters_before {
 }
 read_extracted_parasitics $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_end.spef
 report_routed_figures ECO end
-puts "ECO done: $added cells added, $removed removed, $resized resized, $moved moved, [llength $rerouted] nets rerouted"
+puts "ECO done: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
 set changed_cells [expr { $added + $removed + $resized + $moved }]
 if { $changed_cells > $cell_budget } {
   puts "ECO: $changed_cells changed cells, over the budget of $cell_budget"

@@ -72,7 +72,7 @@ legalize_changed $block $masters_before
 
 # wires of changed nets
 set changed_nets [destroy_changed_wires $block $nets_before]
-puts "Routed repair: $added cells added, $resized resized, $removed removed, [llength $changed_nets] nets to route again"
+puts "Routed repair: $added cells added, $resized resized, $removed removed, $changed_nets nets to route again"
 
 global_route -end_incremental
 
@@ -80,7 +80,7 @@ if { [info exists ::env(IQM_REPAIR_DEVELOPMENT_STOP)] } {
   exit
 }
 
-set changed_nets [route_changed_nets $block "Routed repair" $changed_nets $::env(REPORTS_DIR)/5_3_fillcell_drc.rpt]
+route_changed_nets $block "Routed repair" $::env(REPORTS_DIR)/5_3_fillcell_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_fillcell_antennas.log
 
 # figures after repair

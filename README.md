@@ -25,9 +25,10 @@ synthesis to GDS at commit 1c0fe57 (`NUM_CORES=12`, empty build folder),
 with our own register clock tree and a repair stage on the routed,
 extracted block (`runs/t16_routed.rst`). Revision B was then made by
 `make eco NUM_CORES=12` at f989c8b on run t16's routed database: 6 cells
-added, 3 removed, none moved or resized (`runs/eco_routed.rst`). The
-scripts and sources that made both are unchanged since 1c0fe57, apart from
-a report script and the hand-off targets.
+added, 3 removed, none moved or resized (`runs/eco_routed.rst`). At the
+head commit the scripts and sources that made both are those of 1c0fe57,
+apart from a report script, the hand-off targets, `--record` in `make
+signoff`, and the ECO's choice of clock leaf for the new flop.
 
 The full `signoff run` of each revision, run alone at a66f8e2
 (`-j 12 --record`), ended `SIGNOFF PASS` (27 checks passed for `iqm`, 29
@@ -40,13 +41,21 @@ revision A beside revision B's ended `SIGNOFF FAIL` on the `rtl` check
 alone, which passes on the same netlist when the run has the machine to
 itself (`runs/t16_routed.rst`).
 
-Since release 1.0, the routed repair and the ECO route only the nets that
-they change, with every other net held as fixed wiring, where before they
-ran the router over the whole block (`runs/held_route.rst`, 7915c8b). On
-run t16's routed database that repair ended clean in 71 minutes, against
-130 minutes and 564 stored markers before. The figures in this README
-come from run t16 and its ECO, made before that change, and no full run
-of the head commit has finished yet.
+After release 1.0, the routed repair and the ECO were changed to route
+only the nets that they change, with every other net held as fixed
+wiring (`runs/held_route.rst`). A full `make signoff NUM_CORES=12` from a
+fresh clone at 7915c8b with an empty build folder (run t17, two
+invocations of the same command, since a stop of the machine ended the
+first in revision A's final report) rebuilt both revisions and ended
+`SIGNOFF FAIL` on both (`runs/t17.rst`). The router had not reported
+corner spacing, end-of-line or short faults against the held wiring, and
+sign-off found 75 of them in revision A and 86, with 2 LVS shorts, in
+revision B, whose new flop also cost 0.56 ps of setup on its clock leaf.
+A check of the wiring after each round of the held route did not
+converge, so the head commit routes the whole block again in both steps,
+as run t16 did, and the ECO chooses the new flop's clock leaf by slack.
+No full run of the head commit has been made, and the figures in this
+README come from run t16 and its ECO.
 
 RTL freeze is at commit 23fb9c3. The one change after it is the fix of
 review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
@@ -103,19 +112,15 @@ What is open:
   (equal stage counts, and a balance by downsizing before and after
   legalization). The spread lies below the clock gates
   (`runs/clock_tree.rst`).
-- `make signoff` has not finished as one command from a fresh clone. Its
-  steps were run one by one on run t16: the flow in an empty build folder,
-  the ECO, both sign-off runs and the own checks, about 8 hours at 12
-  threads. A run of `make signoff NUM_CORES=12` from a fresh clone at
-  7915c8b with an empty build folder (run t17) was stopped in revision
-  A's final report. Up to there it repeated run t16 exactly through
-  detailed routing, and its routed repair ended clean in 37 minutes
-  (setup +0.9 ps, hold +4.1 ps in the flow). The same command in the
-  same clone goes on from the last finished stage.
-- Weaknesses: the held route has been tried on the routed repair only,
-  not yet on the ECO. Its rounds still take 10 to 35 minutes each, since
-  the router's first two passes visit the whole block even with every
-  other net held. The
+- `make signoff` has not passed as one command from a fresh clone. Run
+  t17 at 7915c8b finished it and failed at both levels on the held
+  route's wiring faults and, for revision B, on 0.56 ps of setup. The
+  steps of run t16 were run one by one, about 8 hours at 12 threads,
+  which is the time a full run of the head commit will take.
+- Weaknesses: the ECO's choice of clock leaf by slack has run only up to
+  the ECO's repair, on run t17's revision A. The router on the whole block
+  can stop with DRT-1231 on a pin of an untouched net, and the flow then
+  destroys that net's wire and routes again (twice in run t16). The
   bench's `errors` test fails on revision A at `+seed=14`, which no run
   uses, because an uncorrectable error in the first header word returns a
   wrong credit count (review B1). The `cut_bound` test's request allowance
