@@ -116,3 +116,12 @@ Not done
 The held route was not tried on the ECO, because run t17's detailed route
 needs nearly all of the machine's memory while it runs. Run t17's ECO
 will be its first use there.
+
+Withdrawn
+---------
+
+Run t17 showed that the router does not report corner spacing,
+end-of-line or short faults against held wiring, and sign-off found 75 of
+them after the routed repair and 86 after the ECO. A check of the wiring
+after each round did not converge, so the held route was removed and both
+routes run the router on the whole block again (``runs/t17.rst``).

@@ -226,3 +226,35 @@ Runs
      - router: 2 shorts kept at 45676dd; 0 markers at b72052c and 7915c8b
      - 10,725 um2
      - held_route.rst
+   * - t17
+     - 7915c8b from synthesis, fresh clone (``make signoff``)
+     - GDS with the routed repair by the held route, full sign-off run
+     - +0.9 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +9.8 ps (sign-off)
+     - 0
+     - sign-off routing 75 and deck 35 corner spacing and end-of-line
+       faults; router 0 markers
+     - 10,725 um2
+     - t17.rst
+   * - t17 ECO
+     - 7915c8b on t17's routed database, in the same ``make signoff``
+     - revision B to GDS, full sign-off run
+     - -0.56 ps (``func``, SS, sign-off, one endpoint)
+     - -0.56 ps
+     - +9.8 ps (sign-off)
+     - 0
+     - sign-off routing 86 and deck 38 faults, 2 LVS shorts; router 0
+       markers
+     - 10,726 um2; 6 cells added, 3 removed
+     - t17.rst
+   * - t17 repair, checked held route
+     - uncommitted trial on t17's ``5_2_route.odb``
+     - routed repair, stopped in its third round
+     -
+     -
+     -
+     - 0
+     - router's check after rounds 1 and 2: 78 and 98 new markers
+     - 10,725 um2
+     - t17.rst
