@@ -56,8 +56,8 @@ Both sign-off runs failed::
      - 1.44% VDD, 1.78% VSS
      - pass
    * - other checks
-     - pass (26), ``rtl`` included
-     - pass (26), ``frozen`` included
+     - pass, ``rtl`` included
+     - pass, ``rtl`` and ``frozen`` included
 
 The own checks gave the same result on both revisions: ``make scan_sim``,
 ``make reset_sim`` and ``make final_targets`` pass, ``make clock_check``
@@ -68,9 +68,10 @@ chains hold 11,459 and 11,460 flops.
 Cause of the routing faults
 ---------------------------
 
-Every routing fault of revision A lies between a net that the routed
-repair routed (mostly new buffer nets such as ``net21795`` and
-``net21800``) and a held one, and the router's own report held no marker.
+In the faults of revision A that we read from sign-off's list, one side
+is a net that the routed repair routed (for example the new buffer nets
+``net21795`` and ``net21800``) and the other a held net, and the router's
+own report held no marker.
 The router keeps special wiring as fixed obstacles, and in both routes it
 reported no corner spacing, end-of-line or short marker against it, so
 the held route could not see these faults. The two shorts of the ECO lie
