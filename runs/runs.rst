@@ -258,3 +258,13 @@ Runs
      - router's check after rounds 1 and 2: 78 and 98 new markers
      - 10,725 um2
      - t17.rst
+   * - t18
+     - 373a75a from synthesis, fresh clone (``make signoff``)
+     - detailed routing, second pass, when recorded
+     -
+     -
+     -
+     - 0 (global route as t17)
+     - router 27,862 after the first pass, as t17
+     -
+     -
