@@ -260,11 +260,23 @@ Runs
      - t17.rst
    * - t18
      - 373a75a from synthesis, fresh clone (``make signoff``)
-     - detailed routing, second pass, when recorded
+     - detailed routing, second pass; ended there, and its build folder
+       was lost with the machine
      -
      -
      -
      - 0 (global route as t17)
      - router 27,862 after the first pass, as t17
+     -
+     -
+   * - t19
+     - 573aa4e from synthesis, fresh clone (``make signoff``), same
+       scripts and sources as t18
+     - in progress when recorded
+     -
+     -
+     -
+     -
+     -
      -
      -

@@ -118,11 +118,12 @@ What is open:
   steps of run t16 were run one by one, about 8 hours at 12 threads,
   which is the time a full run of the head commit will take. A run of
   `make signoff NUM_CORES=12` from a fresh clone at 373a75a with an empty
-  build folder (run t18) repeated run t17's global route exactly (685,211
-  vias, 1,040,305 um) and the first pass of detailed routing (27,862
-  violations), and was in detailed routing when this commit was made. The
-  same command in the same clone goes
-  on from the last finished stage.
+  build folder (run t18) repeated run t17's global route exactly and was
+  ended in detailed routing, and its build folder was lost. Run t19 is
+  the same command from a fresh clone at 573aa4e, whose scripts and
+  sources are those of 373a75a, and was running when this commit was
+  made. The same command in the same clone goes on from the last
+  finished stage.
 - Weaknesses: the ECO's choice of clock leaf by slack has run only up to
   the ECO's repair, on run t17's revision A. The router on the whole block
   can stop with DRT-1231 on a pin of an untouched net, and the flow then
