@@ -101,7 +101,9 @@ handoff: handoff_iqm handoff_iqm_eco
 handoff_iqm: final
 	$(call handoff_views,$(RESULTS),iqm)
 
-handoff_iqm_eco: eco
+# The ECO target always runs the ECO again, so the views of an existing revision B come from it as it is.
+handoff_iqm_eco:
+	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory eco
 	$(call handoff_views,$(ECO_RESULTS),iqm_eco)
 
 # Where each unit's cells lie on the placed block, as a table and a picture in build/units

@@ -36,7 +36,7 @@ Clocks and resets
 The block's insertion delay is at most 350 ps and its skew at most 80 ps. The
 link layer and the crossbar are built to the same figures, so the 512-bit
 crossings keep the port budgets below. The chip's tree should allow for the
-arrivals of run t16 at ``clk_core``, over every register and macro clock pin
+arrivals of runs t16 and t19 (the same tree) at ``clk_core``, over every register and macro clock pin
 and with extracted parasitics (``make clock_check``):
 
 .. list-table::
@@ -251,8 +251,8 @@ drop run feeds each rail at one bump every 50 um in a staggered pattern
 (rows 25 um apart, VDD and VSS bumps offset by half a pitch), each moved onto
 the nearest M9 strap of its rail, 60 points per rail (``[power]`` sources in
 ``signoff/iqm_common.toml``). The M8 and M9 straps are 2.0 um wide at a
-pitch of 8.64 um. The chip's bumps must lie on that pattern or closer. Run
-t16 measured 1.44% on VDD and 1.78% on VSS, on both revisions. The chip grid feeding those
+pitch of 8.64 um. The chip's bumps must lie on that pattern or closer. Runs
+t16 and t19 measured 1.44% on VDD and 1.78% on VSS, on both revisions. The chip grid feeding those
 points adds its own drop to the block's. The block's grid is
 planned for about half of the 3% (about 9 mV at 0.63 V), so if the chip
 holds 3% from its bumps to every cell, the chip grid has the other half up to
@@ -262,7 +262,7 @@ spread over its whole area.
 Open items
 ----------
 
-Revision A's clock skew at SS is 98.2 ps against 80 ps (run t16), and
+Revision A's clock skew at SS is 98.2 ps against 80 ps (runs t16 and t19), and
 revision B, which keeps the same tree, has the same figure. Every other
 target is met on both revisions. The README of the repository lists the
 open items with the run that measured them.

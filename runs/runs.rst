@@ -272,11 +272,21 @@ Runs
    * - t19
      - 573aa4e from synthesis, fresh clone (``make signoff``), same
        scripts and sources as t18
-     - in progress when recorded
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - GDS with the routed repair, full sign-off run, ``SIGNOFF PASS``
+     - +1.1 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.5 ps (sign-off)
+     - 0
+     - sign-off routing 0; router 0 after the routed repair
+     - 10,725 um2
+     - t19.rst
+   * - t19 ECO
+     - 573aa4e on t19's routed database, in the same ``make signoff``
+     - revision B to GDS, full sign-off run, ``SIGNOFF PASS``
+     - +0.7 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.5 ps (sign-off)
+     - 0
+     - sign-off routing 0
+     - 10,726 um2; 6 cells added, 3 removed
+     - t19.rst

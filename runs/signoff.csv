@@ -36,7 +36,7 @@ iqm_eco,hold_slack_ns,0.008492
 iqm_eco,max_delays_ns,1
 iqm_eco,period_ns,1
 iqm_eco,power_mw,236.483
-iqm_eco,setup_slack_ns,0.001126
+iqm_eco,setup_slack_ns,0.000744
 iqm_eco,synth_cells,68455
 iqm_eco,timed_endpoints,53654
-iqm_eco,wire_length_um,901710
+iqm_eco,wire_length_um,901714

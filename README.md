@@ -11,61 +11,45 @@ cycle. The design is flat, with `NUM_VC` = 1. Two revisions ship: `iqm`
 database that makes the uncorrectable-error flag sticky to the TLP's last
 cell.
 
-![Layout](runs/layout_t16.png)
+![Layout](runs/layout_t19.png)
 
-Run t16 after routing, as the flow's final report draws it: five macro
+Run t19 after routing, as the flow's final report draws it: five macro
 columns (data banks of slices 0 and 1 on the west, check and link macros in
 the control column, slices 2 and 3 on the east), logic in the channels and
 the strips along the north and south edges, pins on their interface's edge.
 
 ## Status
 
-Both revisions are built from run t16. Revision A was rebuilt from
-synthesis to GDS at commit 1c0fe57 (`NUM_CORES=12`, empty build folder),
-with our own register clock tree and a repair stage on the routed,
-extracted block (`runs/t16_routed.rst`). Revision B was then made by
-`make eco NUM_CORES=12` at f989c8b on run t16's routed database: 6 cells
-added, 3 removed, none moved or resized (`runs/eco_routed.rst`). At the
-head commit the scripts and sources that made both are those of 1c0fe57,
-apart from a report script, the hand-off targets, `--record` in `make
-signoff`, and the ECO's choice of clock leaf for the new flop.
+Both revisions were built by one `make signoff NUM_CORES=12` in a fresh
+clone at 573aa4e with an empty build folder (run t19, `runs/t19.rst`):
+revision A from synthesis to GDS, with our own register clock tree and a
+repair stage on the routed, extracted block, then revision B by the ECO
+on revision A's routed database (6 cells added, 3 removed, none moved or
+resized), then the full `signoff run` of each revision and the project's
+own checks. It took under four hours.
 
-The full `signoff run` of each revision, run alone at a66f8e2
-(`-j 12 --record`), ended `SIGNOFF PASS` (27 checks passed for `iqm`, 29
-for `iqm_eco`). The `lock` check has nothing to compare in the checkout
-where they ran, and passed on its own in the project's checkout. The
-project's own clock check misses skew at SS on both, 98.2 ps against 80
-ps, since revision B keeps revision A's tree. So the design is not signed
-off. That miss is the one row of `signoff/pending`. An earlier full run of
-revision A beside revision B's ended `SIGNOFF FAIL` on the `rtl` check
-alone, which passes on the same netlist when the run has the machine to
-itself (`runs/t16_routed.rst`).
+Both levels ended `SIGNOFF PASS` (28 checks passed for `iqm`, 30 for
+`iqm_eco`). The own checks pass on both except the clock check, which
+misses skew at SS on both, 98.2 ps against 80 ps, since revision B keeps
+revision A's tree. So `make signoff` exits with an error, and the design
+is not signed off. That miss is the one row of `signoff/pending`.
 
-After release 1.0, the routed repair and the ECO were changed to route
-only the nets that they change, with every other net held as fixed
-wiring (`runs/held_route.rst`). A full `make signoff NUM_CORES=12` from a
-fresh clone at 7915c8b with an empty build folder (run t17, two
-invocations of the same command, since a stop of the machine ended the
-first in revision A's final report) rebuilt both revisions and ended
-`SIGNOFF FAIL` on both (`runs/t17.rst`). The router had not reported
-corner spacing, end-of-line or short faults against the held wiring, and
-sign-off found 75 of them in revision A and 86, with 2 LVS shorts, in
-revision B, whose new flop also cost 0.56 ps of setup on its clock leaf.
-A check of the wiring after each round of the held route did not
-converge, so the head commit routes the whole block again in both steps,
-as run t16 did, and the ECO chooses the new flop's clock leaf by slack.
-No full run of the head commit has been made, and the figures in this
-README come from run t16 and its ECO.
+Revision A of run t19 repeats run t16 (release 1.0) exactly, and its
+sign-off figures are the same. Between them, run t17 tried a held route
+in the routed repair and the ECO and failed sign-off on wiring faults that
+the router had not reported (`runs/t17.rst`, `runs/held_route.rst`). That
+route was withdrawn, and the ECO now chooses the new flop's clock leaf by
+slack, which kept revision B's setup at +0.7 ps.
 
 RTL freeze is at commit 23fb9c3. The one change after it is the fix of
 review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
 after `reg_ack`, where before it could wait without bound.
 
-| Target | Limit | Revision A, run t16 | Revision B, ECO on run t16 |
+| Target | Limit | Revision A, run t19 | Revision B, run t19 |
 | --- | --- | --- | --- |
 | Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | 510.3 Gb/s |
 | Grant to first crossbar cell | at most 6 cycles | 5 cycles | 5 cycles |
-| Setup at SS, `func` | 0 ps | +1.1 ps | +1.1 ps |
+| Setup at SS, `func` | 0 ps | +1.1 ps | +0.7 ps |
 | Setup at SS, `shift` | 0 ps | +204.8 ps | +204.8 ps |
 | Hold at SS and FF, both modes | 0 ps | +8.5 ps (FF) | +8.5 ps (FF) |
 | Insertion delay (`make clock_check`) | at most 350 ps | 332.6 ps SS, 213.8 ps FF | 332.6 ps SS, 213.8 ps FF |
@@ -83,14 +67,15 @@ after `reg_ack`, where before it could wait without bound.
 | Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
 | Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | pass | pass |
 
-Every figure comes from the two sign-off runs named above
-(`runs/signoff.csv`) and from the own checks on the same databases. The figures of runs t15 and earlier are in
-`runs/`. IR drop and power figures are estimates, because the macro powers
+Every figure comes from run t19 at 573aa4e: its two sign-off runs
+(`runs/signoff.csv`) and the own checks on the same databases. Release 1.0
+(run t16) had the same figures, apart from revision B's setup (+1.1 ps).
+The figures of earlier runs are in `runs/`. IR drop and power figures are estimates, because the macro powers
 are the specification's figures and the macro views are typical only.
 
 Own checks (`make own_checks`, also run by `make signoff`):
 
-| Check | Revision A, run t16 | Revision B, ECO on run t16 |
+| Check | Revision A, run t19 | Revision B, run t19 |
 | --- | --- | --- |
 | `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass, on the patched RTL |
 | `make scan_sim` (shift through all 16 chains) | pass, 11,459 flops | pass, 11,460 flops with the new one in chain 5 |
@@ -108,27 +93,16 @@ of the sign-off command on both revisions; the hand-off views of both
 (`make handoff`).
 
 What is open:
-- Clock skew at SS, 98.2 ps (run t16) against 80 ps, after three attempts
-  (equal stage counts, and a balance by downsizing before and after
-  legalization). The spread lies below the clock gates
+- Clock skew at SS, 98.2 ps (runs t16 and t19) against 80 ps, after three
+  attempts (equal stage counts, and a balance by downsizing before and
+  after legalization). The spread lies below the clock gates
   (`runs/clock_tree.rst`).
-- `make signoff` has not passed as one command from a fresh clone. Run
-  t17 at 7915c8b finished it and failed at both levels on the held
-  route's wiring faults and, for revision B, on 0.56 ps of setup. The
-  steps of run t16 were run one by one, about 8 hours at 12 threads,
-  which is the time a full run of the head commit will take. A run of
-  `make signoff NUM_CORES=12` from a fresh clone at 373a75a with an empty
-  build folder (run t18) repeated run t17's global route exactly and was
-  ended in detailed routing, and its build folder was lost. Run t19 is
-  the same command from a fresh clone at 573aa4e, whose scripts and
-  sources are those of 373a75a, and was running when this commit was
-  made. The same command in the same clone goes on from the last
-  finished stage.
-- Weaknesses: the ECO's choice of clock leaf by slack has run only up to
-  the ECO's repair, on run t17's revision A. The router on the whole block
-  can stop with DRT-1231 on a pin of an untouched net, and the flow then
-  destroys that net's wire and routes again (twice in run t16). The
-  bench's `errors` test fails on revision A at `+seed=14`, which no run
+- Weaknesses: the router on the whole block can stop with DRT-1231 on a
+  pin of an untouched net, and the flow then destroys that net's wire and
+  routes again (twice in runs t16 and t19). Sign-off's `rtl` check passes
+  with the note that 54 of 38,232 compare points (check-bit capture
+  registers of slice 0) rest on 20,000 random cycles rather than a proof.
+  The bench's `errors` test fails on revision A at `+seed=14`, which no run
   uses, because an uncorrectable error in the first header word returns a
   wrong credit count (review B1). The `cut_bound` test's request allowance
   is the bench's own figure. Two full sign-off runs side by side on this
@@ -136,6 +110,16 @@ What is open:
   as `make signoff` runs them.
 
 ## Release
+
+Release 1.1 holds both revisions as run t19 built them, by one `make
+signoff NUM_CORES=12` from a fresh clone at 573aa4e, each with `SIGNOFF
+PASS`, and the hand-off views of `make handoff` built from those two
+databases. Its design, constraints and scripts are those of 573aa4e,
+apart from the hand-off target of revision B, which no longer runs the ECO
+again where revision B exists (`runs/t19.rst`). Like
+release 1.0 it is not signed off, because clock skew at SS misses its limit
+on both revisions and stays in `signoff/pending`, so `signoff run
+--release`, which needs an empty pending list, was not run.
 
 Release 1.0 is commit d150383. It holds both revisions as run t16 built them: revision A from
 synthesis at 1c0fe57 and revision B by the ECO at f989c8b, each with `SIGNOFF
