@@ -108,8 +108,93 @@ None of them reached 80 ps at SS. After routing, run t15 meets the
 insertion limit at both corners and the skew limit at FF, and sign-off's
 ``clocks`` check (clock slew, and port registers within 50 ps of the mean)
 passes. The picture of the tree over the floorplan is
-``runs/clock_tree_t15.png``. The next step would balance each gate's leaf
-buffers by load capacitance rather than by count, and give the gated groups
-a matching buffer on the ungated side, which is a change to the tree script
-itself and was not tried. The miss stays in ``signoff/pending`` under the
-``clock_check`` key with the figures of the routed run t15.
+``runs/clock_tree_t15.png``. The miss stays in ``signoff/pending`` under the ``clock_check`` key, with
+the figures of runs t16 and t19 (98.2 ps at SS after routing).
+
+Fourth attempt: delay cells at the gates and leaf roots
+-------------------------------------------------------
+
+We split run t19's tree (573aa4e, after the repair of the clock tree stage,
+placement parasitics, slow corner) by level, following each register up to
+its leaf buffer, its gate or leaf root, and the tap above that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ungated registers (5,037)
+     - Gated registers (6,348)
+   * - pin to tap output (at the gate or leaf root input)
+     - 208.4 to 265.2 ps
+     - 208.5 to 272.4 ps
+   * - gate or leaf root
+     - 18.0 to 41.4 ps
+     - 22.4 to 59.5 ps
+   * - leaf buffer and its net
+     - 17.9 to 37.6 ps
+     - 21.6 to 38.1 ps
+
+The taps of the control channel arrive at 208 to 242 ps and those of the
+outer channels at 234 to 272 ps, since the channels at the trunk get the
+shortest wire, and a gate's delay grows with the number of leaf buffers it
+drives (25 ps for one, 55 ps for eight). The registers below any one gate
+or leaf root, on the other hand, lie within 2.7 ps of each other (median,
+28 ps at most). So the spread can be taken out above each gate and leaf
+root without moving any registers apart. The earlier balance pass resized
+taps and gates, which share their registers between early and late groups.
+
+``flow/clock/balance.tcl`` puts a short chain of delay cells (HB1 to HB4,
+BUFx2, BUFx4f) in front of the clock input of each of the 259 gates and
+leaf roots, chosen pass by pass from the measured delays until the latest
+register below it is within 3 ps of the latest register of the block, and
+runs again after the macro hookup, whose buffers load the taps. The
+timer's ``report_clock_skew`` stopped OpenROAD with signal 6 after these
+edits (as with the third attempt), so the arrivals are now brought up to
+date with a full timing update instead.
+
+Trial on run t19's placed database, to the clock tree stage and then to
+global routing (``4_clock_arrivals.rpt`` and the flow's logs; registers
+alone measured with the same parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run t19
+     - With the delay cells
+   * - all sinks at SS, min / mean / max
+     - 259.6 / 314.6 / 370.3 ps
+     - 291.2 / 359.9 / 372.1 ps
+   * - registers alone at SS, min / max
+     - 270.4 / 370.3 ps
+     - 333.1 / 372.1 ps
+   * - macro clock pins at SS, min / max
+     - 259.6 / 335.7 ps
+     - 291.2 / 322.4 ps
+   * - skew at SS over every sink
+     - 110.6 ps
+     - 80.9 ps
+   * - all sinks at FF, min / mean / max
+     - 158.7 / 197.1 / 237.1 ps
+     - 185.9 / 220.5 / 242.5 ps
+   * - delay cells
+     - 0
+     - 257
+   * - hold buffers after the tree
+     - 3,749
+     - 4,029
+   * - setup after global routing's repair
+     - +0.260 ps (98 endpoints repaired)
+     - +0.293 ps (142 endpoints repaired)
+   * - hold buffers at global routing, overflow
+     - 242, 0
+     - 195, 0
+
+In run t19 the skew fell from 110.6 ps at the tree stage to 98.2 ps after
+routing and extraction. If the tree with the delay cells falls by the same
+share, its routed skew would be near 72 ps, but that has not been measured
+yet. The earliest sink is now the check macro of bank 1,
+which is clocked about 70 ps ahead of the register mean at SS for its 30 ps
+lead at FF. Choosing each macro's tree net on both corners' errors (81.0
+ps) and adding the delay cells' nets to the choice (82.7 ps) did not help,
+so the macro hookup is unchanged.

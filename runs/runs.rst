@@ -290,3 +290,14 @@ Runs
      - sign-off routing 0
      - 10,726 um2; 6 cells added, 3 removed
      - t19.rst
+   * - t19 clock balance
+     - uncommitted trial on t19's ``3_place.odb``, the delay cells of the
+       head commit
+     - global routing
+     - +0.29 ps (flow, after global routing's repair)
+     - 0 ps
+     - 195 hold buffers at global routing
+     - 0
+     -
+     -
+     - clock_tree.rst

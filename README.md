@@ -41,6 +41,15 @@ the router had not reported (`runs/t17.rst`, `runs/held_route.rst`). That
 route was withdrawn, and the ECO now chooses the new flop's clock leaf by
 slack, which kept revision B's setup at +0.7 ps.
 
+After release 1.1 the head commit adds a fourth attempt at the clock skew:
+a short chain of delay cells in front of every clock gate and leaf root,
+sized so that the latest registers below each are level
+(`runs/clock_tree.rst`). Tried on run t19's placed database, it took the
+skew before routing from 110.6 ps to 80.9 ps at SS, and global routing
+still met setup (+0.29 ps against +0.26 ps) with no overflow. No full run
+of the head commit has finished, so the figures in this README are run
+t19's.
+
 RTL freeze is at commit 23fb9c3. The one change after it is the fix of
 review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
 after `reg_ack`, where before it could wait without bound.
@@ -95,8 +104,10 @@ of the sign-off command on both revisions; the hand-off views of both
 What is open:
 - Clock skew at SS, 98.2 ps (runs t16 and t19) against 80 ps, after three
   attempts (equal stage counts, and a balance by downsizing before and
-  after legalization). The spread lies below the clock gates
-  (`runs/clock_tree.rst`).
+  after legalization). The spread comes from the taps and the clock gates
+  (`runs/clock_tree.rst`). The fourth attempt, delay cells in front of the
+  gates and leaf roots, is in the head commit and has been run only to
+  global routing.
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
   routes again (twice in runs t16 and t19). Sign-off's `rtl` check passes
@@ -111,7 +122,7 @@ What is open:
 
 ## Release
 
-Release 1.1 holds both revisions as run t19 built them, by one `make
+Release 1.1 is commit d2f5878. It holds both revisions as run t19 built them, by one `make
 signoff NUM_CORES=12` from a fresh clone at 573aa4e, each with `SIGNOFF
 PASS`, and the hand-off views of `make handoff` built from those two
 databases. Its design, constraints and scripts are those of 573aa4e,
