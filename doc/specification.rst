@@ -873,14 +873,6 @@ leaves about 45 ps of skew among the registers, costs setup only on paths
 into the macros, which start at registers, and gives the same amount back on
 the macro read paths.
 
-Every register is the same number of stages from the pin, but the taps at
-the trunk arrive up to 60 ps before those of the outer channels, and a clock
-gate's delay grows with the number of leaf buffers it drives. The registers
-below one gate or leaf root arrive within a few ps of each other, so each
-gate and leaf root gets a short chain of delay cells at its clock input,
-sized at the slow corner until its latest register is level with the latest
-of the block. The chains are sized again after the macro hookup.
-
 Large registers (the 512-bit pipeline ranks, queue table rows, configuration)
 sit behind clock gate wrappers. The test enable of every clock gate is
 ``scan_en``. ``clk_reg`` has its own small tree on the west side.

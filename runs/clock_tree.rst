@@ -143,14 +143,14 @@ or leaf root, on the other hand, lie within 2.7 ps of each other (median,
 root without moving any registers apart. The earlier balance pass resized
 taps and gates, which share their registers between early and late groups.
 
-``flow/clock/balance.tcl`` puts a short chain of delay cells (HB1 to HB4,
+``flow/clock/balance.tcl`` (40b2754) put a short chain of delay cells (HB1 to HB4,
 BUFx2, BUFx4f) in front of the clock input of each of the 259 gates and
 leaf roots, chosen pass by pass from the measured delays until the latest
 register below it is within 3 ps of the latest register of the block, and
-runs again after the macro hookup, whose buffers load the taps. The
+ran again after the macro hookup, whose buffers load the taps. The
 timer's ``report_clock_skew`` stopped OpenROAD with signal 6 after these
-edits (as with the third attempt), so the arrivals are now brought up to
-date with a full timing update instead.
+edits (as with the third attempt), so that commit brought the arrivals up
+to date with a full timing update instead.
 
 Trial on run t19's placed database, to the clock tree stage and then to
 global routing (``4_clock_arrivals.rpt`` and the flow's logs; registers
@@ -191,9 +191,33 @@ alone measured with the same parasitics):
      - 195, 0
 
 In run t19 the skew fell from 110.6 ps at the tree stage to 98.2 ps after
-routing and extraction. If the tree with the delay cells falls by the same
-share, its routed skew would be near 72 ps, but that has not been measured
-yet. The earliest sink is now the check macro of bank 1,
+routing and extraction, so we hoped for about 72 ps. Run t20 (``make
+signoff NUM_CORES=12`` in a fresh clone at 40b2754) repeated the trial's
+tree stage and global route exactly, and detailed routing ended with 0
+violations. ``scripts/clock_tree_check.tcl`` on its routed database with
+the routed repair's extraction (``5_2_route.odb``, ``5_3_repair.spef``,
+before that repair, which keeps the tree as it is) gave::
+
+    FAIL clock_tree slow: 11409 registers and 28 macro clock pins, insertion 356.5 ps (limit 350, at u_request.g_slot[4].row_dest[2]$_DFF_P_/CLK), skew 94.7 ps (limit 80, earliest u_slice3.u_bank1.u_ram/clk)
+    PASS clock_tree fast: 11409 registers and 28 macro clock pins, insertion 223.4 ps (limit 350, at u_link.walker_bank[0]$_DFF_P_/CLK), skew 53.7 ps (limit 80, earliest u_check.u_bank1.u_ram/clk)
+
+The registers alone spread from 299.8 to 356.5 ps and the macro clock pins
+from 261.8 to 297.9 ps. Routing made the long tree wires faster than the
+placement estimate (M5 resistance for every clock wire) had them, while the
+delay cells kept their delay. So the padded registers near the trunk
+(``u_request``, ``u_link``) became the latest, and the macros, which hang
+on taps and branches high in the tree, gained the most and ended 60 to 95
+ps ahead of the latest register. The insertion delay at SS went over its
+limit, and the routed repair began from setup -19.0 ps (TNS -95.6 ps)
+against run t19's -5.3 ps. Run t20 was stopped in the routed repair, and
+the delay cells were withdrawn, so the flow is that of release 1.1 again.
+
+What we learnt is that the tree has to be balanced on the routed,
+extracted block, where wire and cell delays have their real share, and
+that the macro clock pins need the same treatment as the registers. A
+next attempt would size the chains again in the routed repair, from the
+extracted arrivals, give each macro clock buffer a chain of its own, and
+reroute only the chain nets. The earliest sink is now the check macro of bank 1,
 which is clocked about 70 ps ahead of the register mean at SS for its 30 ps
 lead at FF. Choosing each macro's tree net on both corners' errors (81.0
 ps) and adding the delay cells' nets to the choice (82.7 ps) did not help,

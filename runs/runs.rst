@@ -291,13 +291,24 @@ Runs
      - 10,726 um2; 6 cells added, 3 removed
      - t19.rst
    * - t19 clock balance
-     - uncommitted trial on t19's ``3_place.odb``, the delay cells of the
-       head commit
+     - trial on t19's ``3_place.odb`` with the delay cells, before they
+       were committed in 40b2754
      - global routing
      - +0.29 ps (flow, after global routing's repair)
      - 0 ps
      - 195 hold buffers at global routing
      - 0
      -
+     -
+     - clock_tree.rst
+   * - t20
+     - 40b2754 from synthesis, fresh clone (``make signoff``), the clock
+       delay cells
+     - routed repair, stopped there
+     - -19.0 ps (routed, extracted, before the repair)
+     - -95.6 ps
+     - -4.4 ps (same)
+     - 0
+     - router 0 after detailed routing
      -
      - clock_tree.rst

@@ -23,9 +23,7 @@ proc ::clock_arrival_ps {pin corner side} {
 }
 
 # Arrivals are read from the timing graph as it stands, so bring it up to date after each change.
-# A full update, because report_clock_skew stopped OpenROAD with signal 6 once the clock balance had
-# inserted its delay cells.
 proc ::update_arrivals {} {
-  sta::find_timing -full_update
-  return ""
+  with_output_to_variable skew_report { report_clock_skew }
+  return $skew_report
 }

@@ -1,9 +1,6 @@
 # After the register tree: macro clocks, chain order, constraints with the built tree, repair
 
-source $::env(IQM_FLOW_DIR)/clock/balance.tcl
-set clock_balance_target [::balance_clock_tree registers "" 6]
 source $::env(IQM_FLOW_DIR)/clock/macro_clocks.tcl
-::balance_clock_tree macros $clock_balance_target 4
 source $::env(IQM_FLOW_DIR)/scan/order_chains.tcl
 
 # Port budgets count from the mean register arrival, which exists only now.

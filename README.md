@@ -41,14 +41,13 @@ the router had not reported (`runs/t17.rst`, `runs/held_route.rst`). That
 route was withdrawn, and the ECO now chooses the new flop's clock leaf by
 slack, which kept revision B's setup at +0.7 ps.
 
-After release 1.1 the head commit adds a fourth attempt at the clock skew:
-a short chain of delay cells in front of every clock gate and leaf root,
-sized so that the latest registers below each are level
-(`runs/clock_tree.rst`). Tried on run t19's placed database, it took the
-skew before routing from 110.6 ps to 80.9 ps at SS, and global routing
-still met setup (+0.29 ps against +0.26 ps) with no overflow. No full run
-of the head commit has finished, so the figures in this README are run
-t19's.
+After release 1.1 a fourth attempt at the clock skew put a short chain of
+delay cells in front of every clock gate and leaf root (40b2754). It took
+the skew at the tree stage from 110.6 ps to 80.9 ps, but after detailed
+routing (run t20) the skew was 94.7 ps and the insertion delay 356.5 ps at
+SS, over its limit, because routing made the long tree wires faster while
+the delay cells kept their delay (`runs/clock_tree.rst`). It was withdrawn,
+and the scripts and sources at the head are again those of release 1.1.
 
 RTL freeze is at commit 23fb9c3. The one change after it is the fix of
 review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
@@ -105,9 +104,10 @@ What is open:
 - Clock skew at SS, 98.2 ps (runs t16 and t19) against 80 ps, after three
   attempts (equal stage counts, and a balance by downsizing before and
   after legalization). The spread comes from the taps and the clock gates
-  (`runs/clock_tree.rst`). The fourth attempt, delay cells in front of the
-  gates and leaf roots, is in the head commit and has been run only to
-  global routing.
+  (`runs/clock_tree.rst`). A fourth attempt, delay cells in front of the
+  gates and leaf roots sized before routing, gave 94.7 ps and 356.5 ps of
+  insertion after routing (run t20) and was withdrawn. The tree would have
+  to be balanced on the routed, extracted block, macro clocks included.
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
   routes again (twice in runs t16 and t19). Sign-off's `rtl` check passes
