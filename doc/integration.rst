@@ -137,9 +137,9 @@ The data and check macros carry a (72,64) SEC-DED code. ``xb_err`` marks a
 cell with an uncorrectable error, and the crossbar must treat it as an
 uncorrectable buffer error of the station. The link macros carry no check
 bits, so a flipped bit in a stored link entry is not detected and can send
-the cells of another TLP. An uncorrectable error in the header words of a
-first cell can return a wrong number of data credits to its queue, in both
-revisions, until the next core reset.
+the cells of another TLP. The credits that a TLP returns come from its
+admission and not from the buffer, so a buffer error never disturbs flow
+control.
 
 Revisions
 ---------

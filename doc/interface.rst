@@ -339,7 +339,15 @@ completion queue of that port and VC, and a marked TLP skips the stamp test
 once 96 more posted grants have been made. Since at most 96 posted TLPs are
 stored or advertised on a port and VC, every posted TLP that arrived before
 it has then been granted. A TLP is therefore never held once 128 posted TLPs
-of its port and VC have been granted after its arrival. The IDO test is conservative: the block keeps
+of its port and VC have been granted after its arrival.
+
+A one-cell TLP with 16 or more data credits, which only a malformed TLP can
+have, is an exception when it ends while its queue still holds an
+unrequested TLP. It takes as its stamp the posted arrival count of the cycle
+in which the TLP ahead of it in its queue is requested, so it may also wait
+for posted TLPs that arrived after it, up to the same bound of 128 grants.
+
+The IDO test is conservative: the block keeps
 one ID per port and VC while all such posted TLPs share it, and holds every
 IDO TLP once they do not, until none is left waiting. A TLP may be held that
 PCIe would let pass, but never the reverse. Once the next TLP to request of a
@@ -426,13 +434,13 @@ A cell with both kinds of word counts in both counters. Every word of a cell
 is checked, including the words past the end of a short last cell, so an
 error in such a word counts and flags the cell like any other.
 
-The credits that a TLP returns when it leaves are taken from the header of
-its first cell as read. An uncorrectable error in the header words can
-therefore return a wrong number of data credits to the TLP's queue, in both
-revisions, and the flow control of that queue is then wrong until the next
-core reset. A flipped bit in a stored link entry is not detected (see below),
-and can send cells of another TLP without ``xb_err`` and free cells that are
-still in use.
+A TLP returns, when it leaves, exactly the header and data credits that it
+took when it was accepted, and nothing read from the buffer changes them. An
+uncorrectable error in the header words of a first cell therefore sets
+``xb_err`` on that cell as above and leaves the queue's flow control exact,
+in both revisions. A flipped bit in a stored link entry is not detected (see
+below), and can send cells of another TLP without ``xb_err`` and free cells
+that are still in use.
 
 This is revision A. Revision B, an ECO on the routed revision A, makes the
 flag sticky: from the first cell with an uncorrectable error to the TLP's

@@ -121,11 +121,14 @@ count of the TLP.
    * - 9:0
      - first cell of the next TLP of the queue
    * - 16:10
-     - cells of the next TLP minus one
+     - size of the next TLP: its cells minus one (1 to 64) for two or more
+       cells, and for one cell 110 followed by its data credits (0 to 15), or
+       111000 followed by bit 8 of its data credits (16 to 256)
    * - 22:17
      - destination of the next TLP
    * - 30:23
-     - ordering stamp of the next TLP
+     - ordering stamp of the next TLP, or bits 7:0 of its data credits when
+       the size field is 111000x
    * - 31
      - nullify flag of the next TLP (malformed)
 
@@ -138,7 +141,9 @@ count of the TLP.
      - second cell
    * - 19:10
      - last cell
-   * - 31:20
+   * - 28:20
+     - data credits of the TLP
+   * - 31:29
      - zero
 
 .. list-table:: Entry of a middle cell, from the second to the third-to-last, written when the cell after next arrives
@@ -162,6 +167,24 @@ of 0x012 (second 0x1A0, last 0x014) and the middle entries of 0x1A0 (next
 last-cell entry when the next TLP of the queue has been written. The egress
 takes 0x012, 0x1A0 and 0x014 from the descriptor and reads two middle entries.
 
+Every TLP carries the data credits that the ingress charged it at admission
+(0 to 256), so that it returns exactly those when it leaves. A TLP of two or
+more cells keeps them in its first-cell entry. A one-cell TLP has no entry of
+its own until the next TLP of its queue arrives, so its count goes into the
+size field of the entry that links it, which a one-cell TLP otherwise leaves
+nearly unused. A well-formed one-cell TLP has at most 4 data credits (52 bytes of
+payload behind a 12-byte header), and 15 fit. Only a malformed one-cell TLP,
+whose ``in_eop`` came before its header's cell count, can have 16 or more,
+and then the count also takes the place of the stamp. That TLP takes its
+stamp later instead (see Stamps). A TLP that becomes the requester's cursor
+directly, because its queue holds no unrequested TLP, gets its count from the
+ingress with the rest of its descriptor.
+
+For example, a one-cell read is linked with size 1100000b, and a one-cell
+write of 3 data credits with 1100011b. A write whose header gives 256 DW of
+payload (64 data credits), but whose ``in_eop`` comes on its first cell, is
+linked with size 1110000b and 0x40 in the stamp field.
+
 The chase reads only the link macro of its cell's bank, while a walker read,
 whose enables wait for neither its address nor its bank, reads every link
 macro that the chase leaves free. At any edge no link macro is read, one is
@@ -179,7 +202,7 @@ Free cells are a 1024-bit bitmap in flops, one bit per cell. The queue table
 holds for every queue the head TLP's first cell and descriptor, the tail
 TLP's last cell, and the counts of stored, eligible and requested TLPs. A
 descriptor is the first, second and last cell, the cell count, the
-destination, the stamp and the nullify flag of a TLP.
+destination, the stamp, the data credits and the nullify flag of a TLP.
 
 Link entries go through a small write queue in front of the four write ports,
 because an end of TLP writes up to two entries that can fall in one bank. A
@@ -320,12 +343,16 @@ pointer is registered.
 
 A cell is returned to the bitmap after its read. The TLP's credits are
 returned after its last cell has been sent and freed, which the cell budget
-below needs. The release takes one header credit and the data credits decoded
-from the corrected header of the departing first cell, because the link
-entries have no room for the data credit count. An uncorrectable error in the
-header words of a first cell can therefore return a wrong data credit count
-to its queue. We accept this together with the rest of the containment of
-uncorrectable errors, which awaits the customer's approval.
+below needs. The release takes one header credit and the data credits that
+the ingress charged, which the descriptor carries from the ingress through
+the link entries, the requester's cursor and its table of requested
+descriptors. Nothing read from the data banks enters the release, so an
+uncorrectable error in a header word flags its cell and the credits come back
+exactly as they were taken. The egress reads the count from the table in the
+cycle after it takes the descriptor, which keeps the extra bits off the path
+from the table to the read pointer. The table slot is offered again from
+that cycle, so it can be written two edges after the take at the earliest
+and still holds the count.
 
 The two one-cycle loops
 -----------------------
@@ -641,6 +668,15 @@ a read takes s = 4. With G = 250 we get (4 - 250) mod 256 = 10 and N = 10,
 so the read is held. After nine grants G = 3, (4 - 3) = 1 and N = 1, so it is
 still held. After the tenth G = 4, the distance is 0, and the read is
 released.
+
+A one-cell TLP of 16 or more data credits that is linked behind an
+unrequested TLP has no stamp in its entry (see Link entries). The walker
+gives it s = G + N, the posted arrival count of the cycle in which it loads
+the TLP, which is the cycle in which the TLP ahead of it is requested. That
+count is never below the one the TLP had at its end, so the TLP is never
+released early. It may also wait for posted TLPs that arrived after it,
+until the marks below release it. Only a malformed TLP can be held this way,
+and it leaves nullified anyway. In a posted queue the stamp is not used.
 
 Wrap of the distance
 ~~~~~~~~~~~~~~~~~~~~
@@ -1213,7 +1249,9 @@ what they fix. It takes the longest eligibility delay (8 cycles) and a release
 one cycle after the last cell, so a borrow decision that races a release can
 differ from the RTL, while the counters at quiescence cannot. It restarts a
 queue's counters at every enable of its port, counts no dropped TLP as used
-credit, and keeps the IDO mixed mark until nothing posted is waiting.
+credit, and keeps the IDO mixed mark until nothing posted is waiting. It
+stamps every TLP at its end, so a malformed one-cell TLP that takes its stamp
+later in the RTL (see Stamps) can be requested earlier in the model.
 ``python3 model/iqm_ref.py --self-test`` runs its hand-worked cases.
 
 Two Murphi models check the messages between link partner, block and

@@ -405,9 +405,10 @@ flag that a core reset leaves set, and flagged cells counted as
 uncorrectable. The disable on the crossbar and the register port reset
 round were not shown failing on a faulty copy, because the egress sees
 neither signal. The new tests keep the first header word of a first cell
-clean, because an uncorrectable error there returns a wrong credit count
-(review B1). The older ``errors`` test draws that word at random, and it
-fails for this reason on revision A at ``+seed=14``, which no run uses.
+clean, because an uncorrectable error there returned a wrong credit count
+before the credits were carried in the descriptor (review B1). The older
+``errors`` test draws that word at random, and at ``+seed=14``, which no run
+uses, it failed for this reason on revision A and passes since.
 
 Running
 -------

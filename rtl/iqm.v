@@ -189,6 +189,7 @@ module iqm #(
     wire  [5:0] tlp_end_queue;
     wire  [5:0] tlp_end_dest;
     wire  [7:0] tlp_end_stamp;
+    wire  [8:0] tlp_end_data;
     wire        tlp_end_malformed;
     wire [15:0] tlp_end_id;
 
@@ -238,6 +239,7 @@ module iqm #(
         .tlp_end_queue     (tlp_end_queue),
         .tlp_end_dest      (tlp_end_dest),
         .tlp_end_stamp     (tlp_end_stamp),
+        .tlp_end_data      (tlp_end_data),
         .tlp_end_malformed (tlp_end_malformed),
         .tlp_end_id        (tlp_end_id),
         .count_fc_error    (count_fc_error),
@@ -486,6 +488,7 @@ module iqm #(
     wire  [6:0] direct_cells;
     wire  [5:0] direct_dest;
     wire  [7:0] direct_stamp;
+    wire  [8:0] direct_data;
     wire        direct_malformed;
     wire [NUM_QUEUES-1:0] queue_stored;
     wire [NUM_QUEUES-1:0] queue_single;
@@ -509,6 +512,7 @@ module iqm #(
         .tlp_end_queue     (tlp_end_queue),
         .tlp_end_dest      (tlp_end_dest),
         .tlp_end_stamp     (tlp_end_stamp),
+        .tlp_end_data      (tlp_end_data),
         .tlp_end_malformed (tlp_end_malformed),
         .push_middle_valid (push_middle_valid),
         .push_middle_cell  (push_middle_cell),
@@ -531,6 +535,7 @@ module iqm #(
         .direct_cells      (direct_cells),
         .direct_dest       (direct_dest),
         .direct_stamp      (direct_stamp),
+        .direct_data       (direct_data),
         .direct_malformed  (direct_malformed),
         .request_select    (request_select),
         .release_valid     (release_valid),
@@ -592,6 +597,7 @@ module iqm #(
     wire  [5:0] slot_dest;
     wire  [5:0] slot_queue;
     wire        slot_malformed;
+    wire  [8:0] taken_data;
 
     iqm_request #(
         .NUM_VC (NUM_VC)
@@ -607,6 +613,7 @@ module iqm #(
         .direct_cells      (direct_cells),
         .direct_dest       (direct_dest),
         .direct_stamp      (direct_stamp),
+        .direct_data       (direct_data),
         .direct_malformed  (direct_malformed),
         .tlp_end           (tlp_end),
         .tlp_end_queue     (tlp_end_queue),
@@ -644,7 +651,8 @@ module iqm #(
         .slot_cells        (slot_cells),
         .slot_dest         (slot_dest),
         .slot_queue        (slot_queue),
-        .slot_malformed    (slot_malformed)
+        .slot_malformed    (slot_malformed),
+        .taken_data        (taken_data)
     );
 
     iqm_egress #(
@@ -667,6 +675,7 @@ module iqm #(
         .slot_dest           (slot_dest),
         .slot_queue          (slot_queue),
         .slot_malformed      (slot_malformed),
+        .taken_data          (taken_data),
         .chase_read          (chase_read),
         .chase_cell          (chase_cell),
         .chase_next          (chase_next),
@@ -679,7 +688,6 @@ module iqm #(
         .output_enable       (output_enable),
         .single_error        (single_error),
         .double_error        (double_error),
-        .xb_header           (xb_data[255:0]),
         .xb_valid            (xb_valid),
         .xb_sop              (xb_sop),
         .xb_eop              (xb_eop),

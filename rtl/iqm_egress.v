@@ -31,6 +31,7 @@ module iqm_egress #(
     input   [5:0] slot_dest,
     input   [5:0] slot_queue,
     input         slot_malformed,
+    input   [8:0] taken_data,
 
     // chase read port of the link macros
     output        chase_read,
@@ -49,7 +50,6 @@ module iqm_egress #(
     output reg       output_enable,
     input   [3:0] single_error,
     input   [3:0] double_error,
-    input [255:0] xb_header,
 
     // crossbar sideband
     output reg       xb_valid,
@@ -212,7 +212,12 @@ module iqm_egress #(
         end
     end
 
+    // Data credits of the TLP, as charged at its admission. They are loaded
+    // in the cycle after the start and so line up with the capture stage.
+    reg   [8:0] tlp_data;
+    reg   [8:0] output_data;
     reg   [5:0] xb_queue;
+    reg   [8:0] xb_data_credits;
 
     always @(posedge clk) begin
         capture_bank <= read_pointer[9:8];
@@ -221,42 +226,23 @@ module iqm_egress #(
         capture_dest <= current_dest;
         capture_queue <= current_queue;
         capture_malformed <= current_malformed;
+        if (at_first) begin
+            tlp_data <= taken_data;
+        end
         output_sop <= capture_sop;
         output_eop <= capture_eop;
         output_dest <= capture_dest;
         output_queue <= capture_queue;
         output_malformed <= capture_malformed;
+        output_data <= tlp_data;
         if (output_enable) begin
             xb_dest <= output_dest;
             xb_queue <= output_queue;
+            xb_data_credits <= output_data;
         end
     end
 
-    // data credits of the departing TLP from its first cell
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire  [1:0] header_class;
-    wire  [6:0] header_cells;
-    wire  [8:0] header_credits;
-    wire        header_prefix_error;
-    wire  [2:0] header_tc;
-    wire        header_relaxed;
-    wire        header_id_based;
-    wire [15:0] header_id;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg   [8:0] tlp_credits;
-
-    iqm_header_decode u_header_decode (
-        .header       (xb_header),
-        .tlp_class    (header_class),
-        .cells        (header_cells),
-        .data_credits (header_credits),
-        .prefix_error (header_prefix_error),
-        .tc           (header_tc),
-        .relaxed      (header_relaxed),
-        .id_based     (header_id_based),
-        .tlp_id       (header_id)
-    );
-
+    // departed TLP
     always @(posedge clk) begin
         if (core_reset) begin
             release_valid <= 1'b0;
@@ -266,11 +252,8 @@ module iqm_egress #(
     end
 
     always @(posedge clk) begin
-        if (xb_valid & xb_sop) begin
-            tlp_credits <= header_credits;
-        end
         release_queue <= xb_queue;
-        release_data <= xb_sop ? header_credits : tlp_credits;
+        release_data <= xb_data_credits;
     end
 
 endmodule

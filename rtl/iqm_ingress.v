@@ -66,6 +66,7 @@ module iqm_ingress #(
     output reg [5:0]  tlp_end_queue,
     output reg [5:0]  tlp_end_dest,
     output reg [7:0]  tlp_end_stamp,
+    output reg [8:0]  tlp_end_data,
     output reg        tlp_end_malformed,
     output reg [15:0] tlp_end_id,
 
@@ -177,6 +178,7 @@ module iqm_ingress #(
     reg [23:0] context_queue;
     reg [23:0] context_dest;
     reg [31:0] context_stamp;
+    reg [35:0] context_data;
     reg [63:0] context_id;
 
     wire       open_now = context_open[port2];
@@ -246,6 +248,7 @@ module iqm_ingress #(
     wire [5:0]  end_queue = end_single ? queue2 : context_queue[6*context_port +: 6];
     wire [5:0]  end_dest = end_single ? dest2 : context_dest[6*context_port +: 6];
     wire [7:0]  end_stamp = end_single ? stamp : context_stamp[8*context_port +: 8];
+    wire [8:0]  end_data = end_single ? data2 : context_data[9*context_port +: 9];
     wire [15:0] end_id = end_single ? id2 : context_id[16*context_port +: 16];
 
     // context update
@@ -288,6 +291,7 @@ module iqm_ingress #(
                     context_queue[6*slot +: 6] <= queue2;
                     context_dest[6*slot +: 6] <= dest2;
                     context_stamp[8*slot +: 8] <= stamp;
+                    context_data[9*slot +: 9] <= data2;
                     context_id[16*slot +: 16] <= id2;
                 end else if (more_write) begin
                     context_remaining[7*slot +: 7] <= remaining_now - 7'd1;
@@ -322,6 +326,7 @@ module iqm_ingress #(
         tlp_end_queue <= end_queue;
         tlp_end_dest <= end_dest;
         tlp_end_stamp <= end_stamp;
+        tlp_end_data <= end_data;
         tlp_end_malformed <= end_malformed;
         tlp_end_id <= end_id;
         accept_queue <= queue2;

@@ -23,6 +23,7 @@ module iqm_queue #(
     input   [5:0] tlp_end_queue,
     input   [5:0] tlp_end_dest,
     input   [7:0] tlp_end_stamp,
+    input   [8:0] tlp_end_data,
     input         tlp_end_malformed,
 
     // link entries
@@ -49,6 +50,7 @@ module iqm_queue #(
     output  [6:0] direct_cells,
     output  [5:0] direct_dest,
     output  [7:0] direct_stamp,
+    output  [8:0] direct_data,
     output        direct_malformed,
 
     // requests and departures
@@ -168,12 +170,23 @@ module iqm_queue #(
     assign end_linked = end_linked_any;
     assign end_tail = end_tail_any;
 
+    // Size field and stamp of the linking entry. A one-cell TLP has no
+    // first-cell entry, so its data credits go into the size field, or for 16
+    // and more (only a malformed TLP has them) into the stamp field as well.
+    wire        end_large;
+    wire  [6:0] link_size;
+    wire  [7:0] link_stamp;
+
+    assign end_large = tlp_end_data[8:4] != 5'd0;
+    assign link_size = end_multiple ? end_cells : end_large ? {6'b111000, tlp_end_data[8]} : {3'b110, tlp_end_data[3:0]};
+    assign link_stamp = (~end_multiple & end_large) ? tlp_end_data[7:0] : tlp_end_stamp;
+
     assign push_first_valid = tlp_end & end_multiple;
     assign push_first_cell = end_first;
-    assign push_first_entry = {12'd0, end_last, end_second};
+    assign push_first_entry = {3'd0, tlp_end_data, end_last, end_second};
     assign push_link_valid = tlp_end & end_linked;
     assign push_link_cell = end_tail;
-    assign push_link_entry = {tlp_end_malformed, tlp_end_stamp, tlp_end_dest, end_cells, end_first};
+    assign push_link_entry = {tlp_end_malformed, link_stamp, tlp_end_dest, link_size, end_first};
     assign push_end = tlp_end & (end_multiple | end_linked);
     assign push_end_queue = tlp_end_queue;
 
@@ -185,6 +198,7 @@ module iqm_queue #(
     assign direct_cells = end_cells;
     assign direct_dest = tlp_end_dest;
     assign direct_stamp = tlp_end_stamp;
+    assign direct_data = tlp_end_data;
     assign direct_malformed = tlp_end_malformed;
 
     genvar queue;

@@ -25,6 +25,7 @@ module iqm_request #(
     input   [6:0] direct_cells,
     input   [5:0] direct_dest,
     input   [7:0] direct_stamp,
+    input   [8:0] direct_data,
     input         direct_malformed,
     input         tlp_end,
     input   [5:0] tlp_end_queue,
@@ -77,7 +78,8 @@ module iqm_request #(
     output  [6:0] slot_cells,
     output  [5:0] slot_dest,
     output  [5:0] slot_queue,
-    output        slot_malformed
+    output        slot_malformed,
+    output  [8:0] taken_data
 );
 
     localparam NUM_QUEUES = 12 * NUM_VC;
@@ -111,6 +113,7 @@ module iqm_request #(
     wire [NUM_QUEUES*7-1:0] cursor_cells;
     wire [NUM_QUEUES*6-1:0] cursor_dest;
     wire [NUM_QUEUES*8-1:0] cursor_stamp;
+    wire [NUM_QUEUES*9-1:0] cursor_data;
     wire [NUM_QUEUES-1:0] cursor_malformed;
     wire [NUM_QUEUES-1:0] cursor_complete;
     wire [NUM_QUEUES-1:0] unheld;
@@ -130,6 +133,7 @@ module iqm_request #(
     reg   [6:0] copy_cells;
     reg   [5:0] copy_dest;
     reg   [7:0] copy_stamp;
+    reg   [8:0] copy_data;
     reg         copy_malformed;
     reg         copy_complete;
 
@@ -182,24 +186,35 @@ module iqm_request #(
 
     // cursor load from the walker's entry
     wire        walker_first_result;
+    wire        entry_single;
+    wire        entry_large;
+    wire  [7:0] arrival_count;
     wire  [9:0] load_first;
     wire  [9:0] load_second;
     wire  [9:0] load_last;
     wire  [6:0] load_cells;
     wire  [5:0] load_dest;
     wire  [7:0] load_stamp;
+    wire  [8:0] load_data;
     wire        load_malformed;
     wire        load_complete;
 
+    // A one-cell TLP has size field 11xxxxx. Above 15 data credits its entry
+    // holds them in place of the stamp, so the TLP takes the present posted
+    // arrival count instead, which can only hold it longer.
     assign walker_first_result = served_kind == KIND_FIRST;
+    assign entry_single = walker_entry[16] & walker_entry[15];
+    assign entry_large = entry_single & walker_entry[14];
+    assign arrival_count = served_granted + served_waiting;
     assign load_first = walker_first_result ? copy_first : walker_entry[9:0];
     assign load_second = walker_entry[9:0];
     assign load_last = walker_first_result ? walker_entry[19:10] : walker_entry[9:0];
-    assign load_cells = walker_first_result ? copy_cells : walker_entry[16:10];
+    assign load_cells = walker_first_result ? copy_cells : entry_single ? 7'd0 : walker_entry[16:10];
     assign load_dest = walker_first_result ? copy_dest : walker_entry[22:17];
-    assign load_stamp = walker_first_result ? copy_stamp : walker_entry[30:23];
+    assign load_stamp = walker_first_result ? copy_stamp : entry_large ? arrival_count : walker_entry[30:23];
+    assign load_data = walker_first_result ? walker_entry[28:20] : entry_large ? {walker_entry[10], walker_entry[30:23]} : {5'd0, walker_entry[13:10]};
     assign load_malformed = walker_first_result ? copy_malformed : walker_entry[31];
-    assign load_complete = walker_first_result | (walker_entry[16:10] == 7'd0);
+    assign load_complete = walker_first_result | entry_single;
 
     wire        walker_load;
 
@@ -218,6 +233,7 @@ module iqm_request #(
             reg  [6:0] row_cells;
             reg  [5:0] row_dest;
             reg  [7:0] row_stamp;
+            reg  [8:0] row_data;
             reg        row_malformed;
             reg        row_complete;
 
@@ -240,6 +256,7 @@ module iqm_request #(
                     row_cells <= direct_cells;
                     row_dest <= direct_dest;
                     row_stamp <= direct_stamp;
+                    row_data <= direct_data;
                     row_malformed <= direct_malformed;
                     row_complete <= 1'b1;
                 end else begin
@@ -249,6 +266,7 @@ module iqm_request #(
                     row_cells <= load_cells;
                     row_dest <= load_dest;
                     row_stamp <= load_stamp;
+                    row_data <= load_data;
                     row_malformed <= load_malformed;
                     row_complete <= load_complete;
                 end
@@ -260,6 +278,7 @@ module iqm_request #(
             assign cursor_cells[7 * queue +: 7] = row_cells;
             assign cursor_dest[6 * queue +: 6] = row_dest;
             assign cursor_stamp[8 * queue +: 8] = row_stamp;
+            assign cursor_data[9 * queue +: 9] = row_data;
             assign cursor_malformed[queue] = row_malformed;
             assign cursor_complete[queue] = row_complete;
 
@@ -343,6 +362,7 @@ module iqm_request #(
     reg   [6:0] pick_cells;
     reg   [5:0] pick_dest;
     reg   [7:0] pick_stamp;
+    reg   [8:0] pick_data;
     reg         pick_malformed;
     reg         pick_complete;
 
@@ -355,6 +375,7 @@ module iqm_request #(
         pick_cells = 7'd0;
         pick_dest = 6'd0;
         pick_stamp = 8'd0;
+        pick_data = 9'd0;
         pick_malformed = 1'b0;
         pick_complete = 1'b0;
         for (item = 0; item < NUM_QUEUES; item = item + 1) begin
@@ -366,6 +387,7 @@ module iqm_request #(
             pick_cells = pick_cells | ({7{pick[item]}} & cursor_cells[7 * item +: 7]);
             pick_dest = pick_dest | ({6{pick[item]}} & cursor_dest[6 * item +: 6]);
             pick_stamp = pick_stamp | ({8{pick[item]}} & cursor_stamp[8 * item +: 8]);
+            pick_data = pick_data | ({9{pick[item]}} & cursor_data[9 * item +: 9]);
             pick_malformed = pick_malformed | (pick[item] & cursor_malformed[item]);
             pick_complete = pick_complete | (pick[item] & cursor_complete[item]);
         end
@@ -393,7 +415,7 @@ module iqm_request #(
                 chain_ready = 1'b1;
             end
         end else if (served_valid & served_ok & (served_kind == KIND_NEXT)) begin
-            if (walker_entry[16:10] != 7'd0) begin
+            if (~entry_single) begin
                 chain_ready = 1'b1;
                 chain_kind = KIND_FIRST;
             end else if (served_eligible3) begin
@@ -453,6 +475,7 @@ module iqm_request #(
             copy_cells <= load_cells;
             copy_dest <= load_dest;
             copy_stamp <= load_stamp;
+            copy_data <= load_data;
             copy_malformed <= load_malformed;
             copy_complete <= load_complete;
         end else begin
@@ -468,6 +491,7 @@ module iqm_request #(
             copy_cells <= pick_cells;
             copy_dest <= pick_dest;
             copy_stamp <= pick_stamp;
+            copy_data <= pick_data;
             copy_malformed <= pick_malformed;
             copy_complete <= pick_complete;
         end
@@ -638,6 +662,7 @@ module iqm_request #(
     wire [NUM_SLOTS*6-1:0] table_dest;
     wire [NUM_SLOTS*6-1:0] table_queue;
     wire [NUM_SLOTS-1:0] table_malformed;
+    wire [NUM_SLOTS*9-1:0] table_data;
 
     genvar slot;
     generate
@@ -651,6 +676,7 @@ module iqm_request #(
             reg  [5:0] row_dest;
             reg  [5:0] row_queue;
             reg        row_malformed;
+            reg  [8:0] row_data;
 
             assign write = fire & (free_index == slot);
 
@@ -669,6 +695,7 @@ module iqm_request #(
                 row_dest <= copy_dest;
                 row_queue <= served_queue;
                 row_malformed <= copy_malformed;
+                row_data <= copy_data;
             end
 
             assign table_first[10 * slot +: 10] = row_first;
@@ -678,6 +705,7 @@ module iqm_request #(
             assign table_dest[6 * slot +: 6] = row_dest;
             assign table_queue[6 * slot +: 6] = row_queue;
             assign table_malformed[slot] = row_malformed;
+            assign table_data[9 * slot +: 9] = row_data;
         end
     endgenerate
 
@@ -727,6 +755,18 @@ module iqm_request #(
     assign slot_dest = table_dest[6 * take_slot +: 6];
     assign slot_queue = table_queue[6 * take_slot +: 6];
     assign slot_malformed = table_malformed[take_slot];
+
+    // Data credits of the TLP started in the previous cycle. We read them a
+    // cycle late to keep them off the path from take_slot into the egress. The
+    // slot is offered again from that cycle, so it is written two edges after
+    // the take at the earliest and still holds the TLP's descriptor here.
+    reg   [5:0] taken_slot;
+
+    always @(posedge clk) begin
+        taken_slot <= take_slot;
+    end
+
+    assign taken_data = table_data[9 * taken_slot +: 9];
 
     // grant events
     always @(posedge clk) begin
