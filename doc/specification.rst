@@ -1184,6 +1184,12 @@ macro write data and capture registers. The cell area is 10,725 um2, which
 fills 51.4% of the core with the macros. Revision B adds 6 cells and removes
 3 (74,627 cells, 11,460 flops).
 
+Carrying each TLP's data credits in its descriptor (see Egress pipeline)
+came later and is not in these figures. At synthesis it adds 510 flops and
+2,002 cells, from 68,967 cells and 11,459 flops to 70,969 and 11,969, most of
+them in the requester's descriptor table and cursors. No placed run has been
+made with it yet.
+
 Scan
 ----
 
