@@ -40,14 +40,14 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=order,stamp_wrap,stamp_mark",
-      "+test=credits,retrain,cut_bound",
-      "+test=reqcredit,cascade",
+      "+test=credits,retrain",
+      "+test=cut_bound",
+      "+test=reqcredit,cascade,stream,grant_backlog,request_timing",
       "+test=errors,prefix",
-      "+test=stream,grant_backlog,request_timing",
-      "+test=core_reset",
-      "+test=reg_reset,both_reset",
-      "+test=registers",
-      "+test=linked_free,bank_fill"
+      "+test=errors +seed=14",
+      "+test=header_error",
+      "+test=core_reset,reg_reset,both_reset",
+      "+test=registers,linked_free,bank_fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,6 +62,11 @@ For each queue the bench keeps the cumulative credits it has seen on UpdateFC.
 An update must never move backwards, never exceed the reservation plus the
 credits of the TLPs stored, and never leave a queue holding and advertising
 more than 127 header credits (96 for a posted queue) or 2047 data credits.
+A TLP returns exactly the credits that it was charged at its admission,
+whatever an uncorrectable error does to its header on the way out. The
+interface specification still takes the data credits from the header as
+read, and the bench follows the fix of review B1 instead, which changes that
+release in both revisions.
 The first update of each queue after every enable of its port, and after a
 core reset, must carry exactly the queue's reservation, because flow control
 starts again from zero on both sides. A dropped TLP takes no credits from the
@@ -170,7 +175,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        requested before the 96th grant, and must be requested within 64
        cycles of it.
      - R21
-   * - ``+test=credits,retrain,cut_bound``
+   * - ``+test=credits,retrain``
      - ``credits``
      - Two-cell TLPs with ECRC at the largest pool until the credits run out
        (committed space 3029 to 3040 quarter cells, stored cells at most 760,
@@ -189,7 +194,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        queue's first UpdateFC carries exactly its reservation, which the
        partner then uses up without a flow-control error.
      -
-   * -
+   * - ``+test=cut_bound``
      - ``cut_bound``
      - Ports 1 and then 3 disabled in the middle of an 8-cell posted TLP
        while the other three ports send one-cell TLPs without payload back
@@ -200,7 +205,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        stream must go on after the cut, and the cut TLP leaves nullified
        and counted.
      -
-   * - ``+test=reqcredit,cascade``
+   * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing``
      - ``reqcredit``
      - Credits returned beyond 8 are ignored. With grants withheld, each
        class has exactly one request in the own slot of every queue that
@@ -232,7 +237,25 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        or one DW past it (1 to 2, up to 13, and 64 to 65 cells), then five
        prefixes on every kind, which must be dropped and counted.
      -
-   * - ``+test=stream,grant_backlog,request_timing``
+   * - ``+test=errors +seed=14``
+     - ``errors``
+     - The same at a seed whose injection on a first cell falls on a credit
+       field of the header.
+     - B1
+   * - ``+test=header_error``
+     - ``header_error``
+     - One TLP at a time with a double flip in one of words 0 to 3 of its
+       first cell, which hold the prefixes and the header, and the pool
+       empty, so that the release is the only change to the queue's
+       counters. Zero to four prefixes move the header's first DW into the
+       word under test, and the flips hit Fmt, Length or a prefix type, or
+       in word 3 address bits alone. Each of the ten flips is made on a
+       one-cell TLP (a read of 512 or 1024 DW, a write or a completion) and
+       on a 65-cell write. The next UpdateFC of the queue must carry exactly
+       the credits charged at admission, and the port is disabled and
+       enabled again before the next case.
+     - B1
+   * -
      - ``stream``
      - One queue of back-to-back 1-cell, 2-cell and 5-cell TLPs, each
        measured, and grant latency probes up to 65 cells.
@@ -251,7 +274,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        cycles 0, 1 and 1 + k. Every port, A of one to three cells, and k
        from 1 to 4, so B waits for the entry that links C.
      -
-   * - ``+test=core_reset``
+   * - ``+test=core_reset,reg_reset,both_reset``
      - ``core_reset``
      - Core reset at its minimum length in mid-traffic from three random
        states, with the neighbours reset, a stray cell and a grant in the last
@@ -259,7 +282,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        grant for a request made before the reset, register reset values, and
        the reset swept over every cycle of a register write.
      - R7
-   * - ``+test=reg_reset,both_reset``
+   * -
      - ``reg_reset``
      - Register port reset at its minimum length swept over every cycle of a
        register write while traffic runs undisturbed, with an access in the
@@ -270,7 +293,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
      - Both resets together at their minimum lengths in mid-traffic and swept
        over a register write.
      - R7
-   * - ``+test=registers``
+   * - ``+test=registers,linked_free,bank_fill``
      - ``registers``
      - Reset values, read and write, unlisted addresses, counters counting,
        clearing on their own write and saturating at 65535, a port disabled
@@ -279,7 +302,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        and usable as exactly 96 and fit the committed space as 96, and an
        enable that waits for committed space (``PORT_STATUS`` bit 16).
      - R10
-   * - ``+test=linked_free,bank_fill``
+   * -
      - ``linked_free``
      - 600 pairs on a queue that is otherwise empty: a one-cell TLP is
        requested, a TLP of one to three cells ends behind it, and the first
@@ -404,11 +427,24 @@ later (``xb_trace``, ``sticky_grant``), a flag that reaches the next TLP, a
 flag that a core reset leaves set, and flagged cells counted as
 uncorrectable. The disable on the crossbar and the register port reset
 round were not shown failing on a faulty copy, because the egress sees
-neither signal. The new tests keep the first header word of a first cell
-clean, because an uncorrectable error there returned a wrong credit count
-before the credits were carried in the descriptor (review B1). The older
-``errors`` test draws that word at random, and at ``+seed=14``, which no run
-uses, it failed for this reason on revision A and passes since.
+neither signal. The injections of these tests fall on any word of any cell,
+the header words of a first cell included, so a draw can also meet the
+credit release of review B1.
+
+The reference model returns exactly the credits charged, whatever the
+injection. ``tests/cases/header_error.json`` gives it the TLPs and
+injections of ``header_error``, and ``python3 model/iqm_ref.py
+tests/cases/header_error.json`` advertises (1, d) again for every TLP of d
+data credits, as the bench expects. On the RTL of both revisions before the
+credits were carried in the descriptor (commit 69a0d79), ``header_error``
+failed in 18 of its 20 cases, for example::
+
+    header_error: TLP 1 (port 0 VC 0 class 1 queue 1 kind 1, 1 cells) returned 1/256 credits to queue 1 with bits 5 and 6 of word 0 of its first cell flipped (Fmt), charged 1/0
+    header_error: TLP 2 (port 0 VC 0 class 0 queue 0 kind 0, 65 cells) returned 1/0 credits to queue 0 with bits 5 and 6 of word 0 of its first cell flipped (Fmt), charged 1/256
+
+Only the two cases in word 3, which flip address bits, passed. ``errors`` at
+``+seed=14`` failed as well. Both pass on the RTL that carries the charged
+credits in the descriptor.
 
 Running
 -------

@@ -52,7 +52,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      int arrival_grants;
      longint free_since;
      longint not_before;
-@@ -307,6 +310,13 @@
+@@ -308,6 +311,13 @@
    bit req_hold_armed = 0;
    logic [18:0] req_last;
  
@@ -66,7 +66,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Throughput window
    bit window_on = 0;
    longint window_in = 0;
-@@ -481,6 +491,9 @@
+@@ -482,6 +492,9 @@
      t.idle_at_grant = 0;
      t.grant_anchor = null;
      t.grant_offset = 0;
@@ -76,7 +76,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      t.arrival_grants = 0;
      t.free_since = 0;
      t.not_before = 0;
-@@ -1233,6 +1246,13 @@
+@@ -1235,6 +1248,13 @@
      end
    endtask
  
@@ -90,7 +90,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Arbiter model
    task automatic drive_arbiter();
      logic [2:0] credit = 3'd0;
-@@ -1276,6 +1296,9 @@
+@@ -1278,6 +1298,9 @@
            if (head.grant_anchor.sop_cycle == 0 ||
                cycle + 1 < head.grant_anchor.sop_cycle + head.grant_anchor.send_cells - 1 + head.grant_offset) continue;
            anchored = i;
@@ -100,7 +100,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
          end else if (!grant_open) begin
            continue;
          end
-@@ -1310,6 +1333,20 @@
+@@ -1312,6 +1335,20 @@
      arb_req_credit <= credit;
    endtask
  
@@ -121,7 +121,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Outputs in the first cycle after a core reset
    task automatic check_after_reset();
      if (cycle != reset_check_cycle) return;
-@@ -1324,6 +1361,7 @@
+@@ -1326,6 +1363,7 @@
        monitor_requests();
        watch_cut();
        monitor_crossbar();
@@ -129,7 +129,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
        monitor_descriptors();
        check_hold_bound();
        monitor_updates();
-@@ -1425,6 +1463,7 @@
+@@ -1428,6 +1466,7 @@
      clear_cut();
  
      // scoreboard and monitors
@@ -137,7 +137,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      xb_cur = null;
      xb_index = 0;
      xb_last_end = -100;
-@@ -3705,6 +3744,349 @@
+@@ -3800,6 +3839,347 @@
        $display("INFO bank_fill: %0d one-cell reads and completions stored at once, one in every four cells written", kept);
      endtask
  
@@ -153,11 +153,9 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
 +      return t;
 +    endfunction
 +
-+    // The egress returns the data credits decoded from the departing first
-+    // cell as read, so a flip in the header word of a first cell would also
-+    // move the queue's UpdateFC. Word 0 of cell 0 is therefore left alone.
-+    task automatic arm_injection(input bit double, input bit first_cell);
-+      int word = urange(first_cell ? 1 : 0, 7);
++    // Any word of any cell, the header words of a first cell included
++    task automatic arm_injection(input bit double);
++      int word = urange(0, 7);
 +      int bit_index = urange(0, 63);
 +      wait_cycles(20);
 +      reg_write(ADDR_INJECT, {21'h0, 6'(bit_index), 3'(word), double, 1'b1});
@@ -187,7 +185,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
 +            return;
 +          end
 +        end
-+        arm_injection(double[i], at[i] == 0);
++        arm_injection(double[i]);
 +        t.pause_after = (i + 1 < at.size()) ? at[i + 1] : -1;
 +        if (i == 0 && at[0] == 0) send_direct(t);
 +        else port_paused[t.port] = 0;
@@ -487,20 +485,20 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    endclass
  
    TestSequence tests;
-@@ -3712,7 +4094,8 @@
-   function automatic bit known_test(string name);
+@@ -3808,7 +4188,8 @@
      return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                          "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
--                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing"};
-+                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing", "sticky_cells",
-+                        "sticky_next", "sticky_grant", "sticky_reset", "sticky_disable", "xb_trace"};
+                         "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
+-                        "header_error"};
++                        "header_error", "sticky_cells", "sticky_next", "sticky_grant", "sticky_reset", "sticky_disable",
++                        "xb_trace"};
    endfunction
  
    // Main sequence. +test takes one test or several separated by commas,
-@@ -3781,6 +4164,12 @@
-         "bank_fill": tests.test_bank_fill();
+@@ -3878,6 +4259,12 @@
          "cut_bound": tests.test_cut_bound();
          "request_timing": tests.test_request_timing();
+         "header_error": tests.test_header_error();
 +        "sticky_cells": tests.test_sticky_cells();
 +        "sticky_next": tests.test_sticky_next();
 +        "sticky_grant": tests.test_sticky_grant();

@@ -204,6 +204,7 @@ module iqm_tb;
   logic [41:0] raw_updates[$];
   int fc_delay_limit = 48;
   int first_update_order[$];
+  longint fc_update_count[64];
 
   // Allocated credits that a queue must have advertised by a given cycle
   longint due_cycle[$];
@@ -873,6 +874,7 @@ module iqm_tb;
     end
     if (!fc_allowed[p]) fail($sformatf("UpdateFC from port %0d, which is disabled", p));
     q = qnum(p, vc, ty);
+    fc_update_count[q]++;
     if (!fc_seen[q]) begin
       // flow control starts again at every enable, and the partner's counters
       // were cleared with the block's
@@ -1391,6 +1393,7 @@ module iqm_tb;
       left_h[q] = 0;
       left_d[q] = 0;
       epoch[q] = 0;
+      fc_update_count[q] = 0;
       queue_weight[q] = 10;
       gen_queue[q] = 0;
       withhold_queue[q] = 0;
@@ -2518,6 +2521,98 @@ module iqm_tb;
           break;
         end
       check_counters("errors, round robin");
+    endtask
+
+    // One TLP with a double flip in a header word of its first cell. The pool
+    // is empty, so the release is the only change to the queue's counters and
+    // the next UpdateFC must carry exactly the credits charged at admission.
+    // The port is then disabled and enabled again, which starts its flow
+    // control from zero whatever the release returned.
+    task automatic header_case(input Tlp t, input int word, input int bit_index, input string what);
+      int q = t.queue;
+      longint before_h = fc_limit_h[q];
+      longint before_d = fc_limit_d[q];
+      longint updates_before = fc_update_count[q];
+      for (int p = 0; p < 4; p++) if (p != t.port) port_paused[p] = 1;
+      while (cur[0] != null || cur[1] != null || cur[2] != null || cur[3] != null) @(posedge clk_core);
+      wait_cycles(20);
+      reg_write(ADDR_INJECT, {21'h0, 6'(bit_index), 3'(word), 1'b1, 1'b1});
+      expect_reg(ADDR_INJECT, 32'h1, 32'h1, "header_error, INJECT armed");
+      inject_mode = 2;
+      inject_word = word;
+      inject_bit = bit_index;
+      send_direct(t);
+      wait_quiet("header_error", 5000);
+      wait_cycles(fc_delay_limit);
+      expect_reg(ADDR_INJECT, 32'h1, 32'h0, "header_error, INJECT after the injection");
+
+      if (fc_update_count[q] == updates_before)
+        fail($sformatf("header_error: no UpdateFC of queue %0d within %0d cycles after %s left with bits %0d and %0d of word %0d of its first cell flipped (%s)",
+                       q, fc_delay_limit, describe(t), bit_index, (bit_index + 1) % 64, word, what));
+      else if (fc_limit_h[q] - before_h != t.hdr_credits || fc_limit_d[q] - before_d != t.data_credits)
+        fail($sformatf("header_error: %s returned %0d/%0d credits to queue %0d with bits %0d and %0d of word %0d of its first cell flipped (%s), charged %0d/%0d",
+                       describe(t), fc_limit_h[q] - before_h, fc_limit_d[q] - before_d, q, bit_index, (bit_index + 1) % 64,
+                       word, what, t.hdr_credits, t.data_credits));
+      if (verbose) $display("TRACE %0d header_error %s word %0d bit %0d (%s): returned %0d/%0d", cycle, describe(t), word, bit_index, what,
+                            fc_limit_h[q] - before_h, fc_limit_d[q] - before_d);
+
+      set_port_enable(port_enable_reg & ~(4'b0001 << t.port));
+      wait_idle_status(4'b0001 << t.port, "header_error");
+      set_port_enable(4'hF);
+      wait_ports_ready(4'b0001 << t.port, "header_error");
+      for (int p = 0; p < 4; p++) port_paused[p] = 0;
+    endtask
+
+    // Every word of the first 32 bytes, which hold the prefixes and the header,
+    // on a one-cell TLP and on a 65-cell write. Prefixes move the header's first
+    // DW into the word under test, and the flips hit Fmt, Length or a prefix
+    // type. Word 3 holds only address bits, so its cases check that a flip the
+    // credits do not depend on returns them unchanged.
+    function automatic string header_field(int plan);
+      case (plan)
+        0, 2, 4, 7: return "Fmt";
+        3: return "prefix type";
+        9: return "address";
+        default: return "Length";
+      endcase
+    endfunction
+
+    task automatic test_header_error();
+      int hdr[64];
+      int data[64];
+      // word, prefixes, 4-DW header, bit, one-cell kind, one-cell length in DW
+      int plans[10][6] = '{'{0, 0, 0, 5, KIND_MRD, 1024}, '{0, 0, 0, 30, KIND_MWR, 4}, '{0, 1, 1, 37, KIND_CPLD, 8},
+                           '{0, 2, 0, 6, KIND_MWR, 2}, '{1, 2, 0, 5, KIND_MRD, 1024}, '{1, 2, 1, 24, KIND_CPLD, 3},
+                           '{1, 3, 0, 56, KIND_MWR, 4}, '{2, 4, 0, 5, KIND_MRD, 512}, '{2, 4, 1, 16, KIND_MWR, 4},
+                           '{3, 4, 1, 5, KIND_MWR, 4}};
+      Tlp t;
+      int port;
+      set_tc_maps_spread();
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 2;
+        data[q] = 8;
+      end
+      for (int p = 0; p < 4; p++) begin
+        hdr[qnum(p, 0, 0)] = 4;
+        data[qnum(p, 0, 0)] = 256;
+        hdr[qnum(p, 0, 1)] = 4;
+        hdr[qnum(p, 0, 2)] = 4;
+        data[qnum(p, 0, 2)] = 32;
+      end
+      reconfigure(hdr, data, 0, 0);
+      arbiter_default();
+      profile_default();
+      foreach (plans[i]) begin
+        port = i % 4;
+        t = build_tlp(port, pick_tc(port, 0), plans[i][4], plans[i][5], plans[i][2], 0, plans[i][1], 0, 0, 16'h0100, 6'(rand32()));
+        if (t.cells != 1) fail("bench error: header_error one-cell TLP");
+        header_case(t, plans[i][0], plans[i][3], header_field(i));
+        t = build_tlp(port, pick_tc(port, 0), KIND_MWR, 1024, plans[i][2], 0, plans[i][1], 0, 0, 16'h0100, 6'(rand32()));
+        if (t.cells != 65) fail("bench error: header_error long TLP");
+        header_case(t, plans[i][0], plans[i][3], header_field(i));
+      end
+      drain("header_error");
+      check_counters("header_error");
     endtask
 
     task automatic test_stream();
@@ -3712,7 +3807,8 @@ module iqm_tb;
   function automatic bit known_test(string name);
     return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                         "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
-                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing"};
+                        "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
+                        "header_error"};
   endfunction
 
   // Main sequence. +test takes one test or several separated by commas,
@@ -3781,6 +3877,7 @@ module iqm_tb;
         "bank_fill": tests.test_bank_fill();
         "cut_bound": tests.test_cut_bound();
         "request_timing": tests.test_request_timing();
+        "header_error": tests.test_header_error();
       endcase
       $display("INFO %s: %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
                test_name, tlps_out, cells_out, cells_in, cycle - test_start_cycle, max_outstanding[0], max_outstanding[1], max_outstanding[2]);
