@@ -196,15 +196,20 @@ twelve runs together take about 10 s of Verilator time on the RTL at
      -
    * - ``+test=cut_bound``
      - ``cut_bound``
-     - Ports 1 and then 3 disabled in the middle of an 8-cell posted TLP
-       while the other three ports send one-cell TLPs without payload back
-       to back, every cycle, on reservations of 44 header credits. No
-       UpdateFC may come from the rise of ``reg_ack`` to the first cycle in
-       which no TLP ends, and the cut TLP must be requested in its queue
-       within 436 + 8 + 12 x ``NUM_VC`` cycles of that rise (see below). The
+     - Ports 1, 3 and then 2 disabled in the middle of an 8-cell posted
+       TLP while the other three ports send one-cell TLPs without payload
+       back to back, every cycle, on reservations of 44 header credits. In
+       the round of port 2 they also send one-cell TLPs that are dropped
+       (data beyond the credits of a posted queue that has none, five
+       prefixes, a TC mapped to VC 3, and stray cells with ``in_eop``), in
+       one cycle of eight and in every cycle that would otherwise have no
+       cell, for 1,000 cycles after ``reg_ack``. No UpdateFC may come from
+       the rise of ``reg_ack`` to the first cycle that lets the cut be made,
+       and the cut TLP must be requested in its queue within
+       436 + 6 + 12 x ``NUM_VC`` - 1 cycles of that rise (see below). The
        stream must go on after the cut, and the cut TLP leaves nullified
        and counted.
-     -
+     - R22
    * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing``
      - ``reqcredit``
      - Credits returned beyond 8 are ignored. With grants withheld, each
@@ -354,15 +359,44 @@ although the specification allows it.
 
 The cut of a disabled port's open TLP is not seen at the pins, so
 ``cut_bound`` takes the request of the cut TLP on ``arb_req_valid``, with
-its queue on ``arb_req_queue``, as the sign of the cut. It allows the 436
-cycles of the interface specification from the rise of ``reg_ack``, the 8
-cycles from the end of a TLP to its eligibility, and 12 x ``NUM_VC`` cycles
-for one turn of the request round robin, 456 cycles in all at ``NUM_VC`` 1.
-The interface specification names the round robin but gives it no time, so a
-block that requests later after eligibility fails this check although it may
-have cut in time. The TLP is cut only once a cycle comes in which no other TLP
-ends, so until the first cycle without a cell the stream of one-cell TLPs
-keeps it open, and any UpdateFC in that stretch fails.
+its queue on ``arb_req_queue``, as the sign of the cut. The allowance comes
+from the specification. The end of the cut TLP is registered at E3 at most
+436 cycles after the edge that writes ``PORT_ENABLE``, which comes before
+``reg_ack`` rises. A TLP is eligible at most 8 cycles after its ``in_eop``,
+which is 6 cycles after its end at E3. The requester issues one request per
+cycle, round robin, so each of the other 12 x ``NUM_VC`` - 1 queues can be
+served once ahead of it. That makes 453 cycles at ``NUM_VC`` 1. The 8 cycles
+hold without contention for the link write queue, and the turn of the round
+robin assumes a free descriptor, which the arbiter model gives by granting at
+once, so a block within the specification could still miss it by a few
+cycles.
+
+Until the first cycle that lets the cut be made, any UpdateFC fails. That is
+a cycle without a cell, a cell that ends no TLP, a cell of the cut port, or
+a cell of a TLP that is dropped. The specification does not say whether a
+dropped TLP ends a TLP in this sense, so the bench allows the cut, and the
+updates, from that cell on.
+
+The bound assumes that only TLPs holding credits take the end slot. The
+other ports can spend only the credits they have seen, which the committed
+space limits to 434 TLPs, and the cut TLP holds one of them. A dropped TLP
+takes no credit, and the hold of UpdateFC does not limit it. The ingress
+frees the end slot only in a cycle whose cell has no ``in_eop`` (and does not
+end a TLP by an ``in_sop`` or by the disable), so the last cell of a dropped
+TLP and a stray cell with ``in_eop`` hold off the cut as long as the partner
+sends them. This is why the round of port 2 fails on the RTL of both
+revisions::
+
+    BENCH FAIL cut_bound: TLP 12009 (port 2 VC 0 class 0 queue 6 kind 0, 2 cells), cut by the disable of its port, was not requested within 453 cycles of the rise of reg_ack
+
+With ``+max_errors`` set high, 649 dropped TLPs and stray cells are sent, the
+cut TLP is requested 1,008 cycles after ``reg_ack``, once they stop, and
+the other errors are UpdateFC deadlines missed while the block holds its
+updates. The first two rounds pass, with the cut TLPs requested
+370 and 362 cycles after ``reg_ack``. The interface specification states
+that the bound assumes no dropped TLPs on the other ports, so this round asks
+for more than it promises today. The run stands in ``signoff/pending`` as an
+open point of review R22.
 
 On the RTL before the bound (af5e38b), ``+test=credits,retrain,cut_bound``
 fails with its first error::

@@ -240,6 +240,11 @@ module iqm_tb;
   longint freeze_end = 0;
   longint ingress_idle_cycles = 0;
 
+  // Dropped one-cell TLPs from the other ports while a cut waits
+  longint drop_until = -1;
+  int drop_count = 0;
+  bit cell_dropped = 0;
+
   // Injection expected on the next stored cell
   int inject_mode = 0;
   int inject_word = 0;
@@ -803,6 +808,7 @@ module iqm_tb;
       end
       t.sop_cycle = cycle + 1;
     end
+    cell_dropped = t.fate != FATE_STORE;
     cells_in++;
     if (window_on) window_in++;
     cur_index[p] = index + 1;
@@ -814,6 +820,41 @@ module iqm_tb;
       port_paused[p] = 1;
     end
   endtask
+
+  // A port other than the cut one that has no TLP open
+  function automatic int dropping_port();
+    int found[$];
+    for (int p = 0; p < 4; p++)
+      if ((cut_tlp == null || p != cut_tlp.port) && cur[p] == null && !port_paused[p] && port_enable_reg[p]) found.push_back(p);
+    if (found.size() == 0) return -1;
+    return found[urange(0, found.size() - 1)];
+  endfunction
+
+  // One-cell TLPs that the block drops, in turn: data beyond the posted
+  // queue's credits, five prefixes, a TC mapped to VC 3, and a stray cell
+  // with in_eop. The first needs a posted queue without data credits, the
+  // third a TC map with TC 7 on VC 3.
+  function automatic Tlp dropped_tlp(int port);
+    Tlp t;
+    case (drop_count % 4)
+      0: begin
+        t = build_tlp(port, pick_tc(port, 0), KIND_MWR, urange(1, 8), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+        t.fate = FATE_FC_ERROR;
+      end
+      1: begin
+        t = build_tlp(port, 0, KIND_CPL, 4, 0, 0, 5, 0, 0, 16'h0100, 6'(rand32()));
+        t.fate = FATE_DROP;
+      end
+      2: begin
+        t = build_tlp(port, 7, KIND_MWR, urange(1, 8), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+        t.fate = FATE_DROP;
+      end
+      default: t = make_stray(port);
+    endcase
+    t.check_credits = 0;
+    drop_count++;
+    return t;
+  endfunction
 
   task automatic drive_ingress();
     int ready[$];
@@ -837,6 +878,14 @@ module iqm_tb;
       if (cur[i] == null && chance(port_idle_pct[i])) continue;
       if (port_ready(i)) ready.push_back(i);
     end
+    if (cycle < drop_until && (ready.size() == 0 || chance(12))) begin
+      p = dropping_port();
+      if (p >= 0) begin
+        direct[p].push_front(dropped_tlp(p));
+        ready.delete();
+        ready.push_back(p);
+      end
+    end
     if (ready.size() == 0) begin
       drive_ingress_idle();
       return;
@@ -845,8 +894,10 @@ module iqm_tb;
     foreach (ready[i]) if (ready[i] == ingress_first) p = ingress_first;
     send_cell(p);
 
-    // A cell that ends no TLP, or a cell of the cut port, lets the cut be made
-    if (freeze_watch && (p == cut_tlp.port || cur[p] != null || open_cut[p] != null)) stop_freeze_watch();
+    // A cell that ends no stored TLP, or a cell of the cut port, lets the cut
+    // be made. Whether a dropped TLP ends a TLP is left open, so its cell
+    // counts here too.
+    if (freeze_watch && (p == cut_tlp.port || cur[p] != null || open_cut[p] != null || cell_dropped)) stop_freeze_watch();
   endtask
 
   task automatic drive_ingress_idle();
@@ -1350,6 +1401,8 @@ module iqm_tb;
   end
 
   function automatic void clear_cut();
+    drop_until = -1;
+    drop_count = 0;
     cut_tlp = null;
     cut_ack = -1;
     cut_bound_on = 0;
@@ -3435,12 +3488,16 @@ module iqm_tb;
     // A port is disabled in the middle of a TLP while the other three send
     // one-cell TLPs back to back, so no cycle would let the cut be made. The
     // block must withhold UpdateFC until the partner runs out of credits, cut
-    // the TLP within the bound, and let the stream go on.
+    // the TLP within the bound, and let the stream go on. In the last round
+    // the other ports also send TLPs that the block drops, for DROP_CYCLES
+    // after reg_ack, and the bound must still hold.
     task automatic test_cut_bound();
+      localparam int DROP_CYCLES = 1000;
       int hdr[64];
       int data[64];
-      int victims[2] = '{1, 3};
-      int cut_at[2] = '{3, 1};
+      int victims[3] = '{1, 3, 2};
+      int cut_at[3] = '{3, 1, 2};
+      logic [15:0] map;
       int victim;
       Tlp t;
       longint start;
@@ -3448,7 +3505,7 @@ module iqm_tb;
       longint in_before;
       longint others_before[4];
       set_tc_maps_spread();
-      for (int round = 0; round < 2; round++) begin
+      foreach (victims[round]) begin
         victim = victims[round];
         // Reservations of 44 header credits without data leave the partner
         // about 400 credits to spend when the updates stop, near the bound.
@@ -3457,6 +3514,17 @@ module iqm_tb;
           data[q] = (q == qnum(victim, 0, 0)) ? DEFAULT_RES_DATA : 0;
         end
         reconfigure(hdr, data, 1023, 4095);
+
+        // TC 7 of the other ports on VC 3, which no NUM_VC has
+        if (round == 2) begin
+          for (int p = 0; p < 4; p++) begin
+            if (p == victim) continue;
+            map = tc_map[p];
+            map[15:14] = 2'd3;
+            reg_write(ADDR_TC_MAP + 12'(p), map);
+          end
+        end
+
         arbiter_default();
         profile_default();
         prof_single = 1;
@@ -3484,15 +3552,24 @@ module iqm_tb;
         while (!port_paused[victim] && cycle - start < 5000) @(posedge clk_core);
         if (!port_paused[victim]) fail($sformatf("cut_bound: %s was not sent", describe(t)));
 
-        // disabled while the others stream on
-        cut_request_limit = CUT_LIMIT + 8 + 12 * num_vc;
+        // Disabled while the others stream on. The cut is made at most
+        // CUT_LIMIT cycles after the write, which comes before reg_ack. The
+        // cut TLP is then eligible within 6 cycles, as a TLP is 8 cycles after
+        // its in_eop and 2 after its end at E3, and the round robin serves
+        // every other queue at most once ahead of it.
+        cut_request_limit = CUT_LIMIT + 6 + 12 * num_vc - 1;
         cut_bound_on = 1;
         freeze_arm = 1;
         idle_before = ingress_idle_cycles;
+        // reg_ack is seen only once the write has finished, so the window
+        // stays open until then and is cut to DROP_CYCLES after it
+        if (round == 2) drop_until = cycle + 100000;
         disable_open_port(victim);
+        if (round == 2) drop_until = cut_ack + DROP_CYCLES;
         while (cycle < cut_ack + 3000) @(posedge clk_core);
-        if (freeze_watch) $display("INFO cut_bound: port %0d disabled, no cycle without a cell in the 3000 cycles after reg_ack", victim);
-        else $display("INFO cut_bound: port %0d disabled, first cycle without a cell %0d cycles after reg_ack, %0d such cycles in the 3000",
+        if (round == 2) $display("INFO cut_bound: %0d dropped TLPs and stray cells sent up to %0d cycles after reg_ack", drop_count, DROP_CYCLES);
+        if (freeze_watch) $display("INFO cut_bound: port %0d disabled, no cycle that lets the cut be made in the 3000 cycles after reg_ack", victim);
+        else $display("INFO cut_bound: port %0d disabled, first cycle that lets the cut be made %0d cycles after reg_ack, %0d cycles without a cell in the 3000",
                       victim, freeze_end + 1 - cut_ack, ingress_idle_cycles - idle_before);
 
         // the stream goes on after the cut
@@ -3510,6 +3587,7 @@ module iqm_tb;
         for (int q = 0; q < num_queues; q++) pend[q].delete();
         drain("cut_bound");
         clear_cut();
+        if (round == 2) set_tc_maps_spread();
 
         wait_idle_status(4'b0001 << victim, "cut_bound");
         set_port_enable(4'hF);
