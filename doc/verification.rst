@@ -256,9 +256,10 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        word under test, and the flips hit Fmt, Length or a prefix type, or
        in word 3 address bits alone. Each of the ten flips is made on a
        one-cell TLP (a read of 512 or 1024 DW, a write or a completion) and
-       on a 65-cell write. The next UpdateFC of the queue must carry exactly
-       the credits charged at admission, and the port is disabled and
-       enabled again before the next case.
+       on a 65-cell write, and two more on a 65-cell write that ends after
+       its first cell. The next UpdateFC of the queue must carry exactly the
+       credits charged at admission, and the port is disabled and enabled
+       again before the next case.
      - B1
    * -
      - ``stream``
@@ -471,7 +472,7 @@ injections of ``header_error``, and ``python3 model/iqm_ref.py
 tests/cases/header_error.json`` advertises (1, d) again for every TLP of d
 data credits, as the bench expects. On the RTL of both revisions before the
 credits were carried in the descriptor (commit 69a0d79), ``header_error``
-failed in 18 of its 20 cases, for example::
+failed in 20 of its 22 cases, for example::
 
     header_error: TLP 1 (port 0 VC 0 class 1 queue 1 kind 1, 1 cells) returned 1/256 credits to queue 1 with bits 5 and 6 of word 0 of its first cell flipped (Fmt), charged 1/0
     header_error: TLP 2 (port 0 VC 0 class 0 queue 0 kind 0, 65 cells) returned 1/0 credits to queue 0 with bits 5 and 6 of word 0 of its first cell flipped (Fmt), charged 1/256

@@ -137,7 +137,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      xb_cur = null;
      xb_index = 0;
      xb_last_end = -100;
-@@ -3878,6 +3917,347 @@
+@@ -3885,6 +3924,347 @@
        $display("INFO bank_fill: %0d one-cell reads and completions stored at once, one in every four cells written", kept);
      endtask
  
@@ -485,7 +485,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    endclass
  
    TestSequence tests;
-@@ -3886,7 +4266,8 @@
+@@ -3893,7 +4273,8 @@
      return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                          "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
                          "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
@@ -495,7 +495,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    endfunction
  
    // Main sequence. +test takes one test or several separated by commas,
-@@ -3956,6 +4337,12 @@
+@@ -3963,6 +4344,12 @@
          "cut_bound": tests.test_cut_bound();
          "request_timing": tests.test_request_timing();
          "header_error": tests.test_header_error();

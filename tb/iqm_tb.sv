@@ -2664,6 +2664,13 @@ module iqm_tb;
         if (t.cells != 65) fail("bench error: header_error long TLP");
         header_case(t, plans[i][0], plans[i][3], header_field(i));
       end
+
+      // a 65-cell write that ends after its first cell keeps the credits of its header
+      for (int port = 0; port < 2; port++) begin
+        t = build_tlp(port, pick_tc(port, 0), KIND_MWR, 1024, port, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+        make_short(t, 1);
+        header_case(t, 0, (port == 0) ? 5 : 16, (port == 0) ? "Fmt" : "Length");
+      end
       drain("header_error");
       check_counters("header_error");
     endtask
