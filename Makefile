@@ -1,7 +1,11 @@
 # Bowfell-IQM build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+
+# Placement and routing give the same database again only at the same thread count, and the
+# released pair of revisions was built with 12. Keep this default so that a rebuild matches them.
+NUM_CORES ?= 12
+
 WORK_HOME ?= $(CURDIR)/build/iqm
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
