@@ -105,9 +105,8 @@ handoff: handoff_iqm handoff_iqm_eco
 handoff_iqm: final
 	$(call handoff_views,$(RESULTS),iqm)
 
-# The ECO target always runs the ECO again, so the views of an existing revision B come from it as it is.
-handoff_iqm_eco:
-	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory eco
+# The ECO runs again only where its inputs changed or revision B is missing.
+handoff_iqm_eco: eco
 	$(call handoff_views,$(ECO_RESULTS),iqm_eco)
 
 # Where each unit's cells lie on the placed block, as a table and a picture in build/units
