@@ -8,10 +8,8 @@ export DESIGN_NICKNAME = iqm
 export PLATFORM = asap7
 
 # Sources
-# STUB replaces the RTL with a single file, for flow trials.
-STUB ?=
 IQM_RTL_DIR ?= $(IQM_ROOT)/rtl
-export VERILOG_FILES = $(if $(STUB),$(STUB),$(sort $(wildcard $(IQM_RTL_DIR)/*.v)))
+export VERILOG_FILES = $(sort $(wildcard $(IQM_RTL_DIR)/*.v))
 
 # SDC_FILE is dropped from the environment after synthesis, so later hooks
 # read the same file through IQM_SDC_FILE.
