@@ -83,31 +83,73 @@ signoff: final eco
 	exit $$status
 
 # Hand-off views of each revision in build/handoff/NAME: GDS, abstract LEF, Liberty of each corner
-# (one session each), netlist, SPEF and the constraints of both modes. The kit has one extraction
-# rule set, so the SPEF of every corner is the flow's one extraction.
+# (one session each), netlist, SPEF and an SDC of each mode. The kit has one extraction rule set,
+# so the SPEF of every corner is the flow's one extraction.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
 
-define handoff_views
-	mkdir -p $(HANDOFF)/$(2)
-	cp $(1)/6_final.gds $(1)/6_final.v constraints/func.sdc constraints/shift.sdc constraints/clocks.tcl \
-	  constraints/ports.tcl $(HANDOFF)/$(2)/
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2)_$$corner.spef && \
-	  CORNER=$$corner LEF=$$([ $$corner = slow ] && echo 1 || echo 0) ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef \
-	    OUT=$(HANDOFF)/$(2) NAME=$(2) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/write_views.tcl || exit 1; \
-	done
-endef
-
-.PHONY: handoff handoff_iqm handoff_iqm_eco
+.PHONY: handoff handoff_iqm handoff_iqm_eco handoff_views
 handoff: handoff_iqm handoff_iqm_eco
 
 handoff_iqm: final
-	$(call handoff_views,$(RESULTS),iqm)
+	$(MAKE) --no-print-directory handoff_views HANDOFF_FROM=$(RESULTS) HANDOFF_NAME=iqm
 
 # The ECO runs again only where its inputs changed or revision B is missing.
 handoff_iqm_eco: eco
-	$(call handoff_views,$(ECO_RESULTS),iqm_eco)
+	$(MAKE) --no-print-directory handoff_views HANDOFF_FROM=$(ECO_RESULTS) HANDOFF_NAME=iqm_eco
+
+# Views named HANDOFF_NAME of the routed results in HANDOFF_FROM, which this target does not build.
+# Our constraint files measure the port budgets with procedures of the sign-off tool, so each mode's
+# SDC is written out from the routed block instead of being copied.
+handoff_views:
+	test -n "$(HANDOFF_NAME)" && test -f $(HANDOFF_FROM)/6_final.odb
+	rm -rf $(HANDOFF)/$(HANDOFF_NAME)
+	mkdir -p $(HANDOFF)/$(HANDOFF_NAME)
+	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.v $(HANDOFF)/$(HANDOFF_NAME)/
+	for mode in func shift; do \
+	  MODE=$$mode ODB=$(HANDOFF_FROM)/6_final.odb SPEF=$(HANDOFF_FROM)/6_final.spef \
+	    OUT=$(HANDOFF)/$(HANDOFF_NAME)/$(HANDOFF_NAME)_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit scripts/write_sdc.tcl || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/$(HANDOFF_NAME)/$(HANDOFF_NAME)_$$corner.spef && \
+	  CORNER=$$corner LEF=$$([ $$corner = slow ] && echo 1 || echo 0) ODB=$(HANDOFF_FROM)/6_final.odb \
+	    SPEF=$(HANDOFF_FROM)/6_final.spef OUT=$(HANDOFF)/$(HANDOFF_NAME) NAME=$(HANDOFF_NAME) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit scripts/write_views.tcl || exit 1; \
+	done
+
+# Hand-off views timed alone
+# OpenSTA reads each revision's hand-off netlist, SPEF and functional SDC with the kit's Liberty of
+# one corner, and the worst setup slack at SS and hold slack at FF must equal the sign-off figures in
+# runs/signoff.csv within HANDOFF_TOLERANCE_PS. OpenROAD would need the technology LEF as well to
+# link a Verilog netlist, which is why the check runs in OpenSTA, the same timer. Those figures are the worst of every mode and corner,
+# which in the delivered runs are functional setup at SS and hold at FF.
+# HANDOFF_CHECK_SDC replaces the SDC of every revision checked.
+HANDOFF_NAMES ?= iqm iqm_eco
+HANDOFF_TOLERANCE_PS ?= 0.1
+HANDOFF_CHECK_SDC ?=
+
+.PHONY: handoff_check
+handoff_check:
+	mkdir -p $(HANDOFF)
+	status=0; \
+	for name in $(HANDOFF_NAMES); do \
+	  for check in setup hold; do \
+	    corner=$$([ $$check = setup ] && echo slow || echo fast); \
+	    expected=$$(awk -F, -v name=$$name -v figure=$${check}_slack_ns \
+	      '$$1 == name && $$2 == figure { print $$3 * 1000 }' runs/signoff.csv); \
+	    log=$(HANDOFF)/$${name}_check_$$check.log; \
+	    if [ -z "$$expected" ]; then \
+	      echo "FAIL handoff_check $$name $$check: runs/signoff.csv has no $${check}_slack_ns"; status=1; continue; \
+	    fi; \
+	    NETLIST=$(HANDOFF)/$$name/6_final.v SPEF=$(HANDOFF)/$$name/$${name}_$$corner.spef \
+	      SDC=$(or $(HANDOFF_CHECK_SDC),$(HANDOFF)/$$name/$${name}_func.sdc) CORNER=$$corner CHECK=$$check \
+	      EXPECT_PS=$$expected TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) FLOW_HOME=$(FLOW_HOME) \
+	      sta -no_init -no_splash -exit scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Worst|PASS|FAIL|Error)" $$log || { echo "FAIL handoff_check $$name $$check: no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 # Where each unit's cells lie on the placed block, as a table and a picture in build/units
 .PHONY: unit_placement

@@ -236,10 +236,80 @@ its routed database with ``make handoff``.
        The kit has one extraction rule set, so the three files hold the same
        extraction
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+     - one file for each mode (``iqm_func.sdc``, ``iqm_shift.sdc``), written
+       from the routed database, with every port budget tied to a register
+       clock pin
 
 The macros have typical-only timing views, so every macro figure in the
 Liberty view is an estimate.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+Our own constraint files are not handed over, because they find the clock
+arrival that each port budget counts from with Tcl procedures of our
+sign-off tool. Instead, ``make handoff`` reads them on the routed database
+with the SS and FF corners loaded and writes out what the timer holds. Each
+input and output delay then names one register clock pin as its
+``-reference_pin``, the one nearest the mean arrival at both corners. In
+revision A of run t19 that is ``u_alloc.bitmap[0][167]$_SDFF_PN1_/CLK`` for
+``clk_core``. The files are in ps and fF and contain the clocks with their
+uncertainty, propagated clocks, input and output delays, driving cells,
+loads, the case analysis on ``scan_en``, the derates (5% on cells and nets,
+10% on the macros) and the exceptions for the register port crossing and
+the resets. They need no other file.
+
+The derates are part of the SDC, but the analysis mode is not. Time the
+block with on-chip variation, as sign-off does. ``make handoff_check`` times
+each revision's hand-off netlist, SPEF and functional SDC in a fresh OpenSTA
+session that reads nothing else but the kit's Liberty of one corner and the
+macro Liberty files. It fails if its worst setup slack at SS or hold slack
+at FF differs from the sign-off figures by more than 0.1 ps. For run t19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode and corner
+     - Check
+     - Sign-off
+     - Hand-off views
+   * - ``iqm``
+     - ``func``, SS
+     - setup
+     - +1.124 ps
+     - +1.124 ps
+   * - ``iqm``
+     - ``func``, FF
+     - hold
+     - +8.492 ps
+     - +8.492 ps
+   * - ``iqm_eco``
+     - ``func``, SS
+     - setup
+     - +0.744 ps
+     - +0.744 ps
+   * - ``iqm_eco``
+     - ``func``, FF
+     - hold
+     - +8.492 ps
+     - +8.492 ps
+
+Port paths can differ by a fraction of a picosecond, because sign-off picks
+the register nearest the mean at each corner on its own, while the hand-off
+SDC uses one register for both. The worst functional setup path at FF is an
+input path (``arb_req_credit[2]``), at +217.347 ps from the hand-off views
+against +217.180 ps at sign-off for revision A.
+
+Note that in shift mode ``scan_en`` holds the scan enable of every clock
+gate at 1. OpenSTA then passes no clock edge through the kit's ``ICGx4``
+model, whose clock arcs carry conditions, so the registers behind the 215
+clock gates of the block are left untimed. Sign-off removes those conditions
+and times them. With the kit's Liberty unchanged, the shift SDC of revision
+A gave the same setup slack as sign-off but a hold slack of +23.475 ps at SS
+and +9.134 ps at FF, against +21.062 ps and +8.492 ps. A chip-level analysis
+of shift mode must therefore use a Liberty view of ``ICGx4`` without the
+conditions on its clock arcs.
 
 IR drop
 -------
