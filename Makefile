@@ -151,6 +151,16 @@ handoff_check:
 	done; \
 	exit $$status
 
+# Layout picture of revision A in build/picture, with the grid layers above M4 hidden
+# The GUI draws without a display on Qt's offscreen platform.
+LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+
+.PHONY: layout_picture
+layout_picture:
+	mkdir -p build/picture
+	ODB=$(LAYOUT_ODB) OUT=$(CURDIR)/build/picture/layout.png WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/layout_picture.tcl
+
 # Where each unit's cells lie on the placed block, as a table and a picture in build/units
 .PHONY: unit_placement
 unit_placement:
