@@ -623,13 +623,15 @@ once its queues are empty. Its flow control then starts again at its next
 enable (see UpdateFC).
 
 The open TLP is cut with the port's next cell, or else in a cycle in which no
-other TLP ends, because only one TLP can end per cycle. The port is not idle until then. While the
-cut waits, no UpdateFC is sent for any port. The other ports can then only
-send TLPs within the credits they have already seen, and the committed space
-limits those, so the traffic that keeps the cut waiting runs out. The open
-TLP is therefore cut at most 436 ``clk_core`` cycles after ``reg_ack``
-rises for the write that cleared the bit (the specification derives the
-figure). The bound assumes that the other ports send no TLP that is dropped.
+other stored TLP ends, because only one TLP can end per cycle. The port is
+not idle until then. While the cut waits, no UpdateFC is sent for any port.
+The other ports can then only send TLPs within the credits they have already
+seen, and the committed space limits those, so the traffic that keeps the cut
+waiting runs out. Dropped TLPs and stray cells of the other ports end no
+stored TLP and never keep the cut waiting. The open TLP is therefore cut at
+most 436 ``clk_core`` cycles after ``reg_ack`` rises for the write that
+cleared the bit, whatever the other ports send (the specification derives
+the figure).
 
 The ``RES`` registers of a port are read only when the port is enabled, so
 a write to them takes effect at the port's next enable. A ``POOL_HDR`` or

@@ -541,8 +541,10 @@ the same way as when a new ``in_sop`` arrives on the port. It ends with the
 cells already written, is marked malformed, and leaves with ``xb_nullify``.
 The cut needs the TLP end at E3, and only one TLP can end per cycle. It is
 therefore made with the port's next cell at E2, which is dropped, or else in
-the first cycle whose cell at E2 ends no TLP: no cell, the first cell of a
-longer TLP, or a middle cell of a TLP open on an enabled port. A cell of the port
+the first cycle whose cell at E2 ends no stored TLP. That is a cycle with no
+cell, the first cell of a longer TLP, a middle cell of a TLP open on an
+enabled port, any cell of a dropped TLP (its last cell included), or a stray
+cell. A cell of the port
 that reaches E2 before the disable is written and belongs to the cut TLP,
 even if it is written at E3 in the cycle of the disable. The port's later
 cells find no open TLP and are dropped and counted, one count per cell. A
@@ -554,15 +556,33 @@ come, so no UpdateFC is sent for any port while a cut waits. The ingress
 registers ``cut_waiting`` from its pending cuts, ``iqm_credit`` picks no
 marked queue while it is set, and the marks go out round robin after the cut.
 The other ports can then only spend credits already advertised. Only a cell
-that ends a TLP keeps E2 busy, and every TLP that ends holds a header credit
-in the committed space, whose 3040 quarter cells hold at most 434. The cut
-TLP holds at least one of them, so at most 433 cycles can be busy. The
-disable reaches E2 two cycles after the edge that writes ``PORT_ENABLE``, and
-the end is registered at E3 one edge after the free slot. The TLP is
+that ends a stored TLP keeps E2 busy, and every stored TLP holds a header
+credit in the committed space, whose 3040 quarter cells hold at most 434. The
+cut TLP holds at least one of them, so at most 433 cycles can be busy. A first
+cell that cuts an open TLP on an enabled port counts among them, since the TLP
+it ends was accepted with its credits.
+
+The disable reaches E2 two cycles after the edge that writes ``PORT_ENABLE``,
+and the end is registered at E3 one edge after the free slot. The TLP is
 therefore cut at most 2 + 433 + 1 = 436 cycles after that edge, and
 ``reg_ack`` rises later. The registered hold starts one cycle after the cut
 falls due, which adds nothing, because the last update already counts every
 TLP accepted before the disable reached E2.
+
+Dropped TLPs and stray cells do not delay the cut, whatever the other ports
+send. They take no credit, so the held UpdateFC does not limit them, and the
+bound above would not hold if they took the end slot. They have no end to
+register, though. A dropped TLP is counted at its first cell and a stray cell
+when it arrives, and the last cell of a dropped TLP only clears the port's
+discard state, which it still does while a cut is made in the same cycle.
+The ingress tells these cells apart from its E2 registers (``in_sop``,
+``in_eop``, the port's context and enable, and the prefix and VC check of
+the header). Only a one-cell TLP that passes all of these depends on the
+credit check, which answers in the same cycle and picks between the TLP's
+own end and the cut at the last multiplexer of the end fields. For example,
+while port 2 waits for its cut, port 0 sends a one-cell posted write beyond
+its data credits. The write is counted in ``FC_ERROR_COUNT`` and writes
+nothing, and port 2's TLP is cut in that cycle.
 
 Cell budget
 ~~~~~~~~~~~

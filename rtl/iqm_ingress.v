@@ -203,19 +203,26 @@ module iqm_ingress #(
     wire more_stray = more & ~open_now & ~discard_now;
     wire more_cut = more & open_now & ~enabled_now;
     wire write_now = accept | more_write;
+    wire end_single = accept & eop2;
 
     // TLPs cut off by a disable
     // A disabled port's open TLP ends at its own next cell, which is dropped, or
-    // else in a cycle whose E2 cell cannot end a TLP, since one end fits per cycle.
+    // else in a cycle whose E2 cell ends no stored TLP, since one end fits per cycle.
     // A first cell on that port ends it through start_cut.
     wire [3:0] cut_pending = context_open & ~port_enabled;
-    wire       slot_free = ~valid2 | (~eop2 & ~(open_now & (sop2 | ~enabled_now)));
-    wire       cut_idle = slot_free & (|cut_pending);
     wire [1:0] cut_port = cut_pending[0] ? 2'd0 :
                           cut_pending[1] ? 2'd1 :
                           cut_pending[2] ? 2'd2 :
                           2'd3;
-    wire [1:0] context_port = cut_idle ? cut_port : port2;
+
+    // Only a cell that ends a stored TLP takes the slot, so a dropped TLP or a
+    // stray cell with in_eop cannot hold up the cut. Ends of an open context are
+    // known from registers. A one-cell TLP ends only on check_ok, which is kept
+    // to the last mux of the end fields and off the cut port select.
+    wire       slot_held = valid2 & open_now & (sop2 | eop2 | ~enabled_now);
+    wire       cut_ready = ~slot_held & (|cut_pending);
+    wire       cut_idle = cut_ready & ~end_single;
+    wire [1:0] context_port = cut_ready ? cut_port : port2;
 
     // UpdateFC is held from the cycle after a cut falls due, so the other ports
     // can only spend credits they have already seen and a free slot must come.
@@ -229,7 +236,6 @@ module iqm_ingress #(
     end
 
     // end of TLP
-    wire end_single = accept & eop2;
     wire end_more = more & open_now & enabled_now & eop2;
     wire end_now = end_single | end_more | start_cut | more_cut | cut_idle;
     wire end_malformed = end_single ? (cells2 != 7'd1) :
@@ -322,7 +328,7 @@ module iqm_ingress #(
     always @(posedge clk) begin
         cell_port <= port2;
         cell_first <= accept;
-        tlp_end_port <= context_port;
+        tlp_end_port <= end_single ? port2 : context_port;
         tlp_end_queue <= end_queue;
         tlp_end_dest <= end_dest;
         tlp_end_stamp <= end_stamp;
