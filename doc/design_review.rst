@@ -277,17 +277,18 @@ Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
        second end path per cycle was not taken, because it would run through
        the queue table, the link write queue and the ordering counters.
 
-       The bound counts only TLPs that hold credits, and it fails when the
-       other ports send TLPs that are dropped. The ingress takes the end
-       slot for every cell with ``in_eop``, also for a TLP dropped for a
-       credit overrun, five prefixes, an unmapped VC or an ``in_sop`` that
-       cut an open TLP, and for a stray cell. These take no
-       credit, so the UpdateFC hold does not stop them, and the cut waits as
-       long as they come. The interface specification states this as an
-       assumption of the bound. Still open.
-     - ``cut_bound``, whose round with dropped TLPs fails: with them sent
-       for 1,000 cycles, the cut TLP is requested 1,008 cycles after
-       ``reg_ack`` against an allowance of 453
+       The bound first counted only TLPs that hold credits. The ingress took
+       the end slot for every cell with ``in_eop``, also for a TLP dropped
+       for a credit overrun, five prefixes, an unmapped VC or an ``in_sop``
+       that cut an open TLP, and for a stray cell. These take no credit, so
+       the UpdateFC hold did not stop them, and the cut waited as long as
+       they came. This was fixed in the RTL at 13e1ab4, where the end slot
+       is taken only by a cell that ends a stored TLP, so the bound holds
+       whatever the other ports send.
+     - ``cut_bound``, whose third round holds the cut past ``reg_ack``
+       with stored TLPs until a lone one-cell credit overrun, in whose
+       cycle the cut must be made, and then mixes in dropped TLPs for 1,000
+       cycles
 
 One reviewer's report was cut off after its sixth finding, in the middle of
 a seventh on link entries. That finding is not recorded, because its case

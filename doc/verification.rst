@@ -84,7 +84,9 @@ While a disabled port's open TLP waits to be cut, the block sends no
 UpdateFC. From the start of such a disable write, the bench therefore holds
 every update deadline until the cut TLP is requested, or at the latest 436
 cycles after ``reg_ack`` rose, and then allows the same 12 x ``NUM_VC`` + 24
-cycles again.
+cycles again. The deadlines of the queues of the port being disabled end at
+the start of the write, because the write can take effect in any cycle
+before ``reg_ack`` rises and a disabled port sends no update.
 
 The request monitor places every request as the interface requires of the
 arbiter. A request goes into its queue's own slot when the queue has no
@@ -196,19 +198,26 @@ twelve runs together take about 10 s of Verilator time on the RTL at
      -
    * - ``+test=cut_bound``
      - ``cut_bound``
-     - Ports 1, 3 and then 2 disabled in the middle of an 8-cell posted
+     - Ports 1, 3, 2 and then 0 disabled in the middle of an 8-cell posted
        TLP while the other three ports send one-cell TLPs without payload
        back to back, every cycle, on reservations of 44 header credits. In
-       the round of port 2 they also send one-cell TLPs that are dropped
-       (data beyond the credits of a posted queue that has none, five
-       prefixes, a TC mapped to VC 3, and stray cells with ``in_eop``), in
-       one cycle of eight and in every cycle that would otherwise have no
-       cell, for 1,000 cycles after ``reg_ack``. No UpdateFC may come from
-       the rise of ``reg_ack`` to the first cycle that lets the cut be made,
-       and the cut TLP must be requested in its queue within
-       436 + 6 + 12 x ``NUM_VC`` - 1 cycles of that rise (see below). The
-       stream must go on after the cut, and the cut TLP leaves nullified
-       and counted.
+       the round of port 2 this stored stream holds the cut past
+       ``reg_ack``, and 100 to 250 cycles after ``reg_ack`` a one-cell
+       posted write beyond the data credits of its queue comes alone. The
+       cut must be made in that cycle and the write still counted in
+       ``FC_ERROR_COUNT``. From 40 cycles later the other ports also send
+       one-cell TLPs that are dropped (data beyond the credits of a posted
+       queue that has none, five prefixes, a TC mapped to VC 3, and stray
+       cells with ``in_eop``), in one cycle of eight and in every cycle that
+       would otherwise have no cell, for 1,000 cycles. In the round of
+       port 0 the dropped TLPs start before the disable, so the cut can come
+       before ``reg_ack`` rises. No UpdateFC may come from the rise of
+       ``reg_ack`` to the first cycle that lets the cut be made, and the cut
+       TLP must be requested in its queue within
+       436 + 6 + 12 x ``NUM_VC`` - 1 cycles of that rise and, if the cut
+       waited past it, within 8 + 12 x ``NUM_VC`` cycles of that first cycle
+       (see below). The stream must go on after the cut, and the cut TLP
+       leaves nullified and counted.
      - R22
    * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing``
      - ``reqcredit``
@@ -372,43 +381,73 @@ robin assumes a free descriptor, which the arbiter model gives by granting at
 once, so a block within the specification could still miss it by a few
 cycles.
 
-Until the first cycle that lets the cut be made, any UpdateFC fails. That is
-a cycle without a cell, a cell that ends no TLP, a cell of the cut port, or
-a cell of a TLP that is dropped. The specification does not say whether a
-dropped TLP ends a TLP in this sense, so the bench allows the cut, and the
-updates, from that cell on.
+The write takes effect in the core before ``reg_ack`` rises, so the cut
+can also come before it, as early as the first cycle in which the disable
+reaches E2. The interface specification bounds the cut only from
+``reg_ack`` and does not say whether it may come earlier. The bench follows
+the derivation in the specification, which the RTL also follows, and takes
+this rule: a cut TLP requested before ``reg_ack`` rises is within the bound,
+provided that a cycle which lets the cut be made has come since the
+disabling write began. Such a cycle has no cell, a cell of the cut port, or
+a cell that ends no stored TLP (the first or a middle cell of a longer TLP,
+any cell of a dropped TLP, or a stray cell).
 
-The bound assumes that only TLPs holding credits take the end slot. The
-other ports can spend only the credits they have seen, which the committed
-space limits to 434 TLPs, and the cut TLP holds one of them. A dropped TLP
-takes no credit, and the hold of UpdateFC does not limit it. The ingress
-frees the end slot only in a cycle whose cell has no ``in_eop`` (and does not
-end a TLP by an ``in_sop`` or by the disable), so the last cell of a dropped
-TLP and a stray cell with ``in_eop`` hold off the cut as long as the partner
-sends them. This is why the round of port 2 fails on the RTL of both
-revisions::
+A cut that is still waiting when ``reg_ack`` rises must be made in the
+first such cycle, as the specification states. The bench drives a cell one
+cycle before it is on ``in_*``, the cell reaches E2 one cycle later, and
+the cut is registered at E3 one cycle after that. With the 6 cycles to
+eligibility and the turn of the round robin above, the cut TLP must be
+requested within 1 + 2 + 6 + 12 x ``NUM_VC`` - 1 cycles of the cycle in
+which the bench drives that cell (20 at ``NUM_VC`` 1). The next cycle that
+lets the cut be made comes at least 40 cycles later in the round of port 2,
+so a cut that gives way to the lone credit overrun misses this limit.
 
-    BENCH FAIL cut_bound: TLP 12009 (port 2 VC 0 class 0 queue 6 kind 0, 2 cells), cut by the disable of its port, was not requested within 453 cycles of the rise of reg_ack
+The specification starts the hold of UpdateFC one cycle after the cut falls
+due, which is three cycles after the edge that writes ``PORT_ENABLE``. That
+edge is not seen at the pins, and the rise of ``reg_ack`` is the first sign
+that it has passed. An update between the rise of ``reg_req`` and the rise
+of ``reg_ack`` is therefore accepted. From the rise of ``reg_ack`` to the
+cycle in which the bench drives the first cell that lets the cut be made,
+any UpdateFC fails. If such a cell has already come since the write began,
+the cut may have been made before ``reg_ack``, and the hold is not checked.
 
-With ``+max_errors`` set high, 649 dropped TLPs and stray cells are sent, the
-cut TLP is requested 1,008 cycles after ``reg_ack``, once they stop, and
-the other errors are UpdateFC deadlines missed while the block holds its
-updates. The first two rounds pass, with the cut TLPs requested
-370 and 362 cycles after ``reg_ack``. The interface specification states
-that the bound assumes no dropped TLPs on the other ports, so this round asks
-for more than it promises today. The run stands in ``signoff/pending`` as an
-open point of review R22.
+On the RTL of 13e1ab4 the bench before this rule failed the round with
+dropped TLPs, because they started before the disable and the cut came
+before ``reg_ack``::
 
-On the RTL before the bound (af5e38b), ``+test=credits,retrain,cut_bound``
-fails with its first error::
+    BENCH FAIL cut_bound: TLP 12009 (port 2 VC 0 class 0 queue 6 kind 0, 2 cells), cut by the disable of its port, was requested 20613 cycles after reg_ack rose, more than 453
 
-    BENCH FAIL cut_bound: UpdateFC of port 0 VC 0 type 0 0 cycles after reg_ack rose for the disable of port 1, whose TLP is still open
+The cut TLP was requested in cycle 20612, before ``reg_ack`` rose, so the
+20613 cycles were counted from a rise that had not yet been seen. With the
+rule above and the rounds as described, all four rounds pass on both
+revisions:
 
-With ``+max_errors`` set high the run goes on, the stream never pauses, and
-the cut TLPs of ports 1 and 3 are requested 5,015 and 5,013 cycles after
-``reg_ack``, once the stream stops. On the RTL with the bound (ff5adc8) the
-first cycle without a cell comes 355 and 351 cycles after ``reg_ack``, and
-the cut TLPs are requested after 364 and 358 cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - First cycle that lets the cut be made
+     - Cut TLP requested
+   * - port 1
+     - 361 cycles after ``reg_ack`` (no cell)
+     - 370 cycles after ``reg_ack``, 10 after that cell
+   * - port 3
+     - 352 cycles after ``reg_ack`` (no cell)
+     - 362 cycles after ``reg_ack``, 11 after that cell
+   * - port 2
+     - 200 cycles after ``reg_ack`` (the lone credit overrun)
+     - 208 cycles after ``reg_ack``, 9 after that cell
+   * - port 0
+     - before ``reg_ack``
+     - before ``reg_ack``
+
+The bench was also built against two copies of the RTL outside sign-off.
+With the ingress of 13e1ab4^, where every cell with ``in_eop`` takes the end
+slot, the round of port 2 fails with "was not requested within 453 cycles
+of the rise of reg_ack". With the ingress of 13e1ab4 changed so that every
+one-cell TLP on a port without an open TLP keeps the cut waiting, whatever
+its credit check, it fails with "was requested 74 cycles after the first
+cell that lets the cut be made, more than 20".
 
 Revision B
 ----------
@@ -542,6 +581,9 @@ interface specification allows:
 
 Both were also built by hand, with the signal tied to 1 in a copy of the RTL,
 and seen to fail as above, while every run passes on the RTL itself.
+
+On the RTL of 13e1ab4, with the four rounds of ``cut_bound`` described above,
+the same draw again caught 30 of 30 and 20 of 20.
 
 Own checks
 ----------

@@ -52,7 +52,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      int arrival_grants;
      longint free_since;
      longint not_before;
-@@ -313,6 +316,13 @@
+@@ -324,6 +327,13 @@
    bit req_hold_armed = 0;
    logic [18:0] req_last;
  
@@ -66,7 +66,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Throughput window
    bit window_on = 0;
    longint window_in = 0;
-@@ -487,6 +497,9 @@
+@@ -498,6 +508,9 @@
      t.idle_at_grant = 0;
      t.grant_anchor = null;
      t.grant_offset = 0;
@@ -76,7 +76,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      t.arrival_grants = 0;
      t.free_since = 0;
      t.not_before = 0;
-@@ -1286,6 +1299,13 @@
+@@ -1324,6 +1337,13 @@
      end
    endtask
  
@@ -90,7 +90,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Arbiter model
    task automatic drive_arbiter();
      logic [2:0] credit = 3'd0;
-@@ -1329,6 +1349,9 @@
+@@ -1367,6 +1387,9 @@
            if (head.grant_anchor.sop_cycle == 0 ||
                cycle + 1 < head.grant_anchor.sop_cycle + head.grant_anchor.send_cells - 1 + head.grant_offset) continue;
            anchored = i;
@@ -100,7 +100,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
          end else if (!grant_open) begin
            continue;
          end
-@@ -1363,6 +1386,20 @@
+@@ -1401,6 +1424,20 @@
      arb_req_credit <= credit;
    endtask
  
@@ -121,7 +121,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Outputs in the first cycle after a core reset
    task automatic check_after_reset();
      if (cycle != reset_check_cycle) return;
-@@ -1377,6 +1414,7 @@
+@@ -1415,6 +1452,7 @@
        monitor_requests();
        watch_cut();
        monitor_crossbar();
@@ -129,7 +129,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
        monitor_descriptors();
        check_hold_bound();
        monitor_updates();
-@@ -1481,6 +1519,7 @@
+@@ -1524,6 +1562,7 @@
      clear_cut();
  
      // scoreboard and monitors
@@ -137,7 +137,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      xb_cur = null;
      xb_index = 0;
      xb_last_end = -100;
-@@ -3885,6 +3924,347 @@
+@@ -3959,6 +3998,347 @@
        $display("INFO bank_fill: %0d one-cell reads and completions stored at once, one in every four cells written", kept);
      endtask
  
@@ -485,7 +485,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    endclass
  
    TestSequence tests;
-@@ -3893,7 +4273,8 @@
+@@ -3967,7 +4347,8 @@
      return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                          "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
                          "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
@@ -495,7 +495,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    endfunction
  
    // Main sequence. +test takes one test or several separated by commas,
-@@ -3963,6 +4344,12 @@
+@@ -4037,6 +4418,12 @@
          "cut_bound": tests.test_cut_bound();
          "request_timing": tests.test_request_timing();
          "header_error": tests.test_header_error();

@@ -182,6 +182,9 @@ module iqm_tb;
   int res_data[64];
   logic [3:0] port_enable_reg = 4'hF;
   bit fc_allowed[4];
+  // Set from the start of a write that disables the port, which may take
+  // effect at any cycle before reg_ack rises
+  bit fc_disabling[4];
   logic [15:0] tc_map[4];
   int pool_hdr = 64;
   int pool_data = 512;
@@ -238,12 +241,20 @@ module iqm_tb;
   bit freeze_arm = 0;
   bit freeze_watch = 0;
   longint freeze_end = 0;
+  bit free_before_ack = 0;
+  bit slot_watched = 0;
+  int slot_request_limit = 0;
   longint ingress_idle_cycles = 0;
 
-  // Dropped one-cell TLPs from the other ports while a cut waits
+  // Dropped one-cell TLPs from the other ports while a cut waits, one of
+  // them alone at drop_first and the rest from drop_from to drop_until
+  longint drop_first = -1;
+  longint drop_from = -1;
   longint drop_until = -1;
   int drop_count = 0;
   bit cell_dropped = 0;
+  int cell_fate = 0;
+  int slot_fate = -1;
 
   // Injection expected on the next stored cell
   int inject_mode = 0;
@@ -809,6 +820,7 @@ module iqm_tb;
       t.sop_cycle = cycle + 1;
     end
     cell_dropped = t.fate != FATE_STORE;
+    cell_fate = t.fate;
     cells_in++;
     if (window_on) window_in++;
     cur_index[p] = index + 1;
@@ -878,8 +890,9 @@ module iqm_tb;
       if (cur[i] == null && chance(port_idle_pct[i])) continue;
       if (port_ready(i)) ready.push_back(i);
     end
-    if (cycle < drop_until && (ready.size() == 0 || chance(12))) begin
+    if (cycle == drop_first || (cycle >= drop_from && cycle < drop_until && (ready.size() == 0 || chance(12)))) begin
       p = dropping_port();
+      if (p < 0 && cycle == drop_first) fail("bench error: no port to send the first dropped TLP");
       if (p >= 0) begin
         direct[p].push_front(dropped_tlp(p));
         ready.delete();
@@ -894,21 +907,24 @@ module iqm_tb;
     foreach (ready[i]) if (ready[i] == ingress_first) p = ingress_first;
     send_cell(p);
 
-    // A cell that ends no stored TLP, or a cell of the cut port, lets the cut
-    // be made. Whether a dropped TLP ends a TLP is left open, so its cell
-    // counts here too.
-    if (freeze_watch && (p == cut_tlp.port || cur[p] != null || open_cut[p] != null || cell_dropped)) stop_freeze_watch();
+    // cells of a dropped TLP and stray cells end no stored TLP
+    if (cut_tlp != null && (p == cut_tlp.port || cur[p] != null || open_cut[p] != null || cell_dropped))
+      note_free_slot(cell_dropped ? cell_fate : -1);
   endtask
 
   task automatic drive_ingress_idle();
     drive_idle();
     if (bench_started && !core_in_reset) ingress_idle_cycles++;
-    if (freeze_watch) stop_freeze_watch();
+    if (cut_tlp != null) note_free_slot(-1);
   endtask
 
-  task automatic stop_freeze_watch();
+  // A cycle whose cell ends no stored TLP, in which the cut can be made
+  task automatic note_free_slot(int fate);
+    if (freeze_arm) free_before_ack = 1;
+    if (!freeze_watch) return;
     freeze_watch = 0;
     freeze_end = cycle;
+    slot_fate = fate;
     if (verbose) $display("TRACE %0d first cycle in which the cut can be made", cycle + 1);
   endtask
 
@@ -995,7 +1011,7 @@ module iqm_tb;
     if (fc_frozen || cycle < fc_resume + fc_delay_limit) return;
     while (due_cycle.size() > 0 && due_cycle[0] <= cycle) begin
       q = due_queue[0];
-      if (due_epoch[0] == epoch[q] && fc_seen[q] && fc_allowed[queue_port(q)] &&
+      if (due_epoch[0] == epoch[q] && fc_seen[q] && fc_allowed[queue_port(q)] && !fc_disabling[queue_port(q)] &&
           (fc_limit_h[q] < due_h[0] || fc_limit_d[q] < due_d[0]))
         fail($sformatf("queue %0d has advertised %0d/%0d credits %0d cycles after a TLP left, expected at least %0d/%0d",
                        q, fc_limit_h[q] - base_h[q], fc_limit_d[q] - base_d[q], fc_delay_limit,
@@ -1088,14 +1104,34 @@ module iqm_tb;
   endtask
 
   // The cut must come within CUT_LIMIT cycles of the rise of reg_ack, and the
-  // bench sees it when the cut TLP is requested.
+  // bench sees it when the cut TLP is requested. The write takes effect before
+  // reg_ack rises, so a cut TLP requested earlier is within the bound, but only
+  // once a cycle has let the cut be made. A cut that waited past reg_ack must be
+  // made in the first such cycle.
   task automatic check_cut_request(Tlp t);
-    longint latency = cycle - cut_ack;
+    longint latency;
+    if (cut_ack < 0) begin
+      $display("INFO %s: the TLP cut from port %0d was requested before reg_ack rose for the disable", test_name, t.port);
+      if (cut_bound_on && !free_before_ack)
+        fail($sformatf("%s: %s was requested before reg_ack rose, with no cycle that lets the cut be made since the disable write began",
+                       test_name, describe(t)));
+      cut_bound_on = 0;
+      return;
+    end
+    latency = cycle - cut_ack;
     $display("INFO %s: the TLP cut from port %0d was requested %0d cycles after reg_ack rose for the disable",
              test_name, t.port, latency);
     if (cut_bound_on && latency > cut_request_limit)
       fail($sformatf("%s: %s, cut by the disable of its port, was requested %0d cycles after reg_ack rose, more than %0d",
                      test_name, describe(t), latency, cut_request_limit));
+    if (slot_watched && freeze_watch)
+      fail($sformatf("%s: %s, cut by the disable of its port, was requested while every cell since reg_ack rose ended a stored TLP",
+                     test_name, describe(t)));
+    else if (slot_watched && cycle - freeze_end > slot_request_limit)
+      fail($sformatf("%s: %s, cut by the disable of its port, was requested %0d cycles after the first cell that lets the cut be made, more than %0d",
+                     test_name, describe(t), cycle - freeze_end, slot_request_limit));
+    else if (slot_watched)
+      $display("INFO %s: the cut TLP was requested %0d cycles after the first cell that lets the cut be made", test_name, cycle - freeze_end);
     cut_bound_on = 0;
   endtask
 
@@ -1115,9 +1151,11 @@ module iqm_tb;
   // Rise of reg_ack, in core cycles
   always @(posedge reg_ack) begin
     ack_rise_cycle = cycle;
+    // The hold of UpdateFC is on by now unless the cut has been made
     if (freeze_arm) begin
       freeze_arm = 0;
-      freeze_watch = 1;
+      freeze_watch = !free_before_ack && cut_tlp.req_cycle == 0;
+      slot_watched = freeze_watch;
       cut_ack = cycle;
     end
   end
@@ -1401,8 +1439,11 @@ module iqm_tb;
   end
 
   function automatic void clear_cut();
+    drop_first = -1;
+    drop_from = -1;
     drop_until = -1;
     drop_count = 0;
+    slot_fate = -1;
     cut_tlp = null;
     cut_ack = -1;
     cut_bound_on = 0;
@@ -1410,6 +1451,8 @@ module iqm_tb;
     fc_resume = -1000;
     freeze_arm = 0;
     freeze_watch = 0;
+    free_before_ack = 0;
+    slot_watched = 0;
   endfunction
 
   function automatic void clear_due();
@@ -1716,8 +1759,12 @@ module iqm_tb;
           fc_allowed[p] = 1;
         end
       end
+      for (int p = 0; p < 4; p++) if (!value[p] && port_enable_reg[p]) fc_disabling[p] = 1;
       reg_write(ADDR_PORT_ENABLE, {28'h0, value});
-      for (int p = 0; p < 4; p++) if (!value[p]) fc_allowed[p] = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (!value[p]) fc_allowed[p] = 0;
+        fc_disabling[p] = 0;
+      end
       port_enable_reg = value;
       if (cut_tlp != null && cut_ack < 0) cut_ack = ack_rise_cycle;
     endtask
@@ -3495,15 +3542,18 @@ module iqm_tb;
     // A port is disabled in the middle of a TLP while the other three send
     // one-cell TLPs back to back, so no cycle would let the cut be made. The
     // block must withhold UpdateFC until the partner runs out of credits, cut
-    // the TLP within the bound, and let the stream go on. In the last round
-    // the other ports also send TLPs that the block drops, for DROP_CYCLES
-    // after reg_ack, and the bound must still hold.
+    // the TLP within the bound, and let the stream go on. In the third round
+    // the stored stream holds the cut past reg_ack until a one-cell TLP beyond
+    // its data credits arrives alone, which must give way to the cut, and
+    // then TLPs that the block drops are mixed in for DROP_CYCLES. In the
+    // fourth they are mixed in from before the disable, so the cut can come
+    // before reg_ack.
     task automatic test_cut_bound();
       localparam int DROP_CYCLES = 1000;
       int hdr[64];
       int data[64];
-      int victims[3] = '{1, 3, 2};
-      int cut_at[3] = '{3, 1, 2};
+      int victims[4] = '{1, 3, 2, 0};
+      int cut_at[4] = '{3, 1, 2, 2};
       logic [15:0] map;
       int victim;
       Tlp t;
@@ -3523,7 +3573,7 @@ module iqm_tb;
         reconfigure(hdr, data, 1023, 4095);
 
         // TC 7 of the other ports on VC 3, which no NUM_VC has
-        if (round == 2) begin
+        if (round >= 2) begin
           for (int p = 0; p < 4; p++) begin
             if (p == victim) continue;
             map = tc_map[p];
@@ -3565,17 +3615,41 @@ module iqm_tb;
         // its in_eop and 2 after its end at E3, and the round robin serves
         // every other queue at most once ahead of it.
         cut_request_limit = CUT_LIMIT + 6 + 12 * num_vc - 1;
+        // A cell on in_* ends at E3 two cycles later, one cycle after it
+        // reaches E2, and the cut made then is requested like a TLP
+        slot_request_limit = 1 + 2 + 6 + 12 * num_vc - 1;
         cut_bound_on = 1;
         freeze_arm = 1;
         idle_before = ingress_idle_cycles;
         // reg_ack is seen only once the write has finished, so the window
         // stays open until then and is cut to DROP_CYCLES after it
-        if (round == 2) drop_until = cycle + 100000;
+        if (round == 3) begin
+          drop_from = cycle;
+          drop_until = cycle + 100000;
+        end
         disable_open_port(victim);
-        if (round == 2) drop_until = cut_ack + DROP_CYCLES;
+        if (round == 3) drop_until = cut_ack + DROP_CYCLES;
+
+        // The lone TLP comes well before the partner runs out of credits, and
+        // nothing else lets the cut be made for 40 cycles after it, so a cut
+        // that does not take that cycle misses the limit.
+        if (round == 2) begin
+          if (freeze_watch) begin
+            drop_first = cut_ack + urange(100, 250);
+            drop_from = drop_first + 40;
+            drop_until = drop_from + DROP_CYCLES;
+          end else begin
+            fail("cut_bound: bench error, a cycle let the cut be made before reg_ack rose in the third round");
+          end
+        end
+
         while (cycle < cut_ack + 3000) @(posedge clk_core);
-        if (round == 2) $display("INFO cut_bound: %0d dropped TLPs and stray cells sent up to %0d cycles after reg_ack", drop_count, DROP_CYCLES);
-        if (freeze_watch) $display("INFO cut_bound: port %0d disabled, no cycle that lets the cut be made in the 3000 cycles after reg_ack", victim);
+        if (round >= 2) $display("INFO cut_bound: %0d dropped TLPs and stray cells sent", drop_count);
+        if (round == 2 && (slot_fate != FATE_FC_ERROR || freeze_end != drop_first))
+          fail($sformatf("cut_bound: bench error, the first cell that lets the cut be made came at cycle %0d with fate %0d, not the credit overrun at %0d",
+                         freeze_end, slot_fate, drop_first));
+        if (free_before_ack) $display("INFO cut_bound: port %0d disabled, a cycle let the cut be made before reg_ack rose", victim);
+        else if (freeze_watch) $display("INFO cut_bound: port %0d disabled, no cycle that lets the cut be made in the 3000 cycles after reg_ack", victim);
         else $display("INFO cut_bound: port %0d disabled, first cycle that lets the cut be made %0d cycles after reg_ack, %0d cycles without a cell in the 3000",
                       victim, freeze_end + 1 - cut_ack, ingress_idle_cycles - idle_before);
 
@@ -3594,7 +3668,7 @@ module iqm_tb;
         for (int q = 0; q < num_queues; q++) pend[q].delete();
         drain("cut_bound");
         clear_cut();
-        if (round == 2) set_tc_maps_spread();
+        if (round >= 2) set_tc_maps_spread();
 
         wait_idle_status(4'b0001 << victim, "cut_bound");
         set_port_enable(4'hF);
