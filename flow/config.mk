@@ -75,7 +75,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(IQM_FLOW)/hooks/post_global_place.tcl
 
 # Clock tree
-# The builder makes the register tree from LVT buffers on an M5 wire estimate. The macro clock pins
+# The register tree is built from LVT buffers on an M7 wire estimate. The macro clock pins
 # join it afterwards, and the post-tree hook reads the constraints again with propagated clocks and
 # repairs both corners, since port budgets follow the mean clock arrival.
 export PRE_CTS_TCL = $(IQM_FLOW)/hooks/pre_cts.tcl

@@ -19,7 +19,13 @@ proc report_routed_figures { label stage } {
     [sta::worst_slack -scene fast -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Pins of each signal net, with the master and place of their cells
+# The kit draws each cell alike in its three threshold voltages apart from the implant layer, so a
+# swap between them keeps the pins and every wire on them.
+proc cell_footprint { master_name } {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
+
+# Pins of each signal net, with the footprint and place of their cells
 proc net_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -29,7 +35,7 @@ proc net_signatures { block } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_footprint [[$inst getMaster] getName]] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -56,14 +62,14 @@ proc destroy_changed_wires { block nets_before } {
   return $changed
 }
 
-# Only new and resized cells move. Every other placed cell is locked meanwhile, so the wiring
+# Only new cells and cells of a new size move. Every other placed cell is locked meanwhile, so the wiring
 # around it stays valid.
 proc legalize_changed { block masters_before } {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-         && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
+         && [cell_footprint [dict get $masters_before $name]] eq [cell_footprint [[$inst getMaster] getName]] } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }

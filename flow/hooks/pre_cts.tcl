@@ -1,9 +1,11 @@
 # Clock tree preparation
 
 # clock wire estimate
-# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 and above (M5 has
-# about 19 ohm/um), so sized against the default the tree came out far deeper than it needs to be.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. On run t19's tree an M5 estimate put every sink
+# 11 to 48 ps later than its extracted arrival after routing, with the spines mostly on M6, sides and
+# branches on M4 to M6 and leaf nets on M2 and M3. Of the single-layer estimates M7's (12.5 ohm/um,
+# 0.147 fF/um) came closest: 86% of sinks within 10 ps, mean +1.3 ps, range -14.6 to +19.3 ps.
+set_wire_rc -clock -layer M7
 
 # macro clock pins
 # The tree builder would put the 28 macro clock pins on a tree of their own, balanced apart from the

@@ -6,13 +6,6 @@ source $::env(IQM_FLOW_DIR)/routed.tcl
 set ::clock_tree_built 1
 source $::env(IQM_SDC_FILE)
 
-# Nets that repair changes are estimated from their global routes, or from placement where the
-# router holds none. Every other net keeps the extracted parasitics read after the estimate.
-global_route -start_incremental
-if { [catch { estimate_parasitics -global_routing } message] } {
-  puts "Routed repair: changed nets estimated from placement ($message)"
-  estimate_parasitics -placement
-}
 set spef_file $::env(RESULTS_DIR)/5_3_repair.spef
 read_extracted_parasitics $::env(RESULTS_DIR)/5_2_route.odb $spef_file
 report_routed_figures "Routed repair" start
@@ -24,6 +17,22 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set nets_before [net_signatures $block]
+
+# clock trim on extracted arrivals, before the repair sees the tree
+# The trim swaps masters under the timer alone. Swapped after the estimate below, they left the
+# estimator's record of the nets out of step (EST-0104 in the repair), so the trim comes first.
+source $::env(IQM_FLOW_DIR)/clock/trim.tcl
+
+# Nets that repair changes are estimated from their global routes, or from placement where the
+# router holds none. Every other net keeps the extracted parasitics read after the estimate.
+global_route -start_incremental
+if { [catch { estimate_parasitics -global_routing } message] } {
+  puts "Routed repair: changed nets estimated from placement ($message)"
+  estimate_parasitics -placement
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
 
 # clock tree held
 set tree_objects {}
@@ -89,4 +98,25 @@ read_extracted_parasitics $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
 file delete $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
 report_routed_figures "Routed repair" end
 puts "Routed repair: $added cells added, $resized resized, $removed removed"
+
+# clock window after routing
+# Where it still misses, the trim runs again on the extracted arrivals, and only the drivers it
+# changes are placed and routed again.
+lassign [::trim_report "after routing" [::trim_groups]] min_slow max_slow min_fast max_fast
+if { $max_slow - $min_slow > $::trim_skew_limit - 1 || $max_fast - $min_fast > $::trim_skew_limit - 1 } {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  set nets_before [net_signatures $block]
+  source $::env(IQM_FLOW_DIR)/clock/trim.tcl
+  legalize_changed $block $masters_before
+  puts "Clock trim: [destroy_changed_wires $block $nets_before] nets to route again, on their global routes"
+  route_changed_nets $block "Clock trim" $::env(REPORTS_DIR)/5_3_trim_drc.rpt
+  write_db $::env(RESULTS_DIR)/5_3_repair.odb
+  read_extracted_parasitics $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
+  file delete $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
+  ::trim_report "after the second routing" [::trim_groups]
+  report_routed_figures "Clock trim" end
+}
 report_check_types -max_slew -max_capacitance -violators

@@ -1,6 +1,6 @@
 # Clock routing
 
-# The tree was sized on an M5 wire estimate, so clock nets stay on M4 and above, where pins allow.
+# The tree was placed for wires on the upper layers, so clock nets stay on M4 and above, where pins allow.
 set_routing_layers -clock M4-M7
 
 # trunk rule
