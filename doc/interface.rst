@@ -253,8 +253,14 @@ Eligibility
 ~~~~~~~~~~~
 
 A TLP becomes eligible for a request once all its cells are written and its
-link entries are stored. From ``in_eop`` to eligibility takes at most 8
-cycles without contention.
+link entries are stored. The link entries of all ports are stored one per
+cycle in the order in which they fall due, and the last cell of a TLP of
+four or more cells can bring three of them at once. A TLP whose ``in_eop`` is
+in cycle e is eligible from cycle e + 8 at the latest while no link entries
+of earlier cycles wait to be stored, and from cycle e + 13 at the latest in
+any case. The longest wait comes when four ports end TLPs of four or more
+cells in four consecutive cycles, each behind an unrequested TLP of its
+queue.
 
 Flow control credits
 --------------------
@@ -342,10 +348,20 @@ it has then been granted. A TLP is therefore never held once 128 posted TLPs
 of its port and VC have been granted after its arrival.
 
 A one-cell TLP with 16 or more data credits, which only a malformed TLP can
-have, is an exception when it ends while its queue still holds an
-unrequested TLP. It takes as its stamp the posted arrival count of the cycle
-in which the TLP ahead of it in its queue is requested, so it may also wait
-for posted TLPs that arrived after it, up to the same bound of 128 grants.
+have, is an exception when its queue still holds an unrequested TLP at its
+end. For an ``in_eop`` in cycle e, that is a TLP of its queue whose request
+is not on ``arb_req_valid`` by cycle e + 3. Its stamp is then the posted
+arrival count when the TLP ahead of it in its queue is requested, and RO and
+IDO do not let it pass. The TLP ahead is requested only after the TLP behind
+it is eligible, so that request always comes after the end of the malformed
+TLP. A posted TLP of its port and VC whose ``in_eop``, or the ``in_sop``
+that cuts it short, is in cycle t is counted in the stamp if the request of
+the TLP ahead is on ``arb_req_valid`` in cycle t + 5 or later, and is not
+counted otherwise. For a posted TLP cut short by a disable of its port
+either outcome is allowed. The stamp therefore covers every posted TLP that
+arrived before the malformed TLP, and may also cover posted TLPs that
+arrived after it, which only holds it longer. It is still never held once
+128 posted TLPs of its port and VC have been granted after its arrival.
 
 The IDO test is conservative: the block keeps
 one ID per port and VC while all such posted TLPs share it, and holds every

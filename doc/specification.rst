@@ -204,12 +204,69 @@ TLP's last cell, and the counts of stored, eligible and requested TLPs. A
 descriptor is the first, second and last cell, the cell count, the
 destination, the stamp, the data credits and the nullify flag of a TLP.
 
-Link entries go through a small write queue in front of the four write ports,
-because an end of TLP writes up to two entries that can fall in one bank. A
-TLP becomes eligible only once its own entries and the entry that links it
-into its queue have left the write queue. A reader therefore never needs a
-bypass from the write queue. Without contention a TLP is eligible at most
-8 cycles after its ``in_eop``.
+Link entries go through one write queue of 16 entries in front of the four
+link macros. A cycle can bring up to three entries: the middle entry that a
+written cell completes, and the first-cell entry and the linking entry of a
+TLP that ends. The last cell of a TLP of four or more cells brings all three.
+In the five-cell example above, the write of 0x014 brings the middle entry of
+0x2F3, the first-cell entry of 0x012 and, when the queue of the TLP holds an
+unrequested TLP, the entry that links the new TLP into that TLP's last cell.
+The write queue takes up to three entries at E4 and writes its oldest entry at
+every edge, one per cycle whatever its bank, so it makes no difference whether
+the entries fall in one bank or in four. The last entry of an end carries the
+end marker. A TLP becomes eligible only once its own entries and the entry
+that links it into its queue have left the write queue, so a reader never
+needs a bypass from the write queue.
+
+The queue has no full flag, so its depth must cover the worst case. Take the
+last cycle that starts with the queue empty and the n cycles from there to any
+later cycle. The queue is not empty in the n - 1 cycles after the first, so it
+writes n - 1 entries. A TLP whose first cell is written in the run brings at
+most one entry per cell, because its first three cells bring none and its end
+brings two. A TLP that was already open brings at most one entry per cell
+written in the run, plus two at its end. One cell is written per cycle and at
+most four TLPs are open, one per port, so the run brings at most n + 8
+entries, and the queue never holds more than 9 after an edge. The 16 entries
+leave 7 spare. Four ports that end TLPs of four or more cells in four
+consecutive cycles, each behind an unrequested TLP of its queue, reach the 9.
+Each of these ends brings three entries and the queue writes one, so it holds
+3, 5, 7 and 9 entries after the four edges, and the last TLP's linking entry
+has 8 entries ahead of it.
+
+The end of a TLP is registered at E3 and its entries enter the queue at E4.
+With k entries ahead of its last entry after E4 (the linking entry, or the
+first-cell entry when there is no linking entry), that entry is written at
+E5 + k, and the TLP is eligible from the next cycle. For an ``in_eop`` on the
+pins in cycle e, that is cycle e + 5 + k. We have k = w + p - 1, where p is
+the number of entries that the cycle of the end brings (at most 3) and w is
+the number of entries of earlier cycles still waiting after E4. An entry
+pushed in the cycle before the end is written at E4 and does not count in w.
+The figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write queue at the end
+     - k
+     - Eligible from cycle
+   * - nothing from earlier cycles waits (w = 0)
+     - at most 2
+     - e + 7
+   * - one entry of an earlier cycle waits (w = 1)
+     - at most 3
+     - e + 8
+   * - full case above (w + p = 9)
+     - 8
+     - e + 13
+
+Without contention for the write queue a TLP is therefore eligible at most 8
+cycles after its ``in_eop``, and at most 13 cycles after it in any case. A
+one-cell TLP that goes straight to the cursor, because its queue holds no
+unrequested TLP, has no entry and is eligible from cycle e + 4. The pipeline
+model writes a middle entry when the next cell arrives and writes the oldest
+entry of each bank at every edge (Protocol and pipeline models, Decisions), so
+an end never brings three entries there, and neither this depth nor the 13
+cycles are checked by it.
 
 Units
 -----
@@ -691,12 +748,35 @@ released.
 
 A one-cell TLP of 16 or more data credits that is linked behind an
 unrequested TLP has no stamp in its entry (see Link entries). The walker
-gives it s = G + N, the posted arrival count of the cycle in which it loads
-the TLP, which is the cycle in which the TLP ahead of it is requested. That
-count is never below the one the TLP had at its end, so the TLP is never
-released early. It may also wait for posted TLPs that arrived after it,
-until the marks below release it. Only a malformed TLP can be held this way,
-and it leaves nullified anyway. In a posted queue the stamp is not used.
+gives it s = G + N, which is A, in the cycle in which it loads the TLP into
+the cursor, whatever its RO and IDO bits. It loads the TLP from the
+last-cell entry of the TLP ahead, and only in the cycle in which the request
+stage issues the request of that TLP, so this is also the cycle in which the
+TLP ahead is requested. The TLP ahead cannot be requested any earlier,
+because its last-cell entry is read only once the TLP behind it is eligible
+(see Requests and request credits), and that comes after the end of the TLP
+behind. The count is therefore never below the stamp that the TLP would have
+taken at its end, and the TLP is never released early. It can also count
+posted TLPs that ended after the TLP, which only holds it longer, until the
+marks below release it. Only a malformed TLP can be held this way, and it
+leaves nullified anyway. In a posted queue the stamp is not used.
+
+A counts a posted TLP from the cycle after its E4. A request issued in cycle f
+is on ``arb_req_valid`` in cycle f + 1, so a posted TLP of the pv whose
+``in_eop`` is in cycle t is counted in s exactly when the TLP ahead is on
+``arb_req_valid`` in cycle t + 5 or later. For example, take an empty
+completion queue and an empty link write queue. A one-cell completion W has
+its ``in_eop`` in cycle 99 and goes straight to the cursor. A completion X
+whose header gives 64 data credits ends on its first cell in cycle 100 and is
+linked behind W, which from then on waits for X to be eligible. X's linking
+entry is written at the edge that ends cycle 104, and X is eligible from
+cycle 105. The walker reads W's last-cell entry in cycle 105, and the request
+stage issues W and loads X in cycle 106, so W is on ``arb_req_valid`` in
+cycle 107. X's stamp then counts every posted TLP of the pv whose ``in_eop`` is in cycle 102 or
+earlier, including one-cell posted writes of X's port in cycles 101 and 102,
+which came after X. The gap between X's end and W's request has no fixed
+bound, because W's request can also wait for a request credit, a free
+descriptor, a walker read that loses to the chase, or its own hold.
 
 Wrap of the distance
 ~~~~~~~~~~~~~~~~~~~~
