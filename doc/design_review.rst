@@ -12,8 +12,10 @@ already handled. Two changed the architecture, giving each queue a request
 slot of its own in the arbiter (R17) and starting a disabled port's flow
 control again from zero at its next enable (R20). These two changes were
 then worked through as cases at the same level of detail. One weakness of
-R20 (R22) was fixed in the RTL after its freeze. Every other finding except
-R15 was fixed in the plan or the specification.
+R20 (R22) was fixed in the RTL after its freeze, in two steps. Every other
+finding except R15 was fixed in the plan or the specification. Two changes
+after RTL freeze, the credit release of B1 and the cut priority of R22, got
+the same review, in the last section.
 
 Tests are runs of the testbench (``+test=NAME``), and the Murphi models are
 ``model/messages.m`` and ``model/pipeline.m``.
@@ -303,7 +305,8 @@ were reviewed by a reviewer who had no part in them and had only the
 requirements and those sections. The first version of the change added a
 flop for the sticky flag. B2 to B4 led to the form without a flop, which
 takes the flag from the crossbar output registers, and B5 to B7 to clearer
-text. B1 is accepted for both revisions. The form without a new register
+text. B1 was first accepted for both revisions and later fixed in revision
+A's RTL. The form without a new register
 still adds one flop to the netlist, because revision A's synthesis had
 merged ``xb_err`` with the equal ``count_uncorrectable``, and the two differ
 in revision B.
@@ -324,10 +327,16 @@ in revision B.
        were never taken, and a long write can lose its credits until a core
        reset.
      - serious
-     - None in revision B, whose change the requirements give exactly. The
-       interface document states the effect for both revisions, and the
-       integration notes list it as open.
-     - not covered
+     - Fixed in revision A's RTL (fa77766), so both revisions carry it. The
+       data credits charged at admission travel with the TLP (in the
+       first-cell entry of a TLP of two or more cells, in a coded size field
+       of the linking entry for a one-cell TLP, and in the requester's cursor
+       and descriptor table), and the egress returns them. Nothing read back
+       from the data banks reaches the release. The change was reviewed as
+       below (C1 to C3).
+     - ``header_error`` (a double flip in each header word of a first cell,
+       one-cell and 65-cell TLPs), ``errors`` at ``+seed=14``, and the
+       revision B tests, whose injections now fall on any word
    * - B2
      - The flop's input was a new endpoint on the decode path, 40 to 65 ps
        longer than the path into ``xb_err``, and the sections gave no slack
@@ -377,3 +386,56 @@ in revision B.
      - The effect is stated in the interface document. Parity on the link
        entries is left to a later stepping.
      - not covered
+
+Changes after RTL freeze
+------------------------
+
+Two changes were made to revision A's RTL after its freeze: the credit
+release of B1 (fa77766) and the priority of a disabled port's cut over the
+end of a dropped TLP (R22, 13e1ab4). The changed sections of the
+specification and the interface document of each were reviewed by a
+reviewer who had no part in the change and had only the requirements and
+those sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A single flipped bit in the count field of a first-cell entry (a
+       5-cell write charged 16 data credits reads back 272) makes the TLP
+       return credits that were never taken, and nothing detects it.
+       Before the change those bits were unused.
+     - moderate
+     - None. The link macros have no check bits, and a flipped bit in a
+       pointer of the same entry already sends wrong cells or frees a cell
+       twice, which is worse. The interface document and the integration
+       notes list the credit count among the unprotected link entry fields.
+     - not covered
+   * - C2
+     - The interface document and the specification seemed to disagree on
+       when a malformed one-cell TLP charged 16 or more data credits takes
+       its late stamp. In the review's case the TLP ahead is requested
+       before the walker has loaded the late TLP.
+     - minor
+     - The case cannot arise, since the TLP ahead is requested only in the
+       cycle in which the walker loads the late TLP. Both documents now state
+       the rule at the pins with a worked case, and that RO and IDO are
+       ignored for such a TLP.
+     - ``late_stamp``
+   * - C3
+     - The end of a TLP of four or more cells brings three link entries
+       (a middle entry, the first-cell entry and the linking entry), not two
+       as the specification said, and the write queue depth and the bound to
+       eligibility rested on two.
+     - minor
+     - The RTL's write queue takes up to three entries a cycle and writes
+       one a cycle, oldest first. The specification now shows that at most
+       9 of its 16 entries wait, and derives eligibility at cycle e+5+k, 8
+       cycles without contention and 13 in the worst case.
+     - ``link_queue``

@@ -138,8 +138,10 @@ cell with an uncorrectable error, and the crossbar must treat it as an
 uncorrectable buffer error of the station. The link macros carry no check
 bits, so a flipped bit in a stored link entry is not detected and can send
 the cells of another TLP. The credits that a TLP returns come from its
-admission and not from the buffer, so a buffer error never disturbs flow
-control.
+admission and not from the data banks, so an error in a stored cell never
+disturbs flow control. The link entries carry the data credit count as
+well as the pointers, so a flipped bit there can return credits that were
+never taken, like the other unprotected fields of an entry.
 
 Revisions
 ---------

@@ -455,8 +455,9 @@ took when it was accepted, and nothing read from the buffer changes them. An
 uncorrectable error in the header words of a first cell therefore sets
 ``xb_err`` on that cell as above and leaves the queue's flow control exact,
 in both revisions. A flipped bit in a stored link entry is not detected (see
-below), and can send cells of another TLP without ``xb_err`` and free cells
-that are still in use.
+below), and can send cells of another TLP without ``xb_err``, free cells
+that are still in use, or change the data credits that the entry carries
+for its TLP, which the TLP then returns.
 
 This is revision A. Revision B, an ECO on the routed revision A, makes the
 flag sticky: from the first cell with an uncorrectable error to the TLP's
@@ -501,7 +502,8 @@ disable does not touch the flag, because the port's stored TLPs still leave
 whole (see Port enable and pool settings).
 
 The link macros carry no check bits, so a flipped bit in a stored link entry
-is not detected.
+is not detected. That covers the data credit count that a first-cell entry
+or a linking entry carries as well as its pointers.
 
 Throughput
 ~~~~~~~~~~

@@ -257,7 +257,12 @@ them. The specification should state each one.
    last cell) was in the link write queue at the start of the edge.
 #. Every link entry goes through the write queue. At each edge the queue
    writes its oldest entry of each bank, so entries of different banks can
-   leave out of order.
+   leave out of order. The RTL differs here: its queue of 16 entries writes
+   one entry per cycle, oldest first in any bank, and the end of a TLP of
+   four or more cells brings three entries, since the RTL writes a middle
+   entry one cell later than the model. The bound on the RTL's queue (at
+   most 9 entries wait) is derived in the specification and exercised by
+   the bench's ``link_queue`` test, not by this model.
 #. There is one walker for all queues. It makes one link read per edge,
    reads a last-cell entry only once the next TLP of the queue is eligible,
    loses to the chase on the same link macro, and retries at the next edge.

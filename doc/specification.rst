@@ -191,7 +191,8 @@ macro that the chase leaves free. At any edge no link macro is read, one is
 read for the chase, or all four are read.
 
 The link macros carry no check bits, so a flipped bit in a stored entry is
-not detected. It can send the cells of another TLP or free a cell twice. The
+not detected. It can send the cells of another TLP, free a cell twice, or
+change the data credit count of a first-cell or linking entry. The
 entries fill the 64-bit words, so check bits would need a second macro in
 every bank, and we accept the risk and state it in the integration notes.
 

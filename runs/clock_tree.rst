@@ -222,3 +222,110 @@ which is clocked about 70 ps ahead of the register mean at SS for its 30 ps
 lead at FF. Choosing each macro's tree net on both corners' errors (81.0
 ps) and adding the delay cells' nets to the choice (82.7 ps) did not help,
 so the macro hookup is unchanged.
+
+Fifth attempt: a trim on the extracted block
+--------------------------------------------
+
+First we compared the tree stage's estimate with extraction on run t19. We
+timed t19's tree-stage database (``4_cts.odb``, placement parasitics) with
+each clock wire estimate and its routed, extracted database
+(``6_final.odb``, ``6_final.spef``), and took the difference of each tree
+cell's output arrival at SS. The routed lengths come from the final DEF.
+The spines run mostly on M6, the sides and branches on M4 to M6, and the
+leaf nets on M2 and M3 (68% of all clock wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output of
+     - Cells
+     - Output net, median routed length
+     - M5 estimate less extracted
+     - M7 estimate less extracted
+   * - root and spines
+     - 4
+     - 220 um
+     - +8.9 ps (+3.7 to +15.4)
+     - +2.4 ps (-4.6 to +7.3)
+   * - sides
+     - 6
+     - 88 um
+     - +23.0 ps (+15.4 to +30.2)
+     - +3.4 ps (-5.5 to +11.8)
+   * - branches
+     - 21
+     - 85 um
+     - +25.2 ps (+18.6 to +38.5)
+     - +3.9 ps (-4.1 to +14.4)
+   * - taps
+     - 69
+     - 14 um
+     - +26.4 ps (+18.1 to +42.9)
+     - +3.3 ps (-7.3 to +13.6)
+   * - gates and leaf roots
+     - 259
+     - not read
+     - +24.7 ps (+15.1 to +46.5)
+     - +1.7 ps (-9.5 to +18.4)
+   * - leaf buffers
+     - 947
+     - 26 um
+     - +24.6 ps (+11.0 to +47.1)
+     - +0.5 ps (-14.1 to +18.5)
+   * - macro clock buffers
+     - 24
+     - 2 um
+     - +31.2 ps (+15.2 to +46.1)
+     - +1.4 ps (-4.6 to +10.4)
+
+At the 11,437 sinks the M5 estimate was 10.6 to 47.6 ps late (mean +25.6
+ps, none within 10 ps). Of the single-layer estimates, M6 gave a mean of
++13.7 ps (35% within 10 ps) and M7 +1.3 ps, from -14.6 to +19.3 ps, with
+86% of the sinks within 10 ps. Separate horizontal and vertical values (M6
+and M7) were no better (79%). The tree stage now estimates clock wires as
+M7. The remaining spread of about 34 ps comes from the mix of layers and
+lengths below each driver, which one wire model cannot follow, so the
+balance itself has to be made after routing.
+
+The trim (``flow/clock/trim.tcl``) runs at the start of the routed repair,
+on the extracted parasitics of the routed block. It groups every register
+and macro clock pin by the cell that drives its clock net, and changes only
+those last drivers (leaf buffers and macro clock buffers), by size or
+threshold voltage. Clock nets keep their pins, so the extracted parasitics
+stay valid while it chooses, and a threshold swap keeps the wires too,
+because the kit draws a cell alike in its three threshold voltages. It
+first speeds up the groups within 4 ps of the latest arrival, then slows
+each group whose earliest sink lies more than 74 ps below the latest, at
+SS or FF, with the smallest change that reaches that floor, never past
+the latest arrival and never over 70 ps of slew at SS. The repair that
+follows sees the trimmed tree. After routing the window is reported, and a
+second trim with a detailed route of its own runs if it still misses.
+
+On run t19's routed block the trim predicted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run t19, extracted
+     - SS insertion
+     - SS skew
+     - FF insertion
+     - FF skew
+   * - as built
+     - 332.6 ps
+     - 98.2 ps
+     - 213.9 ps
+     - 70.3 ps
+   * - after the latest groups (23 leaf buffers to SLVT)
+     - 325.8 ps
+     - 91.4 ps
+     - 212.2 ps
+     - 68.7 ps
+   * - after the earliest groups (2 leaf buffers, 5 macro clock buffers)
+     - 325.8 ps
+     - 76.3 ps
+     - 212.2 ps
+     - 62.1 ps
+
+The check macro of bank 0 stayed 2.3 ps below the floor, limited by slew.
+The trim took about 80 s. Run t21 is the first full run with it.
