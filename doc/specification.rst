@@ -1010,6 +1010,19 @@ leaves about 45 ps of skew among the registers, costs setup only on paths
 into the macros, which start at registers, and gives the same amount back on
 the macro read paths.
 
+No estimate before routing follows the routed tree closely enough for an
+80 ps window. On run t19 the M7 estimate that the tree stage uses put the
+sinks between 15 ps early and 19 ps late against their extracted arrivals,
+because the leaf nets run on M2 and M3 and the upper tree on M4 to M6. So
+the window is closed after routing. The routed repair first trims the tree
+on the extracted parasitics: it changes only the last drivers (leaf buffers
+and macro clock buffers) by size or threshold voltage, speeding up the
+latest groups and slowing each group whose earliest sink lies more than
+74 ps below the latest, at SS and at FF. A driver that is slowed costs
+setup only on paths that start at its registers or macro, and the hold
+repair that follows sees the trimmed tree. A macro that the trim slows
+loses some of its lead, and its inputs then get hold buffers instead.
+
 Large registers (the 512-bit pipeline ranks, queue table rows, configuration)
 sit behind clock gate wrappers. The test enable of every clock gate is
 ``scan_en``. ``clk_reg`` has its own small tree on the west side.
