@@ -222,13 +222,15 @@ and Length[9:8], byte 3 Length[7:0]):
      - bytes 4 and 5 of the header (requester ID of a request, completer ID
        of a completion), byte 4 as bits 15:8
 
-A TLP is dropped whole, and counted in ``DROP_COUNT``, when its port is
-disabled, when its VC is ``NUM_VC`` or more, or when it has five or more
-prefixes. It is dropped whole, and counted in ``FC_ERROR_COUNT``, when its
-header or data credits exceed what its queue has advertised and not yet seen
-used. A dropped TLP takes no credits. A cell that arrives without ``in_sop`` on a port with no open TLP is
-dropped and counted in ``DROP_COUNT``. The credits of a dropped TLP are never
-returned.
+A TLP is dropped whole when its port is disabled, when its VC is ``NUM_VC``
+or more, or when it has five or more prefixes. It is also dropped whole, and
+counted in ``FC_ERROR_COUNT``, when its header or data credits exceed what its
+queue has allocated and not yet seen used. The allocation includes credits
+that were freed or borrowed but not yet sent on UpdateFC, so a TLP sent
+against those is accepted. A dropped TLP takes no credits, and its credits are
+never returned. A cell without ``in_sop`` on a port that has neither an open
+TLP nor a TLP being dropped is a stray cell, and is dropped too. The drops are
+counted in ``DROP_COUNT`` as given under Registers.
 
 Malformed length
 ~~~~~~~~~~~~~~~~
@@ -240,9 +242,8 @@ The block counts each port's cells against the cells of the header.
   discarded, and ends at its ``in_eop``.
 * A cell with ``in_sop`` on a port whose TLP is still open ends the open TLP
   with the cells it has, and is itself dropped with the rest of its TLP until
-  the next ``in_eop`` of that port (counted once in ``DROP_COUNT``). A
-  cell with ``in_sop`` while the port's TLP is being dropped is dropped with
-  it and counted once more.
+  the next ``in_eop`` of that port, even if it is a one-cell TLP. A cell with
+  ``in_sop`` while the port's TLP is being dropped is dropped with it.
 
 Each of these TLPs is marked malformed, counted once in ``MALFORMED_COUNT``,
 and leaves with ``xb_nullify`` on its last cell. It holds the credits that
@@ -555,7 +556,8 @@ by a write of any value.
      - ``PORT_STATUS``
      - RO
      - 0x00F
-     - bits 3:0 port enabled, bits 11:8 port idle, bit 16 an enable waits for space
+     - bits 3:0 port enabled (in effect), bits 11:8 port idle, bit 16 an
+       enable of an idle port waits, normally for space
    * - 0x003
      - ``POOL_HDR``
      - RW
@@ -621,44 +623,99 @@ RC means read, and cleared by a write. The default ``RES`` is 4 header and
 32 data credits per queue. ``RES`` registers of queues that ``NUM_VC`` does
 not have read as zero.
 
+``DROP_COUNT`` counts dropped cells as follows, and a cell counts at most once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dropped cell
+     - ``DROP_COUNT``
+   * - first cell of a TLP dropped for a disabled port, its VC or its prefixes
+     - 1
+   * - first cell on a port with an open TLP, which ends that TLP
+     - 1
+   * - first cell while the port's TLP is being dropped
+     - 1
+   * - first cell of a TLP dropped for credits (counted in ``FC_ERROR_COUNT``)
+     - 0
+   * - any later cell of a TLP being dropped, also one that arrives after a
+       disable
+     - 0
+   * - cell without ``in_sop`` on a disabled port with an open TLP, which
+       carries the cut
+     - 1
+   * - stray cell, including every later cell of a TLP that was cut
+     - 1
+
+For example, port 1 is disabled while a five-cell TLP is open after two
+cells, and its partner still sends cells 3 to 5 and then a two-cell TLP.
+``DROP_COUNT`` rises by 4 and ``MALFORMED_COUNT`` by 1, whether cell 3
+carries the cut or the cut was made before it.
+
 Port enable and pool settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A port is enabled by setting its ``PORT_ENABLE`` bit. The enable takes effect
-once the port is idle (disabled, no TLP open and all its queues empty) and
-the committed space, with the port's reservations added, stays within 3040
-quarter cells. While a set bit waits for space, bit 16 of ``PORT_STATUS`` is
-set. Clearing the bit disables the port at once. A TLP of the port that is
-still open, such as one cut off by a link going down, is ended with the cells
-it has, marked malformed (counted in ``MALFORMED_COUNT``), and leaves with
-``xb_nullify`` on its last cell. A posted TLP cut this way is stored and
-counts as an arrival for ordering, like one cut short by a new ``in_sop``.
-Every cell of the port without ``in_sop`` that arrives after the disable is
-dropped and counted in ``DROP_COUNT``, once per cell, and a TLP that starts on
-the port is dropped whole and counted once. The port's stored TLPs still
-leave, its borrowed credits are repaid as they do, and the rest are released
-once its queues are empty. Its flow control then starts again at its next
-enable (see UpdateFC).
+once the port is idle (disabled, no TLP open, no cell of the port in the
+ingress pipeline and all its queues empty), its credits from the previous
+enable have been released, and the committed space, with the port's
+reservations added, stays within 3040 quarter cells. Bit p of ``PORT_STATUS``
+shows when it has taken effect. Until then the port stays disabled, even
+though ``PORT_ENABLE`` reads the bit as set. Bit 16 of ``PORT_STATUS`` is set
+once an idle port's enable has been tried and has not taken effect, normally
+for lack of space, and stays set until it takes effect or the bit is cleared.
+
+Clearing the bit disables the port at any time, also while the port is
+active. A TLP of the port that is still open, such as one cut off by a link
+going down, is ended with the cells it has, marked malformed (counted in
+``MALFORMED_COUNT``), and leaves with ``xb_nullify`` on its last cell. A
+posted TLP cut this way is stored and counts as an arrival for ordering, like
+one cut short by a new ``in_sop``. Every later cell of the port is dropped and
+counted as given under Registers. The port's stored TLPs still leave, its
+borrowed credits are repaid as they do, and the rest are released once its
+queues are empty. Its flow control then starts again at its next enable (see
+UpdateFC).
+
+The write takes effect at a ``clk_core`` edge that lies between four and two
+``clk_reg`` periods before ``reg_ack`` rises (40 to 20 ``clk_core`` cycles at
+100 MHz). A cell of the port sampled on ``in_*`` at that edge or earlier still
+belongs to the open TLP, and a later cell is dropped. Within that window
+either outcome is legal. Earlier cells are written into the TLP, and cells
+sampled within the last two ``clk_reg`` periods before the rise of
+``reg_ack``, or later, are dropped. For example, a last cell sampled 30
+cycles before ``reg_ack`` rises either ends its TLP as usual or is dropped,
+and then the TLP is cut and marked malformed.
 
 The open TLP is cut with the port's next cell, or else in a cycle in which no
 other stored TLP ends, because only one TLP can end per cycle. The port is
 not idle until then. While the cut waits, no UpdateFC is sent for any port.
 The other ports can then only send TLPs within the credits they have already
-seen, and the committed space limits those, so the traffic that keeps the cut
-waiting runs out. Dropped TLPs and stray cells of the other ports end no
-stored TLP and never keep the cut waiting. The open TLP is therefore cut at
-most 436 ``clk_core`` cycles after ``reg_ack`` rises for the write that
-cleared the bit, whatever the other ports send (the specification derives
-the figure).
+seen, and the committed space limits those, pool credits included, so the
+traffic that keeps the cut waiting runs out. Dropped TLPs and stray cells of
+the other ports end no stored TLP and never keep the cut waiting. The open
+TLP is therefore cut at most 436 ``clk_core`` cycles after ``reg_ack`` rises
+for the write that cleared the bit (the specification derives the figure).
+The bound assumes that every link partner sends only against the UpdateFC it
+has received. A partner that sends beyond them is not stopped while the cut
+waits (see Header decode), and holds the cut for as long as it does so.
 
-The ``RES`` registers of a port are read only when the port is enabled, so
-a write to them takes effect at the port's next enable. A ``POOL_HDR`` or
-``POOL_DATA`` write takes effect at once. A smaller pool than what is
-borrowed stops borrowing until enough is repaid.
+If the bit is set again while the port is not idle, for example while the
+cut waits, the enable waits as above. The cut is still made, the port's cells
+are still dropped, and the port's credits are released before its
+reservations are loaded, so its first UpdateFC carries exactly the
+reservation. A TLP of the port that was being dropped at the disable stays
+so until the port's next ``in_eop``, also across the next enable. If its
+link went down before that ``in_eop``, the first TLP after the enable is
+dropped with it.
 
-The port's enable and ``RES`` registers are therefore written while the port
-is idle (bits 11:8 of ``PORT_STATUS``). This keeps the credits of stored TLPs
-consistent with the reservations.
+The ``RES`` registers of a port are read when its enable takes effect, so a
+write to them is used at the port's next enable. A ``RES`` write while the
+port's enable waits may or may not be used by it. To know which reservations
+an enable uses, write ``RES`` while the port's ``PORT_ENABLE`` bit is clear or
+while the port is enabled. A ``POOL_HDR`` or ``POOL_DATA`` write takes effect
+at once. It is not checked against the committed space, because every borrow
+is, so a pool larger than the space allows borrows no further than the space.
+A smaller pool than what is borrowed stops borrowing until enough is repaid.
 
 Error injection
 ~~~~~~~~~~~~~~~

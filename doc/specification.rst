@@ -577,15 +577,21 @@ cycle, round robin, so a lost or merged update does no harm.
 Port enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A small sequencer in ``iqm_credit`` works on one port at a time and one queue
-per cycle. At an enable, once the port is idle and its reservations fit in
-the committed space, it loads each queue's reservation. A posted reservation
-above 96 header credits is loaded as 96. Once a disabled port is idle, the
-sequencer drains its queues. The borrowed credits go back to the pool, the
-committed space is released, and the queue's available and consumed counters
-are set to zero. Flow control therefore starts again at the next enable, as
-it does in the link partner after its link was down, and the first UpdateFC
-of each queue carries exactly its reservation.
+The ingress, the credit check and UpdateFC act on the port's enable in effect
+(``port_on`` in ``iqm_credit``), not on the ``PORT_ENABLE`` bit. A cleared bit
+clears ``port_on`` two edges after the edge W that writes it, at any time. Only
+a small sequencer sets ``port_on``. It works on one port at a time and one
+queue per cycle, and acts only on an idle port.
+
+Once a disabled port is idle, the sequencer drains its queues. Each queue's
+reserved and borrowed credits leave the committed space, the borrowed ones
+also go back to the pool, and the queue's available and consumed counters are
+set to zero. A port whose bit is set is loaded once it is idle and drained.
+The sequencer writes each queue's reservation (a posted reservation above 96
+header credits is loaded as 96), and sets ``port_on`` if the reservations fit
+in the committed space. Flow control therefore starts again at the next
+enable, as it does in the link partner after its link was down, and the first
+UpdateFC of each queue carries exactly its reservation.
 
 For example, the link of port 1 drops and retrains while one of its queues
 has advertised 100 header credits and received 68. The partner starts again
@@ -594,53 +600,93 @@ credits from its first update, and its 33rd TLP would be dropped as a
 flow-control error. With the counters zeroed, the first update carries the
 reservation and both sides agree.
 
+A port stays counted in the committed space (``port_counted``) from its enable
+until its drain ends, and only a port that is not counted is loaded, so the
+drain always comes before the load. This also holds when the bit is set again
+before the port is idle. For example, port 1 is disabled with a TLP open, and
+software sets the bit again while the cut still waits. ``port_on`` stays
+clear, so the port's cells are still dropped and the cut is made as below.
+Once the cut TLP has left, port 1 is drained, loaded and enabled, in that
+order.
+
+Cut of an open TLP
+^^^^^^^^^^^^^^^^^^
+
 A TLP that is still open when its port is disabled is cut in the ingress, in
 the same way as when a new ``in_sop`` arrives on the port. It ends with the
 cells already written, is marked malformed, and leaves with ``xb_nullify``.
-The cut needs the TLP end at E3, and only one TLP can end per cycle. It is
-therefore made with the port's next cell at E2, which is dropped, or else in
-the first cycle whose cell at E2 ends no stored TLP. That is a cycle with no
-cell, the first cell of a longer TLP, a middle cell of a TLP open on an
-enabled port, any cell of a dropped TLP (its last cell included), or a stray
-cell. A cell of the port
-that reaches E2 before the disable is written and belongs to the cut TLP,
-even if it is written at E3 in the cycle of the disable. The port's later
-cells find no open TLP and are dropped and counted, one count per cell. A
-posted TLP that is cut this way counts as an arrival in ``iqm_order``, like
-any other end of TLP. The port does not become idle until the cut is made.
+The disable reaches E2 in the cycle after edge W+2. A cell of the port that is
+at E2 in an earlier cycle, up to the cycle after edge W+1, still sees the port
+enabled. Those are the cells captured at E1 on edge W or earlier. Such a cell
+is written into the TLP, and with ``in_eop`` it ends the TLP as usual, so no
+cut is needed. Later cells of the port are dropped.
 
-While the other ports send one-cell TLPs back to back, no free slot would
+Only one TLP can end per cycle, registered at E3. We call E2 busy in a cycle
+whose cell ends a stored TLP. These are the only such cells:
+
+* a cell on a port whose context holds an open TLP, if the cell has ``in_sop``
+  or ``in_eop`` or its port is disabled (``slot_held``),
+* a one-cell TLP that passes every check, credit included (``end_single``).
+
+An ``in_sop`` on a port with an open TLP ends that TLP, and the new TLP is
+dropped even if it is a one-cell TLP, so the cycle still has one end. Every
+other cycle leaves E2 free. That is a cycle with no cell, a middle cell
+without ``in_eop`` of a TLP open on an enabled port, or any other cell on a
+port with no open TLP (the first cell of a longer TLP, a cell of a dropped
+TLP, a stray cell). The cut is made in the first free cycle, or with the
+port's own next cell, which is busy by the first rule, ends the cut TLP
+itself and is dropped. With several cuts pending, the lowest port goes first.
+A posted TLP that is cut counts as an arrival in ``iqm_order``, like any
+other end of TLP. The port does not become idle until the cut is made.
+
+While the other ports send one-cell TLPs back to back, no free cycle would
 come, so no UpdateFC is sent for any port while a cut waits. The ingress
 registers ``cut_waiting`` from its pending cuts, ``iqm_credit`` picks no
 marked queue while it is set, and the marks go out round robin after the cut.
-The other ports can then only spend credits already advertised. Only a cell
-that ends a stored TLP keeps E2 busy, and every stored TLP holds a header
-credit in the committed space, whose 3040 quarter cells hold at most 434. The
-cut TLP holds at least one of them, so at most 433 cycles can be busy. A first
-cell that cuts an open TLP on an enabled port counts among them, since the TLP
-it ends was accepted with its credits.
+The other ports' link partners can then only spend credits that they have
+already received.
 
-The disable reaches E2 two cycles after the edge that writes ``PORT_ENABLE``,
-and the end is registered at E3 one edge after the free slot. The TLP is
-therefore cut at most 2 + 433 + 1 = 436 cycles after that edge, and
-``reg_ack`` rises later. The registered hold starts one cycle after the cut
-falls due, which adds nothing, because the last update already counts every
-TLP accepted before the disable reached E2.
+Those credits are bounded by the committed space. For every queue, the
+available credits plus those held by its stored TLPs equal its reservation
+plus its borrowed credits, and each of these header credits is charged 7
+quarter cells (see Cell budget). The space is checked at every enable and at
+every borrow, so it never exceeds 3040 quarter cells, whatever ``POOL_HDR``
+and ``POOL_DATA`` say. A pool write is not checked against the space, and a
+pool larger than the space allows only leaves the space as the limit. So at
+most 434 header credits (3040 / 7 rounded down) are held or advertised and
+unused, pool credits included. Every busy cycle ends a different stored TLP
+that holds one of them, and the cut TLP holds one too, so at most 433 cycles
+are busy. A first cell that cuts an open TLP on an enabled port counts among
+them, since the TLP it ends was accepted with its credit.
+
+The end is registered at E3 one edge after the free cycle, so the TLP is cut
+at most 2 + 433 + 1 = 436 cycles after edge W, and ``reg_ack`` rises later.
+The registered hold starts one cycle after the cut falls due, which adds
+nothing, because the last update already counts every TLP accepted before the
+disable reached E2.
+
+The bound rests on the partners. The overrun check compares a TLP with its
+queue's available credits in ``iqm_credit``, and during a hold these also
+include credits freed by TLPs that have left but not yet sent on UpdateFC. A
+partner that sends beyond the updates it has received, which PCIe forbids, is
+therefore not stopped and keeps the cut waiting for as long as it does so.
+For example, port 0 has received 127 non-posted header credits and sends
+one-cell reads back to back beyond them while the arbiter grants them. Each
+read is accepted, since the credits of the reads that left are available
+again, and every cycle is busy until port 0 stops.
 
 Dropped TLPs and stray cells do not delay the cut, whatever the other ports
 send. They take no credit, so the held UpdateFC does not limit them, and the
-bound above would not hold if they took the end slot. They have no end to
-register, though. A dropped TLP is counted at its first cell and a stray cell
-when it arrives, and the last cell of a dropped TLP only clears the port's
-discard state, which it still does while a cut is made in the same cycle.
-The ingress tells these cells apart from its E2 registers (``in_sop``,
-``in_eop``, the port's context and enable, and the prefix and VC check of
-the header). Only a one-cell TLP that passes all of these depends on the
-credit check, which answers in the same cycle and picks between the TLP's
-own end and the cut at the last multiplexer of the end fields. For example,
-while port 2 waits for its cut, port 0 sends a one-cell posted write beyond
-its data credits. The write is counted in ``FC_ERROR_COUNT`` and writes
-nothing, and port 2's TLP is cut in that cycle.
+bound above would not hold if they took the end slot. The last cell of a
+dropped TLP only clears the port's discard state, which it still does while a
+cut is made in the same cycle. The ingress tells these cells apart from its
+E2 registers (``in_sop``, ``in_eop``, the port's context and enable, and the
+prefix and VC check of the header). Only a one-cell TLP that passes all of
+these depends on the credit check, which answers in the same cycle and picks
+between the TLP's own end and the cut at the last multiplexer of the end
+fields. For example, while port 2 waits for its cut, port 0 sends a one-cell
+posted write beyond its data credits. The write is counted in
+``FC_ERROR_COUNT`` and writes nothing, and port 2's TLP is cut in that cycle.
 
 Cell budget
 ~~~~~~~~~~~
