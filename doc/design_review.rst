@@ -439,3 +439,51 @@ those sections.
        9 of its 16 entries wait, and derives eligibility at cycle e+5+k, 8
        cycles without contention and 13 in the worst case.
      - ``link_queue``
+   * - D1
+     - The cut's list of free cycles named the first cell of a longer TLP
+       and any cell of a dropped TLP, while an ``in_sop`` on an enabled
+       port with an open TLP also ends that TLP. Read literally, two ends
+       would fall in one cycle.
+     - moderate
+     - Document only. The RTL counts such an ``in_sop`` as busy and drops
+       the new TLP, so a cycle has one end. The specification now defines a
+       busy cycle once, in Cut of an open TLP, and derives the free cycles
+       from it.
+     - ``cut_bound`` (no test puts such an ``in_sop`` in the due cycle)
+   * - D2
+     - The 434 busy cycles of the bound counted committed space only, and
+       the review could not see whether borrowed credits lie inside it.
+     - moderate
+     - Document only. Every borrow is charged against the same 3,040
+       quarter cells at 7 per header credit, so pool writes cannot raise
+       the count. The bound now states what it rests on, including that
+       the link partners obey flow control. A partner that sends beyond
+       its advertised credits can hold the cut longer (868 cycles with 900
+       one-cell reads in a probe), because the credit check counts credits
+       freed but not yet advertised.
+     - ``cut_bound``; the partner that breaks flow control is not covered
+   * - D3
+     - A re-enable while the cut waits had no stated outcome, and the rule
+       that the enable register is written only while the port is idle
+       seemed to forbid disabling an active port.
+     - moderate
+     - Document only. The enable waits until the port is quiet and drained,
+       the cut is always made, and the drain comes before the load. Both
+       documents now say so, and a disable may be written at any time.
+     - not covered
+   * - D4
+     - ``DROP_COUNT`` had conflicting rules (per cell or per TLP, the
+       remaining cells of a TLP already being dropped, the cell that
+       carries the cut).
+     - minor
+     - Document only. The interface document has one table of the counts,
+       taken from the RTL.
+     - ``cut_bound``, ``errors`` (counter checks)
+   * - D5
+     - Which cells near the disable belong to the cut TLP was ambiguous and
+       cannot be seen at the pins.
+     - minor
+     - Document only. A cell sampled at or before the edge that writes the
+       enable belongs to the TLP. The interface document gives the window
+       before ``reg_ack`` in which either outcome is legal.
+     - not covered
