@@ -389,8 +389,9 @@ the derivation in the specification, which the RTL also follows, and takes
 this rule: a cut TLP requested before ``reg_ack`` rises is within the bound,
 provided that a cycle which lets the cut be made has come since the
 disabling write began. Such a cycle has no cell, a cell of the cut port, or
-a cell that ends no stored TLP (the first or a middle cell of a longer TLP,
-any cell of a dropped TLP, or a stray cell).
+a cell that ends no stored TLP, as the specification defines it in Cut of
+an open TLP (a middle cell, a first cell on a port with no open TLP, any
+cell of a dropped TLP, or a stray cell).
 
 A cut that is still waiting when ``reg_ack`` rises must be made in the
 first such cycle, as the specification states. The bench drives a cell one
