@@ -39,10 +39,10 @@
       "+test=workload",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=order,stamp_wrap,stamp_mark",
+      "+test=order,stamp_wrap,stamp_mark,late_stamp",
       "+test=credits,retrain",
       "+test=cut_bound",
-      "+test=reqcredit,cascade,stream,grant_backlog,request_timing",
+      "+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue",
       "+test=errors,prefix",
       "+test=errors +seed=14",
       "+test=header_error",

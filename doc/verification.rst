@@ -150,7 +150,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
      - ``mixed``
      - The same with request credits returned independently of grants.
      -
-   * - ``+test=order,stamp_wrap,stamp_mark``
+   * - ``+test=order,stamp_wrap,stamp_mark,late_stamp``
      - ``order``
      - Posted grants withheld in rounds on port 0 VC 0 so that up to 96
        posted TLPs wait while reads and completions arrive, over 256 posted
@@ -177,6 +177,20 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        requested before the 96th grant, and must be requested within 64
        cycles of it.
      - R21
+   * -
+     - ``late_stamp``
+     - A malformed one-cell completion X of 16 to 256 data credits ends
+       behind an unrequested one-cell completion W of its queue, and six
+       posted TLPs of its port and VC end after X while the arbiter holds
+       them. X must not be requested or sent before any posted TLP that its
+       stamp covers (see below), and must be requested within 24 cycles once
+       those are granted, while the later ones are still held. X leaves
+       nullified, and with the pool empty W and X must return exactly the
+       credits they were charged. Eight rounds over the ports, either with W
+       unheld and X ending one cycle after it, as in the worked case of the
+       specification, or with W held behind one to three older posted TLPs
+       that are granted while the later ones arrive.
+     -
    * - ``+test=credits,retrain``
      - ``credits``
      - Two-cell TLPs with ECRC at the largest pool until the credits run out
@@ -219,7 +233,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        (see below). The stream must go on after the cut, and the cut TLP
        leaves nullified and counted.
      - R22
-   * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing``
+   * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue``
      - ``reqcredit``
      - Credits returned beyond 8 are ignored. With grants withheld, each
        class has exactly one request in the own slot of every queue that
@@ -288,6 +302,18 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        on a posted queue that alone holds TLPs, with their ``in_eop`` in
        cycles 0, 1 and 1 + k. Every port, A of one to three cells, and k
        from 1 to 4, so B waits for the entry that links C.
+     -
+   * -
+     - ``link_queue``
+     - The four ports, in a random order, end TLPs of four to eight cells in
+       four consecutive cycles, and a one-cell TLP ends on the last of them
+       in the next cycle. Each queue holds an unrequested TLP at the time,
+       because its own slot and the 8 shared credits of the class hold
+       requests whose grants are withheld, so the link write queue fills to
+       its worst case of 9 entries. Twelve rounds over the three classes.
+       Every TLP must leave intact, ``FREE_CELLS`` must read 1024 after each
+       round, and no TLP may be requested before its entries can have been
+       written (see below).
      -
    * - ``+test=core_reset,reg_reset,both_reset``
      - ``core_reset``
@@ -449,6 +475,50 @@ of the rise of reg_ack". With the ingress of 13e1ab4 changed so that every
 one-cell TLP on a port without an open TLP keeps the cut waiting, whatever
 its credit check, it fails with "was requested 74 cycles after the first
 cell that lets the cut be made, more than 20".
+
+Link write queue and late stamps
+--------------------------------
+
+The specification derives the cycle from which a TLP is eligible. With k
+link entries ahead of its last entry after E4, a TLP whose ``in_eop`` is in
+cycle e is eligible from cycle e + 5 + k. A request issued in a cycle is on
+``arb_req_valid`` in the next, so ``link_queue`` fails a TLP that is
+requested before cycle e + 6 + k. The TLP ahead of it in its queue is
+requested only after its last-cell entry has been read, which happens once
+the TLP behind is eligible, so it must not be requested before cycle
+e + 7 + k of the TLP behind. The four ends of a round have k = 2, 4, 6 and
+8, and the one-cell TLP after them has k = 8. On the RTL the TLPs ahead met
+this bound exactly in at least one round, and every TLP was requested at
+least 3 cycles after the earliest cycle allowed for its own request.
+
+For ``late_stamp`` the bench follows the pin rule of the interface
+specification (Ordering). A posted TLP of X's port and VC whose ``in_eop`` is
+in cycle t is covered by X's stamp if W's request is on ``arb_req_valid`` in
+cycle t + 5 or later. The check is made at X's request and at its first cell
+on the crossbar, against the cycle in which W's request was seen. The worked
+case of the specification (Stamps) puts W's request in cycle 107 and covers
+the posted TLPs up to cycle 102. On the RTL W is requested in cycle 107 only
+when no posted TLP ends in cycles 101 and 102. With the posted writes in
+those cycles that the case names, as in the rounds of ``late_stamp``, W is
+requested in cycle 108 and the stamp also covers a posted TLP of cycle 103.
+The pin rule holds in both cases, so the bench prints that cycle and does
+not check it.
+
+Both tests were run against faulty copies of the RTL outside sign-off. With
+a link write queue of 4 entries, whose pointers wrap at 4, ``link_queue``
+fails because overwritten entries lead the walker to the wrong TLP::
+
+    BENCH FAIL link_queue: request of TLP 21 (port 0 VC 0 class 0 queue 0 kind 0, 1 cells) names destination 0 and 1 cells, expected 3 and 1
+
+With the late stamp taken as the posted arrival count at X's own end,
+``late_stamp`` fails in its first round::
+
+    BENCH FAIL late_stamp: ordering: TLP 2 (port 0 VC 0 class 2 queue 2 kind 6, 1 cells) was requested before the posted TLP 3 (port 0 VC 0 class 0 queue 0 kind 0, 1 cells), whose in_eop came 7 cycles before the request of TLP 1 (port 0 VC 0 class 2 queue 2 kind 6, 1 cells) ahead of it
+
+The request bounds of ``link_queue`` were not seen failing on their own. A
+copy that makes a TLP eligible when its last entry is second in the write
+queue, one cycle early, failed first on a wrong destination in a request,
+as above.
 
 Revision B
 ----------

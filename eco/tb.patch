@@ -42,17 +42,17 @@ diff -ruN a/model/iqm_ref.py b/model/iqm_ref.py
 diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
 --- a/tb/iqm_tb.sv
 +++ b/tb/iqm_tb.sv
-@@ -94,6 +94,9 @@
-     bit idle_at_grant;
+@@ -95,6 +95,9 @@
      Tlp grant_anchor;
      int grant_offset;
+     Tlp stamp_from;
 +    Tlp follow;
 +    int follow_cell;
 +    int follow_offset;
      int arrival_grants;
      longint free_since;
      longint not_before;
-@@ -324,6 +327,13 @@
+@@ -327,6 +330,13 @@
    bit req_hold_armed = 0;
    logic [18:0] req_last;
  
@@ -66,17 +66,17 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Throughput window
    bit window_on = 0;
    longint window_in = 0;
-@@ -498,6 +508,9 @@
-     t.idle_at_grant = 0;
+@@ -502,6 +512,9 @@
      t.grant_anchor = null;
      t.grant_offset = 0;
+     t.stamp_from = null;
 +    t.follow = null;
 +    t.follow_cell = -1;
 +    t.follow_offset = 0;
      t.arrival_grants = 0;
      t.free_since = 0;
      t.not_before = 0;
-@@ -1324,6 +1337,13 @@
+@@ -1361,6 +1374,13 @@
      end
    endtask
  
@@ -90,7 +90,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Arbiter model
    task automatic drive_arbiter();
      logic [2:0] credit = 3'd0;
-@@ -1367,6 +1387,9 @@
+@@ -1404,6 +1424,9 @@
            if (head.grant_anchor.sop_cycle == 0 ||
                cycle + 1 < head.grant_anchor.sop_cycle + head.grant_anchor.send_cells - 1 + head.grant_offset) continue;
            anchored = i;
@@ -100,7 +100,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
          end else if (!grant_open) begin
            continue;
          end
-@@ -1401,6 +1424,20 @@
+@@ -1438,6 +1461,20 @@
      arb_req_credit <= credit;
    endtask
  
@@ -121,7 +121,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    // Outputs in the first cycle after a core reset
    task automatic check_after_reset();
      if (cycle != reset_check_cycle) return;
-@@ -1415,6 +1452,7 @@
+@@ -1452,6 +1489,7 @@
        monitor_requests();
        watch_cut();
        monitor_crossbar();
@@ -129,7 +129,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
        monitor_descriptors();
        check_hold_bound();
        monitor_updates();
-@@ -1524,6 +1562,7 @@
+@@ -1562,6 +1600,7 @@
      clear_cut();
  
      // scoreboard and monitors
@@ -137,7 +137,7 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
      xb_cur = null;
      xb_index = 0;
      xb_last_end = -100;
-@@ -3959,6 +3998,347 @@
+@@ -4252,6 +4291,347 @@
        $display("INFO bank_fill: %0d one-cell reads and completions stored at once, one in every four cells written", kept);
      endtask
  
@@ -485,19 +485,19 @@ diff -ruN a/tb/iqm_tb.sv b/tb/iqm_tb.sv
    endclass
  
    TestSequence tests;
-@@ -3967,7 +4347,8 @@
+@@ -4260,7 +4640,8 @@
      return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                          "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
                          "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
--                        "header_error"};
-+                        "header_error", "sticky_cells", "sticky_next", "sticky_grant", "sticky_reset", "sticky_disable",
-+                        "xb_trace"};
+-                        "link_queue", "late_stamp", "header_error"};
++                        "link_queue", "late_stamp", "header_error", "sticky_cells", "sticky_next", "sticky_grant",
++                        "sticky_reset", "sticky_disable", "xb_trace"};
    endfunction
  
    // Main sequence. +test takes one test or several separated by commas,
-@@ -4037,6 +4418,12 @@
-         "cut_bound": tests.test_cut_bound();
-         "request_timing": tests.test_request_timing();
+@@ -4332,6 +4713,12 @@
+         "link_queue": tests.test_link_queue();
+         "late_stamp": tests.test_late_stamp();
          "header_error": tests.test_header_error();
 +        "sticky_cells": tests.test_sticky_cells();
 +        "sticky_next": tests.test_sticky_next();

@@ -94,6 +94,7 @@ module iqm_tb;
     bit idle_at_grant;
     Tlp grant_anchor;
     int grant_offset;
+    Tlp stamp_from;
     int arrival_grants;
     longint free_since;
     longint not_before;
@@ -228,6 +229,8 @@ module iqm_tb;
   int ingress_idle_pct = 0;
   int port_idle_pct[4];
   int ingress_first = -1;
+  // Ports of the next cells, one a cycle, for a directed interleaving
+  int cell_plan[$];
 
   // Open TLP cut by its port's disable. Until the cut no UpdateFC is sent,
   // so the update deadlines wait for it.
@@ -498,6 +501,7 @@ module iqm_tb;
     t.idle_at_grant = 0;
     t.grant_anchor = null;
     t.grant_offset = 0;
+    t.stamp_from = null;
     t.arrival_grants = 0;
     t.free_since = 0;
     t.not_before = 0;
@@ -881,6 +885,12 @@ module iqm_tb;
       if (edge_plan == 2) exp_count[CNT_DROP]++;
       return;
     end
+    if (cell_plan.size() > 0 && !core_in_reset && ingress_on) begin
+      p = cell_plan.pop_front();
+      if (port_ready(p)) send_cell(p);
+      else fail($sformatf("bench error: port %0d has no cell ready for the cell plan", p));
+      return;
+    end
     if (core_in_reset || !ingress_on || num_vc == 0 ||
         (chance(ingress_idle_pct) && !(ingress_first >= 0 && port_ready(ingress_first)))) begin
       drive_ingress_idle();
@@ -1055,6 +1065,31 @@ module iqm_tb;
                    (first_block.gnt_cycle == 0) ? "not granted" : $sformatf("granted at cycle %0d", first_block.gnt_cycle)));
   endtask
 
+  // A one-cell TLP whose data credits fill its stamp field takes its stamp when
+  // the TLP ahead of it is requested. It covers every posted TLP of its port
+  // and VC whose in_eop came 5 or more cycles before that request.
+  task automatic check_late_stamp(Tlp t, bit leaving);
+    int pv = t.port * num_vc + t.vc;
+    Tlp ahead = t.stamp_from;
+    Tlp older;
+    bit waiting;
+    if (ahead.req_cycle == 0) begin
+      fail($sformatf("ordering: %s was %s before %s ahead of it was requested", describe(t), leaving ? "sent" : "requested", describe(ahead)));
+      return;
+    end
+    prune_posted(pv);
+    foreach (posted_list[pv][i]) begin
+      older = posted_list[pv][i];
+      if (older.eop_cycle + 5 > ahead.req_cycle) break;
+      waiting = leaving ? (older.out_cycle == 0) : (older.gnt_cycle == 0 || older.gnt_cycle >= cycle);
+      if (waiting) begin
+        fail($sformatf("ordering: %s was %s before the posted %s, whose in_eop came %0d cycles before the request of %s ahead of it",
+                       describe(t), leaving ? "sent" : "requested", describe(older), ahead.req_cycle - older.eop_cycle, describe(ahead)));
+        return;
+      end
+    end
+  endtask
+
   // Request monitor
   task automatic monitor_requests();
     Tlp t;
@@ -1091,6 +1126,7 @@ module iqm_tb;
         fail($sformatf("request of %s names destination %0d and %0d cells, expected %0d and %0d",
                        describe(t), arb_req_dest, arb_req_cells, t.dest, t.out_cells));
       if (cls != 0) check_order(t);
+      if (t.stamp_from != null) check_late_stamp(t, 0);
       t.req_cycle = cycle;
       if (t == cut_tlp) check_cut_request(t);
       t.arb_ready = cycle + urange(0, grant_delay_max);
@@ -1265,6 +1301,7 @@ module iqm_tb;
       xb_cur.out_cycle = cycle;
       release_descriptor(xb_cur);
       check_leave_order(xb_cur);
+      if (xb_cur.stamp_from != null) check_late_stamp(xb_cur, 1);
       latency = int'(cycle - xb_cur.gnt_cycle);
       if (latency < 1) fail($sformatf("%s left before its grant", describe(xb_cur)));
       if (xb_cur.idle_at_grant) begin
@@ -1495,6 +1532,7 @@ module iqm_tb;
       withhold_queue[q] = 0;
       grant_quota[q] = -1;
     end
+    cell_plan.delete();
     for (int p = 0; p < 4; p++) begin
       direct[p].delete();
       credit_due[p].delete();
@@ -1934,6 +1972,7 @@ module iqm_tb;
         res_hdr[q] = res_hdr_reg[q];
         res_data[q] = res_data_reg[q];
       end
+      cell_plan.delete();
       for (int p = 0; p < 4; p++) begin
         direct[p].delete();
         cur[p] = null;
@@ -3715,6 +3754,129 @@ module iqm_tb;
       check_counters("request_timing");
     endtask
 
+    // Ports end TLPs of four to eight cells in four consecutive cycles, each
+    // behind an unrequested TLP of its queue, and a one-cell TLP ends on the
+    // last of these ports in the next cycle. The link write queue then holds
+    // 9 entries, and each TLP must wait for its own entries to be written.
+    task automatic test_link_queue();
+      int hdr[64];
+      int data[64];
+      int order[4];
+      int cells[4];
+      int left[4];
+      int slots[$];
+      int cls;
+      int filler;
+      int swap;
+      int index;
+      int total;
+      int slack_ahead = 1000;
+      int slack_own = 1000;
+      Tlp unrequested[4];
+      Tlp ends[5];
+      Tlp ahead[5];
+      longint eligible[5];
+      longint bound;
+      longint first_end;
+      set_tc_maps_spread();
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 8;
+        data[q] = 40;
+      end
+      reconfigure(hdr, data, 1023, 4095);
+      arbiter_default();
+      gen_all(0);
+      for (int round = 0; round < 12; round++) begin
+        cls = round % 3;
+        for (int i = 0; i < 4; i++) order[i] = i;
+        for (int i = 3; i > 0; i--) begin
+          index = urange(0, i);
+          swap = order[i];
+          order[i] = order[index];
+          order[index] = swap;
+        end
+
+        // own slots of the four queues and the 8 shared slots of the class in use
+        withhold[cls] = 1;
+        filler = urange(0, 3);
+        for (int p = 0; p < 4; p++)
+          for (int i = 0; i < ((p == filler) ? 9 : 1); i++) send_direct(class_tlp(p, 0, cls, 1, 6'(rand32())));
+        for (int p = 0; p < 4; p++) wait_requests(qnum(p, 0, cls), (p == filler) ? 9 : 1, "link_queue");
+
+        // one unrequested TLP in every queue
+        for (int p = 0; p < 4; p++) begin
+          unrequested[p] = class_tlp(p, 0, cls, 1, 6'(rand32()));
+          send_direct(unrequested[p]);
+        end
+        for (int p = 0; p < 4; p++) wait_port_sent(p, "link_queue");
+        wait_cycles(fc_delay_limit);
+
+        // The last cells go in four consecutive cycles and the one-cell TLP
+        // after them. Earlier cells are placed backwards, round robin.
+        total = 1;
+        for (int i = 0; i < 4; i++) begin
+          cells[i] = urange(4, 8);
+          left[i] = cells[i] - 1;
+          total += cells[i];
+          ends[i] = class_tlp(order[i], 0, cls, cells[i], 6'(rand32()));
+          ahead[i] = unrequested[order[i]];
+        end
+        ends[4] = class_tlp(order[3], 0, cls, 1, 6'(rand32()));
+        ahead[4] = ends[3];
+        slots.delete();
+        for (int i = 4; i >= 0; i--) slots.push_front((i == 4) ? order[3] : order[i]);
+        index = 3;
+        while (slots.size() < total) begin
+          while (left[index] == 0) index = (index + 3) % 4;
+          slots.push_front(order[index]);
+          left[index]--;
+          index = (index + 3) % 4;
+        end
+        for (int i = 0; i < 5; i++) begin
+          if (!credit_ok(ends[i])) fail("bench error: link_queue TLP without credits");
+          send_direct(ends[i]);
+        end
+        cell_plan = slots;
+        for (int p = 0; p < 4; p++) wait_port_sent(p, "link_queue");
+        first_end = ends[0].eop_cycle;
+        for (int i = 0; i < 5; i++)
+          if (ends[i].eop_cycle != first_end + i) fail("bench error: link_queue last cells not in consecutive cycles");
+
+        // Each queue still holds its unrequested TLP, so the grants go only
+        // once every end has seen it.
+        while (cycle < first_end + 5) @(posedge clk_core);
+        for (int i = 0; i < 4; i++)
+          if (unrequested[i].req_cycle != 0) fail($sformatf("bench error: %s was requested before the ends behind it", describe(unrequested[i])));
+        withhold[cls] = 0;
+        wait_quiet("link_queue", 5000);
+
+        // The i-th end has k = 2 + 2i entries ahead of its linking entry, and
+        // the one-cell TLP k = 8, so each is eligible from e + 5 + k. The TLP
+        // ahead of it is requested from its last-cell entry, read no earlier
+        // than that cycle.
+        for (int i = 0; i < 5; i++) begin
+          eligible[i] = ends[i].eop_cycle + 5 + ((i < 4) ? 2 + 2 * i : 8);
+          bound = eligible[i] + 1;
+          if (ends[i].req_cycle < bound)
+            fail($sformatf("link_queue: %s was requested in cycle e + %0d after its in_eop in cycle e, before its eligibility in cycle e + %0d",
+                           describe(ends[i]), ends[i].req_cycle - ends[i].eop_cycle, eligible[i] - ends[i].eop_cycle));
+          if (ends[i].req_cycle - bound < slack_own) slack_own = int'(ends[i].req_cycle - bound);
+          bound = eligible[i] + 2;
+          if (ahead[i].req_cycle < bound)
+            fail($sformatf("link_queue: %s was requested in cycle e + %0d, before the TLP behind it, with in_eop in cycle e, was eligible in cycle e + %0d",
+                           describe(ahead[i]), ahead[i].req_cycle - ends[i].eop_cycle, eligible[i] - ends[i].eop_cycle));
+          if (ahead[i].req_cycle - bound < slack_ahead) slack_ahead = int'(ahead[i].req_cycle - bound);
+        end
+        if (verbose)
+          $display("TRACE %0d link_queue round %0d class %0d: ports %0d %0d %0d %0d, cells %0d %0d %0d %0d", cycle, round, cls,
+                   order[0], order[1], order[2], order[3], cells[0], cells[1], cells[2], cells[3]);
+        drain("link_queue");
+      end
+      check_counters("link_queue");
+      $display("INFO link_queue: 12 rounds, requests from %0d cycles after the earliest cycle for the TLPs themselves and %0d for the TLPs ahead of them",
+               slack_own, slack_ahead);
+    endtask
+
     // A TLP waits behind its own queue while the posted counts of its port
     // and VC move on by more than 200, then is let go with younger posted
     // TLPs waiting, and a TLP that may not pass waits behind it. A round
@@ -3909,6 +4071,137 @@ module iqm_tb;
       check_counters("stamp_mark");
     endtask
 
+    // A malformed one-cell completion X of 16 to 256 data credits ends behind
+    // an unrequested completion W of its queue, and posted TLPs of its port and
+    // VC end after it while the arbiter holds them. X takes its stamp when W is
+    // requested, so it waits for exactly the posted TLPs whose in_eop came 5 or
+    // more cycles before that request. With no older posted TLP, W is not held
+    // and X ends one cycle after it, as in the specification's worked case.
+    task automatic test_late_stamp();
+      int hdr[64];
+      int data[64];
+      int older_counts[8] = '{0, 1, 0, 2, 0, 3, 1, 2};
+      int credit_plan[8] = '{64, 16, 256, -1, -1, -1, 256, -1};
+      int port;
+      int tc;
+      int qp;
+      int qc;
+      int credits;
+      int covered;
+      int covered_rounds = 0;
+      int uncovered_rounds = 0;
+      longint start;
+      longint release_from;
+      longint before_h;
+      longint before_d;
+      Tlp older[$];
+      Tlp after[$];
+      Tlp ahead;
+      Tlp late;
+      Tlp t;
+      set_tc_maps_spread();
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 2;
+        data[q] = 8;
+      end
+      for (int p = 0; p < 4; p++) begin
+        hdr[qnum(p, 0, 0)] = 16;
+        data[qnum(p, 0, 0)] = 64;
+        hdr[qnum(p, 0, 2)] = 4;
+        data[qnum(p, 0, 2)] = 264;
+      end
+      // no pool, so the release of a TLP is the only change to its queue's counters
+      reconfigure(hdr, data, 0, 0);
+      arbiter_default();
+      gen_all(0);
+      foreach (older_counts[r]) begin
+        port = r % 4;
+        tc = pick_tc(port, 0);
+        qp = qnum(port, 0, 0);
+        qc = qnum(port, 0, 2);
+        before_h = fc_limit_h[qc];
+        before_d = fc_limit_d[qc];
+        credits = (credit_plan[r] > 0) ? credit_plan[r] : urange(17, 255);
+
+        // older posted TLPs, W, X and the posted TLPs after X, with the posted grants held
+        grant_quota[qp] = 0;
+        start = cycle + 4;
+        older.delete();
+        after.delete();
+        for (int i = 0; i < older_counts[r]; i++) begin
+          t = class_tlp(port, 0, 0, 1, 6'(rand32()));
+          t.not_before = start + i;
+          older.push_back(t);
+          send_direct(t);
+        end
+        ahead = class_tlp(port, 0, 2, 1, 6'(rand32()));
+        ahead.not_before = start + older_counts[r];
+        send_direct(ahead);
+        late = build_tlp(port, tc, KIND_CPLD, urange(4 * credits - 3, 4 * credits), 0, 0, 0, chance(50), chance(50), 16'h0200, 6'(rand32()));
+        if (late.data_credits != credits || late.cells < 2 || late.queue != qc) fail("bench error: late_stamp TLP");
+        make_short(late, 1);
+        late.stamp_from = ahead;
+        late.not_before = ahead.not_before + ((older_counts[r] == 0) ? 1 : urange(1, 8));
+        send_direct(late);
+        for (int i = 0; i < 6; i++) begin
+          t = class_tlp(port, 0, 0, 1, 6'(rand32()));
+          t.not_before = (i == 0) ? late.not_before + 1 : after[i - 1].not_before + ((i == 1) ? 1 : urange(1, 4));
+          after.push_back(t);
+          send_direct(t);
+        end
+
+        // the older posted TLPs are granted while the later ones arrive
+        while (late.eop_cycle == 0 && cycle < start + 100) @(posedge clk_core);
+        if (older_counts[r] > 0) begin
+          wait_cycles(urange(2, 12));
+          grant_quota[qp] = older_counts[r];
+        end
+        wait_port_sent(port, "late_stamp");
+        wait_until_requested(ahead, 2000, "late_stamp");
+        if (ahead.req_cycle <= late.eop_cycle + 3)
+          fail($sformatf("bench error: %s was requested %0d cycles after the in_eop of %s", describe(ahead),
+                         ahead.req_cycle - late.eop_cycle, describe(late)));
+        wait_cycles(60);
+
+        // The covered posted TLPs are granted, and X must then be requested
+        // while the later ones are still held.
+        covered = 0;
+        foreach (after[i]) if (after[i].eop_cycle + 5 <= ahead.req_cycle) covered++;
+        if (covered > 0) covered_rounds++;
+        if (covered < after.size()) uncovered_rounds++;
+        release_from = ahead.req_cycle;
+        if (covered > 0) begin
+          if (late.req_cycle != 0) fail("bench error: late_stamp X requested with covered posted TLPs held");
+          grant_quota[qp] = covered;
+          start = cycle;
+          while (after[covered - 1].gnt_cycle == 0 && cycle - start < 1000) @(posedge clk_core);
+          release_from = after[covered - 1].gnt_cycle;
+        end
+        while (late.req_cycle == 0 && cycle < release_from + 24) @(posedge clk_core);
+        if (late.req_cycle == 0 || late.req_cycle > release_from + 24)
+          fail($sformatf("late_stamp: %s waited more than 24 cycles after %s, with %0d posted TLPs held that ended less than 5 cycles before the request of %s",
+                         describe(late), (covered > 0) ? "the grant of the last posted TLP that its stamp covers" : "its stamp was taken",
+                         after.size() - covered, describe(ahead)));
+        $display("INFO late_stamp: X of %0d data credits ended %0d cycles after W, W requested %0d cycles after X's in_eop, stamp covers %0d of %0d later posted TLPs, X requested %0d cycles after %s",
+                 credits, late.eop_cycle - ahead.eop_cycle, ahead.req_cycle - late.eop_cycle, covered, after.size(),
+                 late.req_cycle - release_from, (covered > 0) ? "the last covered grant" : "W");
+
+        // X leaves nullified and returns the credits it was charged
+        grant_quota[qp] = -1;
+        wait_quiet("late_stamp", 5000);
+        wait_cycles(fc_delay_limit);
+        if (fc_limit_h[qc] - before_h != ahead.hdr_credits + late.hdr_credits ||
+            fc_limit_d[qc] - before_d != ahead.data_credits + late.data_credits)
+          fail($sformatf("late_stamp: %s and %s returned %0d/%0d credits to queue %0d, charged %0d/%0d",
+                         describe(ahead), describe(late), fc_limit_h[qc] - before_h, fc_limit_d[qc] - before_d, qc,
+                         ahead.hdr_credits + late.hdr_credits, ahead.data_credits + late.data_credits));
+      end
+      if (covered_rounds == 0 || uncovered_rounds == 0)
+        fail($sformatf("bench error: late_stamp rounds with covered later posted TLPs %0d, with uncovered ones %0d", covered_rounds, uncovered_rounds));
+      drain("late_stamp");
+      check_counters("late_stamp");
+    endtask
+
     // Cells go to the banks in turn while the egress reads nothing, so one-cell
     // TLPs sent in groups of four from the reset on put every fourth cell in
     // the same bank. The first of each group is a read or completion that the
@@ -3967,7 +4260,7 @@ module iqm_tb;
     return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                         "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
                         "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
-                        "header_error"};
+                        "link_queue", "late_stamp", "header_error"};
   endfunction
 
   // Main sequence. +test takes one test or several separated by commas,
@@ -4036,6 +4329,8 @@ module iqm_tb;
         "bank_fill": tests.test_bank_fill();
         "cut_bound": tests.test_cut_bound();
         "request_timing": tests.test_request_timing();
+        "link_queue": tests.test_link_queue();
+        "late_stamp": tests.test_late_stamp();
         "header_error": tests.test_header_error();
       endcase
       $display("INFO %s: %0d TLPs and %0d cells out, %0d cells in, %0d cycles, shared request credits in use at most %0d/%0d/%0d",
