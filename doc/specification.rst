@@ -819,9 +819,12 @@ linked behind W, which from then on waits for X to be eligible. X's linking
 entry is written at the edge that ends cycle 104, and X is eligible from
 cycle 105. The walker reads W's last-cell entry in cycle 105, and the request
 stage issues W and loads X in cycle 106, so W is on ``arb_req_valid`` in
-cycle 107. X's stamp then counts every posted TLP of the pv whose ``in_eop`` is in cycle 102 or
-earlier, including one-cell posted writes of X's port in cycles 101 and 102,
-which came after X. The gap between X's end and W's request has no fixed
+cycle 107. With no other traffic, X's stamp then counts every posted TLP of
+the pv whose ``in_eop`` is in cycle 102 or earlier. Posted TLPs that end
+after X take entries of the link write queue too and can delay W's request.
+With one-cell posted writes of X's port in cycles 101 and 102, W is on
+``arb_req_valid`` in cycle 108, and the stamp also counts a posted TLP that
+ends in cycle 103. Both came after X, which they only hold longer. The gap between X's end and W's request has no fixed
 bound, because W's request can also wait for a request credit, a free
 descriptor, a walker read that loses to the chase, or its own hold.
 
