@@ -19,13 +19,14 @@ foreach inst [$block getInsts] {
 set nets_before [net_signatures $block]
 
 # clock trim on extracted arrivals, before the repair sees the tree
-# The trim swaps masters under the timer alone. Swapped after the estimate below, they left the
-# estimator's record of the nets out of step (EST-0104 in the repair), so the trim comes first.
+# The trim changes cells under the timer alone. Done after the estimate below, it left the
+# estimator's record of the nets out of step (EST-0104 in the repair), so the trim comes first,
+# inside the incremental global route so that the router routes the nets it adds.
+global_route -start_incremental
 source $::env(IQM_FLOW_DIR)/clock/trim.tcl
 
 # Nets that repair changes are estimated from their global routes, or from placement where the
 # router holds none. Every other net keeps the extracted parasitics read after the estimate.
-global_route -start_incremental
 if { [catch { estimate_parasitics -global_routing } message] } {
   puts "Routed repair: changed nets estimated from placement ($message)"
   estimate_parasitics -placement
@@ -35,6 +36,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # clock tree held
+# Clock gates stay free, because the repair cannot buffer an enable net whose load is a held cell
+# (RSZ-3006 on a gate with clones in run t21). Every ICG is barred from use, so none is resized.
 set tree_objects {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -42,7 +45,7 @@ foreach net [$block getNets] {
   }
   lappend tree_objects $net
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
+    if { [$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
       lappend tree_objects [$iterm getInst]
     }
   }
