@@ -11,47 +11,42 @@ cycle. The design is flat, with `NUM_VC` = 1. Two revisions ship: `iqm`
 database that makes the uncorrectable-error flag sticky to the TLP's last
 cell.
 
-![Layout](runs/layout_t19.png)
+![Layout](runs/layout_cells_t19.png)
 
-Run t19 after routing, as the flow's final report draws it: five macro
-columns (data banks of slices 0 and 1 on the west, check and link macros in
-the control column, slices 2 and 3 on the east), logic in the channels and
-the strips along the north and south edges, pins on their interface's edge.
+Run t19's routed block as `make layout_picture` draws it, with M5 to M9,
+the wires and the fill hidden: five macro columns (data banks of slices 0
+and 1 on the west, check and link macros in the control column, slices 2
+and 3 on the east), the cells in the channels and in the strips along the
+north and south edges, and the pins on their interface's edge.
 
 ## Status
 
-Both revisions were built by one `make signoff NUM_CORES=12` in a fresh
-clone at 573aa4e with an empty build folder (run t19, `runs/t19.rst`):
-revision A from synthesis to GDS, with our own register clock tree and a
-repair stage on the routed, extracted block, then revision B by the ECO
-on revision A's routed database (6 cells added, 3 removed, none moved or
-resized), then the full `signoff run` of each revision and the project's
-own checks. It took under four hours.
+The head holds revision A's RTL with two changes after its freeze (23fb9c3),
+each reviewed as the plan was (`doc/design_review.rst`, last section):
 
-Both levels ended `SIGNOFF PASS` (28 checks passed for `iqm`, 30 for
-`iqm_eco`). The own checks pass on both except the clock check, which
-misses skew at SS on both, 98.2 ps against 80 ps, since revision B keeps
-revision A's tree. So `make signoff` exits with an error, and the design
-is not signed off. That miss is the one row of `signoff/pending`.
+- A TLP now returns exactly the data credits charged at its admission,
+  carried with its descriptor, never a decode of its first cell as read
+  back from the banks (fa77766). This fixes review B1 in both revisions:
+  an uncorrectable error in a header word no longer moves a queue's
+  credits. The `header_error` test and `errors` at `+seed=14` cover it.
+- A disabled port's open TLP is cut within 436 cycles of `reg_ack` whatever
+  dropped traffic the other ports send, since only a cell that ends a
+  stored TLP takes the end slot (13e1ab4, review R22). An earlier step of
+  the same fix is ff5adc8.
 
-Revision A of run t19 repeats run t16 (release 1.0) exactly, and its
-sign-off figures are the same. Between them, run t17 tried a held route
-in the routed repair and the ECO and failed sign-off on wiring faults that
-the router had not reported (`runs/t17.rst`, `runs/held_route.rst`). That
-route was withdrawn, and the ECO now chooses the new flop's clock leaf by
-slack, which kept revision B's setup at +0.7 ps.
+The clock tree is now closed after routing. The tree stage estimates clock
+wires as M7, which put 86% of run t19's sinks within 10 ps of their
+extracted arrival (the M5 estimate before put none), and the routed repair
+trims the last clock drivers on the extracted parasitics
+(`flow/clock/trim.tcl`, `runs/clock_tree.rst`).
 
-After release 1.1 a fourth attempt at the clock skew put a short chain of
-delay cells in front of every clock gate and leaf root (40b2754). It took
-the skew at the tree stage from 110.6 ps to 80.9 ps, but after detailed
-routing (run t20) the skew was 94.7 ps and the insertion delay 356.5 ps at
-SS, over its limit, because routing made the long tree wires faster while
-the delay cells kept their delay (`runs/clock_tree.rst`). It was withdrawn,
-and the scripts and sources at the head are again those of release 1.1.
-
-RTL freeze is at commit 23fb9c3. The one change after it is the fix of
-review R22 (ff5adc8): a disabled port's open TLP is cut at most 436 cycles
-after `reg_ack`, where before it could wait without bound.
+Run t21 is `make signoff` in a fresh clone at 96251f5 with an empty build
+folder. It routed with 0 violations, then stopped in the routed repair on
+a clock gate held from the repair (RSZ-3006). After the fix (fd5ab1c) the
+same clone goes on from its routed database. The trim on t21's extracted
+block predicts 74.0 ps of skew at SS (from 110.0 ps) and 60.6 ps at FF.
+Its sign-off figures are not in yet, so the table below still gives run
+t19 (release 1.1) at 573aa4e, whose RTL is that before the two changes.
 
 | Target | Limit | Revision A, run t19 | Revision B, run t19 |
 | --- | --- | --- | --- |
@@ -92,7 +87,8 @@ Own checks (`make own_checks`, also run by `make signoff`):
 | `make eco_frozen_check` (macros and grid against revision A) | | pass |
 
 What is closed: the specification, interface and integration notes; the
-review table (R1 to R22, and B1 to B7 for revision B); the Murphi models
+review table (R1 to R22, B1 to B7 for revision B, and the reviews of the
+changes after RTL freeze, C1 to C3 and D1 to D5); the Murphi models
 (`make model`); the reference model; the RTL and its revision B patch; the
 testbench of both revisions; the constraints by mode; the flow to GDS with
 scan, our own register clock tree, the macro clock hookup and a repair
@@ -101,22 +97,20 @@ of the sign-off command on both revisions; the hand-off views of both
 (`make handoff`).
 
 What is open:
-- Clock skew at SS, 98.2 ps (runs t16 and t19) against 80 ps, after three
-  attempts (equal stage counts, and a balance by downsizing before and
-  after legalization). The spread comes from the taps and the clock gates
-  (`runs/clock_tree.rst`). A fourth attempt, delay cells in front of the
-  gates and leaf roots sized before routing, gave 94.7 ps and 356.5 ps of
-  insertion after routing (run t20) and was withdrawn. The tree would have
-  to be balanced on the routed, extracted block, macro clocks included.
+- Clock skew at SS, 98.2 ps in run t19 against 80 ps, after four
+  attempts before routing (`runs/clock_tree.rst`). The fifth, the trim on
+  the routed, extracted block, is in run t21, whose sign-off is not in.
+- Tests that the review of the cut asks for and that do not exist yet: a
+  re-enable while the cut waits (D3) and cells inside the window around
+  the disable (D5).
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
   routes again (twice in runs t16 and t19). Sign-off's `rtl` check passes
   with the note that 54 of 38,232 compare points (check-bit capture
   registers of slice 0) rest on 20,000 random cycles rather than a proof.
-  The bench's `errors` test fails on revision A at `+seed=14`, which no run
-  uses, because an uncorrectable error in the first header word returns a
-  wrong credit count (review B1). The `cut_bound` test's request allowance
-  is the bench's own figure. Two full sign-off runs side by side on this
+  The cut bound assumes link partners that obey flow control. A link entry
+  has no check bits, so a flipped bit can also change the credits it
+  carries (review C1). Two full sign-off runs side by side on this
   machine made the `rtl` check fail, so a verdict needs each run alone,
   as `make signoff` runs them.
 
@@ -155,8 +149,10 @@ Debian package `rumur`.
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/iqm` |
 | `make final` | revision A to GDS, with the repair stage on the routed database ahead of fill |
 | `make eco` | revision B from revision A's routed database (`eco/` patches, `flow/eco` script) |
-| `make signoff NUM_CORES=12` | both revisions to GDS, the full `signoff run` of each and the own checks, at the thread count of the delivered pair |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions in `build/handoff` (`make handoff_iqm`, `make handoff_iqm_eco` for one) |
+| `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks, at 12 threads, the count of the delivered pair |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and a stand-alone SDC of each mode for both revisions in `build/handoff` (`make handoff_iqm`, `make handoff_iqm_eco` for one) |
+| `make handoff_check` | times each revision's hand-off netlist, SPEF and functional SDC with only the kit's Liberty, against the worst slacks in `runs/signoff.csv` |
+| `make layout_picture` | the routed block with the upper metals, wires and fill hidden, in `build/picture` |
 | `make bench`, `make model` | the testbench runs through `signoff`; the two Murphi models |
 | `make reset_sim`, `make scan_sim` | the four-state reset simulation and the scan shift simulation |
 | `make clock_check`, `make final_targets`, `make eco_frozen_check` | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets; macros and grid of revision B against revision A |
