@@ -40,13 +40,13 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=order,stamp_wrap,stamp_mark,late_stamp",
-      "+test=credits,retrain",
+      "+test=credits,retrain,reenable_cut",
       "+test=cut_bound",
       "+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue",
       "+test=errors,prefix",
       "+test=errors +seed=14",
       "+test=header_error",
-      "+test=core_reset,reg_reset,both_reset",
+      "+test=core_reset,reg_reset,both_reset,disable_window",
       "+test=registers,linked_free,bank_fill"
     ]
   },

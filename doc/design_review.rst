@@ -470,7 +470,7 @@ those sections.
      - Document only. The enable waits until the port is quiet and drained,
        the cut is always made, and the drain comes before the load. Both
        documents now say so, and a disable may be written at any time.
-     - not covered
+     - ``reenable_cut``
    * - D4
      - ``DROP_COUNT`` had conflicting rules (per cell or per TLP, the
        remaining cells of a TLP already being dropped, the cell that
@@ -486,4 +486,4 @@ those sections.
      - Document only. A cell sampled at or before the edge that writes the
        enable belongs to the TLP. The interface document gives the window
        before ``reg_ack`` in which either outcome is legal.
-     - not covered
+     - ``disable_window``

@@ -191,7 +191,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        specification, or with W held behind one to three older posted TLPs
        that are granted while the later ones arrive.
      -
-   * - ``+test=credits,retrain``
+   * - ``+test=credits,retrain,reenable_cut``
      - ``credits``
      - Two-cell TLPs with ECRC at the largest pool until the credits run out
        (committed space 3029 to 3040 quarter cells, stored cells at most 760,
@@ -210,6 +210,25 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        queue's first UpdateFC carries exactly its reservation, which the
        partner then uses up without a flow-control error.
      -
+   * -
+     - ``reenable_cut``
+     - Each port in turn is disabled with an 8-cell posted write open after
+       three cells, while the other ports keep the end slot busy with
+       stored one-cell TLPs, and its bit is set again while the cut waits.
+       ``PORT_STATUS`` must then show the port neither enabled nor idle,
+       with bit 16 clear. The cut comes with the first gap in the stream or
+       with the port's own next cell, within the limits of ``cut_bound``,
+       and the cut TLP leaves nullified and counted. The rest of the cut
+       TLP, a two-cell TLP and a stray cell are sent while the cut TLP
+       waits for its grant, and must be dropped and counted. The port may
+       send no UpdateFC before the cut TLP has left. Its new reservations,
+       written while it was enabled, fill the committed space exactly, so
+       the enable fits only after the drain, and each queue's first update
+       must carry them. Two more rounds disable a port whose TLP with five
+       prefixes is cut off by a link down, while two stored TLPs wait for
+       their grants, and set the bit again. The first TLP after the enable
+       must be dropped, and the next one stored.
+     - D3
    * - ``+test=cut_bound``
      - ``cut_bound``
      - Ports 1, 3, 2 and then 0 disabled in the middle of an 8-cell posted
@@ -334,6 +353,17 @@ twelve runs together take about 10 s of Verilator time on the RTL at
      - Both resets together at their minimum lengths in mid-traffic and swept
        over a register write.
      - R7
+   * -
+     - ``disable_window``
+     - Ten rounds over the ports. A 65-cell posted write sends one cell
+       every 1 to 7 cycles while the write that disables its port runs,
+       and the other ports carry random traffic. In four rounds the link
+       goes down 40 cycles after ``reg_ack``, and in six the ``in_eop`` is
+       placed 1.4 to 4.6 ``clk_reg`` periods before ``reg_ack``. The cells
+       that the block kept are checked against the window of the interface
+       specification (see below), and the counters against the cells
+       dropped.
+     - D5
    * - ``+test=registers,linked_free,bank_fill``
      - ``registers``
      - Reset values, read and write, unlisted addresses, counters counting,
@@ -519,6 +549,118 @@ The request bounds of ``link_queue`` were not seen failing on their own. A
 copy that makes a TLP eligible when its last entry is second in the write
 queue, one cycle early, failed first on a wrong destination in a request,
 as above.
+
+Port disable and re-enable
+--------------------------
+
+The interface specification places the edge at which a disabling write
+takes effect between four and two ``clk_reg`` periods before ``reg_ack``
+rises, and lets either outcome happen for a cell sampled inside that window.
+``disable_window`` records the time of the edge that samples each cell of
+the open TLP and the time at which ``reg_ack`` rises. A cell sampled more
+than 40.05 ns (four periods of 10.013 ns) before the rise must be kept, a
+cell sampled less than 20.03 ns before it, or later, must be dropped, and
+any split in between is accepted. The write takes effect at one edge, so the
+kept cells are the first ones, and the bench learns their number from
+``arb_req_cells``. A TLP that kept its ``in_eop`` must leave as usual. Any
+other leaves nullified, with ``MALFORMED_COUNT`` one higher and
+``DROP_COUNT`` higher by every cell dropped, since the ``DROP_COUNT`` table
+counts the cell that carries the cut and every stray cell after it. Before
+each round the bench writes an unlisted address and takes the time from
+``reg_req`` to ``reg_ack`` (50.0 ns on the RTL), which places the
+``in_eop`` in the rounds that aim at it.
+
+In the sign-off run of the RTL the rounds came out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cycles between cells
+     - Early, window and late cells
+     - Kept
+     - ``in_eop`` before ``reg_ack``
+   * - 0 to 3
+     - 2, 3, 5, 7
+     - 12/10/30, 11/7/20, 10/4/12, 9/3/8
+     - 19, 16, 13, 11
+     - none (link down)
+   * - 4
+     - 1
+     - 56/9/0
+     - 65 (ended as usual)
+     - 3.11 periods
+   * - 5
+     - 2
+     - 55/10/0
+     - 62 (cut)
+     - 2.09 periods
+   * - 6, 7
+     - 3, 4
+     - 63/2/0, 61/4/0
+     - 65, 65
+     - 3.41, 2.61 periods
+   * - 8
+     - 2
+     - 65/0/0
+     - 65
+     - 4.41 periods
+   * - 9
+     - 3
+     - 55/7/3
+     - 60 (cut)
+     - 1.10 periods
+
+Inside the window 44 of 56 cells were kept, and an ``in_eop`` in the window
+was kept in three rounds and dropped in one.
+
+``reenable_cut`` sees the order of drain and load through the committed
+space. The other ports' reservations and the port's new ones add up to
+exactly 3040 quarter cells, and the pool is empty. An enable that loaded
+the new reservations while the old ones were still counted would therefore
+wait for space. The re-enabling write and the read of ``PORT_STATUS`` must
+both end before the first gap in the stream, which comes about 330 cycles
+after ``reg_ack`` of the disable. They end after about 240.
+
+Both tests were built against copies of the RTL with one fault each, outside
+sign-off. Each copy failed as follows, and the RTL itself passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - First error
+   * - the sequencer loads before it drains, ignoring ``port_counted``
+     - ``reenable_cut, port 1, enable: not every queue of ports 0x2 sent its
+       first UpdateFC``
+   * - drain and enable do not wait for the port to be quiet
+     - ``UpdateFC of port 0 VC 0 type 2 87 cycles after reg_ack rose for the
+       disable of port 1, whose TLP is still open``
+   * - a port counts as quiet while its queues hold TLPs
+     - ``reenable_cut, port 1: queue 3 sent UpdateFC while the cut TLP was
+       stored``, and with ``+max_errors=30`` also ``the first UpdateFC of
+       queue 3 came in cycle 3449, before the cut TLP 435 (...) had left``
+   * - the ingress takes the ``PORT_ENABLE`` bit rather than ``port_on``
+     - ``UpdateFC of port 0 VC 0 type 2 77 cycles after reg_ack rose for the
+       disable of port 1, whose TLP is still open``
+   * - bit 16 of ``PORT_STATUS`` is set for every enable not yet in effect
+     - ``reenable_cut, port 1, PORT_STATUS while the cut waits: register
+       0x002 reads 0x0001000d, expected 0x0000000d``
+   * - a port's discard state is cleared when its enable takes effect
+     - ``queue 6 advertises 5/41 credits, more than its reservation 4/32 and
+       its 0/0 credits received`` (the dropped TLP was stored)
+   * - the cell that carries the cut is not counted
+     - ``reenable_cut, port 2, counter 4: register 0x084 reads 0x00000006,
+       expected 0x00000007``, and in ``disable_window`` round 1
+   * - a cleared enable bit reaches ``port_on`` 10 cycles late
+     - ``disable_window, round 0: TLP 86 (...) kept 28 of the 57 cells sent;
+       the first 16 were sampled more than four clk_reg periods before
+       reg_ack rose, and from cell 27 on less than two``
+
+The read of ``PORT_ENABLE`` while the enable waits and the partner's use of
+the new reservation were not seen failing on a copy of their own. A fault in
+the reservations that the enable loads is caught first by the check on the
+first UpdateFC of each queue.
 
 Revision B
 ----------

@@ -84,6 +84,9 @@ module iqm_tb;
     logic [511:0] flip[$];
     bit err[$];
     bit nullify;
+    // Its last cells meet its port's disable, so the block may store or drop them
+    bit flex_cut;
+    real sample_ns[$];
     int epoch;
     longint sop_cycle;
     longint eop_cycle;
@@ -209,6 +212,7 @@ module iqm_tb;
   int fc_delay_limit = 48;
   int first_update_order[$];
   longint fc_update_count[64];
+  longint first_update_cycle[64];
 
   // Allocated credits that a queue must have advertised by a given cycle
   longint due_cycle[$];
@@ -248,6 +252,15 @@ module iqm_tb;
   bit slot_watched = 0;
   int slot_request_limit = 0;
   longint ingress_idle_cycles = 0;
+
+  // Register port times
+  real req_rise_ns = 0.0;
+  real ack_rise_ns = 0.0;
+  real reg_edge_ns = 0.0;
+
+  // Paced cells: a port sends at most one cell every cell_gap cycles
+  int cell_gap[4];
+  longint next_cell[4];
 
   // Dropped one-cell TLPs from the other ports while a cut waits, one of
   // them alone at drop_first and the rest from drop_from to drop_until
@@ -491,6 +504,7 @@ module iqm_tb;
     t.malformed = 0;
     set_out_cells(t, t.cells);
     t.nullify = 0;
+    t.flex_cut = 0;
     t.epoch = 0;
     t.sop_cycle = 0;
     t.eop_cycle = 0;
@@ -815,6 +829,7 @@ module iqm_tb;
     in_port <= 2'(p);
     in_dest <= sop ? t.dest : 6'(rand32());
     in_data <= t.data[index];
+    t.sample_ns.push_back($realtime + period_ns);
     if (inject_mode != 0 && t.fate == FATE_STORE && index < t.out_cells) apply_injection(t, index);
     if (sop) begin
       if (open_cut[p] != null) begin
@@ -830,8 +845,10 @@ module iqm_tb;
     cur_index[p] = index + 1;
     if (cur_index[p] == t.send_cells) begin
       cur[p] = null;
-      if (t.send_eop || t.stray) finalize(t, cycle + 1);
-      else open_cut[p] = t;
+      if (!t.flex_cut) begin
+        if (t.send_eop || t.stray) finalize(t, cycle + 1);
+        else open_cut[p] = t;
+      end
     end else if (t.pause_after == cur_index[p]) begin
       port_paused[p] = 1;
     end
@@ -898,6 +915,7 @@ module iqm_tb;
     end
     for (int i = 0; i < 4; i++) begin
       if (cur[i] == null && chance(port_idle_pct[i])) continue;
+      if (cycle < next_cell[i]) continue;
       if (port_ready(i)) ready.push_back(i);
     end
     if (cycle == drop_first || (cycle >= drop_from && cycle < drop_until && (ready.size() == 0 || chance(12)))) begin
@@ -916,6 +934,7 @@ module iqm_tb;
     p = ready[urange(0, ready.size() - 1)];
     foreach (ready[i]) if (ready[i] == ingress_first) p = ingress_first;
     send_cell(p);
+    if (cell_gap[p] > 0) next_cell[p] = cycle + cell_gap[p];
 
     // cells of a dropped TLP and stray cells end no stored TLP
     if (cut_tlp != null && (p == cut_tlp.port || cur[p] != null || open_cut[p] != null || cell_dropped))
@@ -959,6 +978,7 @@ module iqm_tb;
         fail($sformatf("first UpdateFC of queue %0d after its port's enable carries %0d/%0d credits, expected exactly its reservation %0d/%0d",
                        q, h, d, res_hdr[q], res_data[q]));
       first_update_order.push_back(q);
+      first_update_cycle[q] = cycle;
       fc_limit_h[q] = consumed_h[q] + res_hdr[q];
       fc_limit_d[q] = consumed_d[q] + res_data[q];
       base_h[q] = consumed_h[q];
@@ -1090,6 +1110,18 @@ module iqm_tb;
     end
   endtask
 
+  // The cells that the block kept of a TLP whose port was disabled near its
+  // end are known at its request. It is nullified unless its in_eop was kept.
+  function automatic void settle_cut(Tlp t, int cells);
+    if (cells < 1 || cells > t.sample_ns.size()) begin
+      fail($sformatf("request of %s names %0d cells, and %0d of its cells had been sent", describe(t), cells, t.sample_ns.size()));
+      return;
+    end
+    set_out_cells(t, cells);
+    t.nullify = !(cells == t.send_cells && t.send_eop);
+    t.malformed = t.nullify;
+  endfunction
+
   // Request monitor
   task automatic monitor_requests();
     Tlp t;
@@ -1122,6 +1154,7 @@ module iqm_tb;
       end
       t = stored_q[q].pop_front();
       if (t.eop_cycle >= cycle) fail($sformatf("%s was requested before its last cell arrived", describe(t)));
+      if (t.flex_cut) settle_cut(t, int'(arb_req_cells));
       if (arb_req_dest !== t.dest || arb_req_cells !== 7'(t.out_cells))
         fail($sformatf("request of %s names destination %0d and %0d cells, expected %0d and %0d",
                        describe(t), arb_req_dest, arb_req_cells, t.dest, t.out_cells));
@@ -1187,6 +1220,7 @@ module iqm_tb;
   // Rise of reg_ack, in core cycles
   always @(posedge reg_ack) begin
     ack_rise_cycle = cycle;
+    ack_rise_ns = $realtime;
     // The hold of UpdateFC is on by now unless the cut has been made
     if (freeze_arm) begin
       freeze_arm = 0;
@@ -1195,6 +1229,9 @@ module iqm_tb;
       cut_ack = cycle;
     end
   end
+
+  // Last rising edge of clk_reg
+  always @(posedge clk_reg) reg_edge_ns = $realtime;
 
   // Ordering on the crossbar: a non-posted or completion TLP that may not pass
   // leaves after every posted TLP of its port and VC that ended before it
@@ -1527,6 +1564,7 @@ module iqm_tb;
       left_d[q] = 0;
       epoch[q] = 0;
       fc_update_count[q] = 0;
+      first_update_cycle[q] = 0;
       queue_weight[q] = 10;
       gen_queue[q] = 0;
       withhold_queue[q] = 0;
@@ -1541,6 +1579,8 @@ module iqm_tb;
       open_cut[p] = null;
       port_paused[p] = 0;
       port_idle_pct[p] = 0;
+      cell_gap[p] = 0;
+      next_cell[p] = 0;
       withhold_port[p] = 0;
       seen_single[p] = 0;
       seen_multi[p] = 0;
@@ -1625,6 +1665,7 @@ module iqm_tb;
       resets_at_start = core_reset_count;
       if (!write) reg_read_window = 1;
       reg_req = 1'b1;
+      req_rise_ns = $realtime;
       reg_we = write;
       reg_addr = addr;
       reg_wdata = wdata;
@@ -3716,6 +3757,359 @@ module iqm_tb;
       end
     endtask
 
+    // Dropped cells of a port: a whole TLP, or without in_sop the rest of a
+    // TLP that was cut, whose cells count one each
+    function automatic Tlp drop_run(int port, int cells, bit with_sop);
+      Tlp t = build_tlp(port, 0, KIND_MWR, 16 * cells - 8, 0, 0, 0, 0, 0, 16'h0100, 6'd30);
+      if (t.cells != cells) fail("bench error: dropped TLP size");
+      t.check_credits = 0;
+      t.fate = FATE_DROP;
+      t.stray = !with_sop;
+      if (!with_sop) exp_count[CNT_DROP] += cells - 1;
+      return t;
+    endfunction
+
+    // The port is disabled with a TLP open while the other ports keep the end
+    // slot busy with stored one-cell TLPs, and its bit is set again while the
+    // cut waits. The cut comes with the first gap in the stream, or with the
+    // port's own next cell.
+    task automatic reenable_round(input int port, input bit own_cell);
+      int hdr[64];
+      int data[64];
+      int others = 0;
+      int rest;
+      int kind;
+      logic [3:0] others_on = 4'hF & ~(4'b0001 << port);
+      string where = $sformatf("reenable_cut, port %0d", port);
+      Tlp t;
+      longint start;
+      longint idle_before;
+      longint cut_end;
+
+      // the others on 44 header credits without data, the port on one, no pool
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = (queue_port(q) == port) ? 1 : 44 / num_vc;
+        data[q] = (q == qnum(port, 0, 0)) ? DEFAULT_RES_DATA : 0;
+        if (q < num_queues && queue_port(q) != port) others += 7 * hdr[q];
+      end
+      reconfigure(hdr, data, 0, 0);
+
+      // The reservation for the next enable fills the committed space exactly,
+      // so that it fits only once the port's old credits have been drained.
+      rest = COMMIT_LIMIT - others;
+      for (int q = 0; q < num_queues; q++) begin
+        if (queue_port(q) != port || q == qnum(port, 0, 2)) continue;
+        reg_write(ADDR_RES + 12'(q), {5'h0, 11'd4, 9'h0, 7'd2});
+        rest -= 7 * 2 + 4;
+      end
+      reg_write(ADDR_RES + 12'(qnum(port, 0, 2)), {5'h0, 11'(rest - 7 * 2), 9'h0, 7'd2});
+
+      arbiter_default();
+      profile_default();
+      prof_single = 1;
+      prof_max_dc = 0;
+      gen_depth = 4;
+      gen_all(0);
+      for (int q = 0; q < num_queues; q++) gen_queue[q] = queue_port(q) != port;
+      ingress_idle_pct = 0;
+      gen_budget = 1000000;
+      gen_on = 1;
+      wait_cycles(300);
+      idle_before = ingress_idle_cycles;
+      wait_cycles(100);
+      if (ingress_idle_cycles != idle_before)
+        fail($sformatf("%s: bench error, the other ports left %0d cycles without a cell", where, ingress_idle_cycles - idle_before));
+
+      // an 8-cell posted write stops after three cells
+      t = build_tlp(port, pick_tc(port, 0), KIND_MWR, urange(110, 120), 0, 0, 0, 0, 0, 16'h0100, 6'd20);
+      if (t.cells != 8) fail("bench error: cut TLP size");
+      t.pause_after = 3;
+      withhold_port[port] = 1;
+      send_direct(t);
+      start = cycle;
+      while (!port_paused[port] && cycle - start < 5000) @(posedge clk_core);
+      if (!port_paused[port]) fail($sformatf("%s: %s was not sent", where, describe(t)));
+
+      // disabled, and enabled again while the cut waits
+      cut_request_limit = CUT_LIMIT + 6 + 12 * num_vc - 1;
+      slot_request_limit = 1 + 2 + 6 + 12 * num_vc - 1;
+      cut_bound_on = 1;
+      freeze_arm = 1;
+      disable_open_port(port);
+      set_port_enable(4'hF);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, {28'h0, others_on}, {where, ", PORT_STATUS while the cut waits"});
+      if (!freeze_watch) fail($sformatf("%s: bench error, a cycle let the cut be made before the enable was written again", where));
+      $display("INFO %s: enable written again and PORT_STATUS read while the cut waited, %0d cycles after reg_ack of the disable",
+               where, cycle - cut_ack);
+
+      if (own_cell) begin
+        // the port's next cell ends the cut TLP, and the ones after it are stray
+        ingress_first = port;
+        send_direct(drop_run(port, 5, 0));
+        wait_until_requested(t, 200, where);
+        ingress_first = -1;
+        gen_on = 0;
+        for (int q = 0; q < num_queues; q++) pend[q].delete();
+      end else begin
+        // the first gap in the stream lets the cut be made
+        gen_on = 0;
+        for (int q = 0; q < num_queues; q++) pend[q].delete();
+        wait_until_requested(t, 200, where);
+        send_direct(drop_run(port, 5, 0));
+      end
+
+      // cells that come before the enable takes effect are dropped
+      send_direct(drop_run(port, 2, 1));
+      send_direct(make_stray(port));
+      wait_port_sent(port, where);
+      wait_cycles(100);
+      for (int q = 0; q < num_queues; q++)
+        if (queue_port(q) == port && fc_seen[q]) fail($sformatf("%s: queue %0d sent UpdateFC while the cut TLP was stored", where, q));
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, {28'h0, others_on}, {where, ", PORT_STATUS while the cut TLP waits for its grant"});
+      expect_reg(ADDR_PORT_ENABLE, 32'hF, 32'hF, {where, ", PORT_ENABLE while the enable waits"});
+
+      // drained, loaded and enabled once the cut TLP has left
+      withhold_port[port] = 0;
+      wait_ports_ready(4'b0001 << port, {where, ", enable"});
+      cut_end = (t.out_cycle == 0) ? cycle : t.out_cycle + t.out_cells - 1;
+      for (int q = 0; q < num_queues; q++)
+        if (queue_port(q) == port && first_update_cycle[q] <= cut_end)
+          fail($sformatf("%s: the first UpdateFC of queue %0d came in cycle %0d, before the cut %s had left",
+                         where, q, first_update_cycle[q], describe(t)));
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000F, {where, ", PORT_STATUS after the enable"});
+
+      // the partner spends exactly the new reservation
+      withhold_port[port] = 1;
+      for (int q = 0; q < num_queues; q++) begin
+        if (queue_port(q) != port) continue;
+        kind = (q % 3 == 0) ? KIND_MWR : (q % 3 == 1) ? KIND_DMWR : KIND_CPLD;
+        for (int i = 0; i < res_hdr[q]; i++)
+          send_direct(build_tlp(port, pick_tc(port, queue_vc(q)), kind, 4 * (res_data[q] / res_hdr[q]), 0, 0, 0, 0, 0, 16'h0100, 6'd21));
+      end
+      start = cycle;
+      while (direct[port].size() > 0 && cycle - start < 1000) @(posedge clk_core);
+      if (direct[port].size() > 0)
+        fail($sformatf("%s: the partner could not send %0d TLPs within the reservation of the enable", where, direct[port].size()));
+      wait_cycles(100);
+      expect_reg(ADDR_COUNTERS + CNT_FC_ERROR, 32'hFFFFFFFF, 32'h0, {where, ", flow-control errors after the enable"});
+      withhold_port[port] = 0;
+      drain(where);
+      clear_cut();
+      check_counters(where);
+    endtask
+
+    // A TLP that the port drops when its link goes down stays dropped until
+    // the port's next in_eop, across the disable and the next enable
+    task automatic reenable_dropping(input int port);
+      int hdr[64];
+      int data[64];
+      logic [3:0] others_on = 4'hF & ~(4'b0001 << port);
+      string where = $sformatf("reenable_cut, dropped TLP on port %0d", port);
+      Tlp t;
+      longint start;
+
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = DEFAULT_RES_HDR;
+        data[q] = DEFAULT_RES_DATA;
+      end
+      reconfigure(hdr, data, 64, 512);
+      arbiter_default();
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(0);
+      for (int q = 0; q < num_queues; q++) gen_queue[q] = queue_port(q) != port;
+      ingress_idle_pct = 30;
+      gen_budget = 1000000;
+      gen_on = 1;
+
+      // two stored TLPs wait for their grants, so the port is not idle
+      withhold_port[port] = 1;
+      send_direct(class_tlp(port, 0, 0, 1, 6'd24));
+      send_direct(class_tlp(port, 0, 2, 2, 6'd25));
+
+      // five prefixes, and the link goes down after two of the four cells
+      t = build_tlp(port, 0, KIND_MWR, 50, 0, 0, 5, 0, 0, 16'h0100, 6'd26);
+      if (t.cells != 4) fail("bench error: dropped TLP size");
+      t.check_credits = 0;
+      t.fate = FATE_DROP;
+      t.pause_after = 2;
+      send_direct(t);
+      start = cycle;
+      while (!port_paused[port] && cycle - start < 5000) @(posedge clk_core);
+      if (!port_paused[port]) fail($sformatf("%s: %s was not sent", where, describe(t)));
+      cur[port] = null;
+      port_paused[port] = 0;
+      exp_count[CNT_DROP]++;
+
+      set_port_enable(others_on);
+      wait_cycles(50);
+      set_port_enable(4'hF);
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, {28'h0, others_on}, {where, ", PORT_STATUS while its TLPs wait for their grants"});
+      withhold_port[port] = 0;
+      wait_ports_ready(4'b0001 << port, {where, ", enable"});
+      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000F, {where, ", PORT_STATUS after the enable"});
+
+      // the first TLP after the enable ends the dropped one, the next is stored
+      t = class_tlp(port, 0, 0, 3, 6'd27);
+      t.check_credits = 0;
+      t.fate = FATE_DROP;
+      send_direct(t);
+      send_direct(class_tlp(port, 0, 1, 1, 6'd28));
+      wait_port_sent(port, where);
+      gen_on = 0;
+      drain(where);
+      check_counters(where);
+    endtask
+
+    task automatic test_reenable_cut();
+      set_tc_maps_spread();
+      reenable_round(1, 0);
+      reenable_round(2, 1);
+      reenable_round(0, 1);
+      reenable_round(3, 0);
+      reenable_dropping(2);
+      reenable_dropping(0);
+    endtask
+
+    // The write that disables a port takes effect at a clk_core edge four to
+    // two clk_reg periods before reg_ack rises. The open TLP keeps the cells
+    // sampled before that window and loses those after it, and inside it
+    // either is legal.
+    task automatic test_disable_window();
+      int gaps[10] = '{2, 3, 5, 7, 1, 2, 3, 4, 2, 3};
+      // Where the in_eop should fall, in clk_reg periods before reg_ack. A
+      // round without one ends its TLP by a link down 40 cycles after reg_ack.
+      real eop_at[10] = '{-1.0, -1.0, -1.0, -1.0, 3.0, 2.3, 3.7, 3.0, 4.6, 1.4};
+      int hdr[64];
+      int data[64];
+      int port;
+      int sent_before;
+      int sent;
+      int early;
+      int late;
+      real duration;
+      real reg_ack_at;
+      real eop_sample;
+      real eop_ahead;
+      string where;
+      Tlp t;
+      longint start;
+      int window_cells = 0;
+      int window_kept = 0;
+      int eop_window = 0;
+
+      for (int q = 0; q < 64; q++) begin
+        hdr[q] = 2;
+        data[q] = 8;
+      end
+      for (int p = 0; p < 4; p++) begin
+        hdr[qnum(p, 0, 0)] = 4;
+        data[qnum(p, 0, 0)] = 300;
+      end
+      set_tc_maps_spread();
+      reconfigure(hdr, data, 64, 512);
+      arbiter_default();
+      profile_default();
+      prof_max_dc = 8;
+
+      foreach (gaps[round]) begin
+        port = round % 4;
+        where = $sformatf("disable_window, round %0d", round);
+        gen_all(0);
+        for (int q = 0; q < num_queues; q++) gen_queue[q] = queue_port(q) != port;
+        ingress_idle_pct = 20;
+        gen_budget = 1000000;
+        gen_on = 1;
+
+        // a write to an unlisted address gives the time from reg_req to reg_ack
+        reg_write(12'h007, rand32());
+        duration = ack_rise_ns - req_rise_ns;
+
+        // a 65-cell posted write, paced after its first two cells
+        t = build_tlp(port, pick_tc(port, 0), KIND_MWR, 1024, 0, 0, 0, 0, 0, 16'h0100, 6'(40 + round));
+        if (t.cells != 65) fail("bench error: paced TLP size");
+        t.pause_after = 2;
+        send_direct(t);
+        start = cycle;
+        while (!port_paused[port] && cycle - start < 5000) @(posedge clk_core);
+        if (!port_paused[port]) fail($sformatf("%s: %s was not sent", where, describe(t)));
+        cell_gap[port] = gaps[round];
+        ingress_first = port;
+        port_paused[port] = 0;
+
+        // reg_req rises just after the next clk_reg edge, and the edge that
+        // brings reg_ack nearest to the aim is taken
+        if (eop_at[round] < 0.0) begin
+          wait_cycles(4 * gaps[round]);
+        end else begin
+          forever begin
+            @(posedge clk_core);
+            reg_ack_at = reg_edge_ns + reg_period_ns + SKEW_NS + duration;
+            eop_sample = t.sample_ns[t.sample_ns.size() - 1] + real'((t.send_cells - t.sample_ns.size()) * gaps[round]) * period_ns;
+            if (reg_ack_at - eop_sample >= (eop_at[round] - 0.5) * reg_period_ns) break;
+          end
+        end
+
+        // the port is disabled while its cells go on
+        sent_before = t.sample_ns.size();
+        if (cur[port] == t) begin
+          t.flex_cut = 1;
+          set_out_cells(t, sent_before);
+          finalize(t, cycle);
+          cut_tlp = t;
+          cut_ack = -1;
+          fc_frozen = 1;
+        end
+        set_port_enable(4'hF & ~(4'b0001 << port));
+
+        // the link goes down 40 cycles after reg_ack, and in odd rounds a new TLP follows
+        while (cycle < ack_rise_cycle + 40 && cur[port] != null) @(posedge clk_core);
+        cur[port] = null;
+        cell_gap[port] = 0;
+        ingress_first = -1;
+        if (round % 2 == 1) send_direct(drop_run(port, 2, 1));
+        wait_port_sent(port, where);
+        wait_until_requested(t, 3000, where);
+
+        // cells by their sample time against the rise of reg_ack
+        sent = t.sample_ns.size();
+        early = 0;
+        while (early < sent && ack_rise_ns - t.sample_ns[early] > 4.0 * reg_period_ns) early++;
+        late = early;
+        while (late < sent && ack_rise_ns - t.sample_ns[late] >= 2.0 * reg_period_ns) late++;
+        if (t.out_cells < early || t.out_cells > late)
+          fail($sformatf("%s: %s kept %0d of the %0d cells sent; the first %0d were sampled more than four clk_reg periods before reg_ack rose, and from cell %0d on less than two",
+                         where, describe(t), t.out_cells, sent, early, late + 1));
+        eop_ahead = (ack_rise_ns - t.sample_ns[sent - 1]) / reg_period_ns;
+        $display("INFO %s: write of %0.1f ns from reg_req to reg_ack", where, duration);
+        $display("INFO %s: port %0d, a cell every %0d cycles, %0d cells before the write, %0d early, %0d in the window, %0d late, %0d kept%s",
+                 where, port, gaps[round], sent_before, early, late - early, sent - late, t.out_cells,
+                 (sent == t.send_cells) ? $sformatf(", in_eop %0.2f clk_reg periods before reg_ack", eop_ahead) : ", no in_eop");
+        if (eop_at[round] < 0.0 && late == sent)
+          fail($sformatf("%s: bench error, no cell came later than two clk_reg periods before reg_ack", where));
+        if (eop_at[round] >= 0.0 && sent != t.send_cells)
+          fail($sformatf("%s: bench error, the in_eop was not sent", where));
+        window_cells += late - early;
+        if (t.out_cells > early) window_kept += t.out_cells - early;
+        if (sent == t.send_cells && late == sent && early < sent) eop_window++;
+        exp_count[CNT_DROP] += sent - t.out_cells;
+        if (t.nullify) exp_count[CNT_MALFORMED]++;
+
+        gen_on = 0;
+        for (int q = 0; q < num_queues; q++) pend[q].delete();
+        drain(where);
+        clear_cut();
+        wait_idle_status(4'b0001 << port, where);
+        set_port_enable(4'hF);
+        wait_ports_ready(4'b0001 << port, {where, ", enable"});
+        check_counters(where);
+      end
+      $display("INFO disable_window: %0d cells in the window, %0d of them kept, %0d rounds with the in_eop in the window",
+               window_cells, window_kept, eop_window);
+      if (window_cells == 0 || eop_window == 0)
+        fail("disable_window: bench error, no cell or no in_eop was sampled inside the window");
+    endtask
+
     // TLPs A, B and C end on a posted queue that alone holds TLPs, with their
     // in_eop in cycles 0, 1 and 1 + k, B and C of one cell. B waits for the
     // entry that links C, and the specification gives each request cycle.
@@ -4257,6 +4651,7 @@ module iqm_tb;
   TestSequence tests;
 
   function automatic bit known_test(string name);
+    if (name inside {"reenable_cut", "disable_window"}) return 1;
     return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                         "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
                         "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
@@ -4328,6 +4723,8 @@ module iqm_tb;
         "stamp_mark": tests.test_stamp_mark();
         "bank_fill": tests.test_bank_fill();
         "cut_bound": tests.test_cut_bound();
+        "reenable_cut": tests.test_reenable_cut();
+        "disable_window": tests.test_disable_window();
         "request_timing": tests.test_request_timing();
         "link_queue": tests.test_link_queue();
         "late_stamp": tests.test_late_stamp();
