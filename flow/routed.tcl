@@ -25,6 +25,25 @@ proc cell_footprint { master_name } {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
 }
 
+# Clock nets and the buffers that drive them, held while the repair runs. Clock gates stay free,
+# because the repair cannot buffer an enable net whose load is a held cell (RSZ-3006 on a gate with
+# clones in run t21). Every ICG is barred from use, so none is resized.
+proc clock_tree_objects { block } {
+  set objects {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lappend objects $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        lappend objects [$iterm getInst]
+      }
+    }
+  }
+  return $objects
+}
+
 # Pins of each signal net, with the footprint and place of their cells
 proc net_signatures { block } {
   set signatures [dict create]

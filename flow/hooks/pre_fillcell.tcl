@@ -36,20 +36,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # clock tree held
-# Clock gates stay free, because the repair cannot buffer an enable net whose load is a held cell
-# (RSZ-3006 on a gate with clones in run t21). Every ICG is barred from use, so none is resized.
-set tree_objects {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  lappend tree_objects $net
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-      lappend tree_objects [$iterm getInst]
-    }
-  }
-}
+set tree_objects [clock_tree_objects $block]
 foreach object $tree_objects {
   $object setDoNotTouch 1
 }
@@ -121,5 +108,13 @@ if { $max_slow - $min_slow > $::trim_skew_limit - 1 || $max_fast - $min_fast > $
   file delete $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
   ::trim_report "after the second routing" [::trim_groups]
   report_routed_figures "Clock trim" end
+}
+
+# second repair where the routed block still misses
+if { [sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -scene fast -min] < 0
+     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 } {
+  global_route -start_incremental
+  source $::env(IQM_FLOW_DIR)/routed_fix.tcl
+  ::trim_report "after the second repair" [::trim_groups]
 }
 report_check_types -max_slew -max_capacitance -violators
