@@ -328,4 +328,47 @@ On run t19's routed block the trim predicted:
      - 62.1 ps
 
 The check macro of bank 0 stayed 2.3 ps below the floor, limited by slew.
-The trim took about 80 s. Run t21 is the first full run with it.
+So a macro clock buffer that sizing cannot bring to the floor now gets a
+delay cell and a second buffer of its size, and clock gates and leaf roots
+are sized before their leaf buffers (fd5ab1c).
+
+Run t21 (``runs/t21.rst``) is the first with the trim, on the RTL that
+carries the charged credits, which has 510 more flops. Its routed,
+extracted block started wider than t19's, and the trim closed it, as
+predicted within 0.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run t21, extracted
+     - SS insertion
+     - SS skew
+     - FF insertion
+     - FF skew
+   * - after detailed routing
+     - 339.5 ps
+     - 110.0 ps
+     - 212.2 ps
+     - 71.0 ps
+   * - trim, predicted
+     - 332.3 ps
+     - 74.0 ps
+     - 210.5 ps
+     - 60.6 ps
+   * - after the routed repair's detailed route (``make clock_check``)
+     - 332.2 ps
+     - 73.8 ps
+     - 210.4 ps
+     - 60.5 ps
+
+By cause, against run t19's tree: the tap outputs' spread by wire length
+and the gate delay by load are taken out where they end, at the last
+drivers, since the trim sees the sum at each group. The wire model that
+missed the routed delay by 11 to 48 ps no longer decides, because the trim
+runs on extraction, and the M7 estimate brings the tree stage within 10 ps
+for 86% of the sinks. The macro clock pins, which hung 60 to 95 ps early
+in run t20, are now inside the window (the earliest sink at SS is the
+data macro ``u_slice2.u_bank3``, 73.8 ps below the latest). The macros are
+not held 25 to 35 ps ahead of the registers that launch into them as review
+R9 planned: the trim slows a macro only as far as the window needs, and
+its inputs get hold buffers instead (486 in t21, against 542 in t15).

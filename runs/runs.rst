@@ -312,3 +312,35 @@ Runs
      - router 0 after detailed routing
      -
      - clock_tree.rst
+   * - t21
+     - 96251f5 from synthesis, fresh clone (``make signoff``), RTL with
+       the charged credits and the cut priority, M7 clock estimate, trim
+     - routed repair, stopped there (RSZ-3006)
+     - +0.47 ps (after global routing's repair)
+     - 0 ps
+     - 286 hold buffers at global routing
+     - 0
+     - router 0 after detailed routing
+     - 35,098 um2 synthesized
+     - t21.rst
+   * - t21 repair
+     - fd5ab1c on t21's routed database, same clone
+     - routed repair with the trim, fill, GDS; stopped in revision B's
+       synthesis
+     - -7.8 ps (routed, extracted)
+     - -12.5 ps
+     - +8.0 ps
+     - 0
+     - router 0; 150 slew violations
+     - 37,782 um2 placed
+     - t21.rst
+   * - t21 fix
+     - 152594c, the second repair by itself on t21's routed repair
+     - GDS of revision A, full sign-off run of revision A, ``SIGNOFF PASS``
+     - +0.4 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.0 ps (sign-off)
+     - 0
+     - sign-off routing 0
+     - 11,100 um2
+     - t21.rst

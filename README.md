@@ -11,13 +11,13 @@ cycle. The design is flat, with `NUM_VC` = 1. Two revisions ship: `iqm`
 database that makes the uncorrectable-error flag sticky to the TLP's last
 cell.
 
-![Layout](runs/layout_cells_t19.png)
+![Layout](runs/layout_cells_t21.png)
 
-Run t19's routed block as `make layout_picture` draws it, with M5 to M9,
-the wires and the fill hidden: five macro columns (data banks of slices 0
-and 1 on the west, check and link macros in the control column, slices 2
-and 3 on the east), the cells in the channels and in the strips along the
-north and south edges, and the pins on their interface's edge.
+Revision A of run t21 after routing, as `make layout_picture` draws it with
+M5 to M9, the wires and the fill hidden: five macro columns (data banks of
+slices 0 and 1 on the west, check and link macros in the control column,
+slices 2 and 3 on the east), the cells in the channels and in the strips
+along the north and south edges, and the pins on their interface's edge.
 
 ## Status
 
@@ -40,51 +40,58 @@ extracted arrival (the M5 estimate before put none), and the routed repair
 trims the last clock drivers on the extracted parasitics
 (`flow/clock/trim.tcl`, `runs/clock_tree.rst`).
 
-Run t21 is `make signoff` in a fresh clone at 96251f5 with an empty build
-folder. It routed with 0 violations, then stopped in the routed repair on
-a clock gate held from the repair (RSZ-3006). After the fix (fd5ab1c) the
-same clone goes on from its routed database. The trim on t21's extracted
-block predicts 74.0 ps of skew at SS (from 110.0 ps) and 60.6 ps at FF.
-Its sign-off figures are not in yet, so the table below still gives run
-t19 (release 1.1) at 573aa4e, whose RTL is that before the two changes.
+Run t21 (`runs/t21.rst`) is the first run of this RTL and flow. It began as
+`make signoff` in a fresh clone at 96251f5 with an empty build folder,
+stopped in the routed repair on a clock gate held from the repair
+(RSZ-3006), and went on twice from its routed database in the same clone:
+the routed repair with the trim at fd5ab1c, then the second repair on the
+extracted block (`flow/routed_fix.tcl`) by itself at 152594c. Revision A
+ended `SIGNOFF PASS` (28 checks) and every own check passes on it,
+`make clock_check` included: skew 73.8 ps at SS and 60.5 ps at FF,
+insertion 332.2 and 210.4 ps. Revision B was not built on it, and
+`make signoff` at the head, which now runs the second repair inside the
+routed repair, has not been run from a fresh clone. So the design is not
+signed off, and release 1.1 (run t19) stays the latest release.
 
-| Target | Limit | Revision A, run t19 | Revision B, run t19 |
-| --- | --- | --- | --- |
-| Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | 510.3 Gb/s |
-| Grant to first crossbar cell | at most 6 cycles | 5 cycles | 5 cycles |
-| Setup at SS, `func` | 0 ps | +1.1 ps | +0.7 ps |
-| Setup at SS, `shift` | 0 ps | +204.8 ps | +204.8 ps |
-| Hold at SS and FF, both modes | 0 ps | +8.5 ps (FF) | +8.5 ps (FF) |
-| Insertion delay (`make clock_check`) | at most 350 ps | 332.6 ps SS, 213.8 ps FF | 332.6 ps SS, 213.8 ps FF |
-| Skew (`make clock_check`) | at most 80 ps | 98.2 ps SS (miss), 70.3 ps FF | 98.2 ps SS (miss), 70.3 ps FF |
-| Port register skew, clock slew | 50 ps from the mean; 60 ps | met | met |
-| Slew, capacitance | Liberty and SDC limits | met | met |
-| Routing | M1 to M7, clean | 0 violations at sign-off | 0 violations at sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | pass |
-| Static IR drop | 3% per rail | 1.44% VDD, 1.78% VSS | 1.44% VDD, 1.78% VSS |
-| Utilization | 52% | 51.4% | 51.4% |
-| Outline | 74,333 to 75,834 um2 | 75,282 um2 | 75,282 um2 |
-| SLVT share | at most 32% of cells | 13.3% | 13.3% |
-| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | 74,624 | 74,627 |
-| ECO changes | at most 300 instances | | 6 added, 3 removed |
-| Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
-| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | pass | pass |
+| Target | Limit | Revision A, run t21 | Revision A, run t19 | Revision B, run t19 |
+| --- | --- | --- | --- | --- |
+| Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | 510.3 Gb/s | 510.3 Gb/s |
+| Grant to first crossbar cell | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles |
+| Setup at SS, `func` | 0 ps | +0.4 ps | +1.1 ps | +0.7 ps |
+| Setup at SS, `shift` | 0 ps | +178.2 ps | +204.8 ps | +204.8 ps |
+| Hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | +8.5 ps (FF) | +8.5 ps (FF) |
+| Insertion delay (`make clock_check`) | at most 350 ps | 332.2 ps SS, 210.4 ps FF | 332.6 ps SS, 213.8 ps FF | 332.6 ps SS, 213.8 ps FF |
+| Skew (`make clock_check`) | at most 80 ps | 73.8 ps SS, 60.5 ps FF | 98.2 ps SS (miss), 70.3 ps FF | 98.2 ps SS (miss), 70.3 ps FF |
+| Port register skew, clock slew | 50 ps from the mean; 60 ps | met | met | met |
+| Slew, capacitance | Liberty and SDC limits | met | met | met |
+| Routing | M1 to M7, clean | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass |
+| Static IR drop | 3% per rail | 1.77% worst rail | 1.44% VDD, 1.78% VSS | 1.44% VDD, 1.78% VSS |
+| Utilization | 52% | 51.9% | 51.4% | 51.4% |
+| Outline | 74,333 to 75,834 um2 | 75,282 um2 | 75,282 um2 | 75,282 um2 |
+| SLVT share | at most 32% of cells | 10.7% | 13.3% | 13.3% |
+| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | 76,992 | 74,624 | 74,627 |
+| ECO changes | at most 300 instances |  | | 6 added, 3 removed |
+| Macros, grid, clock tree, pins | frozen in revision B |  | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
+| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | pass | pass | pass |
 
-Every figure comes from run t19 at 573aa4e: its two sign-off runs
-(`runs/signoff.csv`) and the own checks on the same databases. Release 1.0
+The run t21 column comes from its sign-off run of revision A and the own
+checks on the same database (`runs/t21.rst`). The run t19 columns come from
+release 1.1 at 573aa4e, whose RTL is that before the two changes: its two
+sign-off runs (`runs/signoff.csv`) and the own checks on the same databases. Release 1.0
 (run t16) had the same figures, apart from revision B's setup (+1.1 ps).
 The figures of earlier runs are in `runs/`. IR drop and power figures are estimates, because the macro powers
 are the specification's figures and the macro views are typical only.
 
 Own checks (`make own_checks`, also run by `make signoff`):
 
-| Check | Revision A, run t19 | Revision B, run t19 |
-| --- | --- | --- |
-| `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass, on the patched RTL |
-| `make scan_sim` (shift through all 16 chains) | pass, 11,459 flops | pass, 11,460 flops with the new one in chain 5 |
-| `make clock_check` (insertion and skew, extracted, SS and FF) | fail at SS | fail at SS |
-| `make final_targets` (floorplan, scan and SLVT targets) | pass | pass |
-| `make eco_frozen_check` (macros and grid against revision A) | | pass |
+| Check | Revision A, run t21 | Revision A, run t19 | Revision B, run t19 |
+| --- | --- | --- | --- |
+| `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass | pass, on the patched RTL |
+| `make scan_sim` (shift through all 16 chains) | pass, 11,969 flops | pass, 11,459 flops | pass, 11,460 flops with the new one in chain 5 |
+| `make clock_check` (insertion and skew, extracted, SS and FF) | pass | fail at SS | fail at SS |
+| `make final_targets` (floorplan, scan and SLVT targets) | pass | pass | pass |
+| `make eco_frozen_check` (macros and grid against revision A) |  | | pass |
 
 What is closed: the specification, interface and integration notes; the
 review table (R1 to R22, B1 to B7 for revision B, and the reviews of the
@@ -97,9 +104,10 @@ of the sign-off command on both revisions; the hand-off views of both
 (`make handoff`).
 
 What is open:
-- Clock skew at SS, 98.2 ps in run t19 against 80 ps, after four
-  attempts before routing (`runs/clock_tree.rst`). The fifth, the trim on
-  the routed, extracted block, is in run t21, whose sign-off is not in.
+- One `make signoff` in a fresh clone at the head, with revision B, the
+  release runs and the hand-off views from it. Clock skew at SS passes on
+  run t21's revision A (73.8 ps), but release 1.1 has 98.2 ps, so the row
+  stays in `signoff/pending` until that run.
 - Tests that the review of the cut asks for and that do not exist yet: a
   re-enable while the cut waits (D3) and cells inside the window around
   the disable (D5).
@@ -115,6 +123,11 @@ What is open:
   as `make signoff` runs them.
 
 ## Release
+
+Release 1.2 is not made yet. It needs one `make signoff` at the head from a
+fresh clone with an empty build folder, ending `SIGNOFF PASS` on both
+revisions with every own check passing, then `signoff run --release` and
+the hand-off views from those databases.
 
 Release 1.1 is commit d2f5878. It holds both revisions as run t19 built them, by one `make
 signoff NUM_CORES=12` from a fresh clone at 573aa4e, each with `SIGNOFF
@@ -154,8 +167,8 @@ Debian package `rumur`.
 | `make handoff_check` | times each revision's hand-off netlist, SPEF and functional SDC with only the kit's Liberty, against the worst slacks in `runs/signoff.csv` |
 | `make layout_picture` | the routed block with the upper metals, wires and fill hidden, in `build/picture` |
 | `make bench`, `make model` | the testbench runs through `signoff`; the two Murphi models |
-| `make reset_sim`, `make scan_sim` | the four-state reset simulation and the scan shift simulation |
-| `make clock_check`, `make final_targets`, `make eco_frozen_check` | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets; macros and grid of revision B against revision A |
+| `make reset_sim`, `make scan_sim` | pass | the four-state reset simulation and the scan shift simulation |
+| `make clock_check`, `make final_targets`, `make eco_frozen_check` | pass | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets; macros and grid of revision B against revision A |
 | `make unit_placement` | where each unit's cells lie on the placed block |
 
 `build/` is scratch space and is never committed. Run records are in `runs/`.
