@@ -108,9 +108,6 @@ What is open:
   release runs and the hand-off views from it. Clock skew at SS passes on
   run t21's revision A (73.8 ps), but release 1.1 has 98.2 ps, so the row
   stays in `signoff/pending` until that run.
-- Tests that the review of the cut asks for and that do not exist yet: a
-  re-enable while the cut waits (D3) and cells inside the window around
-  the disable (D5).
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
   routes again (twice in runs t16 and t19). Sign-off's `rtl` check passes
@@ -167,8 +164,8 @@ Debian package `rumur`.
 | `make handoff_check` | times each revision's hand-off netlist, SPEF and functional SDC with only the kit's Liberty, against the worst slacks in `runs/signoff.csv` |
 | `make layout_picture` | the routed block with the upper metals, wires and fill hidden, in `build/picture` |
 | `make bench`, `make model` | the testbench runs through `signoff`; the two Murphi models |
-| `make reset_sim`, `make scan_sim` | pass | the four-state reset simulation and the scan shift simulation |
-| `make clock_check`, `make final_targets`, `make eco_frozen_check` | pass | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets; macros and grid of revision B against revision A |
+| `make reset_sim`, `make scan_sim` | the four-state reset simulation and the scan shift simulation |
+| `make clock_check`, `make final_targets`, `make eco_frozen_check` | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets; macros and grid of revision B against revision A |
 | `make unit_placement` | where each unit's cells lie on the placed block |
 
 `build/` is scratch space and is never committed. Run records are in `runs/`.
