@@ -344,3 +344,25 @@ Runs
      - sign-off routing 0
      - 11,100 um2
      - t21.rst
+   * - t22
+     - 8b41532 from synthesis, fresh clone (``make signoff``), one round
+       of the second repair
+     - GDS of both revisions, full sign-off run of revision A, ``SIGNOFF
+       FAIL`` on slew (73 scan enable pins at SS, 107 at FF)
+     - +0.4 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.0 ps (sign-off)
+     - 0
+     - sign-off routing 0
+     - 11,100 um2
+     - t22.rst
+   * - t22 round 2
+     - 94c4309, round 2 of the second repair by itself on t22's block
+     - GDS of revision A, GDS of both revisions; revision A ``SIGNOFF PASS``, revision B ``SIGNOFF FAIL`` (``equiv``, ``record``)
+     - +0.4 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.0 ps (sign-off)
+     - 0
+     - sign-off routing 0
+     - 11,102 um2
+     - t22.rst

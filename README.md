@@ -40,58 +40,61 @@ extracted arrival (the M5 estimate before put none), and the routed repair
 trims the last clock drivers on the extracted parasitics
 (`flow/clock/trim.tcl`, `runs/clock_tree.rst`).
 
-Run t21 (`runs/t21.rst`) is the first run of this RTL and flow. It began as
-`make signoff` in a fresh clone at 96251f5 with an empty build folder,
-stopped in the routed repair on a clock gate held from the repair
-(RSZ-3006), and went on twice from its routed database in the same clone:
-the routed repair with the trim at fd5ab1c, then the second repair on the
-extracted block (`flow/routed_fix.tcl`) by itself at 152594c. Revision A
-ended `SIGNOFF PASS` (28 checks) and every own check passes on it,
-`make clock_check` included: skew 73.8 ps at SS and 60.5 ps at FF,
-insertion 332.2 and 210.4 ps. Revision B was not built on it, and
-`make signoff` at the head, which now runs the second repair inside the
-routed repair, has not been run from a fresh clone. So the design is not
-signed off, and release 1.1 (run t19) stays the latest release.
+Run t22 (`runs/t22.rst`) is `make signoff` in a fresh clone at 8b41532
+with an empty build folder. It repeated run t21 up to the routed repair,
+but its one round of the second repair left 73 scan enable pins over the
+slew limit at SS (up to 351 ps against 320 ps, 107 pins at FF), and
+revision A's sign-off run failed on the `electrical` check alone. The
+repair had judged the nets of its own new buffers on placement estimates,
+which leave out the vias of a routed net. The second repair now runs
+again on the new extraction while anything still misses, up to three
+rounds (94c4309). Round 2, run by itself on run t22's block with the
+committed repair script, inserted 5 buffers and cleared every slew
+violation, and revision A then ended `SIGNOFF PASS` (29 checks) with every
+own check passing. Revision B, made by `make eco` on that database, ended `SIGNOFF FAIL` (29 passed): the `equiv` check found 195 of 11,985 registers whose next states differ from the synthesized patched RTL (the first are `u_egress.current_dest[0..4]`), with 33 registers of that netlist left without a partner, and `record` differs from the figures of release 1.1 in `runs/signoff.csv`. Its own checks all pass. The cause of the `equiv` miss has not been read yet. So the design is not
+signed off: `make signoff` with the repair rounds has not run from a fresh
+clone, and release 1.1 (run t19) stays the latest release.
 
-| Target | Limit | Revision A, run t21 | Revision A, run t19 | Revision B, run t19 |
+| Target | Limit | Revision A, run t22 round 2 | Revision B, run t22 round 2 | Revision A, run t19 (release 1.1) |
 | --- | --- | --- | --- | --- |
 | Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | 510.3 Gb/s | 510.3 Gb/s |
 | Grant to first crossbar cell | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles |
-| Setup at SS, `func` | 0 ps | +0.4 ps | +1.1 ps | +0.7 ps |
-| Setup at SS, `shift` | 0 ps | +178.2 ps | +204.8 ps | +204.8 ps |
-| Hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | +8.5 ps (FF) | +8.5 ps (FF) |
-| Insertion delay (`make clock_check`) | at most 350 ps | 332.2 ps SS, 210.4 ps FF | 332.6 ps SS, 213.8 ps FF | 332.6 ps SS, 213.8 ps FF |
-| Skew (`make clock_check`) | at most 80 ps | 73.8 ps SS, 60.5 ps FF | 98.2 ps SS (miss), 70.3 ps FF | 98.2 ps SS (miss), 70.3 ps FF |
-| Port register skew, clock slew | 50 ps from the mean; 60 ps | met | met | met |
+| Setup at SS, `func` | 0 ps | +0.4 ps | +0.4 ps | +1.1 ps |
+| Setup at SS, `shift` | 0 ps | +178.2 ps | +178.2 ps | +204.8 ps |
+| Hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | +8.0 ps (FF) | +8.5 ps (FF) |
+| Insertion delay (`make clock_check`) | at most 350 ps | 332.2 ps SS, 210.4 ps FF | 332.2 ps SS, 210.4 ps FF | 332.6 ps SS, 213.8 ps FF |
+| Skew (`make clock_check`) | at most 80 ps | 73.8 ps SS, 60.5 ps FF | 73.8 ps SS, 60.5 ps FF | 98.2 ps SS (miss), 70.3 ps FF |
+| Port register skew, clock slew | 50 ps from the mean; 60 ps | 43.0 ps; 42.4 ps | 43.0 ps; 42.4 ps | met |
 | Slew, capacitance | Liberty and SDC limits | met | met | met |
 | Routing | M1 to M7, clean | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass |
-| Static IR drop | 3% per rail | 1.77% worst rail | 1.44% VDD, 1.78% VSS | 1.44% VDD, 1.78% VSS |
-| Utilization | 52% | 51.9% | 51.4% | 51.4% |
+| Static IR drop | 3% per rail | 1.77% worst rail | 1.77% worst rail | 1.78% worst rail |
+| Utilization | 52% | 51.9% | 51.9% | 51.4% |
 | Outline | 74,333 to 75,834 um2 | 75,282 um2 | 75,282 um2 | 75,282 um2 |
-| SLVT share | at most 32% of cells | 10.7% | 13.3% | 13.3% |
-| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | 76,992 | 74,624 | 74,627 |
-| ECO changes | at most 300 instances |  | | 6 added, 3 removed |
-| Macros, grid, clock tree, pins | frozen in revision B |  | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
-| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | pass | pass | pass |
+| SLVT share | at most 32% of cells | 10.6% | 10.7% | 13.3% |
+| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | 76,998 | 77,002 | 74,624 |
+| ECO changes | at most 300 instances | | 12 (8 added, 4 removed) | |
+| Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) | |
+| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | 99.6% lines, 30 of 30, 20 of 20; pass | 99.6% lines, 30 of 30, 20 of 20; pass; equivalence fails (195 registers) | pass |
 
-The run t21 column comes from its sign-off run of revision A and the own
-checks on the same database (`runs/t21.rst`). The run t19 columns come from
-release 1.1 at 573aa4e, whose RTL is that before the two changes: its two
-sign-off runs (`runs/signoff.csv`) and the own checks on the same databases. Release 1.0
-(run t16) had the same figures, apart from revision B's setup (+1.1 ps).
-The figures of earlier runs are in `runs/`. IR drop and power figures are estimates, because the macro powers
-are the specification's figures and the macro views are typical only.
+The run t22 columns come from the sign-off runs and own checks on the
+databases of run t22 after round 2 (`runs/t22.rst`), made in the run's
+clone at 8b41532 with round 2 at 94c4309. The run t19 column comes from
+release 1.1 at 573aa4e, whose RTL is that before the two changes: its
+sign-off run (`runs/signoff.csv`) and the own checks on the same database.
+The figures of earlier runs are in `runs/`. IR drop and power figures are
+estimates, because the macro powers are the specification's figures and
+the macro views are typical only.
 
 Own checks (`make own_checks`, also run by `make signoff`):
 
-| Check | Revision A, run t21 | Revision A, run t19 | Revision B, run t19 |
+| Check | Revision A, run t22 round 2 | Revision B, run t22 round 2 | Revision A, run t19 |
 | --- | --- | --- | --- |
-| `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass | pass, on the patched RTL |
-| `make scan_sim` (shift through all 16 chains) | pass, 11,969 flops | pass, 11,459 flops | pass, 11,460 flops with the new one in chain 5 |
-| `make clock_check` (insertion and skew, extracted, SS and FF) | pass | fail at SS | fail at SS |
+| `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass, on the patched RTL | pass |
+| `make scan_sim` (shift through all 16 chains) | pass, 11,969 flops | pass, 11,970 flops with the new one in chain 7 | pass, 11,459 flops |
+| `make clock_check` (insertion and skew, extracted, SS and FF) | pass | pass | fail at SS |
 | `make final_targets` (floorplan, scan and SLVT targets) | pass | pass | pass |
-| `make eco_frozen_check` (macros and grid against revision A) |  | | pass |
+| `make eco_frozen_check` (macros and grid against revision A) | | pass | |
 
 What is closed: the specification, interface and integration notes; the
 review table (R1 to R22, B1 to B7 for revision B, and the reviews of the
@@ -104,20 +107,28 @@ of the sign-off command on both revisions; the hand-off views of both
 (`make handoff`).
 
 What is open:
-- One `make signoff` in a fresh clone at the head, with revision B, the
-  release runs and the hand-off views from it. Clock skew at SS passes on
-  run t21's revision A (73.8 ps), but release 1.1 has 98.2 ps, so the row
-  stays in `signoff/pending` until that run.
+- Revision B's equivalence: 195 registers differ from the synthesized
+  patched RTL on the ECO of run t22 round 2 (it passed on run t19's ECO of
+  the old RTL). To be read from the check's points file and fixed in the
+  ECO script or patch.
+- One `make signoff` in a fresh clone at the head, which now runs the
+  repair rounds, with the release runs and the hand-off views from it.
+  Run t22 reached `SIGNOFF PASS` on revision A only after round 2 was run
+  by itself, so the `clock_check` row stays in `signoff/pending` until such
+  a run, although the check passes on every database since run t21.
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
-  routes again (twice in runs t16 and t19). Sign-off's `rtl` check passes
-  with the note that 54 of 38,232 compare points (check-bit capture
-  registers of slice 0) rest on 20,000 random cycles rather than a proof.
-  The cut bound assumes link partners that obey flow control. A link entry
-  has no check bits, so a flipped bit can also change the credits it
-  carries (review C1). Two full sign-off runs side by side on this
-  machine made the `rtl` check fail, so a verdict needs each run alone,
-  as `make signoff` runs them.
+  routes again (twice in each routed repair of runs t21 and t22). A repair
+  on the routed block judges its new nets on placement estimates, which
+  miss the via resistance of nets with 70 or more scan enable pins, so a
+  round can leave slew misses that only the next round sees (run t22).
+  Sign-off's `rtl` check passes with the note that 54 of 38,232 compare
+  points (check-bit capture registers of slice 0) rest on 20,000 random
+  cycles rather than a proof (run t19). The cut bound assumes link
+  partners that obey flow control. A link entry has no check bits, so a
+  flipped bit can also change the credits it carries (review C1). Two full
+  sign-off runs side by side on this machine made the `rtl` check fail, so
+  a verdict needs each run alone, as `make signoff` runs them.
 
 ## Release
 
