@@ -3,9 +3,11 @@ design = "design_eco.json"
 patience = 4
 
 # Revision B is the ECO of flow/eco on revision A's routed database. make eco_sources puts the
-# patched RTL and bench in build/eco/src, and make eco_synth synthesizes that RTL.
+# patched RTL and bench in build/eco/src, and make eco_synth synthesizes that RTL. The ECO writes
+# that netlist again with revision A's names for the anonymous register clones (6_0_synth.v),
+# since the two syntheses number anonymous names independently.
 [files]
-synth = "build/eco/flow/results/asap7/iqm/base/1_2_yosys.v"
+synth = "build/iqm/results/asap7/iqm/eco/6_0_synth.v"
 odb = "build/iqm/results/asap7/iqm/eco/6_final.odb"
 gds = "build/iqm/results/asap7/iqm/eco/6_final.gds"
 

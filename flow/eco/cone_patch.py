@@ -263,6 +263,7 @@ def main():
     parser.add_argument("--routed", required=True, help="revision A netlist written from the database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--names", help="revision B synthesized netlist written again with revision A's names")
     parser.add_argument("--check", action="store_true", help="compare the patched database with revision B")
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that scan rewired, not compared")
     arguments = parser.parse_args()
@@ -287,6 +288,8 @@ def main():
         if clones.get(twin):
             renamed[name] = clones[twin].pop()
     after.registers = {renamed.get(name, name): entry for name, entry in after.registers.items()}
+    if arguments.names:
+        write_names(arguments.names, arguments.after, before, after, renamed)
     after.endpoints = {renamed.get(key.split("/")[0], key.split("/")[0]) + key[len(key.split("/")[0]):]: net
                        for key, net in after.endpoints.items()}
 
@@ -374,6 +377,30 @@ def main():
         for record in records:
             stream.write("  " + to_tcl(record) + "\n")
         stream.write("}\n")
+
+
+def write_names(path, source, before, after, renamed):
+    """Revision B's netlist for sign-off, with its anonymous clones under revision A's names.
+
+    The two syntheses number their anonymous cells and nets independently, so a number of one
+    can name an unrelated register output in the other, and the equivalence check then pairs
+    the wrong registers. Each clone and its output net take the names of revision A's clone of
+    the same register, and every other anonymous name gets a prefix that revision A never uses.
+    """
+    names = {}
+    for name, clone in renamed.items():
+        names[name] = clone
+        names[after.registers[clone][1]["QN"][0]] = before.registers[clone][1]["QN"][0]
+    with open(source) as stream:
+        text = stream.read()
+
+    def rename(match):
+        return names.get(match.group(1), f"_patched{match.group(1)}")
+
+    text = re.sub(r"(?<![\w$\\.\[])(_\d+_)(?![\w$])", rename, text)
+    with open(path, "w") as stream:
+        stream.write(text)
+    print(f"cone_patch: {path} written, {len(renamed)} clones under revision A's names")
 
 
 def check(arguments):

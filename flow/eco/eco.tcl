@@ -148,13 +148,15 @@ hold_nets $block 0
 
 # Patch
 # The patch compares the two synthesized netlists register by register and maps the new cones
-# onto the nets of this database by simulation. It is a Tcl list in eco_records.
+# onto the nets of this database by simulation. It is a Tcl list in eco_records. 6_0_synth.v is
+# revision B's synthesized netlist under revision A's names for its anonymous clones, which
+# sign-off's equivalence check reads.
 set routed_netlist $::env(RESULTS_DIR)/6_0_start.v
 write_verilog -remove_cells [find_physical_only_masters] $routed_netlist
 set patch_file $::env(RESULTS_DIR)/6_0_patch.tcl
 exec python3 $::env(IQM_FLOW_DIR)/eco/cone_patch.py --before $::env(ECO_SYNTH_BEFORE) \
   --after $::env(ECO_SYNTH_AFTER) --routed $routed_netlist --out $patch_file \
-  --liberty {*}$::env(SLOW_LIB_FILES) >@ stdout 2>@ stderr
+  --names $::env(RESULTS_DIR)/6_0_synth.v --liberty {*}$::env(SLOW_LIB_FILES) >@ stdout 2>@ stderr
 source $patch_file
 
 # The customer allows 300 changed cells in all, so a patch that alone needs more stops here.
