@@ -170,10 +170,10 @@ unit_placement:
 	openroad -no_init -exit build/units/def.tcl
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/unit_picture.py build/units/cells.csv build/units/place.def build/units/units.png
 
-.PHONY: own_checks clock_check final_targets
+.PHONY: own_checks clock_check final_targets equiv_undecided
 own_checks:
 	status=0; \
-	for check in scan_sim reset_sim clock_check final_targets; do \
+	for check in scan_sim reset_sim clock_check final_targets equiv_undecided; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -184,6 +184,20 @@ clock_check:
 final_targets:
 	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --config flow/config.mk --chains $(RESULTS)/scan_chains.txt
 	openroad -python -exit scripts/count_cells.py $(RESULTS)/6_final.odb
+
+# Registers whose next state sign-off's equiv check left undecided, in its points file of the last
+# full run of the same revision, decided as parity trees or by enumeration
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBERTY = $(wildcard $(NLDM)/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(NLDM)/$(macro).lib)
+EQUIV_LEVEL = $(if $(filter $(ECO_RESULTS),$(RESULTS)),iqm_eco,iqm)
+EQUIV_POINTS ?= build/signoff/$(EQUIV_LEVEL)/equiv/points.txt
+EQUIV_SYNTH ?= $(if $(filter iqm_eco,$(EQUIV_LEVEL)),$(RESULTS)/6_0_synth.v,$(RESULTS)/1_2_yosys.v)
+EQUIV_FINAL ?= $(RESULTS)/6_final.v
+
+equiv_undecided:
+	python3 scripts/equiv_undecided.py --points $(EQUIV_POINTS) --synth $(EQUIV_SYNTH) --final $(EQUIV_FINAL) \
+	  --liberty $(EQUIV_LIBERTY)
 
 ci:
 	bash .ci/run

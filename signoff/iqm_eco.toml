@@ -29,3 +29,12 @@ name = "moved_macro"
 build = "openroad -no_init -exit tests/cases/move_macro.tcl"
 command = "make eco_frozen_check"
 says = "macro u_slice0.u_bank0.u_ram moved from"
+
+# A moved input of a parity tree must fail the project's decision of the points that equiv leaves
+# undecided
+[[fault]]
+name = "parity_input_swap"
+build = "python3 tests/cases/parity_input_swap.py"
+command = "make equiv_undecided EQUIV_POINTS=tests/cases/undecided_parity.txt EQUIV_SYNTH=build/iqm/results/asap7/iqm/eco/6_0_synth.v EQUIV_FINAL=build/iqm/results/asap7/iqm/eco/6_final.v"
+says = "u_slice0.rank2_check[4] next state differs"
+needs = ["build/iqm/results/asap7/iqm/eco/6_final.v", "build/iqm/results/asap7/iqm/eco/6_0_synth.v"]
