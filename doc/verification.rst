@@ -833,12 +833,35 @@ reservations, pools and error injection) must be known too, once a core
 reset has begun. The clock gate cell is taken
 from the kit's sequential models, which Icarus reads in four states.
 
+``make equiv_undecided`` takes the registers that sign-off's ``equiv`` check
+lists as undecided in its points file, from the last full run of the same
+revision, and decides each one from the synthesized netlist that the check
+read and the final netlist. It follows the register's next-state cone back to
+registers, macro outputs and ports in both. Where every gate of both cones is
+a parity gate by its Liberty function (XOR, XNOR, inverter, buffer), each cone
+is a constant plus the parity of a set of inputs, and both must give the same
+set and constant. Other cones are evaluated for every input value, up to 24
+inputs. A point of another kind, a missing file, a larger cone that is not a
+parity tree, or a difference fails the check. Inputs are paired by register,
+port or macro pin name, so a cone that reads a renamed register fails rather
+than passes. The fault ``parity_input_swap`` of revision B's sign-off moves
+one input of the tree of ``u_slice0.rank2_check[4]`` to another register, and
+the check then fails.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Input
      - Result
+   * - ``equiv_undecided``
+     - revision B of run t22 round 2 with its synthesis under revision A's
+       clone names, one undecided register (``u_slice0.rank2_check[4]``)
+     - pass, the parity of 26 inputs in both netlists, 8 s
+   * - ``equiv_undecided``
+     - the same netlist with one input of that tree moved
+       (``tests/cases/parity_input_swap.py``)
+     - fail, as sign-off's ``faults`` check requires
    * - ``scan_sim``
      - netlist written from the placed database, 11,456 scan flops in
        chains of 758 or 759 flops and one of 74 on ``clk_reg``
