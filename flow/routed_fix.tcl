@@ -6,6 +6,17 @@
 # caller has read the constraints and the extracted parasitics and started the incremental global
 # route. Expects block and spef_file.
 
+# The nets that a round adds have no extracted parasitics, so every net is first estimated, from its
+# global route or from placement, and the last extraction is read over the estimate. Rounds without
+# the estimate buffered the same nets differently and left 83 slew misses after three (run t23).
+if { [catch { estimate_parasitics -global_routing } message] } {
+  puts "Routed fix: changed nets estimated from placement ($message)"
+  estimate_parasitics -placement
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -41,5 +52,5 @@ global_route -end_incremental
 route_changed_nets $block "Routed fix" $::env(REPORTS_DIR)/5_3_fix_drc.rpt
 write_db $::env(RESULTS_DIR)/5_3_fix.odb
 read_extracted_parasitics $::env(RESULTS_DIR)/5_3_fix.odb $spef_file
-file delete $::env(RESULTS_DIR)/5_3_fix.odb $spef_file
+file delete $::env(RESULTS_DIR)/5_3_fix.odb
 report_routed_figures "Routed fix" end

@@ -85,7 +85,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_3_fillcell_antennas.log
 # figures after repair
 write_db $::env(RESULTS_DIR)/5_3_repair.odb
 read_extracted_parasitics $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
-file delete $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
+file delete $::env(RESULTS_DIR)/5_3_repair.odb
 report_routed_figures "Routed repair" end
 puts "Routed repair: $added cells added, $resized resized, $removed removed"
 
@@ -105,7 +105,7 @@ if { $max_slow - $min_slow > $::trim_skew_limit - 1 || $max_fast - $min_fast > $
   route_changed_nets $block "Clock trim" $::env(REPORTS_DIR)/5_3_trim_drc.rpt
   write_db $::env(RESULTS_DIR)/5_3_repair.odb
   read_extracted_parasitics $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
-  file delete $::env(RESULTS_DIR)/5_3_repair.odb $spef_file
+  file delete $::env(RESULTS_DIR)/5_3_repair.odb
   ::trim_report "after the second routing" [::trim_groups]
   report_routed_figures "Clock trim" end
 }
@@ -123,4 +123,5 @@ while { $fix_round < 3 && ([sta::worst_slack -scene slow -max] < 0 || [sta::wors
   source $::env(IQM_FLOW_DIR)/routed_fix.tcl
   ::trim_report "after repair round [expr { $fix_round + 1 }]" [::trim_groups]
 }
+file delete $spef_file
 report_check_types -max_slew -max_capacitance -violators
