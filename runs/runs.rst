@@ -366,3 +366,27 @@ Runs
      - sign-off routing 0
      - 11,102 um2
      - t22.rst
+   * - t23
+     - 0121601 from synthesis, fresh clone (``make signoff``), three rounds
+       of the second repair without an estimate; stopped after revision A's
+       final views, ECO and revision B's sign-off run after the fix test
+     - GDS of both revisions; revision A ``electrical`` fails (59 scan
+       enable pins at SS, 83 at FF), ``slack`` passes
+     - +0.4 ps (``func``, SS, sign-off)
+     - 0 ps
+     - +8.0 ps (sign-off)
+     - 0
+     - router report 79 after each round, as in run t22; sign-off routing 0 on both revisions
+     - 37,788 um2 placed
+     - t23.rst
+   * - t23 fix test
+     - 96b14c6, one more round with the estimate on t23's final block, by
+       itself
+     - routed repair round only
+     - +0.4 ps (routed, extracted)
+     - 0 ps
+     - +8.0 ps
+     - 0
+     - router report 0; 0 slew misses
+     -
+     - t23.rst

@@ -40,61 +40,86 @@ extracted arrival (the M5 estimate before put none), and the routed repair
 trims the last clock drivers on the extracted parasitics
 (`flow/clock/trim.tcl`, `runs/clock_tree.rst`).
 
-Run t22 (`runs/t22.rst`) is `make signoff` in a fresh clone at 8b41532
-with an empty build folder. It repeated run t21 up to the routed repair,
-but its one round of the second repair left 73 scan enable pins over the
-slew limit at SS (up to 351 ps against 320 ps, 107 pins at FF), and
-revision A's sign-off run failed on the `electrical` check alone. The
-repair had judged the nets of its own new buffers on placement estimates,
-which leave out the vias of a routed net. The second repair now runs
-again on the new extraction while anything still misses, up to three
-rounds (94c4309). Round 2, run by itself on run t22's block with the
-committed repair script, inserted 5 buffers and cleared every slew
-violation, and revision A then ended `SIGNOFF PASS` (29 checks) with every
-own check passing. Revision B, made by `make eco` on that database, ended `SIGNOFF FAIL` (29 passed): the `equiv` check found 195 of 11,985 registers whose next states differ from the synthesized patched RTL (the first are `u_egress.current_dest[0..4]`), with 33 registers of that netlist left without a partner, and `record` differs from the figures of release 1.1 in `runs/signoff.csv`. Its own checks all pass. The cause of the `equiv` miss has not been read yet. So the design is not
-signed off: `make signoff` with the repair rounds has not run from a fresh
-clone, and release 1.1 (run t19) stays the latest release.
+Run t23 (`runs/t23.rst`) is `make signoff` in a fresh clone at 0121601
+with an empty build folder. It repeated run t22 up to the repair rounds on
+the routed block, but the rounds inside the flow left the scan enable nets
+of `u_credit` over the slew limit (59 pins at SS up to 402 ps, 83 at FF up
+to 426 ps, against 320 ps), so revision A fails sign-off's `electrical`
+check, while setup (+0.4 ps) and hold (+8.0 ps) pass. Each round had
+repaired without first estimating the nets it adds, which the round of run
+t22 run by itself had done. Each round now does (96b14c6). One more round
+with that script on run t23's final block, run by itself, inserted 3
+buffers and cleared every slew miss with setup and hold unchanged. Rounds inside the flow with the fix have not
+run yet.
 
-| Target | Limit | Revision A, run t22 round 2 | Revision B, run t22 round 2 | Revision A, run t19 (release 1.1) |
-| --- | --- | --- | --- | --- |
-| Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | 510.3 Gb/s | 510.3 Gb/s |
-| Grant to first crossbar cell | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles |
-| Setup at SS, `func` | 0 ps | +0.4 ps | +0.4 ps | +1.1 ps |
-| Setup at SS, `shift` | 0 ps | +178.2 ps | +178.2 ps | +204.8 ps |
-| Hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | +8.0 ps (FF) | +8.5 ps (FF) |
-| Insertion delay (`make clock_check`) | at most 350 ps | 332.2 ps SS, 210.4 ps FF | 332.2 ps SS, 210.4 ps FF | 332.6 ps SS, 213.8 ps FF |
-| Skew (`make clock_check`) | at most 80 ps | 73.8 ps SS, 60.5 ps FF | 73.8 ps SS, 60.5 ps FF | 98.2 ps SS (miss), 70.3 ps FF |
-| Port register skew, clock slew | 50 ps from the mean; 60 ps | 43.0 ps; 42.4 ps | 43.0 ps; 42.4 ps | met |
-| Slew, capacitance | Liberty and SDC limits | met | met | met |
-| Routing | M1 to M7, clean | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass |
-| Static IR drop | 3% per rail | 1.77% worst rail | 1.77% worst rail | 1.78% worst rail |
-| Utilization | 52% | 51.9% | 51.9% | 51.4% |
-| Outline | 74,333 to 75,834 um2 | 75,282 um2 | 75,282 um2 | 75,282 um2 |
-| SLVT share | at most 32% of cells | 10.6% | 10.7% | 13.3% |
-| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | 76,998 | 77,002 | 74,624 |
-| ECO changes | at most 300 instances | | 12 (8 added, 4 removed) | |
-| Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) | |
-| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | 99.6% lines, 30 of 30, 20 of 20; pass | 99.6% lines, 30 of 30, 20 of 20; pass; equivalence fails (195 registers) | pass |
+Revision B's `equiv` miss of run t22 is explained and fixed. The two
+syntheses number their anonymous register clones independently, and a
+clone's output net in revision B's synthesis carried the name of an
+unrelated register output in revision A, so the check paired wrong
+registers. The ECO now writes revision B's synthesis with revision A's
+names for the clones (80c905d). On run t22's databases the check then left
+one register undecided, `u_slice0.rank2_check[4]`, whose next state is the
+parity of 26 registers that the two syntheses built as XOR trees of
+different shape. This is listed in `signoff/pending` as a limit of the
+command, and our `make equiv_undecided` decides the point equal from both
+netlists. Inside the flow of run t23 the ECO wrote that synthesis, and
+the check again left only that register undecided.
 
-The run t22 columns come from the sign-off runs and own checks on the
-databases of run t22 after round 2 (`runs/t22.rst`), made in the run's
-clone at 8b41532 with round 2 at 94c4309. The run t19 column comes from
-release 1.1 at 573aa4e, whose RTL is that before the two changes: its
-sign-off run (`runs/signoff.csv`) and the own checks on the same database.
-The figures of earlier runs are in `runs/`. IR drop and power figures are
-estimates, because the macro powers are the specification's figures and
-the macro views are typical only.
+So the design is not signed off, release 1.1 (run t19) stays the latest
+release, and the next step is one `make signoff` at the head from a fresh
+clone.
+
+| Target | Limit | Revision A, run t23 | Revision B, run t23 | Revision A, run t22 round 2 | Revision B, run t22 round 2 |
+| --- | --- | --- | --- | --- | --- |
+| Throughput, sustained workload | at least 504 Gb/s | not run | not run | 510.3 Gb/s | 510.3 Gb/s |
+| Grant to first crossbar cell | at most 6 cycles | not run | not run | 5 cycles | 5 cycles |
+| Setup at SS, `func` | 0 ps | +0.4 ps | +0.4 ps | +0.4 ps | +0.4 ps |
+| Setup at SS, `shift` | 0 ps | +178.2 ps | pass (`slack`) | +178.2 ps | +178.2 ps |
+| Hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | +8.0 ps (FF) | +8.0 ps (FF) | +8.0 ps (FF) |
+| Insertion delay | at most 350 ps | 332.2 ps SS, 210.4 ps FF (flow's trim report) | not run (tree of revision A) | 332.2 ps SS, 210.4 ps FF | 332.2 ps SS, 210.4 ps FF |
+| Skew | at most 80 ps | 73.8 ps SS, 60.5 ps FF (flow's trim report) | not run (tree of revision A) | 73.8 ps SS, 60.5 ps FF | 73.8 ps SS, 60.5 ps FF |
+| Port register skew, clock slew | 50 ps from the mean; 60 ps | not run | not run | 43.0 ps; 42.4 ps | 43.0 ps; 42.4 ps |
+| Slew, capacitance | Liberty and SDC limits | slew missed at 59 pins SS (402.0 ps), 83 FF (426.2 ps); capacitance met | slew missed as in revision A (59 pins SS, 83 FF); capacitance met | met | met |
+| Routing | M1 to M7, clean | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off |
+| DRC, LVS | no class beyond a stock block's | not run | not run | pass | pass |
+| Static IR drop | 3% per rail | not run | not run | 1.77% worst rail | 1.77% worst rail |
+| Utilization | 52% | 52% (flow report) | not run | 51.9% | 51.9% |
+| Outline | 74,333 to 75,834 um2 | 75,282 um2 | not run | 75,282 um2 | 75,282 um2 |
+| SLVT share | at most 32% of cells | not run | not run | 10.6% | 10.7% |
+| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | not run | not run | 76,998 | 77,002 |
+| ECO changes | at most 300 instances | | 12 (8 added, 4 removed, ECO log) | | 12 (8 added, 4 removed) |
+| Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
+| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | not run | not run | 99.6% lines, 30 of 30, 20 of 20; pass | 99.6% lines, 30 of 30, 20 of 20; pass |
+| Equivalence | every register | not run | 1 of 11,970 registers undecided (`tool:` row), decided by `make equiv_undecided`; none differ | pass | fails, 195 registers (names of anonymous clones, since fixed) |
+
+The run t23 columns come from that run's databases: revision A from
+sign-off's `electrical`, `slack` and `routing` checks, the flow's reports
+and the trim's own clock figures, and revision B from sign-off's `equiv`,
+`electrical`, `slack`, `routing`, `frozen`, `goals` and `faults` checks and
+the own checks in the table below (`runs/t23.rst`). The other checks were
+not run on run t23. The run t22 columns come from the sign-off runs
+and own checks on the databases of run t22 after round 2 (`runs/t22.rst`),
+made in the run's clone at 8b41532 with round 2 at 94c4309. Release 1.1
+(run t19, 573aa4e) had the old RTL and 98.2 ps of skew at SS. The figures
+of earlier runs are in `runs/`. IR drop and power figures are estimates,
+because the macro powers are the specification's figures and the macro
+views are typical only.
 
 Own checks (`make own_checks`, also run by `make signoff`):
 
-| Check | Revision A, run t22 round 2 | Revision B, run t22 round 2 | Revision A, run t19 |
+| Check | Revision B, run t23 | Revision A, run t22 round 2 | Revision B, run t22 round 2 |
 | --- | --- | --- | --- |
-| `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass, on the patched RTL | pass |
-| `make scan_sim` (shift through all 16 chains) | pass, 11,969 flops | pass, 11,970 flops with the new one in chain 7 | pass, 11,459 flops |
-| `make clock_check` (insertion and skew, extracted, SS and FF) | pass | pass | fail at SS |
-| `make final_targets` (floorplan, scan and SLVT targets) | pass | pass | pass |
-| `make eco_frozen_check` (macros and grid against revision A) | | pass | |
+| `make reset_sim` (four-state, no unknown control output after each reset) | not run | pass | pass, on the patched RTL |
+| `make scan_sim` (shift through all 16 chains) | pass, 11,970 flops | pass, 11,969 flops | pass, 11,970 flops with the new one in chain 7 |
+| `make clock_check` (insertion and skew, extracted, SS and FF) | not run | pass | pass |
+| `make final_targets` (floorplan, scan and SLVT targets) | not run | pass | pass |
+| `make equiv_undecided` (points that sign-off's `equiv` leaves undecided) | pass, `u_slice0.rank2_check[4]` equal (parity of 26 inputs) | pass, no point | pass, `u_slice0.rank2_check[4]` equal (parity of 26 inputs), with the renamed synthesis |
+| `make eco_frozen_check` (macros and grid against revision A) | pass | | pass |
+
+The own checks of revision A were not run in run t23, which was stopped
+after revision A's final views. `make equiv_undecided` was written after
+run t22, and its run t22 entries come from runs made afterwards on those
+databases.
 
 What is closed: the specification, interface and integration notes; the
 review table (R1 to R22, B1 to B7 for revision B, and the reviews of the
@@ -103,39 +128,42 @@ changes after RTL freeze, C1 to C3 and D1 to D5); the Murphi models
 testbench of both revisions; the constraints by mode; the flow to GDS with
 scan, our own register clock tree, the macro clock hookup and a repair
 stage on the routed, extracted block; the ECO script to GDS; every check
-of the sign-off command on both revisions; the hand-off views of both
-(`make handoff`).
+of the sign-off command on both revisions of run t22 round 2, apart from
+revision B's `equiv`; the hand-off views of release 1.1 (`make handoff`).
 
 What is open:
-- Revision B's equivalence: 195 registers differ from the synthesized
-  patched RTL on the ECO of run t22 round 2 (it passed on run t19's ECO of
-  the old RTL). To be read from the check's points file and fixed in the
-  ECO script or patch.
-- One `make signoff` in a fresh clone at the head, which now runs the
-  repair rounds, with the release runs and the hand-off views from it.
-  Run t22 reached `SIGNOFF PASS` on revision A only after round 2 was run
-  by itself, so the `clock_check` row stays in `signoff/pending` until such
-  a run, although the check passes on every database since run t21.
+- Revision A's slew on the scan enable nets of `u_credit` after the repair
+  rounds inside the flow (run t23, `iqm:electrical` in `signoff/pending`).
+  The fix (96b14c6) passed a test of one round on run t23's block, and needs
+  one `make signoff` at the head from a fresh clone, with the release runs
+  and the hand-off views from it.
+- Revision B's `equiv` check leaves one parity register undecided at the
+  command's conflict limit (`iqm_eco:equiv`, a row that starts with
+  `tool:`). `make equiv_undecided` stands in for that point. While the row
+  stays, `signoff run --release` cannot pass on revision B.
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
-  routes again (twice in each routed repair of runs t21 and t22). A repair
-  on the routed block judges its new nets on placement estimates, which
-  miss the via resistance of nets with 70 or more scan enable pins, so a
-  round can leave slew misses that only the next round sees (run t22).
-  Sign-off's `rtl` check passes with the note that 54 of 38,232 compare
-  points (check-bit capture registers of slice 0) rest on 20,000 random
-  cycles rather than a proof (run t19). The cut bound assumes link
-  partners that obey flow control. A link entry has no check bits, so a
-  flipped bit can also change the credits it carries (review C1). Two full
-  sign-off runs side by side on this machine made the `rtl` check fail, so
-  a verdict needs each run alone, as `make signoff` runs them.
+  routes again (twice in each routed repair of runs t21 to t23). A repair
+  on the routed block has shown different results by itself and inside
+  the flow (runs t22 and t23), which the next run must settle. Sign-off's
+  `rtl` check passes with the note that 54 to 64 compare points
+  (check-bit registers of the slices) rest on 20,000 random cycles rather
+  than a proof (runs t19 and t22). `make equiv_undecided` pairs the inputs
+  of a cone by name, so a renamed input register makes it fail, and it
+  decides only parity trees and cones of up to 24 inputs. The cut bound
+  assumes link partners that obey flow control. A link entry has no check
+  bits, so a flipped bit can also change the credits it carries (review
+  C1). Two full sign-off runs side by side on this machine made the `rtl`
+  check fail, so a verdict needs each run alone, as `make signoff` runs
+  them.
 
 ## Release
 
 Release 1.2 is not made yet. It needs one `make signoff` at the head from a
-fresh clone with an empty build folder, ending `SIGNOFF PASS` on both
-revisions with every own check passing, then `signoff run --release` and
-the hand-off views from those databases.
+fresh clone with an empty build folder, ending `SIGNOFF PASS` on revision A
+and on revision B apart from the `tool:` row, with every own check passing,
+then `signoff run --release` where the pending list allows it, and the
+hand-off views from those databases.
 
 Release 1.1 is commit d2f5878. It holds both revisions as run t19 built them, by one `make
 signoff NUM_CORES=12` from a fresh clone at 573aa4e, each with `SIGNOFF
