@@ -49,8 +49,9 @@ check, while setup (+0.4 ps) and hold (+8.0 ps) pass. Each round had
 repaired without first estimating the nets it adds, which the round of run
 t22 run by itself had done. Each round now does (96b14c6). One more round
 with that script on run t23's final block, run by itself, inserted 3
-buffers and cleared every slew miss with setup and hold unchanged. Rounds inside the flow with the fix have not
-run yet.
+buffers and cleared every slew miss with setup and hold unchanged. Rounds
+inside the flow with the fix have not run yet. The figures in this README
+come from commit 456e582 and the runs it names.
 
 Revision B's `equiv` miss of run t22 is explained and fixed. The two
 syntheses number their anonymous register clones independently, and a
