@@ -33,7 +33,23 @@ cts:
 route:
 	$(ORFS) route
 
+# Revision A to GDS. After the route stage, up to three repair rounds on the routed block
+# (flow/routed_round.tcl), each in a session of its own, until one finds nothing to repair. The sum
+# of the database that the rounds ended on is kept beside it, so that a later call runs them again
+# only when the route stage has written new content.
+ROUNDS_RECORD = $(RESULTS)/5_3_fillcell.rounds.sha256
+
 final:
+	$(ORFS) $(RESULTS)/5_3_fillcell.odb
+	if ! sha256sum --status -c $(ROUNDS_RECORD) 2>/dev/null; then \
+	  for round in 1 2 3; do \
+	    $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/routed_round.tcl RUN_LOG_NAME_STEM=5_4_round_$$round run || exit 1; \
+	    log=$(WORK_HOME)/logs/asap7/iqm/base/5_4_round_$$round.log; \
+	    grep -q "^Routed fix: round written" $$log || break; \
+	  done; \
+	  grep -q -E "^Routed fix: (nothing to repair|round written)" $$log || { echo "final: round $$round did not finish"; exit 1; }; \
+	  sha256sum $(RESULTS)/5_3_fillcell.odb > $(ROUNDS_RECORD); \
+	fi
 	$(ORFS) finish
 
 clean_flow:

@@ -13,6 +13,17 @@ file delete $::env(DESIGN_NAME).totCap"
   }
 }
 
+# Libraries, a routed database, the constraints with the built tree, and the wire estimates, read
+# at the top level as a stage script would. Returns the block.
+proc read_routed_database { odb_file } {
+  uplevel #0 [list source $::env(SCRIPTS_DIR)/read_liberty.tcl]
+  read_db $odb_file
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(IQM_SDC_FILE)]
+  uplevel #0 [list source $::env(PLATFORM_DIR)/setRC.tcl]
+  return [ord::get_db_block]
+}
+
 proc report_routed_figures { label stage } {
   puts [format "%s %s: setup %.1f ps, TNS %.1f ps (slow), hold %.1f ps (fast), %d max slew and %d max capacitance violations" \
     $label $stage [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \

@@ -94,12 +94,7 @@ proc patch_net { block reference } {
 }
 
 # libraries, database, constraints
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_START)/6_final.odb
-set ::clock_tree_built 1
-source $::env(IQM_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
+set block [read_routed_database $::env(ECO_START)/6_final.odb]
 
 # The incremental route starts ahead of the estimate, which otherwise finds no global routes in a
 # routed database and leaves the parasitics in a state that the resizer refuses (EST-0104).

@@ -110,18 +110,7 @@ if { $max_slow - $min_slow > $::trim_skew_limit - 1 || $max_fast - $min_fast > $
   report_routed_figures "Clock trim" end
 }
 
-# further repairs where the routed block still misses
-# A repair judges the nets that it adds on placement estimates, which leave out the vias of a
-# routed net. In run t22 one round left 73 scan enable pins at up to 351 ps at SS against 320,
-# on nets that its own buffers had split, so the repair runs again on the new extraction, up to
-# three rounds.
-set fix_round 0
-while { $fix_round < 3 && ([sta::worst_slack -scene slow -max] < 0 || [sta::worst_slack -scene fast -min] < 0
-        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0) } {
-  incr fix_round
-  global_route -start_incremental
-  source $::env(IQM_FLOW_DIR)/routed_fix.tcl
-  ::trim_report "after repair round [expr { $fix_round + 1 }]" [::trim_groups]
-}
+# Further repairs where the routed block still misses run after this stage, each in a session of
+# its own (flow/routed_round.tcl, run by the Makefile's final target).
 file delete $spef_file
 report_check_types -max_slew -max_capacitance -violators
