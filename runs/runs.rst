@@ -390,3 +390,25 @@ Runs
      - router report 0; 0 slew misses
      -
      - t23.rst
+   * - t24
+     - 327fa8c from synthesis, fresh clone (``make signoff``)
+     - routed repair and clock trim; stopped in the first repair round
+       inside the route stage (RSZ-0074), no final views
+     - -7.8 ps (routed repair end, flow)
+     - -12.5 ps
+     - +8.0 ps (flow)
+     - 0
+     - router report 0 after the routed repair
+     -
+     - t24.rst
+   * - t24 round test
+     - d6e15a9, ``make final`` on a copy of run t23's block: rounds in
+       sessions of their own
+     - two rounds (3 buffers, then nothing to repair) and final views
+     - +0.4 ps (routed, extracted)
+     - 0 ps
+     - +8.0 ps
+     - 0
+     - router report 0; 0 slew misses
+     -
+     - t24.rst

@@ -45,13 +45,17 @@ with an empty build folder. It repeated run t22 up to the repair rounds on
 the routed block, but the rounds inside the flow left the scan enable nets
 of `u_credit` over the slew limit (59 pins at SS up to 402 ps, 83 at FF up
 to 426 ps, against 320 ps), so revision A fails sign-off's `electrical`
-check, while setup (+0.4 ps) and hold (+8.0 ps) pass. Each round had
-repaired without first estimating the nets it adds, which the round of run
-t22 run by itself had done. Each round now does (96b14c6). One more round
-with that script on run t23's final block, run by itself, inserted 3
-buffers and cleared every slew miss with setup and hold unchanged. Rounds
-inside the flow with the fix have not run yet. The figures in this README
-come from commit 456e582 and the runs it names.
+check, while setup (+0.4 ps) and hold (+8.0 ps) pass. Run t24
+(`runs/t24.rst`), `make signoff` in a fresh clone at 327fa8c, repeated
+runs t22 and t23 up to the first round, which stopped with RSZ-0074: the
+global routes that the route stage's session held missed pins of the
+first repair's new buffers. The rounds now run after the route stage, each
+in a session of its own that reads the written database (d6e15a9). With
+them, `make final` on a copy of run t23's block repaired 3 nets in round 1,
+leaving no slew miss with setup +0.4 ps and hold +8.0 ps, and round 2 found
+nothing to repair. No run from synthesis has used them yet. Run t24 made
+no final database, so the figures in the tables below come from commit
+456e582 and the runs it names.
 
 Revision B's `equiv` miss of run t22 is explained and fixed. The two
 syntheses number their anonymous register clones independently, and a
@@ -64,7 +68,9 @@ parity of 26 registers that the two syntheses built as XOR trees of
 different shape. This is listed in `signoff/pending` as a limit of the
 command, and our `make equiv_undecided` decides the point equal from both
 netlists. Inside the flow of run t23 the ECO wrote that synthesis, and
-the check again left only that register undecided.
+the check again left only that register undecided. Run again on run t23's
+databases with `patience` at 40 instead of 4, the check gave the same
+verdict: its proof keeps a conflict limit of 50,000.
 
 So the design is not signed off, release 1.1 (run t19) stays the latest
 release, and the next step is one `make signoff` at the head from a fresh
@@ -133,20 +139,25 @@ of the sign-off command on both revisions of run t22 round 2, apart from
 revision B's `equiv`; the hand-off views of release 1.1 (`make handoff`).
 
 What is open:
-- Revision A's slew on the scan enable nets of `u_credit` after the repair
-  rounds inside the flow (run t23, `iqm:electrical` in `signoff/pending`).
-  The fix (96b14c6) passed a test of one round on run t23's block, and needs
-  one `make signoff` at the head from a fresh clone, with the release runs
-  and the hand-off views from it.
+- One `make signoff` at the head from a fresh clone, with the release runs
+  and the hand-off views from it. Revision A's slew misses on the scan
+  enable nets of `u_credit` (run t23) are gone from the head's pending
+  list: rounds in sessions of their own (d6e15a9) cleared them on run t23's
+  block, where sign-off's `electrical` check found no pin over its limit
+  and `slack` passed (run t24), but no run from synthesis has used them.
 - Revision B's `equiv` check leaves one parity register undecided at the
   command's conflict limit (`iqm_eco:equiv`, a row that starts with
   `tool:`). `make equiv_undecided` stands in for that point. While the row
   stays, `signoff run --release` cannot pass on revision B.
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
-  routes again (twice in each routed repair of runs t21 to t23). A repair
-  on the routed block has shown different results by itself and inside
-  the flow (runs t22 and t23), which the next run must settle. Sign-off's
+  routes again (twice in each routed repair of runs t21 to t23). Repair
+  rounds inside the route stage's session went wrong (runs t22 to t24);
+  in sessions of their own they have run only on run t23's block. The
+  flow's stages up to routing are redone by file date, as the flow's make
+  rules decide, so a new clone with an old build folder runs them all
+  again; only the sources copy, the ECO and the repair rounds go by
+  content. Sign-off's
   `rtl` check passes with the note that 54 to 64 compare points
   (check-bit registers of the slices) rest on 20,000 random cycles rather
   than a proof (runs t19 and t22). `make equiv_undecided` pairs the inputs
@@ -197,7 +208,7 @@ Debian package `rumur`.
 | --- | --- |
 | `bash .ci/run` | the test command: function checks of both revisions with mutants and coverage, the reset simulation, the flow through detailed placement, the early constraint checks and the floorplan and scan targets |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/iqm` |
-| `make final` | revision A to GDS, with the repair stage on the routed database ahead of fill |
+| `make final` | revision A to GDS, with the repair on the routed database ahead of fill and up to three repair rounds after it, each in a session of its own |
 | `make eco` | revision B from revision A's routed database (`eco/` patches, `flow/eco` script) |
 | `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks, at 12 threads, the count of the delivered pair |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and a stand-alone SDC of each mode for both revisions in `build/handoff` (`make handoff_iqm`, `make handoff_iqm_eco` for one) |
