@@ -112,3 +112,22 @@ further.
 This tests the rounds and the Makefile on one block, not a run of the flow
 from synthesis. The next ``make signoff`` from a fresh clone has to show
 them after the routed repair.
+
+Other findings
+--------------
+
+A ``make final`` in a second fresh clone whose build folder held that
+tested copy started again from synthesis: the flow's make rules judge its
+stages by file date, and a clone's files are newer than any earlier result.
+It was stopped in global routing, and the tested final views were left
+as they were (the repeated stages do not overwrite them before the route
+stage). The synthesized netlist and the scan chain list that it wrote again,
+which the ECO reads, equal run t23's apart from the source paths in the
+netlist's attributes. Only the sources copy, the ECO and the repair rounds go by content.
+
+Revision B's ``equiv`` check was run again on run t23's databases with
+``patience`` at 40 instead of 4. The proof's command line kept its conflict
+limit (``&fraig -x -C 50000; &sat -a -z -C 50000``), and the verdict was the
+same: ``u_slice0.rank2_check[4]`` undecided, 11,969 of 11,970 registers
+proved, in 105 s. The pending row that names it as a limit of the command
+stays.
