@@ -113,6 +113,35 @@ This tests the rounds and the Makefile on one block, not a run of the flow
 from synthesis. The next ``make signoff`` from a fresh clone has to show
 them after the routed repair.
 
+Revision B on the tested block
+------------------------------
+
+``make eco`` in the test clone at d6e15a9 then made revision B on those
+final views (the ECO script now reads the database through the procedure
+that the rounds use)::
+
+    cone_patch: 3 changed endpoints, 1 new and 0 removed registers
+    cone_patch: all 15781 endpoints match revision B
+    ECO: detailed route took 29 min
+    ECO end: setup 0.4 ps, TNS 0.0 ps (slow), hold 8.0 ps (fast), 0 max slew and 0 max capacitance violations
+    ECO done: 8 cells added, 4 removed, 0 resized, 0 moved, 20 nets rerouted
+
+Sign-off's quicker checks on revision B (folder ``quick_b``)::
+
+    PASS  frozen       6 of 6 items passed, 144 s
+    FAIL  electrical   13 of 14 items passed, 190 s
+            fail pending/*: nothing fails under the pending row iqm_eco:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 192 s
+    OPEN  equiv        5 of 6 items passed, 236 s
+            error registers: 1 of 11970 registers' next states are undecided: u_slice0.rank2_check[4] [open: tool: ...]
+    figures: period_ns=1 setup_slack_ns=0.0004 hold_slack_ns=0.008012
+
+    PASS equiv_undecided: u_slice0.rank2_check[4] next state equal (parity of 26 inputs)
+
+Every slew and capacitance item passed, so revision B's slew row leaves the
+pending list as well. The other sign-off checks and own checks were not run
+on this pair.
+
 Other findings
 --------------
 

@@ -144,7 +144,8 @@ What is open:
   enable nets of `u_credit` (run t23) are gone from the head's pending
   list: rounds in sessions of their own (d6e15a9) cleared them on run t23's
   block, where sign-off's `electrical` check found no pin over its limit
-  and `slack` passed (run t24), but no run from synthesis has used them.
+  and `slack` passed on revision A and on revision B made from it (run
+  t24), but no run from synthesis has used them.
 - Revision B's `equiv` check leaves one parity register undecided at the
   command's conflict limit (`iqm_eco:equiv`, a row that starts with
   `tool:`). `make equiv_undecided` stands in for that point. While the row
