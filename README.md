@@ -44,8 +44,8 @@ Run t23 (`runs/t23.rst`) is `make signoff` in a fresh clone at 0121601
 with an empty build folder. It repeated run t22 up to the repair rounds on
 the routed block, but the rounds inside the flow left the scan enable nets
 of `u_credit` over the slew limit (59 pins at SS up to 402 ps, 83 at FF up
-to 426 ps, against 320 ps), so revision A fails sign-off's `electrical`
-check, while setup (+0.4 ps) and hold (+8.0 ps) pass. Run t24
+to 426 ps, against 320 ps), so revision A failed sign-off's `electrical`
+check, while setup (+0.4 ps) and hold (+8.0 ps) passed. Run t24
 (`runs/t24.rst`), `make signoff` in a fresh clone at 327fa8c, repeated
 runs t22 and t23 up to the first round, which stopped with RSZ-0074: the
 global routes that the route stage's session held missed pins of the
