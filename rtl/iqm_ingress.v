@@ -171,6 +171,10 @@ module iqm_ingress #(
     assign check_data = data2;
 
     // per-port TLP context
+    // A TLP being dropped ends when its port's enable takes effect, so its
+    // later cells are stray cells from then on.
+    reg [3:0]  enabled_last;
+    wire [3:0] enable_rise = port_enabled & ~enabled_last;
     reg [3:0]  context_open;
     reg [3:0]  context_discard;
     reg [3:0]  context_malformed;
@@ -183,7 +187,7 @@ module iqm_ingress #(
 
     wire       open_now = context_open[port2];
     wire       enabled_now = port_enabled[port2];
-    wire       discard_now = context_discard[port2];
+    wire       discard_now = context_discard[port2] & ~enable_rise[port2];
     wire       malformed_now = context_malformed[port2];
     wire [6:0] remaining_now = context_remaining[7*port2 +: 7];
     wire       remaining_zero = remaining_now == 7'd0;
@@ -263,7 +267,10 @@ module iqm_ingress #(
             context_open <= 4'd0;
             context_discard <= 4'd0;
             context_malformed <= 4'd0;
+            enabled_last <= 4'hf;
         end else begin
+            enabled_last <= port_enabled;
+            context_discard <= context_discard & ~enable_rise;
             if (valid2) begin
                 if (start) begin
                     context_open[port2] <= accept & ~eop2;

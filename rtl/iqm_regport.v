@@ -4,9 +4,12 @@
 // acknowledge is low, and then holds address, data and direction in registers
 // with no reset, so neither reset can change them while the core samples them.
 // The core side performs the access once for each high level of the
-// synchronized request and acknowledges until the request falls. After a core
-// reset a request that is still high is performed again. While rst_reg_n is
-// low the core side ignores the request, whose flop may not be reset yet.
+// synchronized request and acknowledges until the request falls. The core
+// reset leaves the handshake as it is and holds accesses back while it lasts,
+// so an acknowledged read keeps its data until the request falls, and a write
+// whose request is high during the reset is performed again after it. While
+// rst_reg_n is low the core side ignores the request, whose flop may not be
+// reset yet, and clears the handshake.
 module iqm_regport (
     input             clk_reg,
     input             reg_reset,
@@ -89,7 +92,8 @@ module iqm_regport (
         end
     end
 
-    // Read data, stable in clk_core from the access until the next request
+    // Read data, loaded only while the core acknowledge is low, so it is
+    // stable while the acknowledge that enables its capture is high
     reg [31:0] read_data;
 
     always @(posedge clk_reg) begin
@@ -99,18 +103,18 @@ module iqm_regport (
     end
 
     // Core side
+    // A write whose request is high during a core reset is performed again
+    // after it, as the reset returned the registers to their reset values.
+    reg rewrite;
+
     always @(posedge clk_core) begin
-        if (core_reset) begin
-            access_valid <= 1'b0;
-            core_acknowledge <= 1'b0;
-        end else begin
-            access_valid <= request_synced & ~register_reset & ~core_acknowledge & ~access_valid;
-            core_acknowledge <= request_synced & ~register_reset & (core_acknowledge | access_valid);
-        end
+        access_valid <= request_synced & ~register_reset & ~core_reset & ~access_valid & (~core_acknowledge | rewrite);
+        core_acknowledge <= request_synced & ~register_reset & (core_acknowledge | access_valid);
+        rewrite <= request_synced & ~register_reset & (core_reset ? access_write : (rewrite & ~access_valid));
     end
 
     always @(posedge clk_core) begin
-        if (access_valid) begin
+        if (access_valid & ~core_acknowledge) begin
             read_data <= access_rdata;
         end
     end

@@ -145,6 +145,8 @@ module iqm_request #(
     reg   [5:0] free_index;
     reg         slot_ok;
     reg  [NUM_QUEUES-1:0] requested_any;
+    reg  [NUM_QUEUES-1:0] grantable_any;
+    reg  [NUM_QUEUES-1:0] fired_last;
 
     genvar class_index;
 
@@ -533,7 +535,10 @@ module iqm_request #(
         end
     end
 
-    assign grant_stale = grant_valid & ~(|(grant_select & requested_any));
+    // A grant in the egress input register was on the pins a cycle earlier,
+    // and only requests on arb_req_valid before that cycle count for it: those
+    // of the last two fires are left out.
+    assign grant_stale = grant_valid & ~(|(grant_select & grantable_any));
     assign grant_hit = grant_valid & ~grant_stale;
     assign grant_slot = grant_head;
 
@@ -549,9 +554,13 @@ module iqm_request #(
                 if (core_reset) begin
                     requested[queue] <= 6'd0;
                     requested_any[queue] <= 1'b0;
+                    grantable_any[queue] <= 1'b0;
+                    fired_last[queue] <= 1'b0;
                 end else begin
                     requested[queue] <= requested[queue] + {5'd0, append} - {5'd0, remove};
                     requested_any[queue] <= append | (requested[queue] > {5'd0, remove});
+                    grantable_any[queue] <= requested[queue] > ({5'd0, remove} + {5'd0, fired_last[queue]});
+                    fired_last[queue] <= append;
                 end
             end
 

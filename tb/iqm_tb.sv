@@ -3898,13 +3898,15 @@ module iqm_tb;
       check_counters(where);
     endtask
 
-    // A TLP that the port drops when its link goes down stays dropped until
-    // the port's next in_eop, across the disable and the next enable
-    task automatic reenable_dropping(input int port);
+    // A TLP that the port drops when its link goes down is dropped no further
+    // once the port's enable takes effect: the first TLP after the enable is
+    // stored. The TLP is dropped for its five prefixes before the disable, or
+    // as a TLP of the disabled port.
+    task automatic reenable_dropping(input int port, input bit while_disabled);
       int hdr[64];
       int data[64];
       logic [3:0] others_on = 4'hF & ~(4'b0001 << port);
-      string where = $sformatf("reenable_cut, dropped TLP on port %0d", port);
+      string where = $sformatf("reenable_cut, %s TLP on port %0d", while_disabled ? "disabled port's" : "dropped", port);
       Tlp t;
       longint start;
 
@@ -3922,14 +3924,21 @@ module iqm_tb;
       gen_budget = 1000000;
       gen_on = 1;
 
-      // two stored TLPs wait for their grants, so the port is not idle
-      withhold_port[port] = 1;
-      send_direct(class_tlp(port, 0, 0, 1, 6'd24));
-      send_direct(class_tlp(port, 0, 2, 2, 6'd25));
-
-      // five prefixes, and the link goes down after two of the four cells
-      t = build_tlp(port, 0, KIND_MWR, 50, 0, 0, 5, 0, 0, 16'h0100, 6'd26);
-      if (t.cells != 4) fail("bench error: dropped TLP size");
+      if (while_disabled) begin
+        // the port is disabled and idle, and its partner starts a three-cell
+        // posted write; the link goes down after two cells
+        set_port_enable(others_on);
+        wait_cycles(50);
+        t = class_tlp(port, 0, 0, 3, 6'd26);
+      end else begin
+        // two stored TLPs wait for their grants, so the port is not idle
+        withhold_port[port] = 1;
+        send_direct(class_tlp(port, 0, 0, 1, 6'd24));
+        send_direct(class_tlp(port, 0, 2, 2, 6'd25));
+        // five prefixes, and the link goes down after two of the four cells
+        t = build_tlp(port, 0, KIND_MWR, 50, 0, 0, 5, 0, 0, 16'h0100, 6'd26);
+        if (t.cells != 4) fail("bench error: dropped TLP size");
+      end
       t.check_credits = 0;
       t.fate = FATE_DROP;
       t.pause_after = 2;
@@ -3941,19 +3950,19 @@ module iqm_tb;
       port_paused[port] = 0;
       exp_count[CNT_DROP]++;
 
-      set_port_enable(others_on);
-      wait_cycles(50);
+      if (!while_disabled) begin
+        set_port_enable(others_on);
+        wait_cycles(50);
+      end
       set_port_enable(4'hF);
-      expect_reg(ADDR_PORT_STATUS, 32'h10F0F, {28'h0, others_on}, {where, ", PORT_STATUS while its TLPs wait for their grants"});
+      if (!while_disabled)
+        expect_reg(ADDR_PORT_STATUS, 32'h10F0F, {28'h0, others_on}, {where, ", PORT_STATUS while its TLPs wait for their grants"});
       withhold_port[port] = 0;
       wait_ports_ready(4'b0001 << port, {where, ", enable"});
       expect_reg(ADDR_PORT_STATUS, 32'h10F0F, 32'h0000F, {where, ", PORT_STATUS after the enable"});
 
-      // the first TLP after the enable ends the dropped one, the next is stored
-      t = class_tlp(port, 0, 0, 3, 6'd27);
-      t.check_credits = 0;
-      t.fate = FATE_DROP;
-      send_direct(t);
+      // the first TLP after the enable, a two-cell posted write, and the next are stored
+      send_direct(class_tlp(port, 0, 0, 2, 6'd27));
       send_direct(class_tlp(port, 0, 1, 1, 6'd28));
       wait_port_sent(port, where);
       gen_on = 0;
@@ -3967,8 +3976,9 @@ module iqm_tb;
       reenable_round(2, 1);
       reenable_round(0, 1);
       reenable_round(3, 0);
-      reenable_dropping(2);
-      reenable_dropping(0);
+      reenable_dropping(2, 0);
+      reenable_dropping(0, 0);
+      reenable_dropping(1, 1);
     endtask
 
     // The write that disables a port takes effect at a clk_core edge four to
