@@ -487,3 +487,52 @@ those sections.
        enable belongs to the TLP. The interface document gives the window
        before ``reg_ack`` in which either outcome is legal.
      - ``disable_window``
+
+Three faults of the RTL were found after these changes, at db43a22, and
+mended at their causes in 07b2166.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A one-cell read enters queue 7 in cycle 260 and is requested in
+       cycle 267. A stale grant of queue 7 in cycle 266 or 267 took it, and
+       the read left in cycle 271 with ``STALE_GRANT_COUNT`` at 0, so the
+       arbiter's own-slot count no longer matched the block's. The grant
+       was tested one cycle after the pins against a count that already
+       held the requests of its own cycle and the cycle after.
+     - serious
+     - A registered flag per queue counts only requests that were on
+       ``arb_req_valid`` before the grant's pin cycle, leaving out the
+       last two fires. Such a grant is now ignored and counted.
+     - ``stale_edge``
+   * - E2
+     - Port 1 is disabled, its partner sends two cells of a three-cell
+       write that the block drops, the link goes down and the port is
+       enabled again. The first TLP after the enable was dropped with the
+       old one, and its credits were lost until the next disable. The
+       discard state lasted until the port's next ``in_eop``.
+     - serious
+     - The discard state ends when the port's enable takes effect, and
+       later cells of the old TLP are stray cells. The interface document
+       and its ``DROP_COUNT`` table say so.
+     - ``reenable_cut``
+   * - E3
+     - A core reset starting 4.5 to 9 ns after the core acknowledged a
+       read cleared the acknowledge, while ``clk_reg`` had already caught
+       it. The core performed the read again after the reset and reloaded
+       ``read_data`` within the last core cycle before the ``clk_reg`` edge
+       that loaded ``reg_rdata``, which could then hold a mix of old and
+       new bits.
+     - serious
+     - Only the register port reset clears the handshake flops. The core
+       reset holds accesses back, ``read_data`` loads only while the
+       acknowledge is low, and a write whose request is high during the
+       reset is performed again after it.
+     - ``make regport_sweep``

@@ -121,7 +121,8 @@ The arbiter must:
 * grant the requests of one queue in request order (a grant names only the
   queue),
 * return each request credit on ``arb_req_credit[c]`` once it no longer holds
-  the request, and never more than 8 per class in flight,
+  the request, or earlier while it has room for more requests, and never more
+  than 8 per class in flight,
 * keep the classes apart, so that a blocked non-posted request never delays
   the grant of a posted TLP or completion.
 
@@ -183,7 +184,10 @@ The register master drives a four-phase handshake in ``clk_reg``. It raises
 until ``reg_ack`` rises, then lowers ``reg_req``, and starts the next access
 only once ``reg_ack`` is low. ``reg_ack`` rises within 12 ``clk_reg`` cycles
 when neither reset is asserted. Reservations are written while the port is
-idle (``PORT_STATUS`` bits 11:8), followed by the port's enable.
+idle (``PORT_STATUS`` bits 11:8), followed by the port's enable. Every queue
+of an enabled port reserves at least PCIe's minimum initial advertisement:
+1 header credit, data credits for the largest payload in posted and
+completion queues, and at least 1 data credit in non-posted queues.
 
 Scan
 ----

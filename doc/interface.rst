@@ -169,10 +169,11 @@ Ports
      - scan shift enable and the 16 chains, held at 0 in functional mode
 
 Outputs hold their last value while their valid is low, except ``xb_sop``,
-``xb_eop``, ``xb_err`` and ``xb_nullify``, which are low. After a core reset
-``fc_valid``, ``xb_valid``, ``xb_sop``, ``xb_eop``, ``xb_err``,
-``xb_nullify`` and ``arb_req_valid`` are low, and the other core outputs are
-undefined until their first valid cycle. ``reg_ack`` is low after a register
+``xb_eop``, ``xb_err`` and ``xb_nullify``, which are low. From the fifth
+rising edge of ``clk_core`` after ``rst_core_n`` falls, ``fc_valid``,
+``xb_valid``, ``xb_sop``, ``xb_eop``, ``xb_err``, ``xb_nullify`` and
+``arb_req_valid`` are low, and the other core outputs are undefined until
+their first valid cycle after the reset. ``reg_ack`` is low after a register
 port reset, and ``reg_rdata`` is undefined until the first read.
 
 Ingress
@@ -228,8 +229,10 @@ counted in ``FC_ERROR_COUNT``, when its header or data credits exceed what its
 queue has allocated and not yet seen used. The allocation includes credits
 that were freed or borrowed but not yet sent on UpdateFC, so a TLP sent
 against those is accepted. A dropped TLP takes no credits, and its credits are
-never returned. A cell without ``in_sop`` on a port that has neither an open
-TLP nor a TLP being dropped is a stray cell, and is dropped too. The drops are
+never returned. A TLP is being dropped from its first cell until its
+``in_eop``, or until its port's enable takes effect. A cell without
+``in_sop`` on a port that has neither an open TLP nor a TLP being dropped is
+a stray cell, and is dropped too. The drops are
 counted in ``DROP_COUNT`` as given under Registers.
 
 Malformed length
@@ -261,7 +264,8 @@ in cycle e is eligible from cycle e + 8 at the latest while no link entries
 of earlier cycles wait to be stored, and from cycle e + 13 at the latest in
 any case. The longest wait comes when four ports end TLPs of four or more
 cells in four consecutive cycles, each behind an unrequested TLP of its
-queue.
+queue. A TLP alone in its queue whose ``in_eop`` is in cycle e, with no other
+traffic, is on ``arb_req_valid`` by cycle e + 9.
 
 Flow control credits
 --------------------
@@ -307,10 +311,13 @@ UpdateFC
 again at every enable, as PCIe does after the link has been down. The
 counters and the credits seen used are set to zero while the port is
 disabled, and the reservation is added at the enable, so the first update of
-each queue carries exactly its reservation. The link layer keeps a port in
+each queue carries its reservation, plus the credits borrowed for TLPs
+accepted before it. The link layer keeps a port in
 flow-control initialization while it is disabled. A queue whose counters changed is marked, and the
 marked queues are sent round robin, one per cycle. Every change is sent
-within 12 x ``NUM_VC`` + 8 cycles, except while a cut waits after a port
+within 12 x ``NUM_VC`` + 8 cycles, counted from the cycle in which the
+accepted TLP's first cell is on ``in_data``, or the leaving TLP's last cell is
+on ``xb_data``, except while a cut waits after a port
 disable (see Port enable and pool settings). No update is sent for any port
 then, and the changes held back are sent within that many cycles after the
 cut. Several changes may be merged into one update. A disabled port sends
@@ -523,16 +530,18 @@ them until ``reg_ack`` rises. The block performs the access in the core
 domain, then raises ``reg_ack``, with ``reg_rdata`` valid for a read. The
 master then lowers ``reg_req``, and the block lowers ``reg_ack`` once the core
 domain has seen the request end. A new request may start once ``reg_ack`` is
-low. ``reg_ack`` rises within 12 ``clk_reg`` cycles of ``reg_req`` when
-neither reset is asserted. ``reg_rdata`` holds its value until the next read
+low. ``reg_ack`` rises within 12 ``clk_reg`` cycles of ``reg_req``, and
+falls within 12 ``clk_reg`` cycles of ``reg_req`` falling, when neither reset
+is asserted. ``reg_rdata`` holds its value until the next read
 completes.
 
 Registers
 ~~~~~~~~~
 
 Registers are 32 bits, at word addresses. Addresses not listed read as zero
-and ignore writes. Counters are 16 bits, saturate at 65535, and are cleared
-by a write of any value.
+and ignore writes, and so do bits outside the listed fields. Counters are 16
+bits, saturate at 65535, and are cleared by a write of any value. An event in
+the cycle of the clearing write may be counted or lost.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +586,8 @@ by a write of any value.
      - ``FREE_CELLS``
      - RO
      - 1024
-     - bits 10:0 cells free in the buffer
+     - bits 10:0 cells that hold no stored TLP (1024 when the buffer is
+       empty)
    * - 0x010 + p
      - ``TC_MAP`` of port p
      - RW
@@ -641,10 +651,14 @@ not have read as zero.
    * - any later cell of a TLP being dropped, also one that arrives after a
        disable
      - 0
+   * - extra cell of a TLP past its header's cell count
+     - 0
    * - cell without ``in_sop`` on a disabled port with an open TLP, which
        carries the cut
      - 1
-   * - stray cell, including every later cell of a TLP that was cut
+   * - stray cell, including every later cell of a TLP that was cut, and
+       every later cell of a dropped TLP that arrives after its port's enable
+       has taken effect
      - 1
 
 For example, port 1 is disabled while a five-cell TLP is open after two
@@ -664,6 +678,12 @@ shows when it has taken effect. Until then the port stays disabled, even
 though ``PORT_ENABLE`` reads the bit as set. Bit 16 of ``PORT_STATUS`` is set
 once an idle port's enable has been tried and has not taken effect, normally
 for lack of space, and stays set until it takes effect or the bit is cleared.
+Once the port is idle and its bit is set, the enable takes effect within
+8 x 3 x ``NUM_VC`` + 40 cycles if the space allows it. The enables and the
+release of credits are made one port at a time and one queue per cycle, so
+the port may first have its credits released and wait for each other port to
+be loaded twice (a port whose enable waits for space is loaded again each
+time its turn comes).
 
 Clearing the bit disables the port at any time, also while the port is
 active. A TLP of the port that is still open, such as one cut off by a link
@@ -702,11 +722,12 @@ waits (see Header decode), and holds the cut for as long as it does so.
 If the bit is set again while the port is not idle, for example while the
 cut waits, the enable waits as above. The cut is still made, the port's cells
 are still dropped, and the port's credits are released before its
-reservations are loaded, so its first UpdateFC carries exactly the
-reservation. A TLP of the port that was being dropped at the disable stays
-so until the port's next ``in_eop``, also across the next enable. If its
-link went down before that ``in_eop``, the first TLP after the enable is
-dropped with it.
+reservations are loaded, so its first UpdateFC carries the reservation, plus
+the credits borrowed for TLPs accepted before it. A TLP of the port that was
+being dropped at the disable is no longer dropped once the enable takes
+effect, so its later cells are stray cells and the first TLP after the
+enable is taken as usual, also when the old TLP's link went down before its
+``in_eop``.
 
 The ``RES`` registers of a port are read when its enable takes effect, so a
 write to them is used at the port's next enable. A ``RES`` write while the
@@ -749,8 +770,11 @@ reservations) and with the reset of this station's state in the arbiter and
 the crossbar. The block ignores and counts a grant that arrives after the
 reset for a request made before it.
 
-A register access in progress is held until the core reset ends. It is then
-performed once after the reset, and may also have been performed before it.
+A register access is in progress until ``reg_ack`` falls. One in progress is
+held until the core reset ends. A write is then performed once after the
+reset, and may also have been performed before it. A read acknowledged
+before the reset returns the value read then, and any other read is
+performed after the reset.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -764,8 +788,9 @@ for their minimum lengths, the core reset ends about 30 core cycles before
 that flop is reset, and without this a random request would be performed
 as a register write. A write in flight when the reset is asserted may
 or may not take effect. After the reset, the block takes a new request only
-once the core domain has seen the old one end, so ``reg_ack`` may rise later
-than usual for the first access.
+once the core domain has seen the old one end. The core domain clears its
+acknowledge while it sees the reset, so ``reg_ack`` rises within the usual 12
+``clk_reg`` cycles also for the first access.
 
 Scan
 ----

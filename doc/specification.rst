@@ -591,7 +591,8 @@ The sequencer writes each queue's reservation (a posted reservation above 96
 header credits is loaded as 96), and sets ``port_on`` if the reservations fit
 in the committed space. Flow control therefore starts again at the next
 enable, as it does in the link partner after its link was down, and the first
-UpdateFC of each queue carries exactly its reservation.
+UpdateFC of each queue carries its reservation, plus the credits borrowed for
+TLPs accepted before it.
 
 For example, the link of port 1 drops and retrains while one of its queues
 has advertised 100 header credits and received 68. The partner starts again
@@ -608,6 +609,22 @@ software sets the bit again while the cut still waits. ``port_on`` stays
 clear, so the port's cells are still dropped and the cut is made as below.
 Once the cut TLP has left, port 1 is drained, loaded and enabled, in that
 order.
+
+The ingress ends a port's discard state in the cycle in which ``port_on``
+rises. A TLP that was being dropped when its link went down, before its last
+cell, therefore takes nothing from the first TLP after the enable, and any
+later cell of it is a stray cell.
+
+The time an enable takes follows from the sequencer. A visit to a port
+without work takes one cycle, a drain 3 x ``NUM_VC`` + 2 and a load
+3 x ``NUM_VC`` + 4, including the check of the committed space. A port whose
+enable waits for space is loaded again at each visit. In the worst case the
+sequencer has just passed port 1 when it becomes quiet (three cycles after
+it is idle, since the quiet flag is registered behind the ingress pipeline
+delays), then loads the three other ports, drains port 1, loads the three
+others again and then loads port 1. That is 8 x 3 x ``NUM_VC`` + 33 cycles
+from the cycle in which the port is idle with its bit set, 57 at ``NUM_VC``
+= 1, and the interface gives 8 x 3 x ``NUM_VC`` + 40.
 
 Cut of an open TLP
 ^^^^^^^^^^^^^^^^^^
@@ -923,8 +940,11 @@ walker steps from one TLP to the next with at most two link reads: the
 first-cell entry for the second and last cells, and the last-cell entry for
 the next TLP. It hands every requested TLP's descriptor to the table of
 requested descriptors, where the descriptors of each queue form a list in
-request order, and a grant takes the head of its queue's list. A grant for a
-queue with no entry is ignored and counted.
+request order, and a grant takes the head of its queue's list. A grant
+counts only the requests that were on the pins before its own cycle. It is
+tested a cycle after the pins, in the egress input register, so the table
+leaves out each queue's requests of the last two cycles (a registered flag
+per queue). A grant for a queue with no such entry is ignored and counted.
 
 A descriptor is held from the request until the egress starts the TLP. The
 arbiter holds at most one request per queue in the own slots and 8 per class
@@ -1005,8 +1025,9 @@ cycle after it.
      - every queue and cell, the request credits (back to 8 per class), the
        counters and every core register, including ``PORT_ENABLE``, and a
        TLP being sent is cut off without ``xb_eop``
-     - an access in progress waits until the reset ends, is then performed
-       once, and may also have been performed before it
+     - an access in progress waits until the reset ends. A write is then
+       performed once, and may also have been performed before it. A read
+       acknowledged before the reset keeps the data read then
    * - ``rst_reg_n``
      - the handshake, ``reg_ack`` low
      - none, but a new request is taken only once the core domain has seen
@@ -1028,8 +1049,14 @@ The handshake is four-phase in ``clk_reg``. The request is synchronized into
 ``clk_core`` by two flops. Address, write data and write enable are held
 captured at the request into ``clk_reg`` registers that have no reset, so
 they stay stable while the core domain samples them once the synchronized
-request rises, even across a register port reset, and the read data is held until
-the acknowledge, also synchronized, has risen in ``clk_reg``. The registers
+request rises, even across a register port reset. The read data is loaded
+only while the core acknowledge is low, so it is stable while the
+synchronized acknowledge enables its capture in ``clk_reg``. Only the
+register port reset clears the core side's handshake flops. The core reset
+holds accesses back while it lasts and leaves the acknowledge as it is, so a
+read acknowledged before the reset keeps its data, and a write whose request
+is high during the reset is performed again after it, since the reset
+returned the registers to their reset values. The registers
 themselves live in ``clk_core``. New ``RES`` settings take effect only at a
 port's enable, which waits until the port is idle, so the credits of stored
 TLPs always match the reservations they were taken against.

@@ -226,8 +226,11 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        the enable fits only after the drain, and each queue's first update
        must carry them. Two more rounds disable a port whose TLP with five
        prefixes is cut off by a link down, while two stored TLPs wait for
-       their grants, and set the bit again. The first TLP after the enable
-       must be dropped, and the next one stored.
+       their grants, and set the bit again. A last round sends the first
+       two cells of a three-cell posted write to a disabled port, whose
+       link then goes down, and sets the bit again. In each of these the
+       first TLP after the enable, a two-cell posted write, and the next one
+       must be stored.
      - D3
    * - ``+test=cut_bound``
      - ``cut_bound``

@@ -372,7 +372,6 @@ module iqm_tb;
   // Register port
   bit reg_busy = 0;
   bit reg_abort = 0;
-  bit reg_late_ok = 0;
   bit reg_read_window = 0;
   bit rdata_valid = 0;
   logic [31:0] rdata_last;
@@ -1649,7 +1648,6 @@ module iqm_tb;
                               output logic [31:0] rdata, output bit completed, input bit at_edge = 0);
       int waited = 0;
       longint resets_at_start;
-      bit late_ok;
       bit waited_busy = 0;
       completed = 0;
       rdata = 'x;
@@ -1660,8 +1658,6 @@ module iqm_tb;
       reg_busy = 1;
       if (!at_edge && !waited_busy) @(posedge clk_reg);
       #(SKEW_NS);
-      late_ok = reg_late_ok;
-      reg_late_ok = 0;
       resets_at_start = core_reset_count;
       if (!write) reg_read_window = 1;
       reg_req = 1'b1;
@@ -1679,7 +1675,7 @@ module iqm_tb;
         end
         if (reg_ack === 1'b1) break;
         waited++;
-        if (waited == 12 && !late_ok && !core_in_reset && core_reset_count == resets_at_start)
+        if (waited == 12 && !core_in_reset && core_reset_count == resets_at_start)
           fail($sformatf("reg_ack did not rise within 12 clk_reg cycles of reg_req (address 0x%03h)", addr));
         if (waited > 1000) begin
           fail($sformatf("reg_ack never rose (address 0x%03h)", addr));
@@ -1705,6 +1701,8 @@ module iqm_tb;
         if (reg_abort) break;
         if (reg_ack === 1'b0) break;
         waited++;
+        if (waited == 12 && !core_in_reset && core_reset_count == resets_at_start && !reg_in_reset)
+          fail($sformatf("reg_ack did not fall within 12 clk_reg cycles of reg_req falling (address 0x%03h)", addr));
         if (waited > 1000) begin
           fail($sformatf("reg_ack never fell (address 0x%03h)", addr));
           break;
@@ -2079,7 +2077,6 @@ module iqm_tb;
       if (reg_ack !== 1'b0) fail("reg_ack is not low at the end of the register port reset");
       reg_in_reset = 0;
       reg_abort = 0;
-      reg_late_ok = 1;
     endtask
 
     // Place an asynchronous event away from either clock edge
