@@ -105,12 +105,14 @@ module iqm_regport (
     // Core side
     // A write whose request is high during a core reset is performed again
     // after it, as the reset returned the registers to their reset values.
+    // The acknowledge stays high until then, also if the request falls, so
+    // no new request can change the held address and data.
     reg rewrite;
 
     always @(posedge clk_core) begin
-        access_valid <= request_synced & ~register_reset & ~core_reset & ~access_valid & (~core_acknowledge | rewrite);
-        core_acknowledge <= request_synced & ~register_reset & (core_acknowledge | access_valid);
-        rewrite <= request_synced & ~register_reset & (core_reset ? access_write : (rewrite & ~access_valid));
+        access_valid <= ~register_reset & ~core_reset & ~access_valid & ((request_synced & ~core_acknowledge) | rewrite);
+        core_acknowledge <= ~register_reset & (request_synced | rewrite) & (core_acknowledge | access_valid);
+        rewrite <= ~register_reset & (core_reset ? (rewrite | (request_synced & access_write)) : (rewrite & ~access_valid));
     end
 
     always @(posedge clk_core) begin
