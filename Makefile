@@ -69,7 +69,7 @@ function:
 	signoff run signoff/iqm.toml --only function -j $(NUM_CORES) --out build/signoff/function
 
 # Own checks, on the netlist of the last flow run and on the RTL
-.PHONY: scan_sim reset_sim
+.PHONY: scan_sim reset_sim regport_sweep
 SIM_BUILD ?= build/sim
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
@@ -81,6 +81,9 @@ RTL_DIR ?= rtl
 
 reset_sim:
 	FLOW_HOME=$(FLOW_HOME) SIM_BUILD=$(SIM_BUILD) RTL_DIR=$(RTL_DIR) scripts/reset_sim.sh
+
+regport_sweep:
+	SIM_BUILD=$(SIM_BUILD) RTL_DIR=$(RTL_DIR) scripts/regport_sweep.sh
 
 early: place
 	signoff run signoff/iqm.toml --early $(WORK_HOME)/results/asap7/iqm/base/3_place.odb -j $(NUM_CORES) --out build/signoff/early

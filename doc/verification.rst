@@ -836,6 +836,35 @@ reservations, pools and error injection) must be known too, once a core
 reset has begun. The clock gate cell is taken
 from the kit's sequential models, which Icarus reads in four states.
 
+``make regport_sweep`` runs the register port by itself in Icarus, with its
+synchronizers and the two reset synchronizers wired as in ``iqm``, against
+a model of one core register whose reset value (0x40) differs from every
+value written. Each case writes a new value and reads it back, and the core
+reset pin falls during the handshake of one of the two accesses. The sweep
+covers 53 phases of ``clk_reg`` against ``clk_core`` (19 ps apart), 58 reset
+starts from 12.15 ns before to 39.15 ns after the access's
+``core_acknowledge`` (0.9 ns apart, so the pin never falls on a core edge),
+and reset lengths of 4 to 20 core cycles, 32 and 64. That is 116,812 cases,
+split by phase over four simulations that take about 45 s together. The
+master drives 4 ns after a ``clk_reg`` edge and sees ``reg_ack`` at the next
+edge. Each case is checked as follows:
+
+* (a) ``read_data`` does not change at a ``clk_reg`` edge that loads
+  ``reg_rdata``, nor in the core cycle before it, which is the bound that
+  the constraints put on every path between the clocks.
+* (b) A read returns the register's value at the request, or the reset
+  value when the core reset overlapped its handshake.
+* (c) Every access gets exactly one rise of ``reg_ack``, and its handshake
+  ends within 100 ``clk_reg`` cycles.
+* (d) A write that was not yet acknowledged when the core reset began is in
+  the register after the reset, as Core reset alone in the interface
+  specification requires. Once ``reg_ack`` has risen, the reset value is
+  accepted too.
+
+The simulation has no delays, so check (a) compares the time of every
+change of ``read_data`` with the time of every edge at which ``complete``
+is high, instead of the captured values.
+
 ``make equiv_undecided`` takes the registers that sign-off's ``equiv`` check
 lists as undecided in its points file, from the last full run of the same
 revision, and decides each one from the synthesized netlist that the check
@@ -879,6 +908,17 @@ the check then fails.
    * - ``reset_sim``
      - RTL of 23fb9c3
      - pass in all three sequences, 5 s
+   * - ``regport_sweep``
+     - RTL of 07b2166 with the register port of db43a22
+     - fail, (a) at 919 of 116,865 captures and (d) in 1,907 of 58,406
+       writes, 37 s
+   * - ``regport_sweep``
+     - RTL of 07b2166
+     - fail, (d) in 2,277 of 58,406 writes, no failure of (a), (b) or (c),
+       41 s
+   * - ``regport_sweep``
+     - RTL of 07b2166, reset lengths of 4 to 20 cycles only
+     - pass, 104,516 cases, 46 s
 
 When both resets start together from an unknown state, the core reset ends
 about six ``clk_core`` cycles after the pin falls, but the register port
@@ -889,3 +929,27 @@ register write of random data, started by the power-up state of the
 register port. Since 23fb9c3 the core domain takes ``rst_reg_n`` through a
 reset synchronizer of its own and ignores the request while the pin is low,
 and the simulation passes.
+
+In the register port of db43a22, a core reset cleared ``core_acknowledge``.
+When the reset began 5 to 20 ns after ``core_acknowledge`` rose for a read
+and ended about 24 ns after it, the ``clk_reg`` side had already
+synchronized the short acknowledge and completed. The core side, whose
+synchronized request was still high, read again after the reset and loaded
+``read_data`` 0 to 1.0 ns before the ``clk_reg`` edge that loads
+``reg_rdata``, depending on the phase. All 53 phases fail in this way.
+
+07b2166 keeps the acknowledge through the core reset, and reads pass in
+every case. Writes still fail check (d) when the reset begins between the
+cycle of ``access_valid`` and the rise of ``reg_ack`` and is still asserted
+when the synchronized request falls, about 48 ns after
+``core_acknowledge`` with this master. The ``clk_reg`` side completes
+during the reset on the acknowledge it already has, and the master lowers
+``reg_req``. The falling request clears ``rewrite`` inside the reset, so the
+write is not performed after it and the register keeps its reset value.
+The shortest failing reset is 22 cycles, beginning just before ``reg_ack``
+rises. Where the reset began in the cycle of ``access_valid`` itself, the
+write was not performed at all, although ``reg_ack`` rose. For example, at
+phase 0 with the pin 2.25 ns before ``core_acknowledge`` and 64 cycles
+long, ``core_reset`` ran from 297,453.5 to 297,517.5 ns,
+``core_acknowledge`` rose at 297,454.5 ns and ``reg_ack`` at 297,480.5 ns,
+and the register held 0x00000040 instead of 0xfacd0532.
