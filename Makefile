@@ -192,7 +192,7 @@ unit_placement:
 .PHONY: own_checks clock_check final_targets equiv_undecided
 own_checks:
 	status=0; \
-	for check in scan_sim reset_sim clock_check final_targets equiv_undecided; do \
+	for check in scan_sim reset_sim regport_sweep clock_check final_targets equiv_undecided; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -770,11 +770,15 @@ reservations) and with the reset of this station's state in the arbiter and
 the crossbar. The block ignores and counts a grant that arrives after the
 reset for a request made before it.
 
-A register access is in progress until ``reg_ack`` falls. One in progress is
-held until the core reset ends. A write is then performed once after the
-reset, and may also have been performed before it. A read acknowledged
-before the reset returns the value read then, and any other read is
-performed after the reset.
+A register access is in progress until ``reg_ack`` falls. The core domain
+performs no access while it is in reset, and holds back one that it has not
+yet performed until the reset ends. A write whose ``reg_ack`` has not risen
+when ``rst_core_n`` falls is performed once after the reset, and may also
+have been performed before it, so the register holds the written value
+after the reset. Its ``reg_ack`` may rise during the reset, but falls only
+after that write. A write acknowledged earlier may be performed again after
+the reset, or lost with it. A read returns the value from before the reset
+or the value after it, never a mix of the two.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1025,9 +1025,9 @@ cycle after it.
      - every queue and cell, the request credits (back to 8 per class), the
        counters and every core register, including ``PORT_ENABLE``, and a
        TLP being sent is cut off without ``xb_eop``
-     - an access in progress waits until the reset ends. A write is then
-       performed once, and may also have been performed before it. A read
-       acknowledged before the reset keeps the data read then
+     - no access is performed during the reset. A write whose ``reg_ack``
+       has not risen is performed once after it, and a read returns the
+       value from before or after it
    * - ``rst_reg_n``
      - the handshake, ``reg_ack`` low
      - none, but a new request is taken only once the core domain has seen
@@ -1056,7 +1056,9 @@ register port reset clears the core side's handshake flops. The core reset
 holds accesses back while it lasts and leaves the acknowledge as it is, so a
 read acknowledged before the reset keeps its data, and a write whose request
 is high during the reset is performed again after it, since the reset
-returned the registers to their reset values. The registers
+returned the registers to their reset values. The acknowledge then stays
+high until that write is performed, also if the request falls meanwhile, so
+no new request can change the held address and data. The registers
 themselves live in ``clk_core``. New ``RES`` settings take effect only at a
 port's enable, which waits until the port is idle, so the credits of stored
 TLPs always match the reservations they were taken against.

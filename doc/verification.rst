@@ -909,16 +909,17 @@ the check then fails.
      - RTL of 23fb9c3
      - pass in all three sequences, 5 s
    * - ``regport_sweep``
-     - RTL of 07b2166 with the register port of db43a22
-     - fail, (a) at 919 of 116,865 captures and (d) in 1,907 of 58,406
-       writes, 37 s
+     - register port of db43a22, which cleared the acknowledge with the
+       core reset and read again after it
+     - fail, (a) at 919 of 116,865 captures in all 53 phases, and (d) in
+       1,907 of 58,406 writes, 37 s
    * - ``regport_sweep``
-     - RTL of 07b2166
-     - fail, (d) in 2,277 of 58,406 writes, no failure of (a), (b) or (c),
-       41 s
+     - register port of 07b2166, which let a falling request clear a held
+       write inside the reset
+     - fail, (d) in 2,277 of 58,406 writes, 41 s
    * - ``regport_sweep``
-     - RTL of 07b2166, reset lengths of 4 to 20 cycles only
-     - pass, 104,516 cases, 46 s
+     - RTL of a49330b
+     - pass, 116,812 cases, 40 s
 
 When both resets start together from an unknown state, the core reset ends
 about six ``clk_core`` cycles after the pin falls, but the register port
@@ -929,27 +930,3 @@ register write of random data, started by the power-up state of the
 register port. Since 23fb9c3 the core domain takes ``rst_reg_n`` through a
 reset synchronizer of its own and ignores the request while the pin is low,
 and the simulation passes.
-
-In the register port of db43a22, a core reset cleared ``core_acknowledge``.
-When the reset began 5 to 20 ns after ``core_acknowledge`` rose for a read
-and ended about 24 ns after it, the ``clk_reg`` side had already
-synchronized the short acknowledge and completed. The core side, whose
-synchronized request was still high, read again after the reset and loaded
-``read_data`` 0 to 1.0 ns before the ``clk_reg`` edge that loads
-``reg_rdata``, depending on the phase. All 53 phases fail in this way.
-
-07b2166 keeps the acknowledge through the core reset, and reads pass in
-every case. Writes still fail check (d) when the reset begins between the
-cycle of ``access_valid`` and the rise of ``reg_ack`` and is still asserted
-when the synchronized request falls, about 48 ns after
-``core_acknowledge`` with this master. The ``clk_reg`` side completes
-during the reset on the acknowledge it already has, and the master lowers
-``reg_req``. The falling request clears ``rewrite`` inside the reset, so the
-write is not performed after it and the register keeps its reset value.
-The shortest failing reset is 22 cycles, beginning just before ``reg_ack``
-rises. Where the reset began in the cycle of ``access_valid`` itself, the
-write was not performed at all, although ``reg_ack`` rose. For example, at
-phase 0 with the pin 2.25 ns before ``core_acknowledge`` and 64 cycles
-long, ``core_reset`` ran from 297,453.5 to 297,517.5 ns,
-``core_acknowledge`` rose at 297,454.5 ns and ``reg_ack`` at 297,480.5 ns,
-and the register held 0x00000040 instead of 0xfacd0532.
