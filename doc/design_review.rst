@@ -489,7 +489,7 @@ those sections.
      - ``disable_window``
 
 Three faults of the RTL were found after these changes, at db43a22, and
-mended at their causes in 07b2166.
+mended at their causes in 07b2166 and a49330b.
 
 .. list-table::
    :header-rows: 1
@@ -534,5 +534,6 @@ mended at their causes in 07b2166.
      - Only the register port reset clears the handshake flops. The core
        reset holds accesses back, ``read_data`` loads only while the
        acknowledge is low, and a write whose request is high during the
-       reset is performed again after it.
+       reset is performed again after it, with the acknowledge held high
+       until then (a49330b).
      - ``make regport_sweep``
