@@ -42,7 +42,7 @@
       "+test=order,stamp_wrap,stamp_mark,late_stamp",
       "+test=credits,retrain,reenable_cut",
       "+test=cut_bound",
-      "+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue",
+      "+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue,stale_edge",
       "+test=errors,prefix",
       "+test=errors +seed=14",
       "+test=header_error",

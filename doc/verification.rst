@@ -255,7 +255,7 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        (see below). The stream must go on after the cut, and the cut TLP
        leaves nullified and counted.
      - R22
-   * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue``
+   * - ``+test=reqcredit,cascade,stream,grant_backlog,request_timing,link_queue,stale_edge``
      - ``reqcredit``
      - Credits returned beyond 8 are ignored. With grants withheld, each
        class has exactly one request in the own slot of every queue that
@@ -336,6 +336,19 @@ twelve runs together take about 10 s of Verilator time on the RTL at
        Every TLP must leave intact, ``FREE_CELLS`` must read 1024 after each
        round, and no TLP may be requested before its entries can have been
        written (see below).
+     -
+   * -
+     - ``stale_edge``
+     - Every queue in turn on an otherwise idle block, with TLPs of 2, 5, 8
+       and 1 cells (a one-cell non-posted TLP is a memory read). A grant for
+       the queue comes two cycles before, one cycle before and in the cycle
+       of the TLP's request, with the proper grant held. Each must be
+       ignored and counted in ``STALE_GRANT_COUNT``, which is read while the
+       TLP waits, and no cell may leave before the proper grant. A fourth
+       stale grant in the cycle of the request is followed by the proper
+       grant in the next cycle, and the TLP must start 5 cycles after it.
+       Every TLP leaves once, three more TLPs of the queue are requested and
+       granted, and random traffic follows (see below).
      -
    * - ``+test=core_reset,reg_reset,both_reset``
      - ``core_reset``
@@ -552,6 +565,56 @@ The request bounds of ``link_queue`` were not seen failing on their own. A
 copy that makes a TLP eligible when its last entry is second in the write
 queue, one cycle early, failed first on a wrong destination in a request,
 as above.
+
+Stale grants at the request
+---------------------------
+
+A grant in cycle t counts as coming before the request of cycle t, so a
+grant for a queue whose only TLP is requested in cycle t is stale if it
+comes in cycle t or earlier. The bench cannot know the request cycle in
+advance, but on an idle block it lies a fixed number of cycles after the
+TLP's ``in_eop`` (6 to 8 cycles on the RTL). ``stale_edge`` therefore
+measures it on one TLP and aims the stale grants at the next TLPs of the
+same queue and size. A request in any other cycle stops the run as a bench
+error. The stale grant is queued 0.1 ns after an edge, once the
+arbiter model has run, and the test watches ``xb_valid`` at the same point,
+so a cell sent on the stale grant is reported by the test one edge before
+the crossbar monitor would see it.
+
+The test was built against a copy of the RTL with the requester of db43a22,
+which let a grant take a request of its own cycle or of the cycle after it.
+It fails at the first grant one cycle before a request::
+
+    BENCH FAIL stale_edge: stale_edge, TLP 3 (port 0 VC 0 class 0 queue 0 kind 0, 2 cells), stale grant one cycle before its request: a cell went on the crossbar in cycle 808 with no grant, after the stale grant in cycle 803 and the request in cycle 804
+
+Copies of the test that leave out or reorder cases show each case on its
+own. Starting at queue 7, the one-cell read of port 2 ends in cycle 795,
+and the stale grant in cycle 801 sends it in cycle 806, although it is
+requested only in cycle 802.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stale grant
+     - Requester of db43a22
+     - RTL
+   * - two cycles before the request, proper grant held
+     - ignored and counted
+     - ignored and counted
+   * - one cycle before, proper grant held
+     - takes the TLP, sent 5 cycles after the stale grant
+     - ignored and counted
+   * - in the cycle of the request, proper grant held
+     - takes the TLP, sent 5 cycles after the stale grant
+     - ignored and counted
+   * - in the cycle of the request, proper grant in the next cycle
+     - takes the TLP, sent 4 cycles after the proper grant, which is
+       counted instead
+     - ignored and counted, TLP sent 5 cycles after the proper grant
+
+Sign-off runs the test at ``NUM_VC`` 1, the default of ``iqm``. With that
+default set to 3 in a copy, it passes on the RTL over 36 queues and fails
+on the requester of db43a22 as above.
 
 Port disable and re-enable
 --------------------------

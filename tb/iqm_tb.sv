@@ -4155,6 +4155,144 @@ module iqm_tb;
       check_counters("request_timing");
     endtask
 
+    // A TLP of the given class and size for stale_edge. A one-cell
+    // non-posted TLP is a memory read.
+    function automatic Tlp edge_tlp(int port, int vc, int cls, int cells);
+      if (cls == 1 && cells == 1)
+        return build_tlp(port, pick_tc(port, vc), KIND_MRD, urange(1, 1024), 0, 0, 0, 0, 0, 16'h0100, 6'(rand32()));
+      return class_tlp(port, vc, cls, cells, 6'(rand32()));
+    endfunction
+
+    function automatic string edge_name(int offset);
+      if (offset == 0) return "in the cycle of its request";
+      if (offset == -1) return "one cycle before its request";
+      return $sformatf("%0d cycles before its request", -offset);
+    endfunction
+
+    // One TLP on an idle block, with a stale grant of its queue placed offset
+    // cycles from its request, which comes latency cycles after its in_eop.
+    // With hold set the proper grant waits until STALE_GRANT_COUNT has been
+    // read, otherwise it comes in the cycle after the request.
+    task automatic stale_edge_case(input Tlp t, input int latency, input int offset, input bit hold);
+      int q = t.queue;
+      longint grant_cycle;
+      longint cells_before = cells_out;
+      longint start = cycle;
+      string where = $sformatf("stale_edge, %s, stale grant %s", describe(t), edge_name(offset));
+
+      withhold_queue[q] = hold;
+      send_direct(t);
+      while (t.eop_cycle == 0) begin
+        @(posedge clk_core);
+        #(SKEW_NS);
+        if (cycle - start > 1000) begin
+          fail($sformatf("%s: the TLP was not sent:%s", where, state_summary()));
+          return;
+        end
+      end
+
+      // The model drives a grant queued while cycle reads c in cycle c + 1.
+      // Queuing it after SKEW_NS keeps clear of the arbiter model at the edge.
+      grant_cycle = t.eop_cycle + latency + offset;
+      while (cycle < grant_cycle - 1) begin
+        @(posedge clk_core);
+        #(SKEW_NS);
+      end
+      if (cycle != grant_cycle - 1 || t.req_cycle != 0)
+        fail($sformatf("bench error: %s, the stale grant for cycle %0d could not be placed in cycle %0d", where, grant_cycle, cycle));
+      stale_grants.push_back(q);
+
+      // After SKEW_NS the outputs hold what the monitors sample at the next
+      // edge, so a cell sent on the stale grant is seen here first.
+      while (cycle < t.eop_cycle + latency + 12) begin
+        @(posedge clk_core);
+        #(SKEW_NS);
+        if (stale_grants.size() != 0) fail($sformatf("bench error: %s, the stale grant was not driven", where));
+        if (hold && xb_valid === 1'b1) begin
+          fail($sformatf("%s: a cell went on the crossbar in cycle %0d with no grant, after the stale grant in cycle %0d and the request in cycle %0d",
+                         where, cycle, grant_cycle, t.req_cycle));
+          return;
+        end
+      end
+      if (t.req_cycle != t.eop_cycle + latency)
+        fail($sformatf("bench error: %s, requested %0d cycles after its in_eop, %0d when measured", where, t.req_cycle - t.eop_cycle, latency));
+
+      // counted while the TLP still waits for its grant
+      if (hold) begin
+        expect_reg(ADDR_COUNTERS + CNT_STALE, 32'hFFFFFFFF, 32'(exp_count[CNT_STALE]), where);
+        withhold_queue[q] = 0;
+      end
+
+      // sent once, on the proper grant
+      wait_quiet(where, 1000);
+      wait_cycles(fc_delay_limit);
+      if (cells_out - cells_before != t.out_cells)
+        fail($sformatf("%s: %0d cells went on the crossbar, expected %0d", where, cells_out - cells_before, t.out_cells));
+      if (!hold) begin
+        if (t.gnt_cycle != t.req_cycle + 1) fail($sformatf("bench error: %s, granted %0d cycles after its request", where, t.gnt_cycle - t.req_cycle));
+        if (t.out_cycle != t.gnt_cycle + 5)
+          fail($sformatf("%s: the TLP left %0d cycles after its grant in cycle %0d, expected 5", where, t.out_cycle - t.gnt_cycle, t.gnt_cycle));
+        expect_reg(ADDR_COUNTERS + CNT_STALE, 32'hFFFFFFFF, 32'(exp_count[CNT_STALE]), where);
+      end
+    endtask
+
+    // On an idle block a grant for a queue is placed two cycles before, one
+    // cycle before and in the cycle of that queue's request, which the bench
+    // measures first on an identical TLP. Every such grant is stale, and the
+    // TLP must wait for a proper grant, in the cycle after its request or
+    // later. Every queue, with TLPs of 2, 5, 8 and 1 cells in turn.
+    task automatic test_stale_edge();
+      int sizes[4] = '{2, 5, 8, 1};
+      int offsets[4] = '{-2, -1, 0, 0};
+      int port;
+      int vc;
+      int cls;
+      int cells;
+      int latency;
+      int low = 1000;
+      int high = -1;
+      Tlp t;
+      set_tc_maps_spread();
+      arbiter_default();
+      for (int q = 0; q < num_queues; q++) begin
+        port = queue_port(q);
+        vc = queue_vc(q);
+        cls = q % 3;
+        cells = sizes[q % 4];
+
+        // request latency of the same TLP, granted at once
+        t = edge_tlp(port, vc, cls, cells);
+        send_direct(t);
+        wait_until_requested(t, 1000, "stale_edge, measure");
+        latency = int'(t.req_cycle - t.eop_cycle);
+        if (latency < low) low = latency;
+        if (latency > high) high = latency;
+        wait_quiet("stale_edge, measure", 1000);
+        wait_cycles(fc_delay_limit);
+
+        // stale grants around the request, the last one followed at once by the proper grant
+        foreach (offsets[k]) stale_edge_case(edge_tlp(port, vc, cls, cells), latency, offsets[k], k < 3);
+
+        // one request in the own slot and two on shared credits, each granted once
+        withhold_queue[q] = 1;
+        for (int k = 0; k < 3; k++) send_direct(edge_tlp(port, vc, cls, 1));
+        wait_requests(q, 3, "stale_edge");
+        withhold_queue[q] = 0;
+        wait_quiet("stale_edge", 1000);
+        check_counters($sformatf("stale_edge, queue %0d", q));
+      end
+
+      // random traffic on every queue afterwards
+      profile_default();
+      prof_max_dc = 32;
+      gen_all(1);
+      run_traffic(400, "stale_edge, traffic");
+      drain("stale_edge, traffic");
+      check_counters("stale_edge, traffic");
+      $display("INFO stale_edge: %0d queues, requests %0d to %0d cycles after in_eop, %0d stale grants at or before the request",
+               num_queues, low, high, 4 * num_queues);
+    endtask
+
     // Ports end TLPs of four to eight cells in four consecutive cycles, each
     // behind an unrequested TLP of its queue, and a one-cell TLP ends on the
     // last of these ports in the next cycle. The link write queue then holds
@@ -4658,7 +4796,7 @@ module iqm_tb;
   TestSequence tests;
 
   function automatic bit known_test(string name);
-    if (name inside {"reenable_cut", "disable_window"}) return 1;
+    if (name inside {"reenable_cut", "disable_window", "stale_edge"}) return 1;
     return name inside {"workload", "mixed", "order", "credits", "reqcredit", "errors", "stream", "core_reset",
                         "reg_reset", "both_reset", "registers", "linked_free", "cascade", "prefix", "grant_backlog",
                         "retrain", "stamp_wrap", "stamp_mark", "bank_fill", "cut_bound", "request_timing",
@@ -4733,6 +4871,7 @@ module iqm_tb;
         "reenable_cut": tests.test_reenable_cut();
         "disable_window": tests.test_disable_window();
         "request_timing": tests.test_request_timing();
+        "stale_edge": tests.test_stale_edge();
         "link_queue": tests.test_link_queue();
         "late_stamp": tests.test_late_stamp();
         "header_error": tests.test_header_error();
