@@ -712,9 +712,14 @@ sign-off. Each copy failed as follows, and the RTL itself passes:
    * - bit 16 of ``PORT_STATUS`` is set for every enable not yet in effect
      - ``reenable_cut, port 1, PORT_STATUS while the cut waits: register
        0x002 reads 0x0001000d, expected 0x0000000d``
-   * - a port's discard state is cleared when its enable takes effect
-     - ``queue 6 advertises 5/41 credits, more than its reservation 4/32 and
-       its 0/0 credits received`` (the dropped TLP was stored)
+   * - a port's discard state lasts across its enable, until the port's
+       next ``in_eop`` (the ingress of db43a22)
+     - ``reenable_cut: ordering: TLP 3196 (port 2 VC 0 class 1 queue 7 kind
+       12, 1 cells) was requested before the older posted TLP 3195 (...),
+       which was not granted``, in the first round with a dropped TLP (the
+       first TLP after the enable was dropped), and with ``+max_errors=30``
+       also ``counter 4: register 0x084 reads 0x00000002, expected
+       0x00000001``
    * - the cell that carries the cut is not counted
      - ``reenable_cut, port 2, counter 4: register 0x084 reads 0x00000006,
        expected 0x00000007``, and in ``disable_window`` round 1
@@ -727,19 +732,6 @@ The read of ``PORT_ENABLE`` while the enable waits and the partner's use of
 the new reservation were not seen failing on a copy of their own. A fault in
 the reservations that the enable loads is caught first by the check on the
 first UpdateFC of each queue.
-
-In the ingress of db43a22 a port that was dropping a TLP kept dropping
-until its next ``in_eop``, across the enable, so the first TLP after the
-enable was lost with its credits. Built against a copy of the RTL with that
-ingress, ``reenable_cut`` passes its four rounds with a cut TLP and fails in
-the first round with a dropped TLP. The other two such rounds, run alone,
-fail the same way. The first error comes from the ordering check, because
-the non-posted TLP behind the missing posted write is requested::
-
-    BENCH FAIL reenable_cut: ordering: TLP 3196 (port 2 VC 0 class 1 queue 7 kind 12, 1 cells) was requested before the older posted TLP 3195 (port 2 VC 0 class 0 queue 6 kind 0, 2 cells), which was not granted
-
-With ``+max_errors=30`` the same round goes on to ``counter 4: register
-0x084 reads 0x00000002, expected 0x00000001``. The test passes on the RTL.
 
 Revision B
 ----------

@@ -3903,10 +3903,12 @@ module iqm_tb;
       int hdr[64];
       int data[64];
       logic [3:0] others_on = 4'hF & ~(4'b0001 << port);
-      string where = $sformatf("reenable_cut, %s TLP on port %0d", while_disabled ? "disabled port's" : "dropped", port);
+      string where;
       Tlp t;
       longint start;
 
+      if (while_disabled) where = $sformatf("reenable_cut, disabled port's TLP on port %0d", port);
+      else where = $sformatf("reenable_cut, dropped TLP on port %0d", port);
       for (int q = 0; q < 64; q++) begin
         hdr[q] = DEFAULT_RES_HDR;
         data[q] = DEFAULT_RES_DATA;
