@@ -869,6 +869,17 @@ and seen to fail as above, while every run passes on the RTL itself.
 On the RTL of 13e1ab4, with the four rounds of ``cut_bound`` described above,
 the same draw again caught 30 of 30 and 20 of 20.
 
+On the RTL of a49330b with the bench of 90c6c73 the draw caught 29 of 30 and
+20 of 20, with 99.6% of lines and 99.4% of branches covered. The survivor,
+``rewrite & ~access_valid`` stuck at 0 in ``u_regport``, clears the flag of
+a write held across a core reset in the cycle in which the write is issued
+again, one cycle early. The write is still performed once, and only the core
+acknowledge falls one ``clk_core`` cycle sooner when the request has already
+fallen. A second core reset in exactly that cycle would lose the write, which
+the interface allows for a write whose ``reg_ack`` rose before that reset.
+No behaviour at the pins that the interface specifies tells the two apart,
+so no bench run was written for it, and it stays listed as a survivor.
+
 Own checks
 ----------
 
