@@ -207,7 +207,7 @@ Debian package `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: function checks of both revisions with mutants and coverage, the reset simulation, the flow through detailed placement, the early constraint checks and the floorplan and scan targets |
+| `bash .ci/run` | the test command: function checks of both revisions with mutants and coverage, the reset simulation, the register port sweep, the flow through detailed placement, the early constraint checks and the floorplan and scan targets |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/iqm` |
 | `make final` | revision A to GDS, with the repair on the routed database ahead of fill and up to three repair rounds after it, each in a session of its own |
 | `make eco` | revision B from revision A's routed database (`eco/` patches, `flow/eco` script) |
@@ -217,6 +217,7 @@ Debian package `rumur`.
 | `make layout_picture` | the routed block with the upper metals, wires and fill hidden, in `build/picture` |
 | `make bench`, `make model` | the testbench runs through `signoff`; the two Murphi models |
 | `make reset_sim`, `make scan_sim` | the four-state reset simulation and the scan shift simulation |
+| `make regport_sweep` | the register port alone across core resets, over clock phases, reset starts and lengths, with the time of every read data change against every capture edge |
 | `make clock_check`, `make final_targets`, `make eco_frozen_check` | insertion and skew from the extracted routed block; floorplan, scan and SLVT targets; macros and grid of revision B against revision A |
 | `make unit_placement` | where each unit's cells lie on the placed block |
 
