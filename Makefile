@@ -8,8 +8,14 @@ NUM_CORES ?= 12
 
 WORK_HOME ?= $(CURDIR)/build/iqm
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow judges its stages by file date. Before each call, tracked files whose content is unchanged
+# since the last call get their dates of then back, so a new checkout runs only the stages behind
+# changed content.
+SOURCE_DATES = python3 scripts/source_dates.py --manifest $(WORK_HOME)/source_dates.txt
+
+ORFS_CALL = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+ORFS = $(SOURCE_DATES) && $(ORFS_CALL)
 
 ORFS_FOLDERS = $(foreach folder,logs objects reports results,$(WORK_HOME)/$(folder)/asap7/iqm)
 

@@ -42,7 +42,7 @@ $(ECO_SOURCES)/patched: $(ECO_SOURCES_STAMP)
 
 # Synthesis of the patched RTL with revision A's settings
 eco_synth: eco_sources
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	$(SOURCE_DATES) && $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  WORK_HOME=$(ECO_WORK_HOME) NUM_CORES=$(NUM_CORES) IQM_RTL_DIR=$(ECO_SOURCES)/rtl synth
 
 # ECO inputs
@@ -66,8 +66,8 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMP)
 	mkdir -p $(ECO_RESULTS)
-	ECO_START=$(ECO_START) ECO_SYNTH_BEFORE=$(ECO_START)/1_2_yosys.v ECO_SYNTH_AFTER=$(ECO_SYNTH) \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(SOURCE_DATES) && ECO_START=$(ECO_START) ECO_SYNTH_BEFORE=$(ECO_START)/1_2_yosys.v ECO_SYNTH_AFTER=$(ECO_SYNTH) \
+	  $(ORFS_CALL) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	@grep -q "^ECO done" $(WORK_HOME)/logs/asap7/iqm/eco/6_0_eco.log || { echo "eco: the ECO script did not finish"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $< $(ECO_RECORD)

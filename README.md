@@ -155,10 +155,12 @@ What is open:
   routes again (twice in each routed repair of runs t21 to t23). Repair
   rounds inside the route stage's session went wrong (runs t22 to t24);
   in sessions of their own they have run only on run t23's block. The
-  flow's stages up to routing are redone by file date, as the flow's make
-  rules decide, so a new clone with an old build folder runs them all
-  again; only the sources copy, the ECO and the repair rounds go by
-  content. Sign-off's
+  flow's make rules judge its stages by file date. Before each call,
+  `scripts/source_dates.py` gives tracked files whose content is unchanged
+  the dates they had at the last call, so a new checkout next to an old
+  build folder should run only the stages behind changed content; this
+  has been tried on file dates alone, not yet on a flow build folder from
+  an earlier checkout. Sign-off's
   `rtl` check passes with the note that 54 to 64 compare points
   (check-bit registers of the slices) rest on 20,000 random cycles rather
   than a proof (runs t19 and t22). `make equiv_undecided` pairs the inputs
