@@ -158,9 +158,9 @@ What is open:
   flow's make rules judge its stages by file date. Before each call,
   `scripts/source_dates.py` gives tracked files whose content is unchanged
   the dates they had at the last call, so a new checkout next to an old
-  build folder should run only the stages behind changed content; this
-  has been tried on file dates alone, not yet on a flow build folder from
-  an earlier checkout. Sign-off's
+  build folder runs only the stages behind changed content. This was
+  tried on synthesis only: a second checkout found nothing to do, and an
+  edited RTL file started synthesis again. Sign-off's
   `rtl` check passes with the note that 54 to 64 compare points
   (check-bit registers of the slices) rest on 20,000 random cycles rather
   than a proof (runs t19 and t22). `make equiv_undecided` pairs the inputs
