@@ -21,8 +21,9 @@ along the north and south edges, and the pins on their interface's edge.
 
 ## Status
 
-The head holds revision A's RTL with two changes after its freeze (23fb9c3),
-each reviewed as the plan was (`doc/design_review.rst`, last section):
+The head holds revision A's RTL with changes after its freeze (23fb9c3),
+each with its failing case and test in `doc/design_review.rst`, last
+section:
 
 - A TLP now returns exactly the data credits charged at its admission,
   carried with its descriptor, never a decode of its first cell as read
@@ -33,6 +34,17 @@ each reviewed as the plan was (`doc/design_review.rst`, last section):
   dropped traffic the other ports send, since only a cell that ends a
   stored TLP takes the end slot (13e1ab4, review R22). An earlier step of
   the same fix is ff5adc8.
+- Three faults mended in 07b2166 and a49330b (E1 to E3). A stale grant in
+  the cycle of a queue's request, or the cycle before, took that request
+  (`stale_edge`). The first TLP after a port's enable was dropped when the
+  port had been dropping a TLP whose link went down before its `in_eop`
+  (`reenable_cut`). A core reset during a register read could reload the
+  read data while `clk_reg` captured it (`make regport_sweep`, which
+  sweeps clock phases, reset starts and lengths). The benches of both
+  revisions pass with these tests at 90c6c73, with the throughput (510.3
+  Gb/s) and the grant latency (5 cycles) as before, and the mutant draw
+  on revision A catches 29 of 30 and 20 of 20. The survivor is listed
+  under weaknesses.
 
 The clock tree is now closed after routing. The tree stage estimates clock
 wires as M7, which put 86% of run t19's sinks within 10 ps of their
@@ -170,7 +182,10 @@ What is open:
   bits, so a flipped bit can also change the credits it carries (review
   C1). Two full sign-off runs side by side on this machine made the `rtl`
   check fail, so a verdict needs each run alone, as `make signoff` runs
-  them.
+  them. One mutant of the draw survives on the head's RTL: `rewrite &
+  ~access_valid` stuck at 0 in `u_regport` only lets the core acknowledge
+  of a write redone after a core reset fall one `clk_core` cycle sooner,
+  which no behaviour that the interface specifies shows at the pins.
 
 ## Release
 
