@@ -412,3 +412,15 @@ Runs
      - router report 0; 0 slew misses
      -
      - t24.rst
+   * - t25
+     - a457293 (RTL of a49330b) from synthesis, fresh clone (``make
+       signoff``); stopped with the session in the first repair round
+     - routed and repaired (route stage written), no final views
+     - -2.4 ps (routed repair end, extracted)
+     - -2.4 ps
+     - +0.3 ps
+     - 0
+     - router report 48 after the routed repair (west edge, ``clk_reg``
+       root and ``VSS``); 25 slew misses
+     - 37,066 um2 placed
+     - t25.rst

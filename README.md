@@ -52,22 +52,30 @@ extracted arrival (the M5 estimate before put none), and the routed repair
 trims the last clock drivers on the extracted parasitics
 (`flow/clock/trim.tcl`, `runs/clock_tree.rst`).
 
-Run t23 (`runs/t23.rst`) is `make signoff` in a fresh clone at 0121601
-with an empty build folder. It repeated run t22 up to the repair rounds on
-the routed block, but the rounds inside the flow left the scan enable nets
-of `u_credit` over the slew limit (59 pins at SS up to 402 ps, 83 at FF up
-to 426 ps, against 320 ps), so revision A failed sign-off's `electrical`
-check, while setup (+0.4 ps) and hold (+8.0 ps) passed. Run t24
-(`runs/t24.rst`), `make signoff` in a fresh clone at 327fa8c, repeated
-runs t22 and t23 up to the first round, which stopped with RSZ-0074: the
-global routes that the route stage's session held missed pins of the
-first repair's new buffers. The rounds now run after the route stage, each
-in a session of its own that reads the written database (d6e15a9). With
-them, `make final` on a copy of run t23's block repaired 3 nets in round 1,
-leaving no slew miss with setup +0.4 ps and hold +8.0 ps, and round 2 found
-nothing to repair. No run from synthesis has used them yet. Run t24 made
-no final database, so the figures in the tables below come from commit
-456e582 and the runs it names.
+No layout of the head's RTL has been finished. Run t25 (`runs/t25.rst`)
+is `make signoff` in a fresh clone at a457293 (RTL of a49330b) with an
+empty build folder. On this machine it took about twice as long as runs
+t21 to t24 on theirs (detailed routing 88 minutes against 44 in run t21),
+so a whole `make signoff` takes longer than a working session here. It
+routed the block with 0 global-route overflow and ended the route stage
+with setup -2.4 ps and hold +0.3 ps on the extracted block, clock skew
+74.8 ps at SS and 70.3 ps at FF and insertion 336.4 and 220.2 ps (the
+trim's figures), 25 slew misses and 48 violations that the router could
+not clear, most of them on M1 and M2 at the west edge around the `clk_reg`
+root net. It was stopped in its first repair round. Its build folder was
+kept with a manifest of the source dates, so that a checkout of the same
+RTL, flow and constraints continues from the repair rounds.
+
+Before the mends, run t23 (`runs/t23.rst`) and run t24 (`runs/t24.rst`)
+were `make signoff` at 0121601 and 327fa8c. Run t23's rounds inside the
+flow left the scan enable nets of `u_credit` over the slew limit, and run
+t24 stopped in its first round with RSZ-0074. The rounds now run after the
+route stage, each in a session of its own that reads the written database
+(d6e15a9). On a copy of run t23's block they repaired 3 nets, leaving no
+slew miss with setup +0.4 ps and hold +8.0 ps, and sign-off's
+`electrical` and `slack` checks passed on both revisions made from it.
+The figures in the tables below come from commit 456e582 and the runs it
+names, with the RTL from before the mends.
 
 Revision B's `equiv` miss of run t22 is explained and fixed. The two
 syntheses number their anonymous register clones independently, and a
@@ -85,8 +93,8 @@ databases with `patience` at 40 instead of 4, the check gave the same
 verdict: its proof keeps a conflict limit of 50,000.
 
 So the design is not signed off, release 1.1 (run t19) stays the latest
-release, and the next step is one `make signoff` at the head from a fresh
-clone.
+release, and the next step is to finish `make signoff` at the head, from
+run t25's repair rounds on.
 
 | Target | Limit | Revision A, run t23 | Revision B, run t23 | Revision A, run t22 round 2 | Revision B, run t22 round 2 |
 | --- | --- | --- | --- | --- | --- |
@@ -151,13 +159,13 @@ of the sign-off command on both revisions of run t22 round 2, apart from
 revision B's `equiv`; the hand-off views of release 1.1 (`make handoff`).
 
 What is open:
-- One `make signoff` at the head from a fresh clone, with the release runs
-  and the hand-off views from it. Revision A's slew misses on the scan
-  enable nets of `u_credit` (run t23) are gone from the head's pending
-  list: rounds in sessions of their own (d6e15a9) cleared them on run t23's
-  block, where sign-off's `electrical` check found no pin over its limit
-  and `slack` passed on revision A and on revision B made from it (run
-  t24), but no run from synthesis has used them.
+- A `make signoff` of the head's RTL to the end, with the release runs and
+  the hand-off views from it. Run t25 reached the repair rounds with 48
+  router violations, 25 slew misses and setup -2.4 ps open. On this
+  machine the whole run does not fit in one working session, so it has to
+  continue from a kept build folder. The rounds in sessions of their own
+  (d6e15a9) have run from synthesis only in run t25, which was stopped in
+  its first round.
 - Revision B's `equiv` check leaves one parity register undecided at the
   command's conflict limit (`iqm_eco:equiv`, a row that starts with
   `tool:`). `make equiv_undecided` stands in for that point. While the row
@@ -189,11 +197,12 @@ What is open:
 
 ## Release
 
-Release 1.2 is not made yet. It needs one `make signoff` at the head from a
-fresh clone with an empty build folder, ending `SIGNOFF PASS` on revision A
-and on revision B apart from the `tool:` row, with every own check passing,
-then `signoff run --release` where the pending list allows it, and the
-hand-off views from those databases.
+Release 1.2 is not made yet. It needs a `make signoff` of the head's RTL
+from a fresh clone, ending `SIGNOFF PASS` on revision A and on revision B
+apart from the `tool:` row, with every own check passing, then `signoff run
+--release` where the pending list allows it, and the hand-off views from
+those databases. On this machine that run spans more than one working
+session, and continues from its kept build folder.
 
 Release 1.1 is commit d2f5878. It holds both revisions as run t19 built them, by one `make
 signoff NUM_CORES=12` from a fresh clone at 573aa4e, each with `SIGNOFF
