@@ -106,8 +106,11 @@ slew misses to repair::
 
 It was still in its detailed route when the session ended, so setup
 (-2.4 ps at the last extraction), the 48 router violations and the slew
-misses remain open. We have not yet looked at why the west edge did not
-route clean. Whether the round's route clears those violations, and
+misses remain open. We read the placement around the west-edge
+violations but did not trace their cause. The ``clk_reg`` root buffer
+``clkbuf_0_clk_reg`` (BUFx8, at x 6.75 um, y 79.4 um) sits among about 25
+``INVx1`` cells and three buffers, all within 8 um of the core's west edge
+between y 61 and 80 um, next to a clock leaf buffer of ``clk_core``. Whether the round's route clears those violations, and
 whether sign-off's routing check sees them in the written database, is
 the first thing the next run shows.
 
