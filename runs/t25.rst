@@ -118,4 +118,8 @@ Not run: the final views of either revision, the ECO, every sign-off check
 on layout, the own checks on layout, the hand-off views and the release.
 The build folder of the run was kept (``/var/cache`` on this machine), and
 its manifest of source dates was written, so a checkout of the same RTL,
-flow and constraints continues from the last stage it finished.
+flow and constraints continues from the last stage it finished. The run was
+stopped at 20:58, in the track assignment of the round's detailed route,
+which left ``5_3_fillcell.odb`` of 20:46 as it was. A new clone of a834fc2
+linked to that folder then had 151 of its 157 tracked files given their
+earlier dates, and the flow found ``5_3_fillcell.odb`` up to date.
