@@ -41,9 +41,11 @@ route:
 
 # Revision A to GDS. After the route stage, up to three repair rounds on the routed block
 # (flow/routed_round.tcl), each in a session of its own, until one finds nothing to repair. The sum
-# of the database that the rounds ended on is kept beside it, so that a later call runs them again
-# only when the route stage has written new content.
+# of the database that the rounds ended on, and of the round scripts, is kept beside it, so that a
+# later call runs them again only when the route stage has written new content or a round script
+# has changed.
 ROUNDS_RECORD = $(RESULTS)/5_3_fillcell.rounds.sha256
+ROUND_SCRIPTS = flow/routed_round.tcl flow/routed_fix.tcl flow/routed.tcl
 
 final:
 	$(ORFS) $(RESULTS)/5_3_fillcell.odb
@@ -54,7 +56,7 @@ final:
 	    grep -q "^Routed fix: round written" $$log || break; \
 	  done; \
 	  grep -q -E "^Routed fix: (nothing to repair|round written)" $$log || { echo "final: round $$round did not finish"; exit 1; }; \
-	  sha256sum $(RESULTS)/5_3_fillcell.odb > $(ROUNDS_RECORD); \
+	  sha256sum $(RESULTS)/5_3_fillcell.odb $(ROUND_SCRIPTS) > $(ROUNDS_RECORD); \
 	fi
 	$(ORFS) finish
 

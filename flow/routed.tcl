@@ -111,6 +111,43 @@ proc legalize_changed { block masters_before } {
   check_placement
 }
 
+# The number of violations in a detailed route's report, and the names of the signal nets in them,
+# whose wires the next round destroys and routes again. The router leaves violations that its last iterations cannot clear (48 after the
+# routed repair of run t25, most where repair cells and the clk_reg root net meet other wires);
+# routed from their global routes afresh, those nets get new paths. Supply nets and obstructions are
+# left as they are. A report that cannot be read stops the round.
+proc router_violation_nets { block drc_report } {
+  if { ![file exists $drc_report] } {
+    error "no detailed route report $drc_report"
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set violations [regexp -all {violation type:} $text]
+  set names {}
+  foreach {match sources} [regexp -all -inline {\n\s*srcs:([^\n]*)} "\n$text"] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if { [regexp {^net:(.+)$} $source match name] && $name ni $names } {
+        lappend names $name
+      }
+    }
+  }
+  if { $violations > 0 && [regexp -all {srcs:} $text] != $violations } {
+    error "unparsed violations in $drc_report"
+  }
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "net $name of $drc_report not in the block"
+    }
+    if { ![$net isSpecial] } {
+      lappend nets $name
+    }
+  }
+  return [list $violations $nets]
+}
+
 # Detailed route with the route stage's arguments. The router can stop with DRT-1231 on a pin of a
 # net that was not touched, once its neighbours have changed. That net's wire is destroyed as well
 # and the route is run again.

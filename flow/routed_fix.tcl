@@ -4,7 +4,8 @@
 # the extracted block can still miss setup, hold or slew. Those misses are repaired once more on the
 # extracted parasitics, with the clock tree held, and only the changed nets are routed again. The
 # caller has read the constraints and the extracted parasitics and started the incremental global
-# route. Expects block and spef_file.
+# route. Expects block, spef_file and violating_nets (signal nets named in the last detailed route's
+# violations).
 
 # The nets that a round adds have no extracted parasitics, so every net is first estimated, from its
 # global route or from placement, and the last extraction is read over the estimate. Rounds without
@@ -47,6 +48,22 @@ foreach inst [$block getInsts] {
 }
 legalize_changed $block $masters_before
 puts "Routed fix: $added cells added, $resized resized, [destroy_changed_wires $block $nets_before] nets to route again"
+
+# Nets named in the router's violations (violating_nets, names from the caller) are routed again too;
+# a net that the repair removed is passed over.
+set violating_wires 0
+foreach name $violating_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr violating_wires
+  }
+}
+puts "Routed fix: wires of $violating_wires nets with router violations destroyed"
 global_route -end_incremental
 
 route_changed_nets $block "Routed fix" $::env(REPORTS_DIR)/5_3_fix_drc.rpt

@@ -3,8 +3,9 @@
 # The route stage's last step (5_3_fillcell) repairs the routed, extracted block once and trims the
 # clock. Where the block still misses setup, hold, slew or capacitance, this script repairs it again
 # on a fresh extraction of 5_3_fillcell.odb (flow/routed_fix.tcl), routes the changed nets, fills
-# and writes 5_3_fillcell.odb again. Where nothing misses, it writes nothing. The Makefile runs it
-# up to three times, each in a new session.
+# and writes 5_3_fillcell.odb again. Signal nets named in the violations that the last detailed route
+# of that database left are routed again in the same round. Where nothing misses and no violation is
+# left, it writes nothing. The Makefile runs it up to three times, each in a new session.
 #
 # Rounds run inside the route stage's own session failed there: its router holds global routes only
 # for the nets that it routed incrementally, so the repair's estimate found a net with part of its
@@ -19,8 +20,15 @@ set spef_file $::env(RESULTS_DIR)/5_3_round.spef
 read_extracted_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $spef_file
 report_routed_figures "Routed fix" start
 
+# The violations that the last detailed route of this database left (its report is kept beside it
+# under the route stage's name), and the signal nets that they name.
+set database_drc_report $::env(REPORTS_DIR)/5_3_fillcell_drc.rpt
+lassign [router_violation_nets $block $database_drc_report] router_violations violating_nets
+puts "Routed fix start: $router_violations router violations on [llength $violating_nets] signal nets"
+
 if { [sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
-     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 } {
+     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+     && $router_violations == 0 } {
   file delete $spef_file
   puts "Routed fix: nothing to repair"
   exit
@@ -34,4 +42,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 write_db $::env(RESULTS_DIR)/5_3_round.odb
 file rename -force $::env(RESULTS_DIR)/5_3_round.odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+file copy -force $::env(REPORTS_DIR)/5_3_fix_drc.rpt $database_drc_report
 puts "Routed fix: round written"
