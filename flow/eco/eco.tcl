@@ -542,6 +542,24 @@ route_changed_nets $block ECO $drc_report
 if { [repair_antennas] } {
   route_changed_nets $block ECO $drc_report
 }
+
+# Violations that the router's last iterations could not clear: the signal nets they name are routed
+# again from their global routes, at most twice (flow/routed.tcl, router_violation_nets).
+for { set retry 1 } { $retry <= 2 } { incr retry } {
+  lassign [router_violation_nets $block $drc_report] violations violating_nets
+  if { $violations == 0 } {
+    break
+  }
+  foreach name $violating_nets {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $violations router violations, wires of [llength $violating_nets] nets routed again"
+  route_changed_nets $block ECO $drc_report
+}
+puts "ECO: [lindex [router_violation_nets $block $drc_report] 0] router violations left"
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
