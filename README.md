@@ -235,7 +235,7 @@ Debian package `rumur`.
 | --- | --- |
 | `bash .ci/run` | the test command: function checks of both revisions with mutants and coverage, the reset simulation, the register port sweep, the flow through detailed placement, the early constraint checks and the floorplan and scan targets |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/iqm` |
-| `make final` | revision A to GDS, with the repair on the routed database ahead of fill and up to three repair rounds after it, each in a session of its own |
+| `make final` | revision A to GDS, with the repair on the routed database ahead of fill and up to three repair rounds after it, each in a session of its own, which also route again the signal nets named in violations that the router left |
 | `make eco` | revision B from revision A's routed database (`eco/` patches, `flow/eco` script) |
 | `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks, at 12 threads, the count of the delivered pair |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and a stand-alone SDC of each mode for both revisions in `build/handoff` (`make handoff_iqm`, `make handoff_iqm_eco` for one) |
