@@ -880,6 +880,10 @@ the interface allows for a write whose ``reg_ack`` rose before that reset.
 No behaviour at the pins that the interface specifies tells the two apart,
 so no bench run was written for it, and it stays listed as a survivor.
 
+In run t26 (``make signoff``) the draw caught 29 of 30 and 20 of 20 on both
+revisions, with the same survivor, and 99.6% of lines and 99.4% of branches
+covered on both.
+
 Own checks
 ----------
 
@@ -973,6 +977,10 @@ the check then fails.
      - the same netlist with one input of that tree moved
        (``tests/cases/parity_input_swap.py``)
      - fail, as sign-off's ``faults`` check requires
+   * - ``equiv_undecided``
+     - both revisions of run t26, where sign-off's ``equiv`` check left no
+       register undecided
+     - pass, no point
    * - ``scan_sim``
      - netlist written from the placed database, 11,456 scan flops in
        chains of 758 or 759 flops and one of 74 on ``clk_reg``

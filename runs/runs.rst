@@ -424,3 +424,15 @@ Runs
        root and ``VSS``); 25 slew misses
      - 37,066 um2 placed
      - t25.rst
+   * - t26
+     - 67c2657 and 750b90e (RTL of a49330b), run t25's build folder
+       continued from the repair rounds (``make signoff``)
+     - both revisions to GDS, ``SIGNOFF PASS`` on both, own checks and
+       hand-off views
+     - +2.0 ps (sign-off, both revisions)
+     - 0
+     - +10.1 ps (sign-off, FF)
+     - 0
+     - 0 router violations after round 1 (48 before it); DRC and LVS pass
+     - 77,741 placed cells, 52.0%
+     - t26.rst

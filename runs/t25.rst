@@ -123,3 +123,7 @@ stopped at 20:58, in the track assignment of the round's detailed route,
 which left ``5_3_fillcell.odb`` of 20:46 as it was. A new clone of a834fc2
 linked to that folder then had 151 of its 157 tracked files given their
 earlier dates, and the flow found ``5_3_fillcell.odb`` up to date.
+
+The run went on from this build folder as run t26 (``runs/t26.rst``), whose
+first repair round cleared the 48 router violations and the slew misses,
+and both revisions ended ``SIGNOFF PASS``.

@@ -54,3 +54,116 @@ Its detailed route went from 574 violations after the first iteration to
     Routed fix start: setup 2.0 ps, TNS 0.0 ps (slow), hold 0.3 ps (fast), 0 max slew and 0 max capacitance violations
     Routed fix start: 0 router violations on 0 signal nets
     Routed fix: nothing to repair
+
+Final views, ECO and sign-off
+-----------------------------
+
+The flow's last steps wrote revision A's final views at 22:56. The ECO
+(``make eco``) then built revision B on that database::
+
+    ECO start: setup 2.0 ps, TNS 0.0 ps (slow), hold 0.3 ps (fast), 0 max slew and 0 max capacitance violations
+    ECO: u_egress.xb_err$_SDFF_PN0_ on clock leaf clock_leaf_2_1_10_3_out of u_alloc.bitmap\[2\]\[102\]$_SDFF_PN1_, 1.7 um away, worst slack on the leaf 17.2 ps (1 leaves tried)
+    ECO: detailed route took 51 min
+    ECO: 0 router violations left
+    ECO done: 6 cells added, 3 removed, 0 resized, 0 moved, 16 nets rerouted
+
+Its detailed route went from 63 violations after the first iteration to 7,
+7 and 0, so the new retry of violating nets did not run. The sign-off
+command then ran on each revision, each alone, and the own checks after
+it::
+
+    SIGNOFF PASS iqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iqm_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Revision B's ``equiv`` check decided every register this time (11,999 of
+11,999 next states proved) and said of the pending row::
+
+    note: nothing fails under the pending row iqm_eco:equiv in signoff 1.6d: remove the row if its fault is mended
+
+so the row was removed (c5da187). ``make signoff`` ended with no failed step at
+01:48, about 10 hours after run t25 started, of which 2 hours 9 minutes
+were this run.
+
+Figures of run t26 (sign-off's report; insertion, skew and the SLVT share
+from the own checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Setup, SS ``func``; SS ``shift``
+     - +2.0 ps; +201.5 ps
+     - +2.0 ps; +201.5 ps
+   * - Hold, worst (FF)
+     - +10.1 ps
+     - +10.1 ps
+   * - Insertion, skew (``make clock_check``, SS / FF)
+     - 336.4 / 220.2 ps; 74.8 / 70.3 ps
+     - 335.9 / 220.2 ps; 74.3 / 70.3 ps
+   * - Port register skew; clock slew
+     - 40.6 ps; 43.0 ps
+     - 40.2 ps; 43.0 ps
+   * - Router violations; DRC; LVS
+     - 0; pass; pass
+     - 0; pass; pass
+   * - IR drop, worst rail; power
+     - 1.77%; 237.0 mW
+     - 1.77%; 237.0 mW
+   * - Utilization; placed cells; SLVT share
+     - 52.0%; 77,741; 11.4%
+     - 52.0%; 77,744; 11.4%
+   * - Coverage; mutants
+     - 99.6% lines, 99.4% branches; 29 of 30, 20 of 20
+     - 99.6% lines, 99.4% branches; 29 of 30, 20 of 20
+   * - Throughput; grant latency
+     - 510.3 Gb/s; 5 cycles
+     - 510.3 Gb/s; 5 cycles
+   * - ECO changes
+     -
+     - 9 instances
+
+The surviving mutant is the same on both revisions::
+
+    note: survivor 3 (all): rtl/iqm_regport.v:115: 'rewrite & ~access_valid' stuck at 0, in the logic of u_regport.rewrite
+
+Own checks of both revisions passed: ``make reset_sim`` (three reset
+orders), ``make scan_sim`` (16 chains, 11,998 and 11,999 flops),
+``make regport_sweep`` (116,812 cases, no failure),
+``make clock_check``::
+
+    PASS clock_tree slow: 11948 registers and 28 macro clock pins, insertion 336.4 ps (limit 350, at u_slice1.capture_data[50]$_DFF_P_/CLK), skew 74.8 ps (limit 80, earliest u_slice2.rank2_data[8]$_DFF_P_/CLK)
+    PASS clock_tree fast: 11948 registers and 28 macro clock pins, insertion 220.2 ps (limit 350, at u_credit.read_data[9]$_DFF_P_/CLK), skew 70.3 ps (limit 80, earliest u_credit.queue_state[486]$_SDFFE_PN0P_/CLK)
+
+``make final_targets`` (utilization 52.0%, SLVT share 11.4%),
+``make equiv_undecided`` (no undecided register on either revision) and
+``make eco_frozen_check`` (24 macros, 2 supply nets with 189,466 shapes
+and 2 power pins as in revision A).
+
+Hand-off views
+--------------
+
+``make handoff_views`` wrote both revisions' views from these databases
+(each corner's Liberty in a session of its own: the rising
+clock-to-output of ``xb_valid`` at the smallest load is 393.4 ps in the
+slow view, 289.4 ps in the typical and 230.4 ps in the fast), and
+``make handoff_check`` timed each revision's hand-off netlist, SPEF and
+functional SDC alone::
+
+    PASS handoff_check iqm_func.sdc setup at SS: +2.048 ps against +2.048 ps (difference +0.000, tolerance 0.100)
+    PASS handoff_check iqm_func.sdc hold at FF: +10.075 ps against +10.075 ps (difference -0.000, tolerance 0.100)
+    PASS handoff_check iqm_eco_func.sdc setup at SS: +2.048 ps against +2.048 ps (difference +0.000, tolerance 0.100)
+    PASS handoff_check iqm_eco_func.sdc hold at FF: +10.075 ps against +10.075 ps (difference -0.000, tolerance 0.100)
+
+The layout picture of revision A (``make layout_picture``) is
+``runs/layout_cells_t26.png``.
+
+A side run of sign-off's timing and routing groups on revision A, started
+while the ECO routed, was stopped when its routing check was killed for
+memory (the ECO's router held 40 GB); its results were not used.
+
+Not shown: that a ``make signoff`` at 750b90e from an empty build folder
+gives the same databases. The stages up to the route stage ran at a457293,
+whose scripts for them have the same content at 750b90e, apart from a new
+procedure in ``flow/routed.tcl`` that the route stage does not call.

@@ -11,15 +11,23 @@ cycle. The design is flat, with `NUM_VC` = 1. Two revisions ship: `iqm`
 database that makes the uncorrectable-error flag sticky to the TLP's last
 cell.
 
-![Layout](runs/layout_cells_t21.png)
+![Layout](runs/layout_cells_t26.png)
 
-Revision A of run t21 after routing, as `make layout_picture` draws it with
+Revision A of run t26 after routing, as `make layout_picture` draws it with
 M5 to M9, the wires and the fill hidden: five macro columns (data banks of
 slices 0 and 1 on the west, check and link macros in the control column,
 slices 2 and 3 on the east), the cells in the channels and in the strips
 along the north and south edges, and the pins on their interface's edge.
 
 ## Status
+
+Both revisions of the head's RTL end `SIGNOFF PASS`, with every own check
+passing, from one `make signoff` that began in a fresh clone with an empty
+build folder (run t25, at a457293 with the RTL of a49330b) and went on from
+that build folder in a new clone at 750b90e (run t26), where the repair
+rounds also route again the nets that the router left in violation
+(`runs/t25.rst`, `runs/t26.rst`). The figures below come from run t26.
+`signoff run --release` was run on both revisions (see Release).
 
 The head holds revision A's RTL with changes after its freeze (23fb9c3),
 each with its failing case and test in `doc/design_review.rst`, last
@@ -40,160 +48,105 @@ section:
   port had been dropping a TLP whose link went down before its `in_eop`
   (`reenable_cut`). A core reset during a register read could reload the
   read data while `clk_reg` captured it (`make regport_sweep`, which
-  sweeps clock phases, reset starts and lengths). The benches of both
-  revisions pass with these tests at 90c6c73, with the throughput (510.3
-  Gb/s) and the grant latency (5 cycles) as before, and the mutant draw
-  on revision A catches 29 of 30 and 20 of 20. The survivor is listed
-  under weaknesses.
+  sweeps clock phases, reset starts and lengths). The survivor of the
+  mutant draw is listed under weaknesses.
 
-The clock tree is now closed after routing. The tree stage estimates clock
+The clock tree is closed after routing. The tree stage estimates clock
 wires as M7, which put 86% of run t19's sinks within 10 ps of their
 extracted arrival (the M5 estimate before put none), and the routed repair
 trims the last clock drivers on the extracted parasitics
 (`flow/clock/trim.tcl`, `runs/clock_tree.rst`).
 
-No layout of the head's RTL has been finished. Run t25 (`runs/t25.rst`)
-is `make signoff` in a fresh clone at a457293 (RTL of a49330b) with an
-empty build folder. On this machine it took about twice as long as runs
-t21 to t24 on theirs (detailed routing 88 minutes against 44 in run t21),
-so a whole `make signoff` takes longer than a working session here. It
-routed the block with 0 global-route overflow and ended the route stage
-with setup -2.4 ps and hold +0.3 ps on the extracted block, clock skew
-74.8 ps at SS and 70.3 ps at FF and insertion 336.4 and 220.2 ps (the
-trim's figures), 25 slew misses and 48 violations that the router could
-not clear, most of them on M1 and M2 at the west edge around the `clk_reg`
-root net. It was stopped in its first repair round. Its build folder was
-kept with a manifest of the source dates, so that a checkout of the same
-RTL, flow and constraints continues from the repair rounds.
+Revision B's `equiv` check, which left one parity register undecided on
+the databases of runs t22 and t23 (a row of `signoff/pending` that began
+with `tool:`), decided every register on run t26's databases, so the row
+was removed as the command asks. `make equiv_undecided` stays among the own
+checks and found no undecided point on either revision.
 
-Before the mends, run t23 (`runs/t23.rst`) and run t24 (`runs/t24.rst`)
-were `make signoff` at 0121601 and 327fa8c. Run t23's rounds inside the
-flow left the scan enable nets of `u_credit` over the slew limit, and run
-t24 stopped in its first round with RSZ-0074. The rounds now run after the
-route stage, each in a session of its own that reads the written database
-(d6e15a9). On a copy of run t23's block they repaired 3 nets, leaving no
-slew miss with setup +0.4 ps and hold +8.0 ps, and sign-off's
-`electrical` and `slack` checks passed on both revisions made from it.
-The figures in the tables below come from commit 456e582 and the runs it
-names, with the RTL from before the mends.
-
-Revision B's `equiv` miss of run t22 is explained and fixed. The two
-syntheses number their anonymous register clones independently, and a
-clone's output net in revision B's synthesis carried the name of an
-unrelated register output in revision A, so the check paired wrong
-registers. The ECO now writes revision B's synthesis with revision A's
-names for the clones (80c905d). On run t22's databases the check then left
-one register undecided, `u_slice0.rank2_check[4]`, whose next state is the
-parity of 26 registers that the two syntheses built as XOR trees of
-different shape. This is listed in `signoff/pending` as a limit of the
-command, and our `make equiv_undecided` decides the point equal from both
-netlists. Inside the flow of run t23 the ECO wrote that synthesis, and
-the check again left only that register undecided. Run again on run t23's
-databases with `patience` at 40 instead of 4, the check gave the same
-verdict: its proof keeps a conflict limit of 50,000.
-
-So the design is not signed off, release 1.1 (run t19) stays the latest
-release, and the next step is to finish `make signoff` at the head, from
-run t25's repair rounds on.
-
-| Target | Limit | Revision A, run t23 | Revision B, run t23 | Revision A, run t22 round 2 | Revision B, run t22 round 2 |
-| --- | --- | --- | --- | --- | --- |
-| Throughput, sustained workload | at least 504 Gb/s | not run | not run | 510.3 Gb/s | 510.3 Gb/s |
-| Grant to first crossbar cell | at most 6 cycles | not run | not run | 5 cycles | 5 cycles |
-| Setup at SS, `func` | 0 ps | +0.4 ps | +0.4 ps | +0.4 ps | +0.4 ps |
-| Setup at SS, `shift` | 0 ps | +178.2 ps | pass (`slack`) | +178.2 ps | +178.2 ps |
-| Hold at SS and FF, both modes | 0 ps | +8.0 ps (FF) | +8.0 ps (FF) | +8.0 ps (FF) | +8.0 ps (FF) |
-| Insertion delay | at most 350 ps | 332.2 ps SS, 210.4 ps FF (flow's trim report) | not run (tree of revision A) | 332.2 ps SS, 210.4 ps FF | 332.2 ps SS, 210.4 ps FF |
-| Skew | at most 80 ps | 73.8 ps SS, 60.5 ps FF (flow's trim report) | not run (tree of revision A) | 73.8 ps SS, 60.5 ps FF | 73.8 ps SS, 60.5 ps FF |
-| Port register skew, clock slew | 50 ps from the mean; 60 ps | not run | not run | 43.0 ps; 42.4 ps | 43.0 ps; 42.4 ps |
-| Slew, capacitance | Liberty and SDC limits | slew missed at 59 pins SS (402.0 ps), 83 FF (426.2 ps); capacitance met | slew missed as in revision A (59 pins SS, 83 FF); capacitance met | met | met |
-| Routing | M1 to M7, clean | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off | 0 violations at sign-off |
-| DRC, LVS | no class beyond a stock block's | not run | not run | pass | pass |
-| Static IR drop | 3% per rail | not run | not run | 1.77% worst rail | 1.77% worst rail |
-| Utilization | 52% | 52% (flow report) | not run | 51.9% | 51.9% |
-| Outline | 74,333 to 75,834 um2 | 75,282 um2 | not run | 75,282 um2 | 75,282 um2 |
-| SLVT share | at most 32% of cells | not run | not run | 10.6% | 10.7% |
-| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | not run | not run | 76,998 | 77,002 |
-| ECO changes | at most 300 instances | | 12 (8 added, 4 removed, ECO log) | | 12 (8 added, 4 removed) |
-| Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
-| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | not run | not run | 99.6% lines, 30 of 30, 20 of 20; pass | 99.6% lines, 30 of 30, 20 of 20; pass |
-| Equivalence | every register | not run | 1 of 11,970 registers undecided (`tool:` row), decided by `make equiv_undecided`; none differ | pass | fails, 195 registers (names of anonymous clones, since fixed) |
-
-The run t23 columns come from that run's databases: revision A from
-sign-off's `electrical`, `slack` and `routing` checks, the flow's reports
-and the trim's own clock figures, and revision B from sign-off's `equiv`,
-`electrical`, `slack`, `routing`, `frozen`, `goals` and `faults` checks and
-the own checks in the table below (`runs/t23.rst`). The other checks were
-not run on run t23. The run t22 columns come from the sign-off runs
-and own checks on the databases of run t22 after round 2 (`runs/t22.rst`),
-made in the run's clone at 8b41532 with round 2 at 94c4309. Release 1.1
-(run t19, 573aa4e) had the old RTL and 98.2 ps of skew at SS. The figures
-of earlier runs are in `runs/`. IR drop and power figures are estimates,
-because the macro powers are the specification's figures and the macro
-views are typical only.
-
-Own checks (`make own_checks`, also run by `make signoff`):
-
-| Check | Revision B, run t23 | Revision A, run t22 round 2 | Revision B, run t22 round 2 |
+| Target | Limit | Revision A, run t26 | Revision B, run t26 |
 | --- | --- | --- | --- |
-| `make reset_sim` (four-state, no unknown control output after each reset) | not run | pass | pass, on the patched RTL |
-| `make scan_sim` (shift through all 16 chains) | pass, 11,970 flops | pass, 11,969 flops | pass, 11,970 flops with the new one in chain 7 |
-| `make clock_check` (insertion and skew, extracted, SS and FF) | not run | pass | pass |
-| `make final_targets` (floorplan, scan and SLVT targets) | not run | pass | pass |
-| `make equiv_undecided` (points that sign-off's `equiv` leaves undecided) | pass, `u_slice0.rank2_check[4]` equal (parity of 26 inputs) | pass, no point | pass, `u_slice0.rank2_check[4]` equal (parity of 26 inputs), with the renamed synthesis |
-| `make eco_frozen_check` (macros and grid against revision A) | pass | | pass |
+| Throughput, sustained workload | at least 504 Gb/s | 510.3 Gb/s | 510.3 Gb/s |
+| Grant to first crossbar cell | at most 6 cycles | 5 cycles | 5 cycles |
+| Setup at SS, `func` | 0 ps | +2.0 ps | +2.0 ps |
+| Setup at SS, `shift` | 0 ps | +201.5 ps | +201.5 ps |
+| Hold, both modes, every corner | 0 ps | +10.1 ps (FF) | +10.1 ps (FF) |
+| Insertion delay (`make clock_check`) | at most 350 ps | 336.4 ps SS, 220.2 ps FF | 335.9 ps SS, 220.2 ps FF |
+| Skew (`make clock_check`) | at most 80 ps | 74.8 ps SS, 70.3 ps FF | 74.3 ps SS, 70.3 ps FF |
+| Port register skew, clock slew | 50 ps from the mean; 60 ps | 40.6 ps; 43.0 ps | 40.2 ps; 43.0 ps |
+| Slew, capacitance | Liberty and SDC limits | met | met |
+| Routing | M1 to M7, clean | 0 violations | 0 violations |
+| DRC, LVS | no class beyond a stock block's | pass | pass |
+| Static IR drop | 3% per rail | 1.77% worst rail | 1.77% worst rail |
+| Utilization | 52% | 52.0% | 52.0% |
+| Outline | 74,333 to 75,834 um2 | 75,282 um2 | 75,282 um2 |
+| SLVT share | at most 32% of cells | 11.4% | 11.4% |
+| Placed cells | about 50,000 (estimate); 74,624 planned from run t16 | 77,741 | 77,744 |
+| Power, sustained workload | estimate | 237.0 mW | 237.0 mW |
+| ECO changes | at most 300 instances | | 9 |
+| Macros, grid, clock tree, pins | frozen in revision B | | unchanged (sign-off `frozen`, `make eco_frozen_check`) |
+| Coverage, mutants, gate-level bench | 90%; 85% and 70%; all runs | 99.6% lines, 99.4% branches; 29 of 30 and 20 of 20; pass | 99.6% lines, 99.4% branches; 29 of 30 and 20 of 20; pass |
+| Equivalence | every register | 11,998 of 11,998 proved | 11,999 of 11,999 proved |
 
-The own checks of revision A were not run in run t23, which was stopped
-after revision A's final views. `make equiv_undecided` was written after
-run t22, and its run t22 entries come from runs made afterwards on those
-databases.
+Each figure comes from the sign-off command's run inside `make signoff`
+(its report, and `runs/signoff.csv`, which it recorded), apart from
+insertion, skew and the SLVT share, which come from the own checks in the
+same `make signoff`. IR drop and power figures are estimates, because the
+macro powers are the specification's figures and the macro views are
+typical only. The figures of earlier runs are in `runs/`.
+
+Own checks (`make own_checks`, also run by `make signoff`), run t26:
+
+| Check | Revision A | Revision B |
+| --- | --- | --- |
+| `make reset_sim` (four-state, no unknown control output after each reset) | pass | pass, on the patched RTL |
+| `make scan_sim` (shift through all 16 chains) | pass, 11,998 flops | pass, 11,999 flops |
+| `make regport_sweep` (register port across core resets) | pass, 116,812 cases | pass, 116,812 cases |
+| `make clock_check` (insertion and skew, extracted, SS and FF) | pass | pass |
+| `make final_targets` (floorplan, scan and SLVT targets) | pass | pass |
+| `make equiv_undecided` (points that sign-off's `equiv` leaves undecided) | pass, no point | pass, no point |
+| `make eco_frozen_check` (macros and grid against revision A) | | pass |
+| `make handoff_check` (hand-off netlist, SPEF and SDC timed alone) | pass, +2.048 ps setup at SS, +10.075 ps hold at FF | pass, +2.048 ps, +10.075 ps |
 
 What is closed: the specification, interface and integration notes; the
-review table (R1 to R22, B1 to B7 for revision B, and the reviews of the
-changes after RTL freeze, C1 to C3 and D1 to D5); the Murphi models
-(`make model`); the reference model; the RTL and its revision B patch; the
-testbench of both revisions; the constraints by mode; the flow to GDS with
-scan, our own register clock tree, the macro clock hookup and a repair
-stage on the routed, extracted block; the ECO script to GDS; every check
-of the sign-off command on both revisions of run t22 round 2, apart from
-revision B's `equiv`; the hand-off views of release 1.1 (`make handoff`).
+review table (R1 to R22, B1 to B7 for revision B, the reviews of the
+changes after RTL freeze, C1 to C3 and D1 to D5, and the faults E1 to E3);
+the Murphi models (`make model`); the reference model; the RTL and its
+revision B patch; the testbench of both revisions; the constraints by
+mode; the flow to GDS with scan, our own register clock tree, the macro
+clock hookup, a repair stage on the routed, extracted block and repair
+rounds after it; the ECO script to GDS; every check of the sign-off
+command and every own check on both revisions of run t26; the hand-off
+views of run t26 (`make handoff`).
 
 What is open:
-- A `make signoff` of the head's RTL to the end, with the release runs and
-  the hand-off views from it. Run t25 reached the repair rounds with 48
-  router violations, 25 slew misses and setup -2.4 ps open. On this
-  machine the whole run does not fit in one working session, so it has to
-  continue from a kept build folder. The rounds in sessions of their own
-  (d6e15a9) have run from synthesis only in run t25, which was stopped in
-  its first round.
-- Revision B's `equiv` check leaves one parity register undecided at the
-  command's conflict limit (`iqm_eco:equiv`, a row that starts with
-  `tool:`). `make equiv_undecided` stands in for that point. While the row
-  stays, `signoff run --release` cannot pass on revision B.
+- Nothing in `signoff/pending` or `tb/pending`.
 - Weaknesses: the router on the whole block can stop with DRT-1231 on a
   pin of an untouched net, and the flow then destroys that net's wire and
-  routes again (twice in each routed repair of runs t21 to t23). Repair
-  rounds inside the route stage's session went wrong (runs t22 to t24);
-  in sessions of their own they have run only on run t23's block. The
-  flow's make rules judge its stages by file date. Before each call,
-  `scripts/source_dates.py` gives tracked files whose content is unchanged
-  the dates they had at the last call, so a new checkout next to an old
-  build folder runs only the stages behind changed content. This was
-  tried on synthesis only: a second checkout found nothing to do, and an
-  edited RTL file started synthesis again. Sign-off's
-  `rtl` check passes with the note that 54 to 64 compare points
-  (check-bit registers of the slices) rest on 20,000 random cycles rather
-  than a proof (runs t19 and t22). `make equiv_undecided` pairs the inputs
-  of a cone by name, so a renamed input register makes it fail, and it
-  decides only parity trees and cones of up to 24 inputs. The cut bound
-  assumes link partners that obey flow control. A link entry has no check
-  bits, so a flipped bit can also change the credits it carries (review
-  C1). Two full sign-off runs side by side on this machine made the `rtl`
-  check fail, so a verdict needs each run alone, as `make signoff` runs
-  them. One mutant of the draw survives on the head's RTL: `rewrite &
+  routes again (once in run t25's routed repair). The router can also end
+  with violations that its last iterations do not clear (48 after run
+  t25's routed repair); the next repair round, or the ECO, routes the nets
+  they name again, which cleared them in run t26, but nothing bounds how
+  many rounds that takes, and the flow stops after three. On this machine
+  a whole `make signoff` takes about 10 hours, longer than a working
+  session, and so was run in two parts. The flow's make rules judge its
+  stages by file date; before each call, `scripts/source_dates.py` gives
+  tracked files whose content is unchanged the dates they had at the last
+  call, so that a new checkout next to an old build folder runs only the
+  stages behind changed content (run t26 went on from run t25's route
+  stage that way). Sign-off's `rtl` check passes with the note that 54
+  compare points (check-bit registers of the slices) rest on 20,000 random
+  cycles rather than a proof. `make equiv_undecided` pairs the inputs of a
+  cone by name, so a renamed input register makes it fail, and it decides
+  only parity trees and cones of up to 24 inputs. The cut bound assumes
+  link partners that obey flow control. A link entry has no check bits, so
+  a flipped bit can also change the credits it carries (review C1). Two
+  full sign-off runs side by side on this machine made the `rtl` check
+  fail, so a verdict needs each run alone, as `make signoff` runs them.
+  One mutant of the draw survives on both revisions: `rewrite &
   ~access_valid` stuck at 0 in `u_regport` only lets the core acknowledge
   of a write redone after a core reset fall one `clk_core` cycle sooner,
   which no behaviour that the interface specifies shows at the pins.
+  Setup at SS has 2.0 ps of margin and hold 10.1 ps.
 
 ## Release
 
