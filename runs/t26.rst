@@ -167,3 +167,12 @@ Not shown: that a ``make signoff`` at 750b90e from an empty build folder
 gives the same databases. The stages up to the route stage ran at a457293,
 whose scripts for them have the same content at 750b90e, apart from a new
 procedure in ``flow/routed.tcl`` that the route stage does not call.
+
+Release runs
+------------
+
+With the pending list empty, ``signoff run --release`` ran on each revision
+alone in the run's clone at c5da187 (the same databases, ``runs/signoff.csv``
+as recorded by run t26)::
+
+    SIGNOFF PASS iqm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
