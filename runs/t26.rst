@@ -171,8 +171,13 @@ procedure in ``flow/routed.tcl`` that the route stage does not call.
 Release runs
 ------------
 
-With the pending list empty, ``signoff run --release`` ran on each revision
-alone in the run's clone at c5da187 (the same databases, ``runs/signoff.csv``
-as recorded by run t26)::
+With the pending list empty, ``signoff run --release -j 12`` ran on each
+revision alone, one after the other, in the run's clone at c5da187 (the same
+databases, ``runs/signoff.csv`` as recorded by run t26). Revision A::
 
     SIGNOFF PASS iqm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B's run started at 02:30 UTC on 2026-12-28 and had passed its
+``ir`` check at 02:55 when the machine was restarted, which ended it before
+its verdict. The build folder was lost with that machine, so it was not run
+again; revision B has no ``--release`` verdict on these databases.

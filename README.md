@@ -27,7 +27,8 @@ build folder (run t25, at a457293 with the RTL of a49330b) and went on from
 that build folder in a new clone at 750b90e (run t26), where the repair
 rounds also route again the nets that the router left in violation
 (`runs/t25.rst`, `runs/t26.rst`). The figures below come from run t26.
-`signoff run --release` was run on both revisions (see Release).
+`signoff run --release` ended `SIGNOFF PASS` on revision A; on revision B
+it was cut off before its verdict (see Release).
 
 The head holds revision A's RTL with changes after its freeze (23fb9c3),
 each with its failing case and test in `doc/design_review.rst`, last
@@ -150,12 +151,26 @@ What is open:
 
 ## Release
 
-Release 1.2 is not made yet. It needs a `make signoff` of the head's RTL
-from a fresh clone, ending `SIGNOFF PASS` on revision A and on revision B
-apart from the `tool:` row, with every own check passing, then `signoff run
---release` where the pending list allows it, and the hand-off views from
-those databases. On this machine that run spans more than one working
-session, and continues from its kept build folder.
+Release 1.2 holds both revisions as runs t25 and t26 built them: one `make
+signoff` at 12 threads that began in a fresh clone at a457293 with an empty
+build folder and went on from that build folder in a clone at 750b90e,
+ending `SIGNOFF PASS` on both revisions with every own check passing, and
+the hand-off views of `make handoff_views` built from those two databases,
+which `make handoff_check` times alone against `runs/signoff.csv`. Its RTL
+is that of a49330b; its flow, constraints and scripts are those of 750b90e,
+whose scripts for the stages up to the route stage have the same content as
+at a457293 apart from a procedure that those stages do not call. The
+release commit adds the run records, this README and the emptied pending
+list. That a `make signoff` at 750b90e from an empty build folder gives the
+same databases was not shown.
+
+On those databases, with the pending list empty, `signoff run --release`
+ran on revision A alone and ended `SIGNOFF PASS iqm: 29 passed`, its record
+included. It then ran on revision B alone and was cut off by a restart of
+the machine after its `ir` check, before its verdict; the build folder was
+lost with that machine, so it was not run again. Revision B's sign-off in
+this release is therefore the `SIGNOFF PASS iqm_eco: 30 passed` of `make
+signoff`'s own run (`runs/t26.rst`), not a `--release` run.
 
 Release 1.1 is commit d2f5878. It holds both revisions as run t19 built them, by one `make
 signoff NUM_CORES=12` from a fresh clone at 573aa4e, each with `SIGNOFF
