@@ -151,7 +151,7 @@ What is open:
 
 ## Release
 
-Release 1.2 holds both revisions as runs t25 and t26 built them: one `make
+Release 1.2 is commit fedb0d4. It holds both revisions as runs t25 and t26 built them: one `make
 signoff` at 12 threads that began in a fresh clone at a457293 with an empty
 build folder and went on from that build folder in a clone at 750b90e,
 ending `SIGNOFF PASS` on both revisions with every own check passing, and
