@@ -436,3 +436,15 @@ Runs
      - 0 router violations after round 1 (48 before it); DRC and LVS pass
      - 77,741 placed cells, 52.0%
      - t26.rst
+   * - t27
+     - eb178b5 (flow of 750b90e, RTL of a49330b), empty build folder
+       (``make signoff``)
+     - both revisions to GDS, ``SIGNOFF PASS`` on revision A (as run
+       t26) and its own checks; stopped in revision B's sign-off
+     - +2.0 ps (extracted, revision A and B)
+     - 0
+     - +0.3 ps (extracted, FF)
+     - 0
+     - 0 router violations after round 1 and after the ECO
+     - not read
+     - t27.rst

@@ -27,6 +27,12 @@ build folder (run t25, at a457293 with the RTL of a49330b) and went on from
 that build folder in a new clone at 750b90e (run t26), where the repair
 rounds also route again the nets that the router left in violation
 (`runs/t25.rst`, `runs/t26.rst`). The figures below come from run t26.
+Run t27, one `make signoff` from an empty build folder at eb178b5 (the
+flow of 750b90e) on a faster machine, printed the same figures as runs t25
+and t26 at every step it reached: the route stage, both repair rounds and
+the ECO, and it ended `SIGNOFF PASS iqm: 28 passed` on revision A with
+run t26's figures and every own check passing; it was stopped during
+revision B's sign-off, at the end of the working session (`runs/t27.rst`).
 `signoff run --release` ended `SIGNOFF PASS` on revision A; on revision B
 it was cut off before its verdict (see Release).
 
@@ -127,9 +133,10 @@ What is open:
   with violations that its last iterations do not clear (48 after run
   t25's routed repair); the next repair round, or the ECO, routes the nets
   they name again, which cleared them in run t26, but nothing bounds how
-  many rounds that takes, and the flow stops after three. On this machine
-  a whole `make signoff` takes about 10 hours, longer than a working
-  session, and so was run in two parts. The flow's make rules judge its
+  many rounds that takes, and the flow stops after three. On the machine
+  of runs t25 and t26 a whole `make signoff` took about 10 hours, longer
+  than a working session, and so was run in two parts; on the faster
+  machine of run t27 the flow reached revision A's sign-off in 5 hours. The flow's make rules judge its
   stages by file date; before each call, `scripts/source_dates.py` gives
   tracked files whose content is unchanged the dates they had at the last
   call, so that a new checkout next to an old build folder runs only the
@@ -162,7 +169,9 @@ whose scripts for the stages up to the route stage have the same content as
 at a457293 apart from a procedure that those stages do not call. The
 release commit adds the run records, this README and the emptied pending
 list. That a `make signoff` at 750b90e from an empty build folder gives the
-same databases was not shown.
+same databases was not shown for the whole run: run t27 repeated its
+figures from an empty build folder up to revision A's sign-off and own
+checks and revision B's ECO (`runs/t27.rst`).
 
 On those databases, with the pending list empty, `signoff run --release`
 ran on revision A alone and ended `SIGNOFF PASS iqm: 29 passed`, its record
