@@ -36,28 +36,11 @@ Clocks and resets
 The block's insertion delay is at most 350 ps and its skew at most 80 ps. The
 link layer and the crossbar are built to the same figures, so the 512-bit
 crossings keep the port budgets below. The chip's tree should allow for the
-arrivals of runs t16 and t19 (the same tree) at ``clk_core``, over every register and macro clock pin
-and with extracted parasitics (``make clock_check``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Earliest
-     - Latest (insertion)
-     - Skew
-   * - SS
-     - 234.4 ps
-     - 332.6 ps
-     - 98.2 ps, over the 80 ps limit
-   * - FF
-     - 143.5 ps
-     - 213.8 ps
-     - 70.3 ps
-
-The earliest pin at both corners is the clock pin of the check macro of
-bank 0, which the macro hookup clocks ahead of its registers on purpose.
-The typical corner was not measured.
+block's arrivals at ``clk_core`` as ``make clock_check`` measures them over
+every register and macro clock pin with extracted parasitics, at the SS and
+FF corners: the README of the repository gives the insertion (the latest
+arrival) and the skew of each revision, and the earliest arrival is the
+insertion less the skew. The typical corner was not measured.
 
 A core reset alone empties the buffer, returns the request credits to 8 per
 class, and clears every core register, including ``PORT_ENABLE``. The chip
@@ -257,9 +240,8 @@ arrival that each port budget counts from with Tcl procedures of our
 sign-off tool. Instead, ``make handoff`` reads them on the routed database
 with the SS and FF corners loaded and writes out what the timer holds. Each
 input and output delay then names one register clock pin as its
-``-reference_pin``, the one nearest the mean arrival at both corners. In
-revision A of run t19 that is ``u_alloc.bitmap[0][167]$_SDFF_PN1_/CLK`` for
-``clk_core``. The files are in ps and fF and contain the clocks with their
+``-reference_pin``, the one nearest the mean arrival at both corners, which
+each file names. The files are in ps and fF and contain the clocks with their
 uncertainty, propagated clocks, input and output delays, driving cells,
 loads, the case analysis on ``scan_en``, the derates (5% on cells and nets,
 10% on the macros) and the exceptions for the register port crossing and
@@ -270,52 +252,20 @@ block with on-chip variation, as sign-off does. ``make handoff_check`` times
 each revision's hand-off netlist, SPEF and functional SDC in a fresh OpenSTA
 session that reads nothing else but the kit's Liberty of one corner and the
 macro Liberty files. It fails if its worst setup slack at SS or hold slack
-at FF differs from the sign-off figures by more than 0.1 ps. For run t19:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - Mode and corner
-     - Check
-     - Sign-off
-     - Hand-off views
-   * - ``iqm``
-     - ``func``, SS
-     - setup
-     - +1.124 ps
-     - +1.124 ps
-   * - ``iqm``
-     - ``func``, FF
-     - hold
-     - +8.492 ps
-     - +8.492 ps
-   * - ``iqm_eco``
-     - ``func``, SS
-     - setup
-     - +0.744 ps
-     - +0.744 ps
-   * - ``iqm_eco``
-     - ``func``, FF
-     - hold
-     - +8.492 ps
-     - +8.492 ps
+at FF differs from the sign-off figures by more than 0.1 ps. The README of
+the repository gives its result for each revision.
 
 Port paths can differ by a fraction of a picosecond, because sign-off picks
 the register nearest the mean at each corner on its own, while the hand-off
-SDC uses one register for both. The worst functional setup path at FF is an
-input path (``arb_req_credit[2]``), at +217.347 ps from the hand-off views
-against +217.180 ps at sign-off for revision A.
+SDC uses one register for both.
 
 Note that in shift mode ``scan_en`` holds the scan enable of every clock
 gate at 1. OpenSTA then passes no clock edge through the kit's ``ICGx4``
-model, whose clock arcs carry conditions, so the registers behind the 215
-clock gates of the block are left untimed. Sign-off removes those conditions
-and times them. With the kit's Liberty unchanged, the shift SDC of revision
-A gave the same setup slack as sign-off but a hold slack of +23.475 ps at SS
-and +9.134 ps at FF, against +21.062 ps and +8.492 ps. A chip-level analysis
-of shift mode must therefore use a Liberty view of ``ICGx4`` without the
-conditions on its clock arcs.
+model, whose clock arcs carry conditions, so the registers behind the
+block's clock gates are left untimed, and the slacks of such an analysis
+leave their paths out. Sign-off removes those conditions and times them. A
+chip-level analysis of shift mode must therefore use a Liberty view of
+``ICGx4`` without the conditions on its clock arcs.
 
 IR drop
 -------
@@ -327,18 +277,18 @@ drop run feeds each rail at one bump every 50 um in a staggered pattern
 (rows 25 um apart, VDD and VSS bumps offset by half a pitch), each moved onto
 the nearest M9 strap of its rail, 60 points per rail (``[power]`` sources in
 ``signoff/iqm_common.toml``). The M8 and M9 straps are 2.0 um wide at a
-pitch of 8.64 um. The chip's bumps must lie on that pattern or closer. Runs
-t16 and t19 measured 1.44% on VDD and 1.78% on VSS, on both revisions. The chip grid feeding those
-points adds its own drop to the block's. The block's grid is
+pitch of 8.64 um. The chip's bumps must lie on that pattern or closer. The
+README of the repository gives the measured drop of the worst rail of each
+revision. The chip grid feeding those points adds its own drop to the
+block's. The block's grid is
 planned for about half of the 3% (about 9 mV at 0.63 V), so if the chip
 holds 3% from its bumps to every cell, the chip grid has the other half up to
-the block's pins. The block draws about 352 mA per rail at the slow corner,
-spread over its whole area.
+the block's pins. At 0.63 V, each mW of the block's power (the README gives
+sign-off's estimate) draws about 1.6 mA per rail, spread over the block's
+whole area.
 
 Open items
 ----------
 
-Revision A's clock skew at SS is 98.2 ps against 80 ps (runs t16 and t19), and
-revision B, which keeps the same tree, has the same figure. Every other
-target is met on both revisions. The README of the repository lists the
-open items with the run that measured them.
+None. The README of the repository gives each target against the measured
+results of both revisions.
