@@ -448,3 +448,14 @@ Runs
      - 0 router violations after round 1 and after the ECO
      - not read
      - t27.rst
+   * - t28
+     - 8430ac2, run t27's build folder
+     - ``signoff run --release`` on both revisions (``SIGNOFF PASS``),
+       revision B's own checks, hand-off views of both
+     - +2.0 ps (extracted, revision A and B)
+     - 0
+     - +10.1 ps (extracted, FF)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 11,170 um2
+     - t28.rst

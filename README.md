@@ -29,12 +29,15 @@ rounds also route again the nets that the router left in violation
 (`runs/t25.rst`, `runs/t26.rst`). The figures below come from run t26.
 Run t27, one `make signoff` from an empty build folder at eb178b5 (the
 flow of 750b90e) on a faster machine, printed the same figures as runs t25
-and t26 at every step it reached: the route stage, both repair rounds and
-the ECO, and it ended `SIGNOFF PASS iqm: 28 passed` on revision A with
-run t26's figures and every own check passing; it was stopped during
-revision B's sign-off, at the end of the working session (`runs/t27.rst`).
-`signoff run --release` ended `SIGNOFF PASS` on revision A; on revision B
-it was cut off before its verdict (see Release).
+and t26 at every step: the route stage, both repair rounds, the ECO, and
+revision A's `SIGNOFF PASS iqm: 28 passed` and own checks; it was stopped
+during revision B's sign-off at the end of a working session
+(`runs/t27.rst`). Run t28 went on from run t27's build folder: on those
+databases `signoff run --release` ended `SIGNOFF PASS iqm_eco: 31 passed`
+and `SIGNOFF PASS iqm: 29 passed`, each run alone, revision B's own checks
+and `make eco_frozen_check` passed, and the hand-off views passed `make
+handoff_check`, all with run t26's figures (`runs/t28.rst`). Release 1.3
+holds those databases (see Release).
 
 The head holds revision A's RTL with changes after its freeze (23fb9c3),
 each with its failing case and test in `doc/design_review.rst`, last
@@ -122,8 +125,9 @@ revision B patch; the testbench of both revisions; the constraints by
 mode; the flow to GDS with scan, our own register clock tree, the macro
 clock hookup, a repair stage on the routed, extracted block and repair
 rounds after it; the ECO script to GDS; every check of the sign-off
-command and every own check on both revisions of run t26; the hand-off
-views of run t26 (`make handoff`).
+command and every own check on both revisions of run t26, and again on
+the databases of runs t27 and t28 with `signoff run --release` on both;
+the hand-off views of runs t26 and t28 (`make handoff`).
 
 What is open:
 - Nothing in `signoff/pending` or `tb/pending`.
@@ -157,6 +161,24 @@ What is open:
   Setup at SS has 2.0 ps of margin and hold 10.1 ps.
 
 ## Release
+
+Release 1.3 is the commit that adds this paragraph. It holds both
+revisions as run t27 built them by one `make signoff` at 12 threads from a
+fresh clone at eb178b5 with an empty build folder, which printed run t26's
+figures at every step (`runs/t27.rst`).
+On those databases, in a clone at 8430ac2 with the pending list empty,
+`signoff run --release` ended `SIGNOFF PASS iqm: 29 passed` on revision A
+and `SIGNOFF PASS iqm_eco: 31 passed` on revision B, each run alone and
+each with its record matching `runs/signoff.csv` (run t28,
+`runs/t28.rst`). Revision A's own checks passed in run t27 and revision B's,
+with `make eco_frozen_check`, in run t28; the hand-off views of `make
+handoff_views` built from those databases passed `make handoff_check` in
+run t28. Its RTL is that of a49330b and its flow, constraints and scripts
+those of 750b90e; eb178b5 and 8430ac2 differ from 750b90e only in
+documents, run records and the emptied pending list. Next to release 1.2
+it has corrected integration notes, whose clock, hand-off and IR drop
+sections now refer to this README's figures of the released layout, and a
+`--release` verdict on revision B.
 
 Release 1.2 is commit fedb0d4. It holds both revisions as runs t25 and t26 built them: one `make
 signoff` at 12 threads that began in a fresh clone at a457293 with an empty
