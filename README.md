@@ -162,7 +162,7 @@ What is open:
 
 ## Release
 
-Release 1.3 is the commit that adds this paragraph. It holds both
+Release 1.3 is commit 450eea7. It holds both
 revisions as run t27 built them by one `make signoff` at 12 threads from a
 fresh clone at eb178b5 with an empty build folder, which printed run t26's
 figures at every step (`runs/t27.rst`).
