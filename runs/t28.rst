@@ -75,6 +75,13 @@ functional SDC alone, on 3 cores beside revision A's release run, from
     PASS handoff_check iqm_eco_func.sdc setup at SS: +2.048 ps against +2.048 ps (difference +0.000, tolerance 0.100)
     PASS handoff_check iqm_eco_func.sdc hold at FF: +10.075 ps against +10.075 ps (difference -0.000, tolerance 0.100)
 
+Layout picture
+--------------
+
+``make layout_picture`` on run t27's revision A database, at 15:14, wrote
+a picture that is byte for byte the same file as
+``runs/layout_cells_t26.png`` (``cmp`` found no difference).
+
 Not run or not read
 -------------------
 

@@ -17,7 +17,9 @@ Revision A of run t26 after routing, as `make layout_picture` draws it with
 M5 to M9, the wires and the fill hidden: five macro columns (data banks of
 slices 0 and 1 on the west, check and link macros in the control column,
 slices 2 and 3 on the east), the cells in the channels and in the strips
-along the north and south edges, and the pins on their interface's edge.
+along the north and south edges, and the pins on their interface's edge. Drawn
+from run t27's database of release 1.3, the picture is the same file
+byte for byte (`runs/t28.rst`).
 
 ## Status
 
